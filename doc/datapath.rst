@@ -124,7 +124,11 @@ Issue and deadline
 The instant's newest sample is ``n0 = floor(pos)`` (a place in the ring). The
 engine computes a waiting instant only once sample n0 of its stream is
 written, that is when the place of the newest written sample ``w`` satisfies
-``(w - n0) mod 80 < 40``. Instants of one stream are taken in order. When a
+``(w - n0) mod 80 < 16``. At firing, n0 lies 31 to 50 samples ahead of ``w``
+(group delay, ``LATENCY`` and the write delay), so the window never takes a
+waiting instant for a written one. An instant started with ``w`` at most 15
+past n0 still finds its oldest tap n0 - 63 in the ring, since that place is
+overwritten only by sample n0 + 17. Instants of one stream are taken in order. When a
 stream's oldest waiting instant has waited while ``WAIT_LIMIT`` later instants
 of that stream fired, it is published without computation.
 

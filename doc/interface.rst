@@ -315,7 +315,7 @@ register.
      - RO
      - 0
      - [31:0] instants computed by the engine, wrapping
-   * - 0x0100 + 0x80 s
+   * - 0x0100 + 0x100 s
      - stream s registers
      -
      -
@@ -356,7 +356,7 @@ and leave any word of the banks wrong. Load the 1,024 words in order from word
 0 after every core reset. Streams can be enabled only once all 1,024 words are
 written. Coefficient reads are allowed at any time.
 
-.. list-table:: Stream registers, at 0x0100 + 0x80 s
+.. list-table:: Stream registers, at 0x0100 + 0x100 s
    :header-rows: 1
 
    * - Offset
@@ -399,12 +399,12 @@ written. Coefficient reads are allowed at any time.
      - RW, static
      - 0
      - svID octets 4i to 4i + 3, octet 4i in bits 31:24
-   * - 0x40 + 8 c
+   * - 0x80 + 8 c
      - ``GAIN[c]``, c = 0 to 7
      - RW
      - 0x01_0000
      - [23:0] gain of channel c, signed, 16 fraction bits
-   * - 0x44 + 8 c
+   * - 0x84 + 8 c
      - ``OFFSET[c]``
      - RW
      - 0

@@ -1,0 +1,760 @@
+Specification
+=============
+
+``biebrza_src`` converts three streams of eight 24-bit channels to a 96 kS/s
+grid locked to PTP time, and publishes the results as IEC 61850-9-2
+sampled-value frames. Each stream arrives at about 125 kS/s from its own
+free-running modulator. The block is one flat level on sky130_fd_sc_hd with
+eight 512 x 32 SRAMs, placed as a 4:1 strip between the isolated-receiver row
+to the north and the processor subsystem to the south, and closed at 75 MHz on
+the long-life grade described below.
+
+The ports, registers, frames, resets and the outcome wherever requests meet are
+given in :doc:`interface`. Every value that the block sends is defined bit for
+bit in :doc:`datapath`. The pipelines of each unit are described in
+:doc:`microarchitecture`. This chapter gives the plan that they implement: the
+data flow, the memories, the clocks, and the floorplan with its budgets.
+
+Data flow
+---------
+
+Samples enter at the west edge and frames leave at the east edge, and the data
+moves west to east through the strip.
+
+``src_input`` timestamps channel 0 of every input instant against
+``ptp_time`` and queues the eight words for the history banks. Channel c goes
+to bank c mod 4, which puts the four channels of a pass in four different
+banks. ``src_steer`` keeps a 48-bit phase accumulator for each stream. At every
+grid instant it gives the instant a position in the stream's ring and trims the
+step with a PI loop from the arrival timestamps. ``src_engine`` takes a waiting
+instant once the newest sample of its window is written, and steps through the
+64 taps for ``LANES`` channels in each pass. In every cycle ``src_coef`` reads
+both coefficient banks, interpolates between the two adjacent phases and sends
+one 18-bit coefficient to every lane. ``src_rotator`` connects each lane to the
+history bank that holds its channel, and each ``src_lane`` adds one 24 x 18
+product to its 48-bit accumulator. ``src_scale`` applies gain and offset and
+saturates to INT32. ``src_assemble`` encodes the ASDUs into a frame slot, and
+``src_frame_tx`` sends complete frames to the MAC. ``src_apb`` carries APB3
+accesses from the ``apb_pclk`` domain to ``src_regs`` in the core domain.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Input stage
+     - ``src_input``
+     - Captures sample words, timestamps channel 0, queues history writes for each bank
+   * - Steering
+     - ``src_steer``
+     - Phase accumulator, PI loop and grid instants of each stream
+   * - Engine control
+     - ``src_engine``
+     - Schedules instants and write slots, generates history and coefficient addresses
+   * - Coefficient path
+     - ``src_coef``
+     - Reads both coefficient banks, interpolates, broadcasts one coefficient a cycle
+   * - Rotator
+     - ``src_rotator``
+     - Pairs history banks with lanes for each pass
+   * - MAC lanes
+     - ``src_lane`` (``LANES`` copies)
+     - One 24 x 18 multiply-accumulate a cycle into 48 bits
+   * - Scaling
+     - ``src_scale``
+     - Gain and offset of each channel, saturation, overflow flag
+   * - Assembler
+     - ``src_assemble``
+     - BER encoding of ASDUs and frame headers into frame slots
+   * - Frame sender
+     - ``src_frame_tx``
+     - Sends complete frames with no bubble inside a frame
+   * - APB interface
+     - ``src_apb``
+     - APB3 slave and the request and acknowledge handshake into the core domain
+   * - Registers
+     - ``src_regs``
+     - Configuration and status in the core domain, ``irq``
+   * - Wrappers
+     - ``sram_512x32``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - The only modules that instantiate macros and kit cells
+
+``LANES`` is the sizing parameter. Four lanes are planned and three are
+accepted if the area requires it.
+
+Memories
+--------
+
+All eight memories are ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros
+(683.1 x 416.54 um) behind ``sram_512x32``. Only port 0 is used. Port 1 is tied
+inactive (``csb1`` high, ``clk1`` and ``addr1`` low) by tie cells in the band
+beside it, because its pins face away from the logic.
+
+.. list-table:: Memory contents
+   :header-rows: 1
+
+   * - Instances
+     - Contents
+     - Address of a word
+     - Words used
+   * - ``u_hist0`` to ``u_hist3``
+     - Sample history, 24-bit sample in bits 23:0
+     - Stream s, channel c, sample n: bank c mod 4, word s x 160 + (c div 4) x 80 + (n mod 80)
+     - 480 of 512
+   * - ``u_coef_even``, ``u_coef_odd``
+     - Coefficients of the even and odd phases, two taps a word
+     - Phase p, taps 2j and 2j + 1: word (p div 2) x 32 + j, tap 2j in bits 15:0
+     - 512 of 512
+   * - ``u_frame0``, ``u_frame1``
+     - Frame slots, four of 128 words in each bank
+     - Slot k of a bank: words 128 k to 128 k + 127
+     - up to 127 a slot
+
+The macro registers address, data and controls at the rising edge of
+``clk0``. It writes at the falling edge and delivers read data after the
+falling edge, half a cycle after the rising edge that started the read. The
+kit's only Liberty view is typical (0.383 to 0.529 ns from the falling edge to
+``dout0``), so every figure that depends on it is an estimate. Read data is
+registered at the next rising edge in flip-flops placed at the macro's pins,
+and no logic sits between the macro and those flip-flops.
+
+A port serves one access a cycle. The engine has priority on the history and
+coefficient banks, and the input writes use the cycles that the engine leaves
+free. The frame sender has priority on the frame banks, and the assembler
+writes in the remaining cycles. Coefficients can be written only while every
+stream is disabled, because each coefficient bank is full and has no room for
+a second set.
+
+The history ring holds 80 samples of each channel and an instant reads 64 of
+them, from its newest sample n0 back to n0 - 63. Sample n0 + 17 is written to
+the place of n0 - 63. The engine must therefore start an instant before the
+stream's newest written sample passes n0 + 16. In steady state an instant is
+started within about two input periods of n0 being written, so its oldest tap
+is about 66 samples back and 80 - 66 = 14 samples (112 us) of the ring are
+spare.
+
+Throughput
+----------
+
+Each lane retires one tap a cycle, and an instant needs 64 taps for each of
+its eight channels. A pass covers ``LANES`` channels, so an instant takes
+ceil(8 / ``LANES``) x 64 cycles of history reads. The engine leaves one cycle
+free on every bank between instants for input writes. All three streams share
+the grid, so the engine has three instants to compute in every grid period of
+75 MHz / 96 kHz = 781.25 cycles.
+
+.. list-table:: Engine load
+   :header-rows: 1
+
+   * - ``LANES``
+     - Read cycles an instant
+     - With the write slot
+     - Cycles a grid period
+     - Share of the period
+   * - 4
+     - 2 x 64 = 128
+     - 129
+     - 3 x 129 = 387
+     - 387 / 781.25 = 49.5 %
+   * - 3
+     - 3 x 64 = 192
+     - 193
+     - 3 x 193 = 579
+     - 579 / 781.25 = 74.1 %
+
+The goal is at most 192 cycles an instant, measured by the testbench's
+workload run as the change of ``ENGINE_CYCLES`` divided by the change of
+``ENGINE_INSTANTS`` and rounded up (figure ``bench_instant_cycles``). With
+four lanes you should read 128 or 129 cycles, depending on how often two
+instants run back to back with a write slot between them. With three lanes the
+same counting gives 192 for an isolated instant and up to 193 when instants run
+back to back, so the three-lane option meets the goal only if instants of
+different streams are rarely back to back. The measured figure is pending the
+workload run.
+
+The input side is light by comparison. Three streams at 125 kS/s write
+3 x 8 x 125,000 = 3,000,000 words a second, one word every 25 cycles, which is
+one word a bank every 100 cycles. With three lanes at least one history bank
+is idle in every cycle.
+
+Clocks, resets and test
+-----------------------
+
+The core domain holds all the logic except the APB slave. The APB clock is
+asynchronous to ``clk``.
+
+.. list-table:: Clock domains
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Contains
+   * - ``clk``
+     - 13.333 ns (75 MHz)
+     - Every unit except ``src_apb``, all eight SRAMs, the core side of the handshake
+   * - ``apb_pclk``
+     - 20.0 ns (50 MHz)
+     - ``src_apb`` and the APB side of the handshake
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - APB request
+     - ``apb_pclk`` to ``clk``
+     - ``sync_2ff``, four-phase handshake
+   * - Acknowledge
+     - ``clk`` to ``apb_pclk``
+     - ``sync_2ff``, four-phase handshake
+   * - Address, write data, read data
+     - Both ways
+     - Held stable by the sender from before the request or acknowledge rises until it falls, so they need no synchronizer
+   * - Core reset state
+     - ``clk`` to ``apb_pclk``
+     - ``sync_2ff``, so that the APB slave can refuse accesses while the core is in reset
+   * - ``rst_n``, ``apb_presetn``
+     - Into their own domains
+     - Asserted asynchronously, released through ``reset_sync`` two cycles after the port rises
+
+The core captures address and data when a request arrives, and drops a
+captured access whose request falls before it is acknowledged. A write is
+performed and acknowledged in one step, so an access either has its full
+effect or none.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+Each reset must be long enough for the other domain to see it through a
+two-flop synchronizer and to respond before the reset ends. A level change is
+seen after at most three cycles of the receiving clock (two stages, plus up to
+one cycle until the first stage samples it).
+
+.. list-table:: Time needed before a reset may end
+   :header-rows: 1
+
+   * - Step
+     - ``rst_n`` alone
+     - ``apb_presetn`` alone
+   * - The other domain sees the reset state or the request fall
+     - 3 ``apb_pclk`` = 60 ns
+     - 3 ``clk`` = 40 ns
+   * - It completes the waiting access with ``apb_pslverr``, or drops the captured access and lowers the acknowledge
+     - 1 ``apb_pclk`` = 20 ns
+     - 1 ``clk`` = 13.3 ns
+   * - Total
+     - 80 ns
+     - 53.3 ns
+
+The minimum low time of either reset is 32 ``clk`` cycles (426.7 ns) and
+8 ``apb_pclk`` cycles (160 ns). It is given in both clocks so that each side
+gets enough edges of its own clock whichever clock is slower. The 32 core
+cycles leave room for the core's access pipeline. After it sees a request
+fall, the core must finish or drop the access within 32 - 3 - 1 = 28 cycles.
+
+On release, the core's ``reset_sync`` lets go two ``clk`` cycles after
+``rst_n`` rises, and the APB slave sees it up to three ``apb_pclk`` cycles
+later, 26.7 + 60 = 86.7 ns in all. That is within the 8 ``apb_pclk`` cycles
+(160 ns) after ``rst_n`` rises in which an access may be served or refused.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Every flip-flop is a scan flip-flop. The chains are stitched by location, one
+clock domain each. There are N = 9 chains, and ``scan_in`` and ``scan_out``
+are 9 bits wide.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Length
+   * - 0 to 7
+     - ``clk``
+     - Core flip-flops / 8, equal to within one
+   * - 8
+     - ``apb_pclk``
+     - Every flip-flop of ``src_apb``
+
+The chain lengths are pending the flip-flop count of the first synthesis. In
+shift mode both clocks run at 50 ns with ``scan_en`` and ``scan_mode`` at 1.
+Register banks with a common enable are clocked through ``clock_gate``, which
+holds ``sky130_fd_sc_hd__sdlclkp``. Its test enable is ``scan_en``, which
+opens the gates during shift. In ``scan_mode`` the reset ports bypass both
+``reset_sync`` instances.
+
+Floorplan
+---------
+
+Size
+~~~~
+
+The core is sized for 45 % utilization, counting standard cells, taps and
+macros.
+
+.. list-table:: Core area
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Area
+   * - Macros
+     - 8 x 683.1 x 416.54 um
+     - 2,276,308 um2 (2.28 mm2)
+   * - Standard cells, estimate
+     - 36,000 cells x 15 um2
+     - 0.54 mm2
+   * - Core at 45 %
+     - (2.28 + 0.54) / 0.45
+     - 6.27 mm2
+   * - Outline at 4:1
+     - 5,000 x 1,250 um
+     - 6.25 mm2
+
+The 15 um2 average cell lies between a NAND2 (3.75 um2) and a scan flip-flop
+with reset (31.28 um2). Taps add about 0.07 mm2 (a 1.25 um2 tap every 28 um of
+row), which brings the provisional outline to 46 %. The outline is fixed at
+RTL freeze from the measured cell and tap area. Coordinates below are for the
+provisional core, with the origin at its south-west corner.
+
+Macros
+~~~~~~
+
+The macros stand in two rows of four that face each other across a channel on
+the centre line of the strip. The core height is taken up as follows:
+
+- 30 um band of standard-cell rows along the south edge
+- south macro row, 416.54 um
+- channel, 1,250 - 2 x 30 - 2 x 416.54 = 356.92 um (357 um)
+- north macro row, 416.54 um
+- 30 um band along the north edge
+
+The bands hold the tie cells of port 1 and the taps. Port 0 of every macro
+faces the channel.
+
+.. list-table:: Macro placement (um)
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left
+     - Upper right
+   * - ``u_hist0``
+     - R0
+     - 240.00, 803.46
+     - 923.10, 1,220.00
+   * - ``u_hist1``
+     - R0
+     - 1,000.00, 803.46
+     - 1,683.10, 1,220.00
+   * - ``u_coef_even``
+     - R0
+     - 2,640.00, 803.46
+     - 3,323.10, 1,220.00
+   * - ``u_frame0``
+     - R0
+     - 3,960.00, 803.46
+     - 4,643.10, 1,220.00
+   * - ``u_hist2``
+     - MX
+     - 240.00, 30.00
+     - 923.10, 446.54
+   * - ``u_hist3``
+     - MX
+     - 1,000.00, 30.00
+     - 1,683.10, 446.54
+   * - ``u_coef_odd``
+     - MX
+     - 2,640.00, 30.00
+     - 3,323.10, 446.54
+   * - ``u_frame1``
+     - MX
+     - 3,960.00, 30.00
+     - 4,643.10, 446.54
+
+Along the strip the macros take 4 x 683.1 = 2,732.4 um of the 5,000 um. The
+remaining 2,267.6 um form the gaps in which the logic is placed.
+
+.. list-table:: Units along the strip
+   :header-rows: 1
+
+   * - x (um)
+     - Between
+     - Units
+   * - 0 to 240
+     - West edge and the history banks
+     - ``src_input``, ``src_steer``, by the sample pins
+   * - 240 to 1,683.1
+     - History banks (76.9 um gap between the two of a row)
+     - Lanes in the channel
+   * - 1,683.1 to 2,640
+     - History and coefficient banks (956.9 um)
+     - ``src_engine``, ``src_rotator`` and lanes, with ``src_apb`` and ``src_regs`` by the south pins
+   * - 2,640 to 3,323.1
+     - Coefficient banks
+     - ``src_coef`` interpolator in the channel
+   * - 3,323.1 to 3,960
+     - Coefficient and frame banks (636.9 um)
+     - ``src_scale``, ``src_assemble``
+   * - 3,960 to 4,643.1
+     - Frame banks
+     - Frame bank read and write ports in the channel
+   * - 4,643.1 to 5,000
+     - Frame banks and the east edge (356.9 um)
+     - ``src_frame_tx``, ``ptp_time`` capture registers
+
+Pins
+~~~~
+
+Signals use met1 to met4. The north edge has no pins.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Groups
+     - Pins
+     - Placement
+   * - West
+     - ``smp0_*``, ``smp1_*``, ``smp2_*``
+     - 3 x 28 = 84
+     - Stream 0 northmost
+   * - East
+     - ``ptp_sync``, ``ptp_time``, ``frm_*``
+     - 106
+     - MAC order, spread between the two bands (about 11 um apart)
+   * - South
+     - APB group, ``clk``, ``rst_n``, ``irq``, ``scan_*``
+     - 87 + 3 + 20 = 110
+     - APB group centred on x = 2,500, the others beside it, all within the gap from x = 1,683.1 to 2,640
+   * - North
+     - none
+     - 0
+     -
+
+The east edge follows the MAC's pin order, from north to south. Buses are
+placed with their most significant bit first.
+
+.. list-table:: East edge, north to south
+   :header-rows: 1
+
+   * - Position
+     - Pins
+   * - 1 to 2
+     - ``ptp_sync[1:0]``
+   * - 3 to 66
+     - ``ptp_time[63:0]``
+   * - 67
+     - ``frm_ready``
+   * - 68
+     - ``frm_valid``
+   * - 69
+     - ``frm_first``
+   * - 70
+     - ``frm_last``
+   * - 71 to 74
+     - ``frm_keep[3:0]``
+   * - 75 to 106
+     - ``frm_data[31:0]``
+
+The flow writes the placed order to the pin-order file that goes with the
+hand-off views (see :doc:`integration`).
+
+Timing budget
+-------------
+
+Every budget below is at the slow corner (``ss_100C_1v60``, RC max) with the
+derates of the long-life grade and a setup uncertainty of 0.4 ns. A
+register-to-register path in the core has 13.333 - 0.4 = 12.933 ns.
+
+Sign-off counts port budgets from the mean clock arrival at the registers.
+That is right when the chip's clock tree absorbs the block's insertion delay. The
+frame outputs are also held to the stricter budget counted from the ``clk``
+port, because the MAC neighbour sees them late by the whole insertion delay
+(up to 4.0 ns) if the chip does not balance the block's clock pin.
+
+.. list-table:: Budgets at the slow corner
+   :header-rows: 1
+
+   * - Path
+     - Arithmetic
+     - Available
+   * - Sample inputs to the first register (west edge)
+     - 13.333 - 5.3 - 0.4
+     - 7.63 ns
+   * - ``ptp_time``, ``ptp_sync`` to the first register (east edge)
+     - 13.333 - 6.0 - 0.4
+     - 6.93 ns
+   * - ``frm_ready`` to the first register (east edge)
+     - 13.333 - 6.0 - 0.4
+     - 6.93 ns
+   * - Register to ``frm_*`` outputs, from the mean arrival
+     - 13.333 - 6.0 - 0.4
+     - 6.93 ns
+   * - Register to ``frm_*`` outputs, from the ``clk`` port
+     - 13.333 - 6.0 - 0.4 - 4.0
+     - 2.93 ns
+   * - Register to ``irq``
+     - 13.333 - 6.0 - 0.4
+     - 6.93 ns
+   * - APB inputs to the first register
+     - 20.0 - 10.0 - 0.4
+     - 9.6 ns
+   * - Register to ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - 20.0 - 10.0 - 0.4
+     - 9.6 ns
+   * - ``scan_in`` to the first register, shift mode
+     - 50.0 - 20.0 - 0.4
+     - 29.6 ns
+   * - Last register to ``scan_out``, shift mode
+     - 50.0 - 20.0 - 0.4
+     - 29.6 ns
+   * - SRAM read data to its capture register
+     - 12.933 - 6.667 - 0.6
+     - 5.67 ns, estimate
+   * - Steering update
+     - One cycle
+     - 12.933 ns
+
+The 2.93 ns of a frame output must cover the clock-to-output of the launching
+flip-flop, the wire and the output buffer. Each ``frm_*`` output is therefore
+driven from its own register placed at the east edge, with no logic after it.
+``frm_ready`` goes only to registers at the east edge.
+
+The APB outputs, ``irq`` and the scan ports have no budget in the locked
+limits. The values in the table (output delay 10.0 ns against ``apb_pclk`` for
+the APB outputs, 6.0 ns against ``clk`` for ``frm_ready`` and ``irq``, and
+20 ns in and out against the 50 ns shift clock for the scan ports) are the
+specification's, and the SDC uses the same numbers. The APB outputs are driven
+from registers of ``src_apb`` by the south pins. Their 9.6 ns is counted from
+the mean arrival of ``apb_pclk``, and the APB tree's own insertion delay comes
+off it if it is counted from the port.
+
+Insertion delay works the other way on the inputs. Counted from the ``clk``
+port, the capture clock arrives later by the insertion delay, so the input
+budgets above are lower bounds for setup. For hold, an input with the locked
+minimum delay of 0.0 ns would have to take longer than the fast-corner
+insertion delay plus 0.05 ns to reach its first register. The block adds no
+such delay to its inputs. It relies on the chip balancing its clock pin, which
+is also how sign-off checks input hold.
+
+The SRAM figure takes the falling edge at half the period and 0.6 ns of skew
+between the macro's clock pin and the capture register. The 5.67 ns must cover
+the macro's delay from the falling edge (0.529 ns typical, 0.62 ns with the
+1.166 derate), the wire to the capture register and its setup time.
+
+The steering update is the designed critical path. In one cycle it adds the
+accumulator, the nominal step and the trim, tests for a wrap at 80 and selects
+the next state. A long path elsewhere is cut in the RTL while placed timing at
+the slow corner is more than 5 % of the period (0.667 ns) short. Scan shift at
+50 ns is a hold problem only.
+
+Clock tree
+----------
+
+The clock enters at mid-south and is distributed by a balanced H-tree along
+the channel. The trunk runs north from the ``clk`` pin to the centre of the
+strip at (2,500, 625) on met4, then branches east and west on met3 to eight tap
+points on the channel's centre line. The taps are 5,000 / 8 = 625 um apart, at
+x = 312.5 + 625 i for i = 0 to 7. Every tap is reached through the same
+buffers and 1,250 + 625 + 312.5 = 2,187.5 um of branch wire. A spine with ribs
+tapped between its repeaters is not used, because each repeater adds a step of
+about 0.6 ns between inner and outer ribs.
+
+Below each tap the tree builder makes the local levels, gated branches
+included, and balances them. Every trunk level above the final buffers is
+routed on met3 and met4 at double width and double spacing (0.6 um and 0.6 um).
+Leaf nets use the default rule.
+
+A ``sky130_fd_sc_hd__clkbuf_16`` at the slow corner reaches the 0.5 ns clock
+transition limit at about 0.32 pF. Its Liberty table gives a rise transition of
+0.294 ns at 0.181 pF and 1.174 ns at 0.792 pF, and interpolation between them
+reaches 0.5 ns at 0.32 pF. This load sets the longest trunk segment that one
+buffer may drive. The wire capacitance is taken as 0.215 fF/um on met3 and
+0.148 fF/um on met4 (the platform's correlated figures for the default rule),
+since the double width adds area capacitance and the double spacing removes
+about as much coupling. The clkbuf_16 input is 0.0075 pF.
+
+.. list-table:: Trunk segments
+   :header-rows: 1
+
+   * - Stage
+     - Driver at
+     - Wire
+     - Load
+   * - Root
+     - ``clk`` pin
+     - about 800 um to the centre, 0.16 pF
+     - 0.16 + 2 x 0.0075 = 0.175 pF
+   * - Trunk 1
+     - Centre, one buffer each way
+     - 1,250 um met3, 0.269 pF
+     - 0.269 + 2 x 0.0075 = 0.284 pF
+   * - Trunk 2
+     - x = 1,250 and 3,750, one buffer each way
+     - 625 um met3, 0.134 pF
+     - 0.134 + 2 x 0.0075 = 0.149 pF
+   * - Tap
+     - x = 625, 1,875, 3,125 and 4,375, one buffer each way
+     - 312.5 um met3, 0.067 pF
+     - about 0.13 pF with the local buffers
+
+Every segment stays under 0.32 pF, and no trunk needs a repeater between
+branch points. The wire resistance is small beside the buffers. A 1,250 um met3 trunk
+at 0.6 um width has 0.047 / 0.6 x 1,250 = 98 ohm, and its Elmore delay is
+98 x (0.269 / 2 + 0.015) pF = 15 ps.
+
+.. list-table:: Insertion delay estimate, slow corner
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Load (pF)
+     - Liberty delay (ns)
+   * - Root
+     - clkbuf_16
+     - 0.175
+     - 0.50
+   * - Trunk 1
+     - clkbuf_16
+     - 0.284
+     - 0.61
+   * - Trunk 2
+     - clkbuf_16
+     - 0.149
+     - 0.47
+   * - Tap
+     - clkbuf_16
+     - 0.13
+     - 0.45
+   * - Local buffer
+     - clkbuf_8
+     - 0.10
+     - 0.49
+   * - Clock gate
+     - sdlclkp_4
+     - 0.08
+     - 0.64
+   * - Sum
+     -
+     -
+     - 3.16
+   * - With the 1.113 late derate
+     -
+     -
+     - 3.52
+
+The delays are rising-edge values from the ``ss_100C_1v60`` Liberty at an input
+transition of 0.3 ns. The estimate of about 3.5 ns leaves 0.5 ns of the 4.0 ns
+insertion target. The skew target is 0.6 ns at every corner. Branches without
+a clock gate are 0.27 to 0.33 ns faster than gated ones, and the tree builder
+balances them below the taps. The insertion delay, skew and clock wiring by
+layer and width are pending the clock tree stage.
+
+Power grid
+----------
+
+The grid joins the chip's. It has these layers:
+
+- met1 rails along the standard-cell rows
+- met4 straps, north-south, across the standard-cell area
+- met5 straps, east-west, which are the chip's and are drawn at the chip's
+  pitch so that they continue beyond the block
+
+The supplies are ``vccd1`` and ``vssd1``. The SRAM supply pins (met4, on the
+macro's edges) join the met5 straps through the macro grid. Until the chip's
+met5 pitch is known, the block uses 1.6 um straps at 27.2 um, with one
+``vccd1`` and one ``vssd1`` strap in each pitch.
+
+IR drop is judged with each rail fed only at the two ends of each met5 strap,
+at the west and east edges, and with 8 mW for each SRAM. The limit is 3 % of
+each rail (54 mV at 1.8 V). This is the block's share, since the chip's drop on
+its own straps adds to it.
+
+The hand estimate below takes the block's power as spread evenly along the
+straps. The standard cells are taken at 1 uW a cell, which is 4.1 fF switched
+per cell and cycle at 1.8 V and 75 MHz.
+
+.. list-table:: Static drop on a met5 strap, estimate
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Value
+   * - Block power
+     - 8 x 8 mW + 36,000 x 1 uW
+     - 100 mW
+   * - Current on each rail
+     - 100 mW / 1.8 V
+     - 55.6 mA
+   * - Straps of each rail
+     - 1,250 / 27.2
+     - 46
+   * - Current of one strap
+     - 55.6 / 46
+     - 1.21 mA
+   * - Resistance of one strap
+     - 0.0285 ohm/sq x 5,000 / 1.6
+     - 89.1 ohm
+   * - Drop at its middle, fed at both ends
+     - 1.21 mA x 89.1 ohm / 8
+     - 13.5 mV (0.75 %)
+
+The sheet resistance is the kit's figure for met5. A strap over the north row
+that carries only the four macros' current (4 x 8 mW / 1.8 V over
+416.54 / 27.2 = 15.3 straps, 1.16 mA each, over the macros' length) drops
+12.2 mV, which is below the even case. The rest of the limit, about 2.25 %
+(40 mV), is left for the met4 straps, the vias, the met1 rails and the SRAM
+rings.
+
+In general the met5 drop is P x 0.0285 x 5,000 x pitch / (8 x 1.8 V x 1,250 x
+width). For 100 mW it stays under half the limit (27 mV) while the chip's met5
+pitch is at most 34 times the strap width. The power figure is pending the
+workload run on the final netlist, and the drop is pending the grid analysis
+of sign-off.
+
+Long-life grade
+---------------
+
+The block closes on a long-life grade of sky130_fd_sc_hd for a 20-year part at
+85 C ambient. The grade is derived from the installed kit and changes only the
+items below.
+
+.. list-table:: Long-life grade
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cell delay derate, slow corner
+     - Late 1.05 x 1.06 = 1.113, early 0.95
+   * - Cell delay derate, typical and fast corners
+     - Late 1.05, early 0.95
+   * - SRAM delay derate, slow corner (typical view only)
+     - Late 1.10 x 1.06 = 1.166, early 0.90
+   * - SRAM delay derate, typical and fast corners
+     - Late 1.10, early 0.90
+   * - Net delay derate, every corner
+     - Late 1.05, early 0.95
+   * - Maximum transition, data nets
+     - 1.0 ns
+   * - Maximum transition, clock nets
+     - 0.5 ns
+   * - Clock trunks
+     - Every level above the final buffers on met3 and met4 at double width and spacing
+
+Every sign-off timing run must show the derates and both transition limits in
+effect. The clock wiring report must list every trunk segment by layer and
+width, and every segment other than pin access must be on met3 or met4 at
+double width. Both are pending the clock tree and routing stages.
+
+.. toctree::
+   :hidden:
+
+   interface
+   datapath
+   microarchitecture
+   integration
+   design_review
