@@ -82,7 +82,11 @@ position::
     dt3     = min(T3_k - 3 t_a, 2^20 - 1)      (thirds of a ns, across seconds)
     target  = (a x 2^40 + dt3 x RATE + GROUP_DELAY + LATENCY x 2^30) mod (80 x 2^40)
 
-A stream with no such sample since its enable has no target.
+A stream has no target when it has no such sample since its enable, or when
+``T3_k - 3 t_a`` is ``2^16`` or more (the newest sample is 21.8 us or more
+before the instant). Its input is then taken as lost. Without this limit the
+target of a stopped stream would run on until n0 aliased to a written place of
+the ring and stale samples were sent as good.
 
 Steering
 --------

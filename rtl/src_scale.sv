@@ -1,0 +1,298 @@
+// Scaling stage
+
+module src_scale #(
+  parameter int LANES = 4
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   desc_load,
+  input  logic [1:0]             desc_stream,
+  input  logic [15:0]            desc_smpcnt,
+  input  logic [1:0]             desc_sync,
+  input  logic                   desc_epoch,
+  input  logic                   desc_missing,
+  input  logic                   desc_old,
+  input  logic                   desc_inaccurate,
+  output logic                   scale_free,
+  input  logic                   tap_last,
+  input  logic [1:0]             tap_pass,
+  input  logic [LANES-1:0][47:0] lane_result,
+  input  logic [2:0]             cfg_test,
+  input  logic [575:0]           cfg_gain,
+  input  logic [767:0]           cfg_offset,
+  output logic                   res_valid,
+  input  logic                   res_ready,
+  output logic [1:0]             res_stream,
+  output logic [2:0]             res_chan,
+  output logic [31:0]            res_value,
+  output logic [31:0]            res_quality,
+  output logic [15:0]            res_smpcnt,
+  output logic [1:0]             res_smpsynch,
+  output logic                   res_epoch,
+  output logic [2:0]             ev_overflow
+);
+
+  localparam logic [11:0] Q_INVALID      = 12'h001;
+  localparam logic [11:0] Q_QUESTIONABLE = 12'h003;
+  localparam logic [11:0] Q_OVERFLOW     = 12'h004;
+  localparam logic [11:0] Q_FAILURE      = 12'h040;
+  localparam logic [11:0] Q_OLD_DATA     = 12'h080;
+  localparam logic [11:0] Q_INACCURATE   = 12'h200;
+  localparam logic [11:0] Q_TEST         = 12'h800;
+
+  // Delay the end of each pass to the cycle in which the lanes hold their sums
+  logic [4:0]      pass_end;
+  logic [4:0][1:0] pass_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_end   <= '0;
+      pass_index <= '0;
+    end else begin
+      pass_end   <= {pass_end[3:0], tap_last};
+      pass_index <= {pass_index[3:0], tap_pass};
+    end
+  end
+
+  // Instant being taken in
+  logic       occupied;
+  logic [3:0] next_chan;
+  logic [7:0] sum_valid;
+  logic [1:0] in_stream;
+  logic [15:0] in_smpcnt;
+  logic [1:0] in_sync;
+  logic       in_epoch;
+  logic       in_missing;
+  logic       in_old;
+  logic       in_inaccurate;
+  logic [47:0] sums [8];
+  logic [7:0] sum_write;
+
+  always_comb begin
+    sum_write = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (pass_end[4] && (int'(pass_index[4]) * LANES + l < 8)) begin
+        sum_write[3'(int'(pass_index[4]) * LANES + l)] = 1'b1;
+      end
+    end
+  end
+
+  // Filter sums, each clocked only when its lane delivers it
+  for (genvar c = 0; c < 8; c++) begin : g_sum
+    localparam int LANE = c % LANES;
+    logic sum_clk;
+
+    clock_gate u_sum_gate (
+      .clk     (clk),
+      .enable  (sum_write[c]),
+      .scan_en (scan_en),
+      .gclk    (sum_clk)
+    );
+
+    logic [47:0] sum_q;
+
+    always_ff @(posedge sum_clk) begin
+      sum_q <= lane_result[LANE];
+    end
+
+    assign sums[c] = sum_q;
+  end
+
+  // Multiplier control
+  logic        multiply_start;
+  logic        multiply_busy;
+  logic        multiply_done;
+  logic [3:0]  multiply_count;
+  logic        chan_invalid;
+
+  assign chan_invalid   = in_missing || in_old;
+  // Old-data instants are computed too, so wait for their sums before freeing the stage
+  assign multiply_start = occupied && !next_chan[3] && !multiply_busy && !multiply_done
+                          && (in_missing || sum_valid[next_chan[2:0]]);
+  assign scale_free     = !occupied;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occupied      <= 1'b0;
+      next_chan     <= '0;
+      sum_valid     <= '0;
+      in_stream     <= '0;
+      in_smpcnt     <= '0;
+      in_sync       <= '0;
+      in_epoch      <= 1'b0;
+      in_missing    <= 1'b0;
+      in_old        <= 1'b0;
+      in_inaccurate <= 1'b0;
+    end else begin
+      sum_valid <= sum_valid | sum_write;
+      if (desc_load) begin
+        occupied      <= 1'b1;
+        next_chan     <= '0;
+        sum_valid     <= '0;
+        in_stream     <= desc_stream;
+        in_smpcnt     <= desc_smpcnt;
+        in_sync       <= desc_sync;
+        in_epoch      <= desc_epoch;
+        in_missing    <= desc_missing;
+        in_old        <= desc_old;
+        in_inaccurate <= desc_inaccurate;
+      end else if (multiply_start) begin
+        next_chan <= next_chan + 4'd1;
+        if (next_chan == 4'd7) begin
+          occupied <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Channel in the multiplier
+  logic [1:0]  mul_stream;
+  logic [2:0]  mul_chan;
+  logic [15:0] mul_smpcnt;
+  logic [1:0]  mul_sync;
+  logic        mul_epoch;
+  logic        mul_missing;
+  logic        mul_old;
+  logic        mul_inaccurate;
+  logic [33:0] mul_operand;
+  logic [24:0] mul_gain;
+  logic [31:0] mul_offset;
+  logic [57:0] mul_product;
+  logic        output_free;
+  logic [4:0]  setting;
+
+  assign setting     = {in_stream, 3'b000} + {2'b00, next_chan[2:0]};
+  assign output_free = !res_valid || res_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      multiply_busy  <= 1'b0;
+      multiply_done  <= 1'b0;
+      multiply_count <= '0;
+    end else begin
+      if (multiply_start) begin
+        multiply_busy  <= !chan_invalid;
+        multiply_done  <= chan_invalid;
+        multiply_count <= 4'd11;
+      end else if (multiply_busy) begin
+        multiply_count <= multiply_count - 4'd1;
+        if (multiply_count == 4'd0) begin
+          multiply_busy <= 1'b0;
+          multiply_done <= 1'b1;
+        end
+      end else if (multiply_done && output_free) begin
+        multiply_done <= 1'b0;
+      end
+    end
+  end
+
+  // One radix-4 Booth digit of the gain a cycle, most significant first
+  logic [57:0] product_next;
+
+  always_comb begin
+    logic [2:0]  digit;
+    logic        negate;
+    logic [57:0] multiple;
+
+    digit  = mul_gain[24:22];
+    negate = digit[2] && !(digit[1] && digit[0]);
+    case (digit)
+      3'b001, 3'b010, 3'b101, 3'b110: multiple = 58'($signed(mul_operand));
+      3'b011, 3'b100:                 multiple = 58'($signed(mul_operand)) << 1;
+      default:                        multiple = '0;
+    endcase
+    product_next = {mul_product[55:0], 1'b0, negate} + (multiple ^ {58{negate}});
+  end
+
+  always_ff @(posedge clk) begin
+    if (multiply_start) begin
+      mul_stream     <= in_stream;
+      mul_chan       <= next_chan[2:0];
+      mul_smpcnt     <= in_smpcnt;
+      mul_sync       <= in_sync;
+      mul_epoch      <= in_epoch;
+      mul_missing    <= in_missing;
+      mul_old        <= in_old;
+      mul_inaccurate <= in_inaccurate;
+      mul_operand    <= sums[next_chan[2:0]][47:14];
+      mul_gain       <= {cfg_gain[24*setting +: 24], 1'b0};
+      mul_offset     <= cfg_offset[32*setting +: 32];
+      mul_product    <= '0;
+    end else if (multiply_busy) begin
+      mul_gain    <= {mul_gain[22:0], 2'b00};
+      mul_product <= product_next;
+    end
+  end
+
+  // Add the offset and saturate to INT32
+  logic signed [42:0] value_wide;
+  logic [31:0]        value;
+  logic               overflow;
+  logic [11:0]        quality;
+
+  always_comb begin
+    value_wide = $signed(mul_product[57:16]) + 43'($signed(mul_offset));
+    overflow   = 1'b0;
+    if (value_wide > 43'sh0_7FFF_FFFF) begin
+      value    = 32'h7FFF_FFFF;
+      overflow = 1'b1;
+    end else if (value_wide < -43'sh0_8000_0000) begin
+      value    = 32'h8000_0000;
+      overflow = 1'b1;
+    end else begin
+      value = value_wide[31:0];
+    end
+
+    quality = '0;
+    if (mul_missing) begin
+      quality = Q_INVALID | Q_FAILURE;
+    end else if (mul_old) begin
+      quality = Q_INVALID | Q_OLD_DATA;
+    end else if (overflow) begin
+      quality = Q_QUESTIONABLE | Q_OVERFLOW;
+    end
+    if (mul_inaccurate) begin
+      quality = quality | Q_INACCURATE;
+      if (!mul_missing && !mul_old) begin
+        quality = quality | Q_QUESTIONABLE;
+      end
+    end
+    if (cfg_test[mul_stream]) begin
+      quality = quality | Q_TEST;
+    end
+  end
+
+  // Hold each result until the assembler takes it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_valid    <= 1'b0;
+      res_stream   <= '0;
+      res_chan     <= '0;
+      res_value    <= '0;
+      res_quality  <= '0;
+      res_smpcnt   <= '0;
+      res_smpsynch <= '0;
+      res_epoch    <= 1'b0;
+      ev_overflow  <= '0;
+    end else begin
+      ev_overflow <= '0;
+      if (multiply_done && output_free) begin
+        res_valid    <= 1'b1;
+        res_stream   <= mul_stream;
+        res_chan     <= mul_chan;
+        res_value    <= (mul_missing || mul_old) ? 32'd0 : value;
+        res_quality  <= {20'd0, quality};
+        res_smpcnt   <= mul_smpcnt;
+        res_smpsynch <= mul_sync;
+        res_epoch    <= mul_epoch;
+        if (overflow && !mul_missing && !mul_old) begin
+          ev_overflow[mul_stream] <= 1'b1;
+        end
+      end else if (res_ready) begin
+        res_valid <= 1'b0;
+      end
+    end
+  end
+
+endmodule
