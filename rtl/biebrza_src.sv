@@ -1,7 +1,7 @@
 // Biebrza-SRC top level
 
 module biebrza_src #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -69,12 +69,11 @@ module src_scale #(
   logic [47:0] sums [8];
   logic [7:0] sum_write;
 
+  // Channel c ends in pass c / LANES. The mask is built bit by bit, because
+  // Yosys's read_slang kept only the first of several indexed writes in a loop.
   always_comb begin
-    sum_write = '0;
-    for (int l = 0; l < LANES; l++) begin
-      if (pass_end[4] && (int'(pass_index[4]) * LANES + l < 8)) begin
-        sum_write[3'(int'(pass_index[4]) * LANES + l)] = 1'b1;
-      end
+    for (int c = 0; c < 8; c++) begin
+      sum_write[c] = pass_end[4] && (int'(pass_index[4]) == c / LANES);
     end
   end
 
