@@ -556,7 +556,7 @@ Where requests meet
    * - Assembler write and sender read on a frame bank
      - The sender reads. The assembler waits.
    * - Instants of two or three streams due in one cycle
-     - Each stream fires its own instant in that cycle. The engine takes waiting instants in stream order 0, 1, 2. The order of frames of different streams on the output is free; within a stream frames follow smpCnt.
+     - Each stream fires its own instant in that cycle. The engine first publishes instants whose deadline has passed, then takes waiting instants, each time in stream order 0, 1, 2. The order of frames of different streams on the output is free; within a stream frames follow smpCnt.
    * - APB access while the core is in reset
      - Completes with ``apb_pslverr``, no effect
    * - Core reset while an APB access waits for the core

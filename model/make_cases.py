@@ -228,6 +228,33 @@ class Case:
                                   signal(channel, timestamp))
             n += 1
 
+    def trail(self, stream, first, begin, last, ppm, lead, signal, skip=()):
+        """Samples that follow the words of a stream driven from first at the same rate.
+
+        Channels 0 to 6 come in the cycles after the leading stream's channel
+        lead - 1, and channel 7 comes in the cycle before channel 0 of the next
+        sample, so that it meets the leading stream's last word of that sample.
+        The first sample starts at or after begin, which leaves room to enable
+        the stream.
+        """
+        period = Fraction(PERIOD) * 10**6 / (10**6 + ppm)
+        n = 0
+        while True:
+            start = first + math.floor(n * period) + lead
+            close = first + math.floor((n + 1) * period) + lead - 1
+            if close >= last:
+                break
+            if start < begin:
+                n += 1
+                continue
+            timestamp = self.run.ptp.at(start)
+            for channel in range(8):
+                if (n, channel) in skip:
+                    continue
+                self.run.add_word(stream, close if channel == 7 else start + channel, channel,
+                                  signal(channel, timestamp))
+            n += 1
+
     # Checks at the end
 
     def finish(self):
@@ -475,8 +502,8 @@ def smpcnt_wrap():
     return case
 
 
-def stop_restart():
-    case = Case("stop_restart", 1_700_000_300, 250_000_000, 124_000)
+def stop_restart(name="stop_restart", stall_start=106, end=128_000, toggles=9):
+    case = Case(name, 1_700_000_300, 250_000_000, end)
     signals = [power_system(41), power_system(42), power_system(43)]
     rates = [-200, 350, 100]
     offsets = [compact(), compact(7), compact(3, 1)]
@@ -490,13 +517,31 @@ def stop_restart():
                skip={(last, c) for c in range(4, 8)})
     case.drive(1, restart + 217, case.end, rates[1], offsets[1], signals[1])
 
-    # Stream 2 loses one word, which breaks its run
-    case.drive(2, 510, case.end, rates[2], offsets[2], signals[2], skip={(74, 5)})
+    # Stream 2 runs at the rate of stream 0 and ends each sample in the cycle of
+    # its last word, so both queue a word for one bank together. Later it loses
+    # channel 6 of 20 samples while their timestamps go on, so its instants wait
+    # past the deadline and expire, one at each later instant. The first expires
+    # once the instants that stream 1 published without computation after its
+    # stop have left the engine.
+    stall = {(n, 6) for n in range(stall_start, stall_start + 20)}
+    case.trail(2, 300, 19_000, case.end, rates[0], 8, signals[2], skip=stall)
 
     configs = [config(0, 2, SVID_17), config(1, 1, SVID_34), config(2, 4, b"RESTART")]
     case.start(configs, kp=3, ki=8, src_mac=GLOBAL_MAC)
+
+    # Change ptp_sync every 16 instants, so that every instant published
+    # without computation differs in smpSynch from the one fired 48 instants later
+    for toggle in range(toggles):
+        case.sync(next_firing(case, 25_000 + 12_500 * toggle) + 390, 1 + toggle % 2)
     case.finish()
     return case
+
+
+def expiry_backlog():
+    # Start the stall of stream 2 while the engine still works through the
+    # instants that stream 1 published without computation, so that stream 2's
+    # expired instants wait behind a backlog longer than a grid period
+    return stop_restart("expiry_backlog", stall_start=74, end=124_000, toggles=8)
 
 
 def timing_spread():
@@ -566,6 +611,7 @@ RUNS = {
     "stop_restart": stop_restart,
     "timing_spread": timing_spread,
     "backpressure": backpressure,
+    "expiry_backlog": expiry_backlog,
 }
 
 

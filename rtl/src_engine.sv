@@ -93,9 +93,17 @@ module src_engine #(
   logic       take;
   logic       take_missing;
 
+  // Expired instants go first. Each stream holds only one, and a backlog of
+  // another stream's instants could otherwise outlast a grid period.
   always_comb begin
     pick = 2'd0;
-    if (candidate[0]) begin
+    if (expired_valid[0]) begin
+      pick = 2'd0;
+    end else if (expired_valid[1]) begin
+      pick = 2'd1;
+    end else if (expired_valid[2]) begin
+      pick = 2'd2;
+    end else if (candidate[0]) begin
       pick = 2'd0;
     end else if (candidate[1]) begin
       pick = 2'd1;

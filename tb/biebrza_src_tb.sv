@@ -870,7 +870,7 @@ module biebrza_src_tb;
   // for one process small enough to compile quickly.
   typedef enum int {
     RUN_NONE, RUN_WORKLOAD, RUN_PTP_STEP, RUN_SMPCNT_WRAP, RUN_STOP_RESTART, RUN_TIMING_SPREAD,
-    RUN_BACKPRESSURE, RUN_APB_CONFIG, RUN_CORE_RESET, RUN_APB_RESET, RUN_BOTH_RESETS, RUN_RESET_SWEEP
+    RUN_BACKPRESSURE, RUN_APB_CONFIG, RUN_CORE_RESET, RUN_APB_RESET, RUN_BOTH_RESETS, RUN_RESET_SWEEP, RUN_EXPIRY_BACKLOG
   } run_t;
 
   run_t run = RUN_NONE;
@@ -887,6 +887,7 @@ module biebrza_src_tb;
       "stop_restart":   run = RUN_STOP_RESTART;
       "timing_spread":  run = RUN_TIMING_SPREAD;
       "backpressure":   run = RUN_BACKPRESSURE;
+      "expiry_backlog": run = RUN_EXPIRY_BACKLOG;
       "apb_config":     run = RUN_APB_CONFIG;
       "core_reset":     run = RUN_CORE_RESET;
       "apb_reset":      run = RUN_APB_RESET;
@@ -932,6 +933,12 @@ module biebrza_src_tb;
   initial begin
     wait (run == RUN_BACKPRESSURE);
     test_backpressure();
+    finish_test();
+  end
+
+  initial begin
+    wait (run == RUN_EXPIRY_BACKLOG);
+    test_expiry_backlog();
     finish_test();
   end
 

@@ -542,6 +542,74 @@
     length_ns = apb_done_ns - apb_setup_ns;
   endtask
 
+  // Frame slots
+  // Streams without samples publish each instant at once, so with NOASDU 1
+  // every enabled stream starts a frame at every instant. frm_ready is held
+  // low from about 350 cycles after the frames of one instant begin, for four
+  // grid periods exactly, so the frames of four instants start while it is
+  // low. Eight of them take the eight slots and the others are dropped.
+  int slot_rounds = 0;
+
+  task automatic fill_every_slot(int streams);
+    int drops_before [3];
+    int frames_before [3];
+    int newest;
+    int kept;
+    int missing;
+    int dropped;
+    logic [31:0] value;
+    longint unsigned deadline;
+    string when;
+    slot_rounds++;
+    when = $sformatf("slot round %0d", slot_rounds);
+
+    // start just after the frames of one instant
+    deadline = cycle + 4000;
+    while (!(frm_valid === 1'b1 && frm_first === 1'b1 && frm_ready) && cycle < deadline)
+      @(posedge clk);
+    wait_cycles(350);
+    if (frame_open || frm_valid === 1'b1)
+      fail($sformatf("%s: frames still being sent 350 cycles after an instant", when));
+    newest = frame_infos[stream_appid(0)][frames_of(0) - 1].smpcnt[0];
+    for (int s = 0; s < streams; s++) begin
+      frames_before[s] = frames_of(s);
+      reg_read(stream_reg(s, SREG_DROPS), value);
+      drops_before[s] = int'(value);
+    end
+
+    // hold frm_ready low for four grid periods
+    frm_ready_mode = READY_LOW;
+    #(3125.0 * period_ns * 1ns);
+    frm_ready_mode = READY_ALWAYS;
+    wait_cycles(1000);
+
+    // the first eight frames of the four instants are sent, the rest dropped
+    kept = 0;
+    missing = 0;
+    for (int k = 1; k <= 4; k++)
+      for (int s = 0; s < streams; s++) begin
+        bit found;
+        found = 1'b0;
+        for (int i = frames_before[s]; i < frames_of(s); i++)
+          if (frame_infos[stream_appid(s)][i].smpcnt[0] == (newest + k) % 48_000)
+            found = 1'b1;
+        if (found)
+          kept++;
+        else
+          missing++;
+      end
+    dropped = 0;
+    for (int s = 0; s < streams; s++) begin
+      reg_read(stream_reg(s, SREG_DROPS), value);
+      dropped += int'(value) - drops_before[s];
+    end
+    $display("core_reset: %s, %0d frames kept and %0d dropped while frm_ready was low", when, kept, dropped);
+    if (kept != 8)
+      fail($sformatf("%s: %0d of the frames that started while frm_ready was low were sent, expected 8", when, kept));
+    if (dropped != missing)
+      fail($sformatf("%s: DROPS counted %0d frames, %0d did not arrive", when, dropped, missing));
+  endtask
+
   // +test=core_reset
   task automatic test_core_reset();
     logic err;
@@ -664,6 +732,25 @@
     wait_frames(1, restart_count[1] + 2, 1000, "restart");
     wait_frames(0, restart_count[0] + 1, 1000, "restart");
     check_frames("restart");
+
+    $display("core_reset: every frame slot taken, twice");
+    reg_write(REG_CTRL, 32'h0);
+    generator_stop(0);
+    while (smp_waiting(0) > 0)
+      @(posedge clk);
+    for (int s = 0; s < 3; s++)
+      stream_setup(s, 1, 12);
+    reg_write(REG_CTRL, 32'h7);
+    frame_gaps_allowed = 1'b1;
+    frames_sequence_restart();
+    for (int s = 0; s < 3; s++)
+      restart_count[s] = frames_of(s);
+    wait_frames(2, restart_count[2] + 2, 4000, "slots");
+    for (int round = 0; round < 2; round++)
+      fill_every_slot(3);
+    check_frames("slots");
+    frame_gaps_allowed = 1'b0;
+    frames_sequence_restart();
 
     $display("core_reset: reset with frames waiting for frm_ready");
     frm_ready_mode = READY_LOW;

@@ -517,6 +517,10 @@
     dp_launch("smpcnt_wrap");
   endtask
 
+  task automatic test_expiry_backlog();
+    dp_launch("expiry_backlog");
+  endtask
+
   task automatic test_stop_restart();
     dp_launch("stop_restart");
   endtask
