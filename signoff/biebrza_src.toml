@@ -1,0 +1,99 @@
+# Biebrza-SRC sign-off configuration
+include = "signoff/biebrza_src.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/sky130hd/biebrza_src/base/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/biebrza_src/base/6_final.odb"
+gds = "build/flow/results/sky130hd/biebrza_src/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAM views of the long-life grade
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+gds = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
+lib = { slow = "build/kit/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", typical = "build/kit/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", fast = "build/kit/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
+
+[[timing.macro_pin]]
+name = ["*/u_macro/addr0*", "*/u_macro/wmask0*", "*/u_macro/addr1*"]
+reason = "The kit's SRAM Liberty limits these inputs to a 0.04 ns transition, which no cell meets. They are held to the SDC's 1.0 ns limit instead."
+
+# Port budgets that the limits leave open
+[[timing.port]]
+name = "frm_ready"
+modes = ["func"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["apb_prdata", "apb_pready", "apb_pslverr"]
+modes = ["func"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_en", "scan_mode", "scan_in"]
+modes = ["func"]
+input_ns = [0.0, 5.3]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func"]
+output_ns = [0.0, 5.3]
+
+# Shift mode keeps the functional port budgets. Both clocks run at 50 ns, so
+# the functional budgets leave the same or more margin than in func mode.
+[[timing.port]]
+name = "smp*"
+modes = ["shift"]
+input_ns = [0.0, 5.3]
+
+[[timing.port]]
+name = ["ptp_*", "frm_ready"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["frm_valid", "frm_data", "frm_keep", "frm_first", "frm_last", "irq"]
+modes = ["shift"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["apb_prdata", "apb_pready", "apb_pslverr"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_en", "scan_mode", "scan_in"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Flip-flops become scan flip-flops after the floorplan and the chains are stitched during placement, so scan_in and scan_out are joined only in the layout."
