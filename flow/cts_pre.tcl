@@ -1,0 +1,4 @@
+# Before the clock tree
+
+source $::env(PROJECT_FLOW)/padding.tcl
+source $::env(PROJECT_FLOW)/htree.tcl

@@ -1,0 +1,147 @@
+# Core clock trunk: a balanced H-tree to eight taps
+#
+# The clock enters at mid-south. A root buffer beside the clk pin drives the
+# trunk north to the centre of the channel. Two buffers there drive the two
+# halves of the strip on met3, one each way. At each quarter point two
+# buffers drive the quarters, one each way, and at the middle of each quarter
+# two tap buffers drive the two eighths of the strip. Every tap is reached
+# through the same four buffers and the same wire length from the root, and
+# the positions are fractions of the core's width, as the Clock tree section
+# of the specification gives them. The sinks of the clk net are moved to the
+# tap of their eighth, and the tree builder makes the local levels below each
+# tap, and below every clock gate, from the list of nets that this script
+# gives it in CTS_ARGS.
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set trunk_master_name sky130_fd_sc_hd__clkbuf_16
+set trunk_master [[ord::get_db] findMaster $trunk_master_name]
+if {$trunk_master eq "NULL"} {
+    utl::error FLW 601 "no master $trunk_master_name"
+}
+
+proc htree_um {value} {
+    return [ord::microns_to_dbu $value]
+}
+
+# Find the clock nets
+set clk_port [$block findBTerm clk]
+set apb_port [$block findBTerm apb_pclk]
+if {$clk_port eq "NULL" || $apb_port eq "NULL"} {
+    utl::error FLW 602 "the clock ports clk and apb_pclk are missing"
+}
+set clk_net [$clk_port getNet]
+set apb_net [$apb_port getNet]
+
+# Place a trunk buffer, its output on a new clock net
+proc htree_buffer {name x y} {
+    set block [ord::get_db_block]
+    set trunk_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+    set inst [odb::dbInst_create $block $trunk_master $name]
+    set width [$trunk_master getWidth]
+    set height [$trunk_master getHeight]
+    $inst setOrient R0
+    $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    return $inst
+}
+
+proc htree_drive {driver loads} {
+    set net [[$driver findITerm X] getNet]
+    foreach load $loads {
+        [$load findITerm A] connect $net
+    }
+}
+
+# Geometry of the strip
+set x0 [$core xMin]
+set width [$core dx]
+set y_mid [expr {([$core yMin] + [$core yMax]) / 2}]
+set pin_box [$clk_port getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set root_y [expr {[$core yMin] + [htree_um 12.0]}]
+
+# Collect the sinks of the clk net before it is cut
+set sinks {}
+foreach iterm [$clk_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        utl::error FLW 606 "[[$iterm getInst] getName] drives the clk net: the port must drive it alone"
+    }
+    lappend sinks $iterm
+}
+if {[llength $sinks] < 1000} {
+    utl::error FLW 603 "the clk net has only [llength $sinks] sinks: it is buffered already or misnamed"
+}
+
+# Build the tree
+set root [htree_buffer clk_trunk_root $pin_x $root_y]
+set half {}
+foreach side {0 1} {
+    lappend half [htree_buffer clk_trunk_half_$side [expr {$x0 + $width / 2}] $y_mid]
+}
+set quarter {}
+foreach q {0 1 2 3} {
+    # Quarter points at 1/4 and 3/4 of the strip, two buffers at each
+    set x [expr {$x0 + $width * (1 + 2 * ($q / 2)) / 4}]
+    lappend quarter [htree_buffer clk_trunk_quarter_$q $x $y_mid]
+}
+set taps {}
+foreach t {0 1 2 3 4 5 6 7} {
+    # Middle of each quarter, two buffers at each
+    set x [expr {$x0 + $width * (2 * ($t / 2) + 1) / 8}]
+    lappend taps [htree_buffer clk_tap_$t $x $y_mid]
+}
+
+# Each half drives the two quarter buffers at its quarter point, each
+# quarter buffer the two tap buffers in the middle of its quarter
+htree_drive $root $half
+htree_drive [lindex $half 0] [lrange $quarter 0 1]
+htree_drive [lindex $half 1] [lrange $quarter 2 3]
+foreach q {0 1 2 3} {
+    htree_drive [lindex $quarter $q] [lrange $taps [expr {2 * $q}] [expr {2 * $q + 1}]]
+}
+
+# Move each sink to the tap of its eighth of the strip
+set counts {0 0 0 0 0 0 0 0}
+foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set eighth [expr {int(8.0 * ($centre - $x0) / $width)}]
+    set eighth [expr {min(7, max(0, $eighth))}]
+    $iterm disconnect
+    $iterm connect [[[lindex $taps $eighth] findITerm X] getNet]
+    lset counts $eighth [expr {[lindex $counts $eighth] + 1}]
+}
+[$root findITerm A] connect $clk_net
+utl::info FLW 604 "H-tree: root, 2 half, 4 quarter and 8 tap buffers; sinks by tap: $counts"
+
+# Nets for the tree builder: the taps, the clock gates' outputs and the APB clock
+set clock_nets {}
+foreach tap $taps {
+    lappend clock_nets [[[$tap findITerm X] getNet] getName]
+}
+set gates 0
+foreach inst [$block getInsts] {
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net ne "NULL"} {
+            # The tree builder cannot find nets whose names hold escaped
+            # brackets, so gated clock nets get plain names.
+            $net rename clk_gated_$gates
+            lappend clock_nets [$net getName]
+            incr gates
+        }
+    }
+}
+lappend clock_nets [$apb_net getName]
+utl::info FLW 605 "tree builder nets: 8 taps, $gates clock gate outputs, [$apb_net getName]"
+
+set ::env(CTS_ARGS) [list -clk_nets $clock_nets \
+    -sink_clustering_enable \
+    -repair_clock_nets \
+    -apply_ndr none \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -root_buf sky130_fd_sc_hd__clkbuf_16]

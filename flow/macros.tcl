@@ -1,0 +1,88 @@
+# SRAM placement
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+set core_width [expr {[ord::dbu_to_microns [$core xMax]] - $core_x}]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+set band $::env(FLOORPLAN_EDGE_BAND)
+
+# Columns and rows of the floorplan
+# Columns are given on the 5,000 um provisional core. The two history columns
+# keep their places by the sample pins, and the columns east of them move
+# with the core's width. The north row faces port 0 south (R0), the south row
+# faces it north (MX).
+set columns {u_hist0 240 u_hist1 1000 u_coef_even 2640 u_frame0 3960
+             u_hist2 240 u_hist3 1000 u_coef_odd 2640 u_frame1 3960}
+set north_row {u_hist0 u_hist1 u_coef_even u_frame0}
+set west_end 1683.1
+
+# Set a macro's top edge 0.8 um above a multiple of 6.9 um
+# Global routing cells are 6.9 um (15 met2 pitches) from the die origin, and
+# SRAM edges at this offset route where others overflowed.
+proc grid_top {nominal} {
+    set base [expr {floor($nominal / 6.9) * 6.9 + 0.8}]
+    set choices [list [expr {$base - 6.9}] $base [expr {$base + 6.9}]]
+    set best [lindex $choices 0]
+    foreach top $choices {
+        if {abs($top - $nominal) < abs($best - $nominal)} {
+            set best $top
+        }
+    }
+    return $best
+}
+
+# Find the SRAMs by master type
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+if {[llength $macros] != 8} {
+    utl::error FLW 511 "expected 8 SRAMs, found [llength $macros]"
+}
+
+foreach inst $macros {
+    set name [$inst getName]
+    if {![regexp {^(u_[a-z_0-9]+?)[./]} $name -> wrapper] || ![dict exists $columns $wrapper]} {
+        utl::error FLW 512 "SRAM $name has no place in the floorplan"
+    }
+    set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+    set column [dict get $columns $wrapper]
+    if {$column > $west_end} {
+        set column [expr {$west_end + ($column - $west_end) * ($core_width - $west_end) / (5000.0 - $west_end)}]
+    }
+    set x [expr {$core_x + round($column / $site_width) * $site_width}]
+    if {$wrapper in $north_row} {
+        set orientation R0
+        set y [expr {[grid_top [expr {$core_top - $band}]] - $height}]
+    } else {
+        set orientation MX
+        set y [expr {[grid_top [expr {$core_y + $band + $height}]] - $height}]
+    }
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    utl::info FLW 513 [format "%s at (%.3f, %.3f) %s" $name $x $y $orientation]
+}
+
+# Keep logic out of the narrow gaps between neighbouring SRAMs
+# The placer fills such gaps, and global routing then overflows at their
+# mouths. Soft blockages leave them to buffers.
+foreach inst $macros {
+    set box [$inst getBBox]
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {[$other_box xMin] <= [$box xMax] || [$other_box yMin] != [$box yMin]} {
+            continue
+        }
+        set gap [ord::dbu_to_microns [expr {[$other_box xMin] - [$box xMax]}]]
+        if {$gap < 200.0} {
+            set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] [$other_box xMin] [$box yMax]]
+            $blockage setSoft
+            utl::info FLW 514 [format "soft blockage of %.1f um between %s and %s" $gap [$inst getName] [$other getName]]
+        }
+    }
+}

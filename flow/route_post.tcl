@@ -1,0 +1,10 @@
+# After global routing: antenna repair
+
+# The SRAM views carry antenna gate areas from the grade, so nets into them
+# are repaired too. A ratio margin of 30% leaves room for detailed routing,
+# which makes wires longer than their global routes.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+estimate_parasitics -global_routing
+write_guides $::env(RESULTS_DIR)/route.guide
