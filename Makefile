@@ -1,0 +1,207 @@
+# Biebrza-SRC build
+
+NUM_CORES ?= 6
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+KIT := build/kit
+FLOW_WORK := $(CURDIR)/build/flow
+RESULTS := build/flow/results/sky130hd/biebrza_src/base
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
+
+RTL := $(wildcard rtl/*.sv)
+SDC := $(wildcard constraints/*.sdc)
+
+.PHONY: all ci test-model bench signoff-ci kit synth floorplan place cts grt route final check-floorplan check-floorplan-bad \
+	check-placed-bad check-place-timing check-place-timing-bad early report-place scan-sim scan-sim-bad clean-flow
+
+all: place report-place
+
+# Continuous integration: model, bench and mutants, the flow through
+# placement, the project's own checks and their bad-input cases, the scan
+# shift simulation, and the early sign-off checks on the placed database
+ci:
+	$(MAKE) test-model
+	$(MAKE) signoff-ci
+	$(MAKE) place
+	$(MAKE) report-place check-place-timing check-place-timing-bad
+	$(MAKE) check-floorplan check-floorplan-bad check-placed-bad
+	$(MAKE) scan-sim scan-sim-bad
+	$(MAKE) early
+
+# Reference model self-test, and the committed cases equal to what the
+# model generates now
+test-model:
+	python3 -m pytest -q model/test_model.py
+	rm -rf build/cases && mkdir -p build
+	python3 model/make_cases.py --out build/cases > /dev/null
+	for run in $$(ls build/cases); do diff -r build/cases/$$run tests/cases/$$run || exit 1; done
+	@echo "test-model: the committed cases equal the model's output"
+
+# Testbench on the RTL
+bench:
+	signoff run signoff/biebrza_src.toml --only lock,design,bench --out build/signoff_bench
+
+# Testbench and mutants
+signoff-ci:
+	signoff run signoff/biebrza_src.toml --only lock,design,bench,mutants --out build/signoff_ci
+
+# Each stage reruns when the content of its inputs changes. flow/stamp.py
+# keeps a digest of them in build/stamps/, rewritten only on a change, so a
+# new checkout with new file dates reuses the results in build/.
+STAMPS := build/stamps
+STAMP = python3 flow/stamp.py
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/kit.sum: FORCE
+	@$(STAMP) $@ flow/derive_grade.py
+
+$(STAMPS)/synth.sum: FORCE
+	@$(STAMP) $@ $(RTL) $(SDC) design.json flow/config.mk
+
+$(STAMPS)/floorplan.sum: FORCE
+	@$(STAMP) $@ $(FLOORPLAN_HOOKS) flow/config.mk
+
+$(STAMPS)/place.sum: FORCE
+	@$(STAMP) $@ $(PLACE_HOOKS) flow/config.mk
+
+$(STAMPS)/cts.sum: FORCE
+	@$(STAMP) $@ $(CTS_HOOKS) flow/config.mk
+
+$(STAMPS)/grt.sum: FORCE
+	@$(STAMP) $@ $(GRT_HOOKS) flow/config.mk
+
+$(STAMPS)/route.sum: FORCE
+	@$(STAMP) $@ flow/config.mk
+
+# Long-life grade
+kit: $(KIT)/SOURCES
+
+$(KIT)/SOURCES: $(STAMPS)/kit.sum
+	python3 flow/derive_grade.py --out $(KIT)
+
+# Synthesis
+synth: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_synth.odb: $(KIT)/SOURCES $(STAMPS)/synth.sum
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# Floorplan, SRAMs, pins, scan flip-flops, taps and power grid
+FLOORPLAN_HOOKS := flow/floorplan_size.tcl flow/pins.tcl flow/scan.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sum
+	$(ORFS) do-floorplan
+
+# Global and detailed placement
+PLACE_HOOKS := flow/padding.tcl flow/supplies.tcl flow/scan_stitch.tcl
+
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sum
+	$(ORFS) do-place
+
+# Clock tree: the H-tree trunk, the local levels and timing repair
+CTS_HOOKS := flow/cts_pre.tcl flow/htree.tcl flow/cts_post.tcl flow/padding.tcl
+
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sum
+	$(ORFS) do-cts
+
+# Global routing, repair and antenna repair
+GRT_HOOKS := flow/route_pre.tcl flow/route_post.tcl flow/padding.tcl
+
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sum
+	$(ORFS) do-grt
+
+# Detailed routing and filler cells
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sum
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill, final report, netlist and GDS
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+
+# Placed timing at the slow corner and a picture of the layout
+LEFS := $(KIT)/sky130hd/lef/sky130_fd_sc_hd.tlef $(KIT)/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	$(KIT)/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+report-place: $(RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
+	klayout -zz -r flow/place_image.py -rd def_file=$(FLOW_WORK)/reports/3_place.def \
+		-rd image=$(FLOW_WORK)/reports/3_place.png -rd lefs="$(abspath $(LEFS))"
+
+# Floorplan, scan and constraint checks of the placed design
+check-floorplan: $(RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_func CHECK_MODE=func
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_shift CHECK_MODE=shift
+
+# Floorplan check on a copy with a moved SRAM and swapped pins, which must fail
+BAD_ODB := $(FLOW_WORK)/tests/floorplan_bad.odb
+
+check-floorplan-bad: $(RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/floorplan_bad/corrupt.tcl RUN_LOG_NAME_STEM=corrupt BAD_ODB=$(BAD_ODB)
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
+		PLACED_ODB=$(BAD_ODB) > $(FLOW_WORK)/tests/check_floorplan_bad.log 2>&1
+	grep "FAIL: u_coef_even.* x " $(FLOW_WORK)/tests/check_floorplan_bad.log
+	grep "FAIL: east edge order differs" $(FLOW_WORK)/tests/check_floorplan_bad.log
+	grep "FAIL: chain 2 breaks after" $(FLOW_WORK)/tests/check_floorplan_bad.log
+	@echo "check-floorplan-bad: the check failed on both faults, as it must"
+
+# Constraint check with a query that matches nothing, which must fail
+check-placed-bad: $(RESULTS)/3_place.odb
+	mkdir -p $(FLOW_WORK)/tests
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_bad \
+		CHECK_SDC=tests/cases/constraints_bad/bad.sdc > $(FLOW_WORK)/tests/check_placed_bad.log 2>&1
+	grep "FAIL: tests/cases/constraints_bad/bad.sdc: get_ports smp3_valid matches nothing" $(FLOW_WORK)/tests/check_placed_bad.log
+	@echo "check-placed-bad: the check failed on the unmatched query, as it must"
+
+# Placed timing within 5% of the period at the slow corner
+check-place-timing:
+	python3 flow/place_timing_gate.py $(FLOW_WORK)/reports/place_timing.rpt
+
+check-place-timing-bad:
+	! python3 flow/place_timing_gate.py tests/cases/place_timing_bad/place_timing.rpt
+	! python3 flow/place_timing_gate.py tests/cases/place_timing_bad/no_wns.rpt
+	@echo "check-place-timing-bad: the gate failed on both bad reports, as it must"
+
+# Scan shift simulation through every chain of a placed or routed database
+SCAN_ODB ?= $(RESULTS)/3_place.odb
+SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
+SCAN_WORK ?= build/scan_sim
+SCAN_NETLIST := $(SCAN_WORK)/$(basename $(notdir $(SCAN_ODB))).v
+
+$(SCAN_NETLIST): $(SCAN_ODB) flow/scan_netlist.tcl
+	mkdir -p $(SCAN_WORK)
+	SCAN_ODB=$(SCAN_ODB) SCAN_NETLIST=$@ openroad -no_init -exit -threads 4 flow/scan_netlist.tcl
+
+scan-sim: $(SCAN_NETLIST)
+	python3 flow/scan_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(SCAN_WORK)/good
+
+# Scan shift simulation of a copy with chain 3 one flip-flop short, which must fail
+scan-sim-bad: $(SCAN_NETLIST)
+	python3 tests/cases/scan_broken/shorten_chain.py $(SCAN_NETLIST) $(SCAN_CHAINS) 3 $(SCAN_WORK)/broken.v
+	! python3 flow/scan_sim.py --netlist $(SCAN_WORK)/broken.v --chains $(SCAN_CHAINS) \
+		--out $(SCAN_WORK)/broken > $(SCAN_WORK)/broken.log 2>&1
+	grep "scan_shift: chain 3 length [0-9]* FAIL" $(SCAN_WORK)/broken.log
+	@echo "scan-sim-bad: the simulation failed on the shortened chain, as it must"
+
+# Sign-off's early checks on the placed database
+early: $(RESULTS)/3_place.odb
+	signoff run signoff/biebrza_src.toml -j $(NUM_CORES) --early $(RESULTS)/3_place.odb --out build/signoff_early
+
+clean-flow:
+	rm -rf $(FLOW_WORK)
