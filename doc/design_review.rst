@@ -6,7 +6,9 @@ the changes that followed were reviewed in the same way. Each finding was shown
 with a concrete failing case, and the plan was changed to remove it. The tables
 give the failing case, its severity, the fix, and the run that covers it. A run
 name in the last column is a testbench run (``+test=NAME``). A row is closed
-once its run passes in sign-off. None has passed yet, and every row is open.
+once its run passes in sign-off. The testbench rows passed in the sign-off
+bench run of commit ``5a1e4f9`` (all twelve runs, with the mutants); the rows
+that need the clock tree are open.
 
 First review
 ------------
@@ -24,32 +26,32 @@ First review
      - smpCnt counted the instants of a whole second, 0 to 95,999, but the field is INT16U. Instant 65,536 (682.67 ms after PPS) went out as 0, and 30,464 counts repeated every second.
      - Serious
      - smpCnt counts 0 to 47,999 and is 0 at every PPS edge and every half second.
-     - ``smpcnt_wrap``: the count across the half second and across PPS, and a two-octet field in every ASDU. Pending.
+     - ``smpcnt_wrap``: the count across the half second and across PPS, and a two-octet field in every ASDU. Passed.
    * - R2
      - Channel 0 of a sample was timestamped at t and its instant issued at t + 100 cycles. The second pass read channel 7 at t + 228 cycles, but channel 7 may arrive as late as t + 525 cycles, so the lanes read the word of sample n - 80.
      - Serious
      - An instant is issued only once all eight channels of the newest sample in its window are written to their banks.
-     - ``timing_spread``: channels spread over the whole input period, frames compared with the model word for word. Pending.
+     - ``timing_spread``: channels spread over the whole input period, frames compared with the model word for word. Passed.
    * - R3
      - The loop placed the accumulator at the instant's own arrival position, ignoring the prototype's group delay of 1023.5 / 32 = 31.98 input samples (255.8 us). A 50 Hz sine crossing zero at PPS went out at smpCnt 0 as -0.080 of peak (-4.6 degrees).
      - Serious
      - The set point adds the group delay and the decimator latency (``LATENCY``). Instants are computed about 33 input periods late, with the oldest tap about 66 samples back in the 80-sample ring.
-     - ``timing_spread``: a sine aligned to PPS crosses zero at smpCnt 0, and the placement is compared with the model. Pending.
+     - ``timing_spread``: a sine aligned to PPS crosses zero at smpCnt 0, and the placement is compared with the model. Passed.
    * - R4
      - A stream restarted 40 samples out of place drove the net step to -0.4 samples. With the accumulator at 0.2, the one-cycle sum wrapped to 255.8, the select took 175.8, and the tap addresses left the ring.
      - Moderate
      - The trim is clamped so that the net step stays between 0.5 and 2.5 samples, outside the one-cycle path. An error of more than two samples reloads the accumulator from the timestamp position.
-     - ``stop_restart`` (restart out of place) and ``timing_spread`` (rate offset of 1 %). The check that the accumulator's integer part stays below 80 must be an assertion in the RTL, since the testbench does not look inside the design. Pending.
+     - ``stop_restart`` (restart out of place) and ``timing_spread`` (rate offset of 1 %). Both passed. The check that the accumulator's integer part stays below 80, an assertion inside the RTL, is not written yet: open.
    * - R5
      - An APB coefficient write waited up to 193 core cycles for a free slot. An APB reset of four ``apb_pclk`` cycles let the next access raise the request again with new address and data, and the core performed one write and acknowledged the other. A gain write was lost and reported OKAY.
      - Moderate
      - The core captures address and data when the request arrives and drops an access whose request falls before it is acknowledged. The minimum APB reset lets the core see the request fall.
-     - ``apb_reset``: reset at every cycle of a pending coefficient write and of a register write, then an access in the first cycle after it. Pending.
+     - ``apb_reset``: reset at every cycle of a pending coefficient write and of a register write, then an access in the first cycle after it. Passed.
    * - R6
      - The coefficient banks are full (1,024 of 1,024 words) and hold no second set. A reload while streams run took about 256 us and paired old even phases with new odd phases in one interpolation, sent with good quality.
      - Moderate
      - Coefficients can be written only while every stream is disabled. A write while a stream is enabled completes with ``apb_pslverr`` and has no effect.
-     - ``apb_config``: coefficient write with a stream enabled gives ``apb_pslverr`` and leaves the bank unchanged. Pending.
+     - ``apb_config``: coefficient write with a stream enabled gives ``apb_pslverr`` and leaves the bank unchanged. Passed.
    * - R7
      - A buffered spine with ribs tapped between its repeaters gave the outer ribs one stage more than the inner ones, about 0.63 ns (0.70 ns derated) at the slow corner, plus 0.27 to 0.33 ns between gated and ungated branches, against a skew target of 0.6 ns.
      - Moderate
@@ -72,29 +74,47 @@ Second review
      - When one stream's samples stopped, its instants waited for ever, and because the engine takes instants in order they could hold up the other streams.
      - Serious
      - After ``WAIT_LIMIT`` (48) later instants of the stream have fired, its oldest waiting instant is published without computation, marked invalid and failure. The other streams carry on.
-     - ``stop_restart``. Pending.
+     - ``stop_restart`` and ``expiry_backlog`` (an expired instant behind another stream's backlog). Passed.
    * - S2
      - After start-up or a break in the input, an instant could read history places that had not been written since the run began and still go out with good quality.
      - Serious
      - An instant is valid only when the run at its newest sample holds at least 64 complete samples. Otherwise it is sent invalid with oldData and all values 0.
-     - ``stop_restart`` and the start-up of ``workload``. Pending.
+     - ``stop_restart`` and the start-up of ``workload``. Passed.
    * - S3
      - The plan gave no outcome for a new frame when all eight frame slots are in use.
      - Moderate
      - The whole frame is dropped, ``DROPS`` counts it and ``IRQ_STATUS.DROP`` is set. The engine does not stall and no queued frame is changed.
-     - ``backpressure``: ``frm_ready`` held low until the slots run out. Pending.
+     - ``backpressure``: ``frm_ready`` held low until the slots run out. Passed.
    * - S4
      - A step of PTP time either stopped the grid (a step back) or left thousands of overdue instants to be computed (a step forward).
      - Serious
      - The grid restarts at the first instant at or after the new time. Waiting instants are discarded, every enabled stream reloads and ``IRQ_STATUS.TIME_STEP`` is set.
-     - ``ptp_step``: steps forward and back. Pending.
+     - ``ptp_step``: steps forward and back. Passed.
    * - S5
      - A core reset asserted during a coefficient write can corrupt a word of the bank other than the one being written.
      - Moderate
      - Every core reset clears ``COEF_COUNT``. Streams can be enabled only after all 1,024 words are written again in order from word 0.
-     - ``core_reset``: reset during a coefficient write, then enable refused until the banks are reloaded. Pending.
+     - ``core_reset``: reset during a coefficient write, then enable refused until the banks are reloaded. Passed.
    * - S6
      - The frame output budget of 6.93 ns left out the clock insertion delay. With the launching clock up to 4.0 ns late at the output registers, the MAC saw the words too late.
      - Serious
      - The budget is 13.333 - 6.0 - 0.4 - 4.0 = 2.93 ns counted from the ``clk`` port. Each ``frm_*`` output comes from its own register at the east edge.
      - Timing check after the clock tree. Pending, clock tree stage.
+
+Faults found later
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A stream holds one expired instant at a time. A backlog of another stream's waiting instants held the engine long enough for the stream's next instant to expire as well, which overwrote the first, and one ASDU (stream 2, smpCnt 24052) was never sent. Found while writing a test for a mutant that had survived.
+     - Serious
+     - The engine takes expired instants of every stream ahead of waiting ones.
+     - ``expiry_backlog``. Passed.

@@ -170,8 +170,10 @@ four lanes you should read 128 or 129 cycles, depending on how often two
 instants run back to back with a write slot between them. With three lanes the
 same counting gives 192 for an isolated instant and up to 193 when instants run
 back to back, so the three-lane option meets the goal only if instants of
-different streams are rarely back to back. The measured figure is pending the
-workload run.
+different streams are rarely back to back. The block is built with
+``LANES`` = 3, and the workload run of the sign-off bench at commit
+``5a1e4f9`` printed ``FIGURE instant_cycles 192``. The run record First
+synthesis and the lane count gives the decision.
 
 The input side is light by comparison. Three streams at 125 kS/s write
 3 x 8 x 125,000 = 3,000,000 words a second, one word every 25 cycles, which is

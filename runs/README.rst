@@ -1,0 +1,85 @@
+Runs
+====
+
+One row for each run that decided something, failed ones too. Slack and TNS
+are setup at ss_100C_1v60 with the derates and 0.4 ns of uncertainty; hold is
+at ff_n40C_1v95. A dash means that the stage of the run does not give the
+figure. Area is the design area that OpenROAD reports (cells and SRAMs), and
+the core area in brackets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (mm2)
+     - Record
+   * - 001
+     - ``c749f3d``
+     - synthesis, ``LANES`` = 4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3.00
+     - First synthesis and the lane count
+   * - 002
+     - ``e39f622``
+     - synthesis, ``LANES`` = 3
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Three lanes: synthesis and a fault in the scaling stage
+   * - 003
+     - ``e39f622``
+     - detailed placement, ideal clock
+     - +0.255
+     - 0
+     - -
+     - -
+     - -
+     - 3.217 (7.01)
+     - First placement, three lanes
+   * - 004
+     - ``e39f622``
+     - sign-off bench, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Mutant survivors and the expired-instant order
+   * - 005
+     - ``5a1e4f9``
+     - detailed placement, ideal clock
+     - +0.203
+     - 0
+     - -
+     - -
+     - -
+     - 3.220 (7.02)
+     - Placement of the current RTL
+   * - 006
+     - ``5a1e4f9``
+     - scan chains stitched on run 005's global placement, placement repeated
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Scan chains stitched by location
+
+The records are the files ``NNN_*.rst`` in this folder. ``placed.png`` is the
+picture of run 005, written by ``make report-place`` (``flow/place_image.py``).
