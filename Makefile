@@ -15,13 +15,15 @@ RTL := $(wildcard rtl/*.sv)
 SDC := $(wildcard constraints/*.sdc)
 
 .PHONY: all ci test-model bench signoff-ci kit synth floorplan place cts grt route final check-floorplan check-floorplan-bad \
-	check-placed-bad check-place-timing check-place-timing-bad early report-place scan-sim scan-sim-bad clean-flow
+	check-placed-bad check-place-timing check-place-timing-bad early report-place scan-sim scan-sim-bad check-clock check-clock-bad clock-wiring clock-wiring-bad \
+	check-utilization check-utilization-bad xcheck xcheck-bad clean-flow
 
 all: place report-place
 
 # Continuous integration: model, bench and mutants, the flow through
 # placement, the project's own checks and their bad-input cases, the scan
-# shift simulation, and the early sign-off checks on the placed database
+# shift simulation, the four-state reset simulation, and the early sign-off
+# checks on the placed database
 ci:
 	$(MAKE) test-model
 	$(MAKE) signoff-ci
@@ -29,6 +31,7 @@ ci:
 	$(MAKE) report-place check-place-timing check-place-timing-bad
 	$(MAKE) check-floorplan check-floorplan-bad check-placed-bad
 	$(MAKE) scan-sim scan-sim-bad
+	$(MAKE) xcheck xcheck-bad clock-wiring-bad check-utilization-bad
 	$(MAKE) early
 
 # Reference model self-test, and the committed cases equal to what the
@@ -198,6 +201,79 @@ scan-sim-bad: $(SCAN_NETLIST)
 		--out $(SCAN_WORK)/broken > $(SCAN_WORK)/broken.log 2>&1
 	grep "scan_shift: chain 3 length [0-9]* FAIL" $(SCAN_WORK)/broken.log
 	@echo "scan-sim-bad: the simulation failed on the shortened chain, as it must"
+
+# Project checks of the routed design
+CHECKS := build/checks
+OPENROAD_CHECK := openroad -no_splash -exit -threads 4
+FINAL_ODB ?= $(RESULTS)/6_final.odb
+FINAL_SPEF ?= $(RESULTS)/6_final.spef
+CTS_ODB ?= $(RESULTS)/4_cts.odb
+FLOORPLAN_ODB ?= $(RESULTS)/2_floorplan.odb
+
+# Clock insertion delay, skew and slew at every corner, in both modes
+check-clock: $(FINAL_ODB)
+	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(wildcard $(FINAL_SPEF)) CLOCK_LOG_DIR=$(CHECKS)/clock \
+		$(OPENROAD_CHECK) flow/check_clock.tcl
+
+# Clock check on a tree with a weak leaf buffer and a delayed sink, which must fail
+check-clock-bad: $(CTS_ODB)
+	mkdir -p $(CHECKS)/tests
+	CLOCK_ODB=$(CTS_ODB) BAD_ODB=$(CHECKS)/tests/clock_bad.odb $(OPENROAD_CHECK) tests/cases/clock_bad/corrupt.tcl \
+		> $(CHECKS)/tests/clock_bad_corrupt.log
+	grep "^corrupt:" $(CHECKS)/tests/clock_bad_corrupt.log
+	! CLOCK_ODB=$(CHECKS)/tests/clock_bad.odb CLOCK_CORNERS=ss_100C_1v60 CLOCK_MODES=func \
+		CLOCK_LOG_DIR=$(CHECKS)/tests/clock_bad $(OPENROAD_CHECK) flow/check_clock.tcl \
+		> $(CHECKS)/tests/check_clock_bad.log 2>&1
+	sink=$$(sed -n 's/^corrupt: delayed sink //p' $(CHECKS)/tests/clock_bad_corrupt.log); \
+	buffer=$$(sed -n 's/^corrupt: weak buffer //p' $(CHECKS)/tests/clock_bad_corrupt.log); \
+	grep -F "FAIL: ss_100C_1v60 func: skew" $(CHECKS)/tests/check_clock_bad.log | grep -F "ns at $$sink, limit" && \
+	grep -F "FAIL: ss_100C_1v60 func: slew" $(CHECKS)/tests/check_clock_bad.log | grep -F "driven by $$buffer ("
+	@echo "check-clock-bad: the check failed on skew and slew, as it must"
+
+# Clock wiring by layer and width, and the trunk rule
+clock-wiring: $(FINAL_ODB)
+	WIRING_ODB=$(FINAL_ODB) TRUNK_DRIVERS='clk_trunk_*' WIRING_REPORT=$(CHECKS)/clock_wiring.rpt \
+		$(OPENROAD_CHECK) flow/clock_wiring.tcl
+
+# Wiring check on a trunk with a narrow met3 and a met2 segment, which must fail
+WIRING_BAD := WIRING_DEF=tests/cases/clock_wiring_bad/bad.def WIRING_SDC=tests/cases/clock_wiring_bad/bad.sdc
+
+clock-wiring-bad:
+	mkdir -p $(CHECKS)/tests
+	! $(WIRING_BAD) $(OPENROAD_CHECK) flow/clock_wiring.tcl > $(CHECKS)/tests/clock_wiring_bad_rule.log 2>&1
+	! $(WIRING_BAD) TRUNK_RULE=none TRUNK_DRIVERS='clk_trunk_*' $(OPENROAD_CHECK) flow/clock_wiring.tcl \
+		> $(CHECKS)/tests/clock_wiring_bad_drivers.log 2>&1
+	for run in rule drivers; do \
+		grep "FAIL: trunk segment trunk0: 15.00 um on met3 at 0.300 um wide" $(CHECKS)/tests/clock_wiring_bad_$$run.log && \
+		grep "FAIL: trunk segment trunk0: 20.24 um on met2" $(CHECKS)/tests/clock_wiring_bad_$$run.log || exit 1; \
+	done
+	@echo "clock-wiring-bad: the check failed on both segments, as it must"
+
+# Utilization at the floorplan against 45%, and the final figure
+check-utilization: $(FLOORPLAN_ODB) $(FINAL_ODB)
+	FLOORPLAN_ODB=$(FLOORPLAN_ODB) FINAL_ODB=$(FINAL_ODB) $(OPENROAD_CHECK) flow/check_utilization.tcl
+
+# Utilization check on a floorplan without one SRAM, which must fail
+check-utilization-bad: $(FLOORPLAN_ODB)
+	mkdir -p $(CHECKS)/tests
+	FLOORPLAN_ODB=$(FLOORPLAN_ODB) BAD_ODB=$(CHECKS)/tests/utilization_bad.odb \
+		$(OPENROAD_CHECK) tests/cases/utilization_bad/remove_sram.tcl
+	! FLOORPLAN_ODB=$(CHECKS)/tests/utilization_bad.odb FINAL_ODB=$(FLOORPLAN_ODB) \
+		$(OPENROAD_CHECK) flow/check_utilization.tcl > $(CHECKS)/tests/check_utilization_bad.log 2>&1
+	grep "FAIL: floorplan .* outside 45.0" $(CHECKS)/tests/check_utilization_bad.log
+	@echo "check-utilization-bad: the check failed on the floorplan figure, as it must"
+
+# Control outputs known after reset, four-state simulation in Icarus
+xcheck:
+	python3 flow/xcheck.py --out $(CHECKS)/xcheck
+
+# The same with frm_valid left out of its reset, which must fail
+xcheck-bad:
+	python3 tests/cases/xcheck_bad/unreset.py $(CHECKS)/xcheck_bad/src_frame_tx.sv
+	! python3 flow/xcheck.py --out $(CHECKS)/xcheck_bad \
+		--replace rtl/src_frame_tx.sv=$(CHECKS)/xcheck_bad/src_frame_tx.sv > $(CHECKS)/xcheck_bad/xcheck.log
+	grep "xcheck: FAIL: frm_valid is x or z" $(CHECKS)/xcheck_bad/xcheck.log
+	@echo "xcheck-bad: the check failed on the unreset frm_valid, as it must"
 
 # Sign-off's early checks on the placed database
 early: $(RESULTS)/3_place.odb
