@@ -566,10 +566,29 @@ buffers and 1,250 + 625 + 312.5 = 2,187.5 um of branch wire. A spine with ribs
 tapped between its repeaters is not used, because each repeater adds a step of
 about 0.6 ns between inner and outer ribs.
 
-Below each tap the tree builder makes the local levels, gated branches
-included, and balances them. Every trunk level above the final buffers is
-routed on met3 and met4 at double width and double spacing (0.6 um and 0.6 um).
-Leaf nets use the default rule.
+Below each tap the tree builder makes the local levels. Every trunk level
+above the final buffers is routed on met3 and met4 at double width and double
+spacing (0.6 um and 0.6 um). Leaf nets use the default rule. In the flow a
+clock net counts as a trunk level when all its loads are clock buffers or
+inverters; such nets get the trunk rule and the met3 to met4 layer range.
+
+The positions above are for the provisional 5,000 um core. The flow places the
+trunk buffers at the same fractions of the core's measured width: the half
+buffers at 1/2, the quarter buffers at 1/4 and 3/4, and the tap buffers at
+1/8, 3/8, 5/8 and 7/8, two at each, one for each eighth of the strip.
+
+Clock gates
+~~~~~~~~~~~
+
+The registers behind one clock gate of the RTL are spread by placement over
+up to 1.5 mm, and a tree built below a single gate added two to four levels to
+the gated branches (run record Clock tree trials). The flow therefore splits
+each gate of the core clock by location: the gate's registers are cut into
+clusters of at most 24 within 120 um, and each cluster gets its own copy of the
+gate (``sky130_fd_sc_hd__sdlclkp_4`` with the same enable and test enable) at
+its centre. The copies are sinks of their eighth's tap like the registers, so
+a gated register trails a free one by the delay of one gate. The copies are
+logically the same gate; the netlist has more of them than the RTL.
 
 A ``sky130_fd_sc_hd__clkbuf_16`` at the slow corner reaches the 0.5 ns clock
 transition limit at about 0.32 pF. Its Liberty table gives a rise transition of
@@ -653,8 +672,11 @@ The delays are rising-edge values from the ``ss_100C_1v60`` Liberty at an input
 transition of 0.3 ns. The estimate of about 3.5 ns leaves 0.5 ns of the 4.0 ns
 insertion target. The skew target is 0.6 ns at every corner. Branches without
 a clock gate are 0.27 to 0.33 ns faster than gated ones, and the tree builder
-balances them below the taps. The insertion delay, skew and clock wiring by
-layer and width are pending the clock tree stage.
+balances them below the taps. The first measurements (run record Clock tree
+trials) gave 2.7 ns from the ``clk`` pin to the tap outputs at the slow
+corner, above this estimate, and the tree builder used two to five levels
+below a tap depending on its load. The insertion delay and skew targets are
+not met yet; the README gives the current figures.
 
 Power grid
 ----------

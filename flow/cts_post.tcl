@@ -17,6 +17,10 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
 report_worst_slack -max
 report_worst_slack -min
 
+# The copies of the clock gates share their enables, so those nets gained
+# loads; repair slew, capacitance and fanout before timing.
+repair_design_helper
+estimate_parasitics -placement
 repair_timing_helper
 source $::env(PROJECT_FLOW)/padding.tcl
 detailed_placement

@@ -90,7 +90,7 @@ foreach q {0 1 2 3} {
 }
 set taps {}
 foreach t {0 1 2 3 4 5 6 7} {
-    # Middle of each quarter, two buffers at each
+    # Middle of each quarter, two tap buffers at each
     set x [expr {$x0 + $width * (2 * ($t / 2) + 1) / 8}]
     lappend taps [htree_buffer clk_tap_$t $x $y_mid]
 }
@@ -104,43 +104,131 @@ foreach q {0 1 2 3} {
     htree_drive [lindex $quarter $q] [lrange $taps [expr {2 * $q}] [expr {2 * $q + 1}]]
 }
 
+# Gated clocks: one gate for each cluster of registers
+# The registers behind one clock gate are spread over up to 1.5 mm, and a
+# tree below a single gate added two to four levels to the gated branches.
+# Each gate is therefore split by location into clusters of at most 24
+# registers within 120 um, and each cluster gets its own copy of the gate
+# (sdlclkp_4, same enable and test enable) at its centre. The copies take
+# their clock from the tap of their eighth, like the registers, so a gated
+# register trails a free one by about the gate's delay.
+proc gated_split {iterms} {
+    # Halve a group across its longer side until each part holds at most
+    # 24 registers within 120 um
+    set points {}
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        lappend points [list [$box xMin] [$box yMin] $iterm]
+    }
+    set xs [lmap p $points {lindex $p 0}]
+    set ys [lmap p $points {lindex $p 1}]
+    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    if {[llength $iterms] == 1 || ([llength $iterms] <= 24 && $span <= [ord::microns_to_dbu 120.0])} {
+        return [list $iterms]
+    }
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $index $points]
+    set middle [expr {[llength $sorted] / 2}]
+    set low [lmap p [lrange $sorted 0 [expr {$middle - 1}]] {lindex $p 2}]
+    set high [lmap p [lrange $sorted $middle end] {lindex $p 2}]
+    return [concat [gated_split $low] [gated_split $high]]
+}
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set core_gates {}
+set remaining {}
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+        lappend core_gates $inst
+    } else {
+        lappend remaining $iterm
+    }
+}
+set copies 0
+set gate_index 0
+set gated_sinks {}
+foreach gate $core_gates {
+    set net [[$gate findITerm GCLK] getNet]
+    set enable [[$gate findITerm GATE] getNet]
+    set test_enable [[$gate findITerm SCE] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set group 0
+    foreach cluster [gated_split $loads] {
+        set xsum 0
+        set ysum 0
+        foreach iterm $cluster {
+            set box [[$iterm getInst] getBBox]
+            incr xsum [$box xMin]
+            incr ysum [$box yMin]
+        }
+        set copy [odb::dbInst_create $block $gate_master clk_gate_${gate_index}_$group]
+        $copy setLocation [expr {$xsum / [llength $cluster]}] [expr {$ysum / [llength $cluster]}]
+        $copy setPlacementStatus PLACED
+        [$copy findITerm GATE] connect $enable
+        [$copy findITerm SCE] connect $test_enable
+        set leaf [odb::dbNet_create $block clk_gated_${gate_index}_$group]
+        $leaf setSigType CLOCK
+        [$copy findITerm GCLK] connect $leaf
+        foreach iterm $cluster {
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        lappend gated_sinks [$copy findITerm CLK]
+        incr group
+        incr copies
+    }
+    # The original gate now drives nothing
+    [$gate findITerm CLK] disconnect
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $net
+    incr gate_index
+}
+utl::info FLW 607 "[llength $core_gates] clock gates of clk split into $copies copies of at most 24 registers each"
+
 # Move each sink to the tap of its eighth of the strip
 set counts {0 0 0 0 0 0 0 0}
-foreach iterm $sinks {
-    set box [[$iterm getInst] getBBox]
+foreach iterm [concat $remaining $gated_sinks] {
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
     set centre [expr {([$box xMin] + [$box xMax]) / 2}]
     set eighth [expr {int(8.0 * ($centre - $x0) / $width)}]
     set eighth [expr {min(7, max(0, $eighth))}]
-    $iterm disconnect
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
     $iterm connect [[[lindex $taps $eighth] findITerm X] getNet]
     lset counts $eighth [expr {[lindex $counts $eighth] + 1}]
 }
 [$root findITerm A] connect $clk_net
 utl::info FLW 604 "H-tree: root, 2 half, 4 quarter and 8 tap buffers; sinks by tap: $counts"
 
-# Nets for the tree builder: the taps, the clock gates' outputs and the APB clock
+# Gates of the APB clock get plain output names, which the tree builder needs
+set apb_gated {}
+foreach inst [$block getInsts] {
+    if {[string match *sdlclkp* [[$inst getMaster] getName]] && ![string match clk_gate_* [$inst getName]]} {
+        set net [[$inst findITerm GCLK] getNet]
+        $net rename clk_apb_gated_[llength $apb_gated]
+        lappend apb_gated [$net getName]
+    }
+}
+
+# Nets for the tree builder: the register taps, the gate taps and the APB clock
 set clock_nets {}
 foreach tap $taps {
     lappend clock_nets [[[$tap findITerm X] getNet] getName]
 }
-set gates 0
-foreach inst [$block getInsts] {
-    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
-        set net [[$inst findITerm GCLK] getNet]
-        if {$net ne "NULL"} {
-            # The tree builder cannot find nets whose names hold escaped
-            # brackets, so gated clock nets get plain names.
-            $net rename clk_gated_$gates
-            lappend clock_nets [$net getName]
-            incr gates
-        }
-    }
-}
-lappend clock_nets [$apb_net getName]
-utl::info FLW 605 "tree builder nets: 8 taps, $gates clock gate outputs, [$apb_net getName]"
+lappend clock_nets [$apb_net getName] {*}$apb_gated
+utl::info FLW 605 "tree builder nets: 8 taps, [$apb_net getName] and [llength $apb_gated] gated APB clocks"
 
 set ::env(CTS_ARGS) [list -clk_nets $clock_nets \
     -sink_clustering_enable \
+    -sink_clustering_size 30 \
+    -sink_clustering_max_diameter 100 \
     -repair_clock_nets \
     -apply_ndr none \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
