@@ -169,7 +169,7 @@ check-placed-bad: $(RESULTS)/3_place.odb
 	mkdir -p $(FLOW_WORK)/tests
 	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_bad \
 		CHECK_SDC=tests/cases/constraints_bad/bad.sdc > $(FLOW_WORK)/tests/check_placed_bad.log 2>&1
-	grep "FAIL: tests/cases/constraints_bad/bad.sdc: get_ports smp3_valid matches nothing" $(FLOW_WORK)/tests/check_placed_bad.log
+	grep "FAIL: tests/cases/constraints_bad/bad.sdc: .*get_ports smp3_valid matches nothing" $(FLOW_WORK)/tests/check_placed_bad.log
 	@echo "check-placed-bad: the check failed on the unmatched query, as it must"
 
 # Placed timing within 5% of the period at the slow corner
