@@ -16,7 +16,7 @@ SDC := $(wildcard constraints/*.sdc)
 
 .PHONY: all ci test-model bench signoff-ci kit synth floorplan place cts grt route final check-floorplan check-floorplan-bad \
 	check-placed-bad check-place-timing check-place-timing-bad early report-place scan-sim scan-sim-bad check-clock check-clock-bad clock-wiring clock-wiring-bad \
-	check-utilization check-utilization-bad xcheck xcheck-bad clean-flow
+	check-utilization check-utilization-bad xcheck xcheck-bad signoff signoff-sources clean-flow
 
 all: place report-place
 
@@ -274,6 +274,29 @@ xcheck-bad:
 		--replace rtl/src_frame_tx.sv=$(CHECKS)/xcheck_bad/src_frame_tx.sv > $(CHECKS)/xcheck_bad/xcheck.log
 	grep "xcheck: FAIL: frm_valid is x or z" $(CHECKS)/xcheck_bad/xcheck.log
 	@echo "xcheck-bad: the check failed on the unreset frm_valid, as it must"
+
+# Whole sign-off: every stage to GDS, the project's checks of the routed
+# design, and signoff in both modes at every corner. Stage and check times
+# go to build/signoff_times.txt.
+SIGNOFF_CORES ?= $(NUM_CORES)
+
+signoff-sources: $(RESULTS)/6_final.gds
+	POWER_SOURCES_OUT=signoff/power_sources.toml SOURCES_ODB=$(FINAL_ODB) \
+		$(OPENROAD_CHECK) flow/power_sources.tcl
+
+signoff: $(RESULTS)/6_final.gds
+	@date +"start %s" > build/signoff_times.txt
+	$(MAKE) signoff-sources
+	-$(MAKE) check-clock clock-wiring check-utilization xcheck > build/signoff_own_checks.log 2>&1; \
+		echo "own checks exit $$?" >> build/signoff_times.txt
+	-$(MAKE) scan-sim SCAN_ODB=$(FINAL_ODB) SCAN_WORK=build/scan_sim_final > build/signoff_scan.log 2>&1; \
+		echo "scan simulation exit $$?" >> build/signoff_times.txt
+	-signoff run signoff/biebrza_src.toml -j $(SIGNOFF_CORES) --out build/signoff_full > build/signoff_full.log 2>&1; \
+		echo "signoff exit $$?" >> build/signoff_times.txt
+	@date +"end %s" >> build/signoff_times.txt
+	tail -3 build/signoff_full.log
+	grep -h "PASSED\|FAILED" build/signoff_own_checks.log build/signoff_scan.log
+	! grep -q "exit [1-9]" build/signoff_times.txt
 
 # Sign-off's early checks on the placed database
 early: $(RESULTS)/3_place.odb

@@ -1,5 +1,5 @@
 # Biebrza-SRC sign-off configuration
-include = "signoff/biebrza_src.limits.toml"
+include = ["signoff/biebrza_src.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
