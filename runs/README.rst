@@ -80,6 +80,26 @@ the core area in brackets.
      - -
      - -
      - Scan chains stitched by location
+   * - 007
+     - ``5a1e4f9``
+     - clock tree trials on run 005's placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Clock tree trials on the placed database of run 005
+   * - 008
+     - ``3cf5e9e``
+     - clock tree and its repair
+     - +0.078 (placement parasitics)
+     - 0
+     - repaired at 0.15 ns margin
+     - -
+     - -
+     - 3.29 (7.02)
+     - Placement with the scan chains, and the clock tree
 
 The records are the files ``NNN_*.rst`` in this folder. ``placed.png`` is the
-picture of run 005, written by ``make report-place`` (``flow/place_image.py``).
+picture of run 008's placement, written by ``make report-place`` (``flow/place_image.py``).
