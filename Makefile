@@ -47,9 +47,9 @@ test-model:
 bench:
 	signoff run signoff/biebrza_src.toml --only lock,design,bench --out build/signoff_bench
 
-# Testbench and mutants
+# Testbench, coverage and mutants
 signoff-ci:
-	signoff run signoff/biebrza_src.toml --only lock,design,bench,mutants --out build/signoff_ci
+	signoff run signoff/biebrza_src.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 # Each stage reruns when the content of its inputs changes. flow/stamp.py
 # keeps a digest of them in build/stamps/, rewritten only on a change, so a

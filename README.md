@@ -25,7 +25,7 @@ The block is not signed off. The RTL, the testbench and the flow through placeme
 | Throughput | at most 192 cycles per instant | 192 | `make signoff-ci`, `workload` run, commit `5a1e4f9` |
 | Testbench, twelve runs | all pass, under 40 s | 16 of 16 items, 34.9 s of simulation | `make signoff-ci` on commit `5a1e4f9` |
 | Mutants | at least 85 %, control 70 % | 30 of 30 caught (100 %), control 20 of 20 | `make signoff-ci` on commit `5a1e4f9` (record 004) |
-| Coverage | 90 % of lines and branches | 99.06 % lines, 98.12 % branches | sign-off coverage, commit `5a1e4f9` (record 004); not yet in CI |
+| Coverage | 90 % of lines and branches | 99.06 % lines, 98.12 % branches | `make signoff-ci` (in CI), commit `5a1e4f9` RTL |
 | Cells | 36,000 planned; locked setting 72,000; sign-off bar 1.5 x 72,000 | 91,565 with `LANES` = 3 | run 005, synthesis |
 | Utilization | 45 % at the floorplan | 45.1 % at the floorplan, 46 % placed | run 005, `make check-floorplan` |
 | Scan | 9 chains, shift at 20 MHz | 15,330 scan flip-flops in 8 chains of 1,900 or 1,901 (`clk`) and one of 124 (`apb_pclk`); shift simulation passes | run 006, `make scan-sim` |
@@ -47,7 +47,7 @@ The specification is in `doc/`, starting from its Specification chapter. The Int
 | `make bench` | Runs the testbench on the RTL under `signoff` |
 | `make place` | Runs the flow through global and detailed placement |
 | `make cts`, `make grt`, `make route`, `make final` | The later stages: clock tree, global routing, detailed routing, fill and GDS |
-| `make ci` | The checks that CI runs: the model, bench and mutants, the flow through placement, the placed checks and their bad-input cases, and `signoff run --early` |
+| `make ci` | The checks that CI runs: the model, bench, coverage and mutants, the flow through placement, the placed checks and their bad-input cases, and `signoff run --early` |
 | `make signoff` | Rebuilds every stage to GDS and runs `signoff` and the project's own checks (being written) |
 | `bash .ci/run` | What CI calls: it installs the packages and runs the test command, `make ci` |
 
