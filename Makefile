@@ -16,7 +16,7 @@ SDC := $(wildcard constraints/*.sdc)
 
 .PHONY: all ci test-model bench signoff-ci kit synth floorplan place cts grt route final check-floorplan check-floorplan-bad \
 	check-placed-bad check-place-timing check-place-timing-bad early report-place scan-sim scan-sim-bad check-clock check-clock-bad clock-wiring clock-wiring-bad \
-	check-utilization check-utilization-bad xcheck xcheck-bad signoff signoff-sources clean-flow
+	check-utilization check-utilization-bad xcheck xcheck-bad check-grade-runs check-grade-runs-bad signoff signoff-sources clean-flow
 
 all: place report-place
 
@@ -31,7 +31,7 @@ ci:
 	$(MAKE) report-place check-place-timing check-place-timing-bad
 	$(MAKE) check-floorplan check-floorplan-bad check-placed-bad
 	$(MAKE) scan-sim scan-sim-bad
-	$(MAKE) xcheck xcheck-bad clock-wiring-bad check-utilization-bad
+	$(MAKE) xcheck xcheck-bad clock-wiring-bad check-utilization-bad check-grade-runs-bad
 	$(MAKE) early
 
 # Reference model self-test, and the committed cases equal to what the
@@ -275,6 +275,18 @@ xcheck-bad:
 	grep "xcheck: FAIL: frm_valid is x or z" $(CHECKS)/xcheck_bad/xcheck.log
 	@echo "xcheck-bad: the check failed on the unreset frm_valid, as it must"
 
+# The grade in every timing run of the whole sign-off, read from its files
+check-grade-runs:
+	python3 flow/check_grade_runs.py build/signoff_full
+
+check-grade-runs-bad:
+	mkdir -p $(CHECKS)/tests
+	! python3 flow/check_grade_runs.py tests/cases/grade_runs_bad > $(CHECKS)/tests/check_grade_runs_bad.log
+	grep "FAIL: func ss_100C_1v60: derate all cell_delay late is 1.05, 1.113 expected" $(CHECKS)/tests/check_grade_runs_bad.log
+	grep "FAIL: func ss_100C_1v60: clock-path transition limit of clk None" $(CHECKS)/tests/check_grade_runs_bad.log
+	grep "FAIL: shift ff_n40C_1v95: no timing run" $(CHECKS)/tests/check_grade_runs_bad.log
+	@echo "check-grade-runs-bad: the check failed on the missing grade, as it must"
+
 # Whole sign-off: every stage to GDS, the project's checks of the routed
 # design, and signoff in both modes at every corner. Stage and check times
 # go to build/signoff_times.txt.
@@ -291,8 +303,10 @@ signoff: $(RESULTS)/6_final.gds
 		echo "own checks exit $$?" >> build/signoff_times.txt
 	-$(MAKE) scan-sim SCAN_ODB=$(FINAL_ODB) SCAN_WORK=build/scan_sim_final > build/signoff_scan.log 2>&1; \
 		echo "scan simulation exit $$?" >> build/signoff_times.txt
-	-signoff run signoff/biebrza_src.toml -j $(SIGNOFF_CORES) --out build/signoff_full > build/signoff_full.log 2>&1; \
+	-signoff run signoff/biebrza_src.toml -j $(SIGNOFF_CORES) --record --out build/signoff_full > build/signoff_full.log 2>&1; \
 		echo "signoff exit $$?" >> build/signoff_times.txt
+	-$(MAKE) check-grade-runs > build/signoff_grade.log 2>&1; \
+		echo "grade check exit $$?" >> build/signoff_times.txt
 	@date +"end %s" >> build/signoff_times.txt
 	tail -3 build/signoff_full.log
 	grep -h "PASSED\|FAILED" build/signoff_own_checks.log build/signoff_scan.log

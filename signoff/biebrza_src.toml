@@ -97,3 +97,14 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Flip-flops become scan flip-flops after the floorplan and the chains are stitched during placement, so scan_in and scan_out are joined only in the layout."
+
+# Outline at RTL freeze (commit 5a1e4f9): 45% utilization over the
+# synthesized cells at scan area (802,949 um2), taps and SRAMs gives a core
+# of 5,607.40 x 1,251.20 um and a die of 5,627.64 x 1,272.96 um.
+[[goal]]
+figure = "core_area_um2"
+max = 7015980
+
+[[goal]]
+figure = "die_area_um2"
+max = 7163800
