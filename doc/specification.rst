@@ -322,6 +322,35 @@ row), which brings the provisional outline to 46 %. The outline is fixed at
 RTL freeze from the measured cell and tap area. Coordinates below are for the
 provisional core, with the origin at its south-west corner.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``5a1e4f9``. From then on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. The
+outline that 45 % utilization gives from that commit's synthesis is held as a
+goal in the sign-off configuration:
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Standard cells, synthesized, flip-flops at scan area
+     - 802,949 um2 (91,565 cells with the SRAMs)
+   * - Macros
+     - 2,276,308 um2
+   * - Taps
+     - 1.6 % of the row area
+   * - Core (height fixed by the two macro rows, the channel and the bands)
+     - 5,607.40 x 1,251.20 um = 7.016 mm2, aspect 4.48
+   * - Die (about 10 um between core and die)
+     - 5,627.64 x 1,272.96 um = 7.164 mm2
+   * - Utilization at the floorplan
+     - 45.1 %
+
+The columns east of the history banks scale with the core's width, as the
+floorplan script gives them (``flow/macros.tcl``).
+
 Macros
 ~~~~~~
 

@@ -44,3 +44,10 @@ Findings
   check at 0.
 - The trunk rule reached 106 clock nets: the nets of the H-tree and
   the tree builder's nets that drive only clock buffers.
+- Frame outputs (a separate report on ``5_1_grt.odb`` with the functional
+  constraints and global-route parasitics): ``frm_last`` leaves its register
+  at 3.79 ns of clock latency and reaches the port at 6.921 ns, against
+  13.333 - 6.0 - 0.4 = 6.933 ns counted from the ``clk`` port. Of that, 1.357
+  ns is a ``dlygate4sd3_1`` that hold repair inserted against the 0.0 ns
+  minimum output delay, which counts from the mean clock arrival (about
+  4.7 ns). The sign-off form of the budget reads +4.749 ns.
