@@ -100,6 +100,26 @@ the core area in brackets.
      - -
      - 3.29 (7.02)
      - Placement with the scan chains, and the clock tree
+   * - 009
+     - ``3c75fb0``
+     - global route, repair, antenna repair
+     - -0.02 (global-route parasitics)
+     - -0.03
+     - repaired at 0.15 ns margin
+     - 0
+     - -
+     - 3.33 (7.02)
+     - Global routing with repair and antenna repair
+   * - 010
+     - ``533ebaa``
+     - detailed route, antenna rounds running
+     - -
+     - -
+     - -
+     - -
+     - 0 router violations before the antenna rounds
+     - -
+     - Detailed routing (not finished at the time of writing)
 
 The records are the files ``NNN_*.rst`` in this folder. ``placed.png`` is the
 picture of run 008's placement, written by ``make report-place`` (``flow/place_image.py``).

@@ -8,7 +8,7 @@ The placed block (run 008): 5,627.6 x 1,273.0 um, SRAMs in dark grey, standard c
 
 ## Status
 
-The block is not signed off, and no whole `signoff run` has been made yet. The RTL (frozen at commit `5a1e4f9`), the testbench, the flow through placement with scan chains, the clock tree and global routing are done; detailed routing, GDS and the whole sign-off run are open, and the clock tree misses its insertion, skew and slew targets (rows below, and `signoff/pending`). Figures come from the runs named; `runs/README.rst` has the table of runs and a record of each.
+The block is not signed off, and no whole `signoff run` has been made yet. The RTL (frozen at commit `5a1e4f9`), the testbench, the flow through placement with scan chains, the clock tree and global routing are done; detailed routing is nearly done, and GDS and the whole sign-off run are open, and the clock tree misses its insertion, skew and slew targets (rows below, and `signoff/pending`). Figures come from the runs named; `runs/README.rst` has the table of runs and a record of each.
 
 | Target | Limit | Measured | Run that gives it |
 |---|---|---|---|
@@ -16,6 +16,7 @@ The block is not signed off, and no whole `signoff run` has been made yet. The R
 | Core clock at ss_100C_1v60 at global route, propagated clock, global-route parasitics | 13.333 ns (75 MHz) | WNS -0.02 ns, TNS -0.03 ns | run 009 |
 | Core clock at ss_100C_1v60 after routing | 13.333 ns (75 MHz) | open | `make signoff`, timing |
 | Global routing overflow | none | 0 on every layer, 21.7 % of resources | run 009 |
+| Detailed routing | no violations | 0 router violations after 8 iterations; 10 nets over the antenna ratio were being repaired when the figures were written | run 010 |
 | Hold at every corner | uncertainty 0.05 ns | open | `make signoff`, timing |
 | APB clock | 20.0 ns (50 MHz) | open | `make signoff`, timing |
 | Frame outputs from the `clk` port | 2.93 ns clock-to-output, wire and buffer | open | timing after the clock tree |
@@ -39,7 +40,7 @@ Closed: the specification, the review table, the reference model, the RTL with `
 
 Open:
 
-- Detailed routing, fill, GDS, `make signoff` and the whole sign-off run in both modes; so DRC, LVS, routed timing, power and drop have no figure yet.
+- Detailed routing reached no router violations but had not finished its antenna rounds (run 010); fill, GDS, `make signoff` and the whole sign-off run in both modes have not run, so DRC, LVS, routed timing, power and drop have no figure yet.
 - The clock tree: insertion delay 5.46 ns and skew 2.16 ns at the slow corner against 4.0 and 0.6 ns, and ten nets over the 0.5 ns clock transition (record 008, `signoff/pending`). The cause is the unequal depth of the tree builder's levels below the eight taps.
 - The frame outputs meet the 2.93 ns budget at global route by 12 ps; a hold delay cell on the output path takes most of it (record 009).
 - The hand-off views (`make handoff`) are not written.
