@@ -16,13 +16,14 @@ SDC := $(wildcard constraints/*.sdc)
 
 .PHONY: all ci test-model bench signoff-ci kit synth floorplan place cts grt route final check-floorplan check-floorplan-bad \
 	check-placed-bad check-place-timing check-place-timing-bad early report-place scan-sim scan-sim-bad check-clock check-clock-bad clock-wiring clock-wiring-bad \
-	check-utilization check-utilization-bad xcheck xcheck-bad check-grade-runs check-grade-runs-bad signoff signoff-sources clean-flow
+	check-utilization check-utilization-bad xcheck xcheck-bad check-grade-runs check-grade-runs-bad acc-range acc-range-bad signoff signoff-sources clean-flow
 
 all: place report-place
 
 # Continuous integration: model, bench and mutants, the flow through
 # placement, the project's own checks and their bad-input cases, the scan
-# shift simulation, the four-state reset simulation, and the early sign-off
+# shift simulation, the four-state reset simulation, the accumulator range
+# check of the bench (review row R4) with its bad case, and the early sign-off
 # checks on the placed database
 ci:
 	$(MAKE) test-model
@@ -32,6 +33,7 @@ ci:
 	$(MAKE) check-floorplan check-floorplan-bad check-placed-bad
 	$(MAKE) scan-sim scan-sim-bad
 	$(MAKE) xcheck xcheck-bad clock-wiring-bad check-utilization-bad check-grade-runs-bad
+	$(MAKE) acc-range acc-range-bad
 	$(MAKE) early
 
 # Reference model self-test, and the committed cases equal to what the
@@ -274,6 +276,51 @@ xcheck-bad:
 		--replace rtl/src_frame_tx.sv=$(CHECKS)/xcheck_bad/src_frame_tx.sv > $(CHECKS)/xcheck_bad/xcheck.log
 	grep "xcheck: FAIL: frm_valid is x or z" $(CHECKS)/xcheck_bad/xcheck.log
 	@echo "xcheck-bad: the check failed on the unreset frm_valid, as it must"
+
+# Accumulator range check: the bench with acc_range_check (tb/acc_range.svh)
+# bound into src_steer by tb/acc_range_bind.sv, built apart from the
+# sign-off bench, which may not reach inside the block. Every run of the
+# bench in design.json must pass and print its count of checks.
+ACC_RANGE_WORK ?= $(CHECKS)/acc_range
+ACC_RANGE_BAD_WORK ?= $(CHECKS)/acc_range_bad
+ACC_RANGE_FILES := tb/sky130_fd_sc_hd__sdlclkp_2.sv $(RTL) tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
+	tb/biebrza_src_tb.sv tb/acc_range_bind.sv
+ACC_RANGE_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-ZERODLY --x-initial unique --x-assign unique -j 2 --top-module biebrza_src_tb -Itb -o bench
+ACC_RANGE_PERIOD := 13.333
+
+acc-range:
+	rm -rf $(ACC_RANGE_WORK) && mkdir -p $(ACC_RANGE_WORK)
+	$(ACC_RANGE_VERILATOR) --Mdir $(ACC_RANGE_WORK)/obj $(ACC_RANGE_FILES) > $(ACC_RANGE_WORK)/build.log 2>&1
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+		> $(ACC_RANGE_WORK)/runs.txt
+	test -s $(ACC_RANGE_WORK)/runs.txt
+	while read -r args; do \
+		name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+		log=$(ACC_RANGE_WORK)/run.$$name.log; \
+		$(ACC_RANGE_WORK)/obj/bench +verilator+seed+1 $$args +period_ns=$(ACC_RANGE_PERIOD) > $$log 2>&1 \
+			|| { echo "acc-range: $$name exited with $$?"; exit 1; }; \
+		grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log \
+			|| { echo "acc-range: $$name did not pass, see $$log"; exit 1; }; \
+		line=$$(grep "^acc_range: [0-9]* checks, max integer part [0-9]*" $$log) \
+			|| { echo "acc-range: $$name printed no count of checks"; exit 1; }; \
+		echo "$$name: $$line"; \
+	done < $(ACC_RANGE_WORK)/runs.txt
+	@echo "acc-range: every run passed with the accumulator range checked"
+
+# The same bench with the accumulator of stream 1 forced to 80.0 samples for
+# one cycle, which must fail
+acc-range-bad:
+	rm -rf $(ACC_RANGE_BAD_WORK) && mkdir -p $(ACC_RANGE_BAD_WORK)
+	$(ACC_RANGE_VERILATOR) --Mdir $(ACC_RANGE_BAD_WORK)/obj $(ACC_RANGE_FILES) \
+		tests/cases/acc_range_bad/acc_range_force.sv > $(ACC_RANGE_BAD_WORK)/build.log 2>&1
+	$(ACC_RANGE_BAD_WORK)/obj/bench +verilator+seed+1 +test=workload +period_ns=$(ACC_RANGE_PERIOD) \
+		> $(ACC_RANGE_BAD_WORK)/run.log 2>&1
+	grep "^ERROR: acc_range: stream 1 accumulator integer part 80, not below 80 .* at [0-9.]* ns" \
+		$(ACC_RANGE_BAD_WORK)/run.log
+	grep -x "BENCH FAIL" $(ACC_RANGE_BAD_WORK)/run.log
+	! grep -q "BENCH PASS" $(ACC_RANGE_BAD_WORK)/run.log
+	@echo "acc-range-bad: the check failed on the forced accumulator, as it must"
 
 # The grade in every timing run of the whole sign-off, read from its files
 check-grade-runs:

@@ -41,7 +41,7 @@ First review
      - A stream restarted 40 samples out of place drove the net step to -0.4 samples. With the accumulator at 0.2, the one-cycle sum wrapped to 255.8, the select took 175.8, and the tap addresses left the ring.
      - Moderate
      - The trim is clamped so that the net step stays between 0.5 and 2.5 samples, outside the one-cycle path. An error of more than two samples reloads the accumulator from the timestamp position.
-     - ``stop_restart`` (restart out of place) and ``timing_spread`` (rate offset of 1 %). Both passed. The check that the accumulator's integer part stays below 80, an assertion inside the RTL, is not written yet: open.
+     - ``stop_restart`` (restart out of place) and ``timing_spread`` (rate offset of 1 %). Both passed. The check that the accumulator's integer part stays below 80 is a checker bound into the steering (``make acc-range``, in CI): every bench run passes it, and it fails on an accumulator forced to 80 (``make acc-range-bad``). It runs in a bench build of its own, since sign-off's bench may not reach inside the block. Its weakness: the stored accumulator has a 7-bit integer part, so the wrapped value 175.8 of the fault above is stored as 47.8 and passes; a check that each step advances the position by 0.5 to 2.5 samples, which would see it, is not written. Every accumulator runs through all of 0 to 80, so the largest value seen (79.97 in ``backpressure``) is no margin.
    * - R5
      - An APB coefficient write waited up to 193 core cycles for a free slot. An APB reset of four ``apb_pclk`` cycles let the next access raise the request again with new address and data, and the core performed one write and acknowledged the other. A gain write was lost and reported OKAY.
      - Moderate

@@ -1,5 +1,7 @@
 // Biebrza-SRC top-level testbench
 
+`include "acc_range.svh"
+
 module biebrza_src_tb;
 
   // Run options
@@ -146,6 +148,7 @@ module biebrza_src_tb;
   endtask
 
   task automatic finish_test();
+    $display("%s", acc_range_pkg::summary());
     $display("bench: %s finished at cycle %0d with %0d errors", test_name, cycle, errors);
     if (errors == 0)
       $display("BENCH PASS");
@@ -839,6 +842,15 @@ module biebrza_src_tb;
       frame_hold = frm_valid === 1'b1 && !frm_ready;
       frame_held = {frm_first, frm_last, frm_keep, frm_data};
     end
+  end
+
+  // Accumulator range
+  // The checker in acc_range.svh records the first accumulator whose integer
+  // part is 80 or more, and the run ends with it.
+  initial begin
+    wait (acc_range_pkg::failed);
+    fail(acc_range_pkg::failure);
+    finish_test();
   end
 
   // Watchdog
