@@ -15,8 +15,8 @@ RTL := $(wildcard rtl/*.sv)
 SDC := $(wildcard constraints/*.sdc)
 
 .PHONY: all ci test-model bench signoff-ci kit synth floorplan place cts grt route final check-floorplan check-floorplan-bad \
-	check-placed-bad check-place-timing check-place-timing-bad early report-place scan-sim scan-sim-bad check-clock check-clock-bad clock-wiring clock-wiring-bad \
-	check-utilization check-utilization-bad xcheck xcheck-bad check-grade-runs check-grade-runs-bad acc-range acc-range-bad signoff signoff-sources clean-flow
+	check-placed-bad check-place-timing check-place-timing-bad early report-place report-route scan-sim scan-sim-bad check-clock check-clock-bad clock-wiring clock-wiring-bad \
+	check-utilization check-utilization-bad xcheck xcheck-bad check-grade-runs check-grade-runs-bad acc-range acc-range-bad signoff signoff-sources handoff clean-flow
 
 all: place report-place
 
@@ -147,6 +147,17 @@ report-place: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
 	klayout -zz -r flow/place_image.py -rd def_file=$(FLOW_WORK)/reports/3_place.def \
 		-rd image=$(FLOW_WORK)/reports/3_place.png -rd lefs="$(abspath $(LEFS))"
+
+# Pictures of the routed block: the layout, and the congestion map of the
+# global route (flow/congestion_map.tcl routes 5_1_grt.odb globally again,
+# since the router keeps its usage only in the session)
+report-route: $(RESULTS)/6_final.gds
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/congestion_map.tcl RUN_LOG_NAME_STEM=congestion_map \
+		CONGESTION_CSV=$(FLOW_WORK)/reports/congestion_map.csv
+	klayout -zz -r flow/congestion_image.py -rd table=$(FLOW_WORK)/reports/congestion_map.csv \
+		-rd image=$(FLOW_WORK)/reports/congestion.png
+	klayout -zz -r flow/route_image.py -rd def_file=$(RESULTS)/6_final.def \
+		-rd image=$(FLOW_WORK)/reports/6_final.png -rd lefs="$(abspath $(LEFS))"
 
 # Floorplan, scan and constraint checks of the placed design
 check-floorplan: $(RESULTS)/3_place.odb
@@ -358,6 +369,11 @@ signoff: $(RESULTS)/6_final.gds
 	tail -3 build/signoff_full.log
 	grep -h "PASSED\|FAILED" build/signoff_own_checks.log build/signoff_scan.log
 	! grep -q "exit [1-9]" build/signoff_times.txt
+
+# Hand-off views of the routed block: GDS, abstract LEF, netlist, SPEF, a
+# timing model for each corner, the SDC and the pin order (flow/handoff.tcl)
+handoff: $(RESULTS)/6_final.gds
+	openroad -no_splash -exit -threads 4 flow/handoff.tcl
 
 # Sign-off's early checks on the placed database
 early: $(RESULTS)/3_place.odb

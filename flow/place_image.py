@@ -1,36 +1,18 @@
 """Picture of the placed layout."""
 
+import os
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
 
-# Take the arguments from klayout -rd variables
-def_path = globals().get("def_file")
-image_path = globals().get("image")
-lef_paths = globals().get("lefs", "").split()
-for name, value in (("def_file", def_path), ("image", image_path), ("lefs", lef_paths)):
-    if not value:
-        sys.exit(f"place_image: missing -rd {name}")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import picture as picture_parts  # noqa: E402
 
-# Read the placed DEF with the tech, cell and SRAM abstracts
-options = db.LoadLayoutOptions()
-options.lefdef_config.lef_files = lef_paths
-options.lefdef_config.read_lef_with_def = False
-options.lefdef_config.produce_cell_outlines = True
-# Draw cells from their LEF, since no GDS is read
-options.lefdef_config.macro_resolution_mode = 1
-options.lefdef_config.cell_outline_layer = "OUTLINE (236/0)"
-placed = db.Layout()
-placed.read(def_path, options)
-top = placed.top_cell()
-print(f"place_image: read {def_path}, top cell {top.name}")
+# Read the DEF with the tech, cell and SRAM abstracts
+placed, top, picture, canvas, image_path = picture_parts.read_def_argument(globals(), "place_image")
 
 # Draw cells, SRAMs, blockages, straps and pins on layers of their own
 # Taps are counted but left out of the picture, where they would hide the logic.
-picture = db.Layout()
-picture.dbu = placed.dbu
-canvas = picture.create_cell(top.name)
 layers = {
     "die": picture.layer(1, 0),
     "cell": picture.layer(2, 0),
@@ -58,10 +40,7 @@ for index in placed.layer_indexes():
         canvas.shapes(layers[target]).insert(top.shapes(index))
 print("place_image: " + ", ".join(f"{count} {kind}" for kind, count in counts.items()))
 
-# Colour the layers
-view = lay.LayoutView()
-view.show_layout(picture, False)
-view.clear_layers()
+# Colour the layers and write the picture
 styles = [
     ("die", 0xffffff, 0x808080, 1),
     ("strap", 0xe8e8e8, 0xe8e8e8, 0),
@@ -70,19 +49,5 @@ styles = [
     ("blockage", 0xe0a000, 0xe0a000, 5),
     ("pin", 0xe02020, 0xe02020, 0),
 ]
-for kind, fill, frame, dither in styles:
-    node = lay.LayerPropertiesNode()
-    info = picture.get_info(layers[kind])
-    node.source = f"{info.layer}/{info.datatype}@1"
-    node.fill_color = fill
-    node.frame_color = frame
-    node.dither_pattern = dither
-    node.name = kind
-    view.insert_layer(view.end_layers(), node)
-view.set_config("background-color", "#ffffff")
-view.max_hier()
-view.zoom_fit()
-
-# Write the picture
-view.save_image(image_path, 3000, 800)
+picture_parts.save(picture, layers, styles, image_path)
 print(f"place_image: wrote {image_path}")
