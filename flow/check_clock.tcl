@@ -173,6 +173,73 @@ foreach pin [get_pins -hierarchical *] {
     dict set pins_by_name [plain [get_full_name $pin]] $pin
 }
 
+# Latency by tap of the H-tree
+# Each sink is traced up its clock path, through buffers, inverters and
+# clock gates, to the tap net clk_tap_N_out that feeds it; the notes give
+# each tap's sinks, the count of cells between tap and sink, and the
+# latencies. Sinks of apb_pclk or without a tap are counted apart.
+proc clock_tap {pin_name} {
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    if {![dict exists $::insts_by_name $inst_name]} {
+        return [list none 0]
+    }
+    set inst [dict get $::insts_by_name $inst_name]
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    set depth 0
+    while {$iterm ne "NULL" && $depth < 30} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            break
+        }
+        if {[regexp {^clk_tap_(\d+)_out$} [$net getName] -> tap]} {
+            return [list $tap $depth]
+        }
+        set driver "NULL"
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+                break
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        incr depth
+        set cell [$driver getInst]
+        set iterm "NULL"
+        foreach input {A CLK} {
+            set candidate [$cell findITerm $input]
+            if {$candidate ne "NULL"} {
+                set iterm $candidate
+                break
+            }
+        }
+    }
+    return [list none $depth]
+}
+
+proc clock_by_tap {latencies} {
+    set ::insts_by_name [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set ::insts_by_name [plain [$inst getName]] $inst
+    }
+    set taps [dict create]
+    foreach item $latencies {
+        lassign $item latency name
+        lassign [clock_tap [plain $name]] tap depth
+        dict lappend taps $tap [list $latency $depth]
+    }
+    foreach tap [lsort -dictionary [dict keys $taps]] {
+        set items [dict get $taps $tap]
+        set values [lmap item $items {lindex $item 0}]
+        set depths [lmap item $items {lindex $item 1}]
+        note [format "tap %s: %d sinks, %d to %d cells below the tap, latency %.3f to %.3f ns" \
+            $tap [llength $items] [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths] \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+}
+
 # Collect the sinks of the clock
 # Sinks are the clock pins of its flip-flops and the SRAMs' clk0. clk1 is tied
 # low and carries no clock.
@@ -248,6 +315,7 @@ if {$mode eq "func"} {
     if {[llength $sram_latencies]} {
         note [format "SRAM clk0 latency %.3f to %.3f ns" [tcl::mathfunc::min {*}$sram_latencies] [tcl::mathfunc::max {*}$sram_latencies]]
     }
+    clock_by_tap $latencies
     foreach item [lrange [lreverse $latencies] 0 4] {
         note [format "latest sink %.3f ns %s" {*}$item]
     }
