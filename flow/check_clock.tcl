@@ -182,18 +182,19 @@ proc clock_tap {pin_name} {
     set slash [string last / $pin_name]
     set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
     if {![dict exists $::insts_by_name $inst_name]} {
-        return [list none 0]
+        return [list none 0 0]
     }
     set inst [dict get $::insts_by_name $inst_name]
     set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
     set depth 0
+    set gated 0
     while {$iterm ne "NULL" && $depth < 30} {
         set net [$iterm getNet]
         if {$net eq "NULL"} {
             break
         }
         if {[regexp {^clk_tap_(\d+)_out$} [$net getName] -> tap]} {
-            return [list $tap $depth]
+            return [list $tap $depth $gated]
         }
         set driver "NULL"
         foreach candidate [$net getITerms] {
@@ -207,6 +208,9 @@ proc clock_tap {pin_name} {
         }
         incr depth
         set cell [$driver getInst]
+        if {[string match *clkp* [[$cell getMaster] getName]]} {
+            set gated 1
+        }
         set iterm "NULL"
         foreach input {A CLK} {
             set candidate [$cell findITerm $input]
@@ -216,7 +220,7 @@ proc clock_tap {pin_name} {
             }
         }
     }
-    return [list none $depth]
+    return [list none $depth $gated]
 }
 
 proc clock_by_tap {latencies} {
@@ -227,16 +231,27 @@ proc clock_by_tap {latencies} {
     set taps [dict create]
     foreach item $latencies {
         lassign $item latency name
-        lassign [clock_tap [plain $name]] tap depth
-        dict lappend taps $tap [list $latency $depth]
+        lassign [clock_tap [plain $name]] tap depth gated
+        dict lappend taps $tap [list $latency $depth $gated]
     }
     foreach tap [lsort -dictionary [dict keys $taps]] {
         set items [dict get $taps $tap]
-        set values [lmap item $items {lindex $item 0}]
         set depths [lmap item $items {lindex $item 1}]
-        note [format "tap %s: %d sinks, %d to %d cells below the tap, latency %.3f to %.3f ns" \
-            $tap [llength $items] [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths] \
-            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+        set text [format "tap %s: %d sinks, %d to %d cells below the tap" \
+            $tap [llength $items] [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths]]
+        foreach gated {0 1} label {"not gated" "gated"} {
+            set values {}
+            foreach item $items {
+                if {[lindex $item 2] == $gated} {
+                    lappend values [lindex $item 0]
+                }
+            }
+            if {[llength $values]} {
+                append text [format ", %s %d at %.3f to %.3f ns" $label [llength $values] \
+                    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+            }
+        }
+        note $text
     }
 }
 
