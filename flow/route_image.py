@@ -14,7 +14,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import picture as picture_parts  # noqa: E402
 
 # Read the DEF with the tech, cell and SRAM abstracts
-routed, top, picture, canvas, image_path = picture_parts.read_def_argument(globals(), "route_image", ".SPNET")
+routed, top, picture, canvas, image_path = picture_parts.read_def_argument(globals(), "route_image")
 metals = ["met1", "met2", "met3", "met4", "met5"]
 layers = {kind: picture.layer(index + 1, 0) for index, kind in enumerate(["die", "sram"] + metals)}
 canvas.shapes(layers["die"]).insert(top.bbox())
@@ -24,19 +24,24 @@ for instance in top.each_inst():
         canvas.shapes(layers["sram"]).insert(instance.bbox())
         srams += 1
 shapes = {metal: 0 for metal in metals}
-signal = 0
 for index in routed.layer_indexes():
-    info = routed.get_info(index)
-    base, _, purpose = (info.name or "").partition(".")
-    if base in metals and purpose in ("", "VIA", "SPNET"):
+    # The reader names a layer after every LEF and DEF purpose mapped to it,
+    # such as "met1.SPNET;met1;met1"; pins and labels are left out.
+    names = (routed.get_info(index).name or "").split(";")
+    bases = {name.partition(".")[0] for name in names}
+    purposes = {name.partition(".")[2] for name in names}
+    if len(bases) != 1 or purposes & {"PIN", "LABEL", "OBS", "BLK"}:
+        continue
+    base = bases.pop()
+    if base in metals:
         region = top.shapes(index)
         canvas.shapes(layers[base]).insert(region)
         shapes[base] += region.size()
-        if purpose != "SPNET":
-            signal += region.size()
-# A routed block of this size has hundreds of thousands of signal wires
-if srams != 8 or signal < 100000:
-    picture_parts.fail(f"route_image: {srams} SRAMs and {signal} signal wire shapes: not a routed layout")
+# A routed block of this size has hundreds of thousands of wire shapes on
+# met1 to met4; its placed database has about 65,000, all power grid.
+wires = sum(shapes[metal] for metal in metals[:4])
+if srams != 8 or wires < 300000:
+    picture_parts.fail(f"route_image: {srams} SRAMs and {wires} wire shapes on met1 to met4: not a routed layout")
 print("route_image: " + ", ".join(f"{count} shapes on {metal}" for metal, count in shapes.items()))
 
 styles = [
