@@ -98,6 +98,42 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Flip-flops become scan flip-flops after the floorplan and the chains are stitched during placement, so scan_in and scan_out are joined only in the layout."
 
+# Inputs that the block does not read
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB accesses are whole words: address bits 1:0 are ignored (Interface, Ports)."
+
+[[allow]]
+what = "unread_input"
+names = ["ptp_time[30]", "ptp_time[31]"]
+reason = "Bits 31:0 of ptp_time are nanoseconds, 0 to 999,999,999, which fit in bits 29:0; bits 31:30 are always zero and the block keeps 62 bits of time (Interface, Ports)."
+
+# Clock domain crossings (Specification, Clocks, Crossings)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.apb_req", "u_regs.core_ack"]
+reason = "Request and acknowledge of the four-phase handshake between apb_pclk and clk, each through a two-flop synchronizer (sync_2ff)."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core.stage", "u_rst_core_apb.stage"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through reset_sync in clk, and reaches the APB side through its own reset_sync in apb_pclk, so that the APB slave can refuse accesses while the core is in reset."
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_rst_apb.stage"]
+modes = ["func"]
+reason = "apb_presetn is asserted asynchronously and released through reset_sync in apb_pclk."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.apb_req_write", "u_apb.apb_req_wdata", "u_apb.apb_req_addr", "u_regs.core_ack_err", "u_regs.core_ack_rdata"]
+reason = "Address, write data, read data and the error flag are held stable by the sender from before the request or acknowledge rises until it falls; the receiver takes them when the synchronized request or acknowledge arrives."
+
 # Outline at RTL freeze (commit 5a1e4f9): 45% utilization over the
 # synthesized cells at scan area (802,949 um2), taps and SRAMs gives a core
 # of 5,607.40 x 1,251.20 um and a die of 5,627.64 x 1,272.96 um.
