@@ -83,6 +83,9 @@ $(STAMPS)/grt.sum: FORCE
 $(STAMPS)/route.sum: FORCE
 	@$(STAMP) $@ flow/config.mk
 
+$(STAMPS)/final.sum: FORCE
+	@$(STAMP) $@ flow/eco_clock_pins.tcl flow/gds_tech.py
+
 # Long-life grade
 kit: $(KIT)/SOURCES
 
@@ -133,11 +136,21 @@ route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sum
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Metal fill, final report, netlist and GDS
+# ECO on the routed database, metal fill, final report, netlist and GDS
+# flow/eco_clock_pins.tcl runs before the metal fill on 5_route.odb and
+# connects any clock pin that the clock tree left open. The GDS is written
+# with a technology file that maps the metal fill (flow/gds_tech.py). Both
+# are given here and not in flow/config.mk, so that the stamps of the
+# earlier stages, which include config.mk, stay as they are.
+GDS_TECH := build/gds_tech/sky130hd.lyt
+
 final: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
-	$(ORFS) do-finish do-gds
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
+	mkdir -p $(dir $(GDS_TECH))
+	python3 flow/gds_tech.py $(KIT)/sky130hd/sky130hd.lyt $(GDS_TECH)
+	$(ORFS) do-finish do-gds PRE_DENSITY_FILL_TCL=$(CURDIR)/flow/eco_clock_pins.tcl \
+		KLAYOUT_TECH_FILE=$(CURDIR)/$(GDS_TECH)
 
 # Placed timing at the slow corner and a picture of the layout
 LEFS := $(KIT)/sky130hd/lef/sky130_fd_sc_hd.tlef $(KIT)/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
@@ -357,7 +370,7 @@ signoff-sources: $(RESULTS)/6_final.gds
 signoff: $(RESULTS)/6_final.gds
 	@date +"start %s" > build/signoff_times.txt
 	$(MAKE) signoff-sources
-	-$(MAKE) check-clock clock-wiring check-utilization xcheck > build/signoff_own_checks.log 2>&1; \
+	-$(MAKE) -k check-clock clock-wiring check-utilization xcheck > build/signoff_own_checks.log 2>&1; \
 		echo "own checks exit $$?" >> build/signoff_times.txt
 	-$(MAKE) scan-sim SCAN_ODB=$(FINAL_ODB) SCAN_WORK=build/scan_sim_final > build/signoff_scan.log 2>&1; \
 		echo "scan simulation exit $$?" >> build/signoff_times.txt

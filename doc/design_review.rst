@@ -56,7 +56,7 @@ First review
      - A buffered spine with ribs tapped between its repeaters gave the outer ribs one stage more than the inner ones, about 0.63 ns (0.70 ns derated) at the slow corner, plus 0.27 to 0.33 ns between gated and ungated branches, against a skew target of 0.6 ns.
      - Moderate
      - The clock is a balanced H-tree to eight taps with the same number of buffers to every tap. The tree builder builds and balances only below the taps. Insertion estimate 3.5 ns of 4.0 ns.
-     - Clock tree run with the skew and insertion-delay script at every corner, and the clock wiring report by layer and width. Open: the first tree (run record Placement with the scan chains, and the clock tree) has the equal trunk, but the tree builder's levels below the taps differ, and skew is 2.16 ns at the slow corner.
+     - Clock tree run with the skew and insertion-delay script at every corner, and the clock wiring report by layer and width. Open: the first tree (run record Placement with the scan chains, and the clock tree) has the equal trunk, but the tree builder's levels below the taps differ. Routed (run record The first whole sign-off run), skew is 2.07 ns and insertion delay 4.86 ns at the slow corner: the taps' earliest sinks range from 2.79 ns (tap 7, 239 sinks, two or three cells below the tap) to 3.88 ns (tap 3, 4,118 sinks, four or five cells), and inside each tap the registers behind the clock gate copies trail the ungated ones by 0.3 to 0.6 ns, since the tree builder takes the copies as ends of its tree. The tree builder also left one copy without a clock, where two copies stood at the same point; an ECO stage connects it.
 
 Second review
 -------------
@@ -99,7 +99,7 @@ Second review
      - The frame output budget of 6.93 ns left out the clock insertion delay. With the launching clock up to 4.0 ns late at the output registers, the MAC saw the words too late.
      - Serious
      - The budget is 13.333 - 6.0 - 0.4 - 4.0 = 2.93 ns counted from the ``clk`` port. Each ``frm_*`` output comes from its own register at the east edge.
-     - Timing check after the clock tree. Open: at global route (run record Global routing with repair and antenna repair), ``frm_last`` arrives 6.92 ns after the ``clk`` port's edge at the slow corner, against 13.333 - 6.0 - 0.4 = 6.93 ns: 3.79 ns of clock latency, 1.10 ns clock-to-output, 1.36 ns in a delay cell that hold repair put on the output against the 0.0 ns minimum output delay, and 0.66 ns in the output buffer. Sign-off, which counts from the mean clock arrival, reads 4.75 ns of slack. The routed figure is pending.
+     - Timing check after the clock tree. Open: at global route (run record Global routing with repair and antenna repair), ``frm_last`` arrives 6.92 ns after the ``clk`` port's edge at the slow corner, against 13.333 - 6.0 - 0.4 = 6.93 ns: 3.79 ns of clock latency, 1.10 ns clock-to-output, 1.36 ns in a delay cell that hold repair put on the output against the 0.0 ns minimum output delay, and 0.66 ns in the output buffer. Sign-off, which counts from the mean clock arrival, reads 4.75 ns of slack. After routing (run record The first whole sign-off run), sign-off's worst output setup slack at the slow corner is +1.729 ns, on ``irq``; the figure from the ``clk`` port has not been measured on the routed database.
 
 Faults found later
 ------------------

@@ -120,6 +120,39 @@ the core area in brackets.
      - 0 router violations before the antenna rounds
      - -
      - Detailed routing (not finished at the time of writing)
+   * - 011
+     - ``937ac18``
+     - detailed route with three antenna rounds
+     - -
+     - -
+     - -
+     - 0
+     - 0 router violations, 0 antenna
+     - -
+     - Detailed routing with the antenna rounds
+   * - 012
+     - ``937ac18``
+     - fill, GDS, whole sign-off run
+     - -0.679 (sign-off)
+     - -6.085
+     - +0.067
+     - 0
+     - deck passes; fill missing from the GDS
+     - 3.27 (7.02)
+     - The first whole sign-off run
+   * - 013
+     - ``937ac18``
+     - clean checkout: every stage to GDS, then sign-off
+     - -
+     - -
+     - -
+     - 0
+     - same databases as runs 011 and 012
+     - -
+     - make signoff from a clean checkout
 
 The records are the files ``NNN_*.rst`` in this folder. ``placed.png`` is the
-picture of run 008's placement, written by ``make report-place`` (``flow/place_image.py``).
+picture of run 008's placement, written by ``make report-place`` (``flow/place_image.py``);
+``routed.png`` the routed layout of run 011 and ``congestion.png`` the congestion map of
+its global route (run 009's database), both written by ``make report-route``
+(``flow/route_image.py``, ``flow/congestion_map.tcl``, ``flow/congestion_image.py``).

@@ -2,51 +2,57 @@
 
 Biebrza-SRC is the sample-rate converter and sampled-value publisher of an instrument-transformer merging-unit chip. It converts three streams of eight 24-bit channels, each arriving at about 125 kS/s, to a 96 kS/s grid locked to PTP time, and sends the results to the MAC as IEC 61850-9-2 frames. It is one flat block of about 36,000 cells and eight SRAMs on sky130_fd_sc_hd, closed at 75 MHz on a long-life grade of the library.
 
-![Placed layout: eight SRAMs in two rows across the channel, logic in the channel and the gaps](runs/placed.png)
+![Routed layout: eight SRAMs in two rows, met1 to met4 wiring in the channel and the gaps, met5 straps](runs/routed.png)
 
-The placed block (run 008): 5,627.6 x 1,273.0 um, SRAMs in dark grey, standard cells in blue.
+The routed block (run 011): 5,627.6 x 1,273.0 um, SRAMs in dark grey, met1 blue, met2 red, met3 green, met4 ochre, met5 straps grey.
 
 ## Status
 
-The block is not signed off, and no whole `signoff run` has been made yet. The RTL (frozen at commit `5a1e4f9`), the testbench, the flow through placement with scan chains, the clock tree and global routing are done; detailed routing is nearly done, and GDS and the whole sign-off run are open, and the clock tree misses its insertion, skew and slew targets (rows below, and `signoff/pending`). Figures come from the runs named; `runs/README.rst` has the table of runs and a record of each.
+The block is not signed off. The first whole `signoff run`, on the routed GDS of commit `937ac18` in both modes at every corner (run 012), ended `SIGNOFF FAIL` with 18 checks passed and 11 failed. Its misses and the project's own checks' misses are in `signoff/pending`, each with its figure. The RTL is frozen at commit `5a1e4f9`. Figures come from the runs named; `runs/README.rst` has the table of runs and a record of each.
 
 | Target | Limit | Measured | Run that gives it |
 |---|---|---|---|
 | Core clock at ss_100C_1v60, placed, ideal clock, with scan flip-flops, clock gates, OCV, the long-life derate and 0.4 ns uncertainty | worst slack at least -0.667 ns (5 % of 13.333 ns) | +0.309 ns, TNS 0 | run 008, `make report-place` (the same in CI) |
 | Core clock at ss_100C_1v60 at global route, propagated clock, global-route parasitics | 13.333 ns (75 MHz) | WNS -0.02 ns, TNS -0.03 ns | run 009 |
-| Core clock at ss_100C_1v60 after routing | 13.333 ns (75 MHz) | open | `make signoff`, timing |
-| Global routing overflow | none | 0 on every layer, 21.7 % of resources | run 009 |
-| Detailed routing | no violations | 0 router violations after 8 iterations; 10 nets over the antenna ratio were being repaired when the figures were written | run 010 |
-| Hold at every corner | uncertainty 0.05 ns | open | `make signoff`, timing |
-| APB clock | 20.0 ns (50 MHz) | open | `make signoff`, timing |
-| Frame outputs from the `clk` port | 2.93 ns clock-to-output, wire and buffer | open | timing after the clock tree |
-| Core clock skew | 0.6 ns at every corner | after the clock tree, placement parasitics: 2.16 ns slow, 1.16 ns typical, 0.79 ns fast (missed) | run 008, `flow/check_clock.tcl` |
-| Core clock insertion delay | 4.0 ns at every corner | 5.46 ns slow (missed), 3.00 ns typical, 2.07 ns fast | run 008, `flow/check_clock.tcl` |
-| Clock trunks on met3 and met4 at double width | every trunk segment | open | clock wiring report |
-| Transition | 1.0 ns data, 0.5 ns clock | placed: two data pins at 1.01 ns | run 005; `make signoff` for the final figure |
-| Static IR drop, 8 mW per SRAM | 3 % per rail | open (hand estimate 0.75 % on met5) | `make signoff`, drop |
-| Throughput | at most 192 cycles per instant | 192 | `make signoff-ci`, `workload` run, commit `5a1e4f9` |
-| Testbench, twelve runs | all pass, under 40 s | 16 of 16 items, 34.9 s of simulation | `make signoff-ci` on commit `5a1e4f9` |
-| Mutants | at least 85 %, control 70 % | 30 of 30 caught (100 %), control 20 of 20 | `make signoff-ci` on commit `5a1e4f9` (record 004) |
-| Coverage | 90 % of lines and branches | 99.06 % lines, 98.12 % branches | `make signoff-ci` (in CI), commit `5a1e4f9` RTL |
-| Cells | 36,000 planned; locked setting 72,000; sign-off bar 1.5 x 72,000 | 91,565 with `LANES` = 3 | run 005, synthesis |
-| Utilization | 45 % at the floorplan | 45.1 % at the floorplan, 47 % after global routing | runs 008 and 009 |
-| Scan | 9 chains, shift at 20 MHz | 15,330 scan flip-flops in 8 chains of 1,900 or 1,901 (`clk`) and one of 124 (`apb_pclk`); shift simulation passes | runs 006 and 008, `make scan-sim` (in CI) |
-| DRC and LVS | clean | open | `make signoff`, decks |
+| Setup after routing, sign-off's extraction | slack at least 0 at every corner and mode | -0.679 ns at ss_100C_1v60 func, 32 of 34,254 endpoints (missed); +3.684 ns typical, +4.947 ns fast; shift mode +0.432 ns | run 012, `signoff run` |
+| Hold after routing | slack at least 0, uncertainty 0.05 ns | +0.067 ns at ff_n40C_1v95, +0.145 ns typical, +0.328 ns slow | run 012 |
+| Output ports (frame outputs, `irq`, APB read data) | port budgets of the specification | +1.729 ns at ss_100C_1v60 (worst `irq`) | run 012 |
+| Global routing overflow | none | 0 on every layer, 21.8 % of resources | runs 009 and 011 |
+| Detailed routing | no violations | 0 router violations, 0 antenna violations after three antenna rounds; 4,675,974 um of wire, 784,297 vias; 2 h 27 min at 8 threads | run 011 |
+| Core clock skew | 0.6 ns at every corner | 2.066 ns slow, 1.110 ns typical, 0.755 ns fast (missed) | run 012, `flow/check_clock.tcl` |
+| Core clock insertion delay | 4.0 ns at every corner | 4.858 ns slow (missed), 2.665 ns typical, 1.843 ns fast | run 012, `flow/check_clock.tcl` |
+| Clock transition | 0.5 ns at every pin of the tree (own check); sign-off's clock slew bars | 0.785 ns at ss_100C_1v60 on eight nets (missed); sign-off: 346 ps at tt_025C_1v80 against 150 ps (missed) | run 012 |
+| Port registers' clock spread | sign-off's 0.5 ns | 1.466 ns slow, 0.781 ns typical, 0.511 ns fast (missed) | run 012 |
+| Clock trunks on met3 and met4 at double width | every trunk segment | the H-tree trunk keeps to it; 71 segments of the tree builder's upper levels and the `apb_pclk` root do not (missed) | run 012, `flow/clock_wiring.tcl` |
+| Data transition and load | 1.0 ns; Liberty's capacitance limits | 722 pins over 1.0 ns at ss_100C_1v60, worst 1.516 ns at an SRAM input; one SRAM output drives 110.6 fF against 27.56 fF (missed) | run 012 |
+| Static IR drop, 8 mW per SRAM | 3 % per rail | passed (`ir`, 2 of 2 items) | run 012 |
+| Power | reported | 141.6 mW | run 012 |
+| DRC | clean | the KLayout deck passes; the GDS lacked the database's metal fill (fixed since by `flow/gds_tech.py`, deck not run again) | run 012 |
+| LVS | clean | netlist matches (9 of 10 items); the same missing fill | run 012 |
+| Throughput | at most 192 cycles per instant | 192 | run 012, `bench` |
+| Testbench, twelve runs | all pass, under 40 s | 16 of 16 items | `make signoff-ci` on commit `b2d6c0e`, and run 012 |
+| Gate-level simulation | every run from random starts and all ones | 19 of 24: five runs of the final netlist fail, caused by one clock gate copy without a clock (run 012) | run 012 |
+| Mutants | at least 85 %, control 70 % | passed | `make signoff-ci` on commit `b2d6c0e`, and run 012 |
+| Coverage | 90 % of lines and branches | passed | `make signoff-ci` (in CI) |
+| Cells | 36,000 planned; locked setting 72,000; sign-off bar 1.5 x 72,000 | 91,557 synthesized; 108,054 cells and 61,329 taps after routing | run 012 (`size` passed) |
+| Utilization | 45 % at the floorplan | 45.07 % at the floorplan, 47.66 % routed (fill and decap not counted) | run 012, `flow/check_utilization.tcl` |
+| Outline goals | core at most 7,015,980 um2, die at most 7,163,800 um2 | 7,015,980 and 7,163,760 um2 | run 012, `goals` |
+| Scan | 9 chains, shift at 20 MHz | 8 chains of 1,900 or 1,901 (`clk`) and one of 124 (`apb_pclk`); in the final netlist chain 3 failed for the gate copy without a clock, the other 8 passed | run 012, `make scan-sim` |
 
 The outline comes from 45 % utilization over the cells of the frozen RTL: core 5,607.4 x 1,251.2 um (7.02 mm2), die 5,627.6 x 1,273.0 um (7.16 mm2), with 2.28 mm2 of SRAMs (8 x 683.1 x 416.54 um). It is held as a goal in `signoff/biebrza_src.toml` (specification, Floorplan, RTL freeze).
 
-Closed: the specification, the review table, the reference model, the RTL with `LANES` = 3 (record 001) and its freeze with the outline above, the testbench with coverage and mutants in CI, the constraints for both modes, the long-life grade, the flow through placement with its checks, the scan chains and their shift simulation, and global routing without overflow.
+Closed: the specification, the review table, the reference model, the RTL with `LANES` = 3 (record 001) and its freeze with the outline above, the testbench with coverage and mutants in CI, the constraints for both modes, the long-life grade, scan chains and their shift simulation, the H-tree trunk, global and detailed routing without violations, fill and GDS, and a whole sign-off run of the routed GDS.
 
 Open:
 
-- Detailed routing reached no router violations but had not finished its antenna rounds (run 010); fill, GDS, `make signoff` and the whole sign-off run in both modes have not run, so DRC, LVS, routed timing, power and drop have no figure yet.
-- The clock tree: insertion delay 5.46 ns and skew 2.16 ns at the slow corner against 4.0 and 0.6 ns, and ten nets over the 0.5 ns clock transition (record 008, `signoff/pending`). The cause is the unequal depth of the tree builder's levels below the eight taps.
-- The frame outputs meet the 2.93 ns budget at global route by 12 ps; a hold delay cell on the output path takes most of it (record 009).
-- The hand-off views (`make handoff`) are not written.
+- The clock gate copy without a clock (run 012): the ECO stage `flow/eco_clock_pins.tcl` and the fill layers of the GDS (`flow/gds_tech.py`) are in the final stage, and their run is record 014; the cause in `flow/htree.tcl`, two gate copies placed at one point, is not fixed.
+- The clock tree: skew, insertion delay, clock transition, port registers' spread and the trunk rule on the tree builder's upper levels (records 008 and 012). The local trees below the eight taps differ in depth, and the tree builder leaves the clock gate copies' registers 0.3 to 0.6 ns late. The gated-register lateness is also most of the setup miss.
+- Data transition, the SRAM read-data load and three unbuffered scan ports (run 012).
+- The RTL comparison leaves 410 registers undecided (run 012).
+- `make signoff` from a clean checkout: CLEAN_STATUS
 - The cell count is 2.5 times the plan's estimate, because the flow maps adders for delay rather than as ripple chains (record 001).
 - CI takes about an hour on 8 threads, against an aim of 20 minutes; global placement of the full block is 17 minutes of it.
-- The assertion inside the RTL on the accumulator's range (review row R4) is not written.
+- The accumulator range check (review row R4) cannot see the wrap of the fault that it was asked for; a check of each step is not written.
 
 ## Documents
 
@@ -59,9 +65,12 @@ The specification is in `doc/`, starting from its Specification chapter. The Int
 | `make` | Builds the block through placement and writes the placed timing report and picture |
 | `make bench` | Runs the testbench on the RTL under `signoff` |
 | `make place` | Runs the flow through global and detailed placement |
-| `make cts`, `make grt`, `make route`, `make final` | The later stages: clock tree, global routing, detailed routing, fill and GDS |
-| `make ci` | The checks that CI runs: the model, bench, coverage and mutants, the flow through placement, the placed checks and their bad-input cases, and `signoff run --early` |
-| `make signoff` | Rebuilds every stage to GDS and runs `signoff` in full, then the project's own checks of the routed design: clock insertion, skew and slew (`flow/check_clock.tcl`), clock wiring by layer and width (`flow/clock_wiring.tcl`), utilization, the four-state reset simulation, the scan shift simulation of the final netlist, and the grade in every timing run (`flow/check_grade_runs.py`). It has not yet run to the end. |
+| `make cts`, `make grt`, `make route`, `make final` | The later stages: clock tree, global routing, detailed routing, and the final stage: the ECO that connects clock pins the tree left open (`flow/eco_clock_pins.tcl`), fill, final report and GDS |
+| `make report-route` | The routed picture and the congestion map of the global route |
+| `make handoff` | The hand-off views in `build/handoff/`: GDS, abstract LEF, netlist, SPEF, SDC, pin order and one timing model a corner (`flow/handoff.tcl`; Integration chapter) |
+| `make acc-range` | The bench with the accumulator range checker bound in (review row R4) |
+| `make ci` | The checks that CI runs: the model, bench, coverage and mutants, the flow through placement, the placed checks and their bad-input cases, the accumulator range check, and `signoff run --early` |
+| `make signoff` | Rebuilds every stage to GDS and runs `signoff` in full, then the project's own checks of the routed design: clock insertion, skew and slew (`flow/check_clock.tcl`), clock wiring by layer and width (`flow/clock_wiring.tcl`), utilization, the four-state reset simulation, the scan shift simulation of the final netlist, and the grade in every timing run (`flow/check_grade_runs.py`). From a clean checkout it reached the GDS in 4 h 15 min at 7 threads (record 013); the sign-off run after it took 79 minutes, most of it the KLayout deck (record 012). |
 | `bash .ci/run` | What CI calls: it installs the packages and runs the test command, `make ci` |
 
 Generated files go to `build/`, which is not committed. Each stage reruns when the content of its inputs changes (`flow/stamp.py`). `bash .ci/run` takes about 45 minutes on 8 threads; `make signoff` takes hours, so it runs outside CI.
