@@ -14,7 +14,10 @@ Hand-off views
 ``make handoff`` (``flow/handoff.tcl``) builds every view from the routed
 database ``6_final.odb`` into ``build/handoff/``. Each timing model is written
 in an OpenROAD session of its own with one corner's Liberty loaded, so that
-the fast model cannot carry the slow corner's delays.
+the fast model cannot carry the slow corner's delays. The views have been
+written once, from the final database of the first whole sign-off run, which
+has one clock gate copy without a clock (run record The ECO for the open clock
+pin, the gate copies apart, and the hand-off views): they are not for use.
 
 .. list-table::
    :header-rows: 1

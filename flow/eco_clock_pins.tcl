@@ -8,6 +8,9 @@
 # leaf net of the nearest clock gate copy on the same tap (the H-tree tap of
 # its eighth of the strip), and routes the changed nets again, metal only.
 #
+# flow/htree.tcl now keeps the copies apart, so on a new clock tree the
+# stage finds no open pin and changes nothing; it stays as a guard.
+#
 # It runs as the hook before metal fill (PRE_DENSITY_FILL_TCL, given by the
 # Makefile's final stage) on the routed database 5_route.odb, so that fill,
 # the final report and the GDS follow from the repaired wiring. With no open
@@ -83,39 +86,14 @@ foreach pin $open {
 global_route -end_incremental
 
 # Route the changed nets; the rest of the wiring stays
-# On a routed block the router can stop with DRT-1231 (a pin without an
-# access point) on a net that the ECO did not touch. That net's wiring is
-# then removed too and the route is run again, up to three times.
+# On this block the router stopped with DRT-1231 (a pin without an access
+# point) on a reset pin that the ECO did not touch; removing that net's
+# wiring and routing again made the router route the whole block anew
+# (59,112 violations in its first pass). So the stage stops on a failed
+# route: the cure is a clock tree without open pins (flow/htree.tcl).
 set_propagated_clock [all_clocks]
-set attempt 0
-while {1} {
-    incr attempt
-    # The error names its pins only in the log, so the log is kept
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$attempt >= 3 || [llength $pins] == 0} {
-        utl::error FLW 640 "ECO route failed in attempt $attempt: $message"
-    }
-    global_route -start_incremental
-    foreach {match pin_name} $pins {
-        set slash [string last / $pin_name]
-        set blocked [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-        if {$blocked eq "NULL"} {
-            utl::error FLW 641 "no instance for the pin $pin_name of DRT-1231"
-        }
-        set net [[$blocked findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        lappend changed $net
-        utl::info FLW 642 "attempt $attempt stopped at $pin_name without an access point: [$net getName] is routed again"
-    }
-    global_route -end_incremental
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    utl::error FLW 640 "ECO route failed: $message; the log names the pins"
 }
 foreach net $changed {
     if {[$net getWire] eq "NULL"} {

@@ -146,6 +146,8 @@ foreach iterm $sinks {
 }
 set copies 0
 set gate_index 0
+set copy_points [dict create]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set gated_sinks {}
 foreach gate $core_gates {
     set net [[$gate findITerm GCLK] getNet]
@@ -166,8 +168,17 @@ foreach gate $core_gates {
             incr xsum [$box xMin]
             incr ysum [$box yMin]
         }
+        # The tree builder takes its sinks by position and keeps one sink
+        # of several at the same point, so no two copies may share one: a
+        # copy whose centre is taken moves east by one site at a time.
+        set x [expr {$xsum / [llength $cluster]}]
+        set y [expr {$ysum / [llength $cluster]}]
+        while {[dict exists $copy_points $x,$y]} {
+            incr x $site_width
+        }
+        dict set copy_points $x,$y 1
         set copy [odb::dbInst_create $block $gate_master clk_gate_${gate_index}_$group]
-        $copy setLocation [expr {$xsum / [llength $cluster]}] [expr {$ysum / [llength $cluster]}]
+        $copy setLocation $x $y
         $copy setPlacementStatus PLACED
         [$copy findITerm GATE] connect $enable
         [$copy findITerm SCE] connect $test_enable

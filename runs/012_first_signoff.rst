@@ -60,10 +60,9 @@ Diagnosis
   ``clk_gate_20_17`` has no clock. ``flow/htree.tcl`` put it at the centre
   of its five registers, the very point where it put ``clk_gate_10_21``; the
   tree builder takes sinks by position and left the second one out (the
-  gate is connected after ``htree.tcl``, open in ``4_cts.odb``). Fix: the
-  ECO stage ``flow/eco_clock_pins.tcl`` before the fill joins any open clock
-  pin to the nearest gate copy's clock net on its tap; the cause in
-  ``htree.tcl`` (copies at equal points) is open.
+  gate is connected after ``htree.tcl``, open in ``4_cts.odb``). The copies are kept apart since, and the ECO stage
+  ``flow/eco_clock_pins.tcl`` that was to connect the open pin on this
+  routed database could not (record 014).
 - The fill is in the database but not in the GDS: the kit's KLayout
   technology file has no layer for DEF fill. ``flow/gds_tech.py`` adds the
   kit's fill layers for the final stage.

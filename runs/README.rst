@@ -150,6 +150,16 @@ the core area in brackets.
      - same databases as runs 011 and 012
      - -
      - make signoff from a clean checkout
+   * - 014
+     - ``6797045``
+     - final stage with the ECO (stopped); clock tree with the copies apart; hand-off views
+     - -
+     - -
+     - -
+     - -
+     - ECO route rerouted the whole block (59,112 in its first pass)
+     - -
+     - The ECO for the open clock pin, the gate copies apart, and the hand-off views
 
 The records are the files ``NNN_*.rst`` in this folder. ``placed.png`` is the
 picture of run 008's placement, written by ``make report-place`` (``flow/place_image.py``);

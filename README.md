@@ -45,11 +45,11 @@ Closed: the specification, the review table, the reference model, the RTL with `
 
 Open:
 
-- The clock gate copy without a clock (run 012): the ECO stage `flow/eco_clock_pins.tcl` and the fill layers of the GDS (`flow/gds_tech.py`) are in the final stage, and their run is record 014; the cause in `flow/htree.tcl`, two gate copies placed at one point, is not fixed.
+- One clock gate copy without a clock (run 012), which failed gate-level simulation, scan chain 3, and five sign-off checks: `flow/htree.tcl` put two copies at one point and the tree builder kept only one. The copies are kept apart since, and the clock tree stage then leaves no clock pin open (record 014), but nothing after the clock tree has run with the change. The final stage's guard `flow/eco_clock_pins.tcl` could not repair the old routed database: the router rerouted the whole block (record 014). The GDS also lacked the metal fill; `flow/gds_tech.py` gives the GDS writer the fill layers, not yet run.
 - The clock tree: skew, insertion delay, clock transition, port registers' spread and the trunk rule on the tree builder's upper levels (records 008 and 012). The local trees below the eight taps differ in depth, and the tree builder leaves the clock gate copies' registers 0.3 to 0.6 ns late. The gated-register lateness is also most of the setup miss.
 - Data transition, the SRAM read-data load and three unbuffered scan ports (run 012).
 - The RTL comparison leaves 410 registers undecided (run 012).
-- `make signoff` from a clean checkout: CLEAN_STATUS
+- `make signoff` from a clean checkout (record 013) ran every stage to the GDS in 4 h 15 min, with the same databases as the working build, and every sign-off check but the deck, LVS and routing checks, which were stopped; at the commit since, it has not run.
 - The cell count is 2.5 times the plan's estimate, because the flow maps adders for delay rather than as ripple chains (record 001).
 - CI takes about an hour on 8 threads, against an aim of 20 minutes; global placement of the full block is 17 minutes of it.
 - The accumulator range check (review row R4) cannot see the wrap of the fault that it was asked for; a check of each step is not written.
