@@ -765,9 +765,11 @@ rings.
 
 In general the met5 drop is P x 0.0285 x 5,000 x pitch / (8 x 1.8 V x 1,250 x
 width). For 100 mW it stays under half the limit (27 mV) while the chip's met5
-pitch is at most 34 times the strap width. The power figure is pending the
-workload run on the final netlist, and the drop is pending the grid analysis
-of sign-off.
+pitch is at most 34 times the strap width. On the routed block (run record
+The first whole sign-off run) sign-off reads 141.6 mW on the ``workload`` run
+at tt_025C_1v80, and a static drop of 1.33 % on VDD (23.9 mV) and 1.28 % on
+VSS (23.1 mV), both worst at the coefficient SRAMs, with the rails fed at the
+two ends of each met5 strap.
 
 Long-life grade
 ---------------

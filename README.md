@@ -25,8 +25,8 @@ The block is not signed off. The first whole `signoff run`, on the routed GDS of
 | Port registers' clock spread | sign-off's 0.5 ns | 1.466 ns slow, 0.781 ns typical, 0.511 ns fast (missed) | run 012 |
 | Clock trunks on met3 and met4 at double width | every trunk segment | the H-tree trunk keeps to it; 71 segments of the tree builder's upper levels and the `apb_pclk` root do not (missed) | run 012, `flow/clock_wiring.tcl` |
 | Data transition and load | 1.0 ns; Liberty's capacitance limits | 722 pins over 1.0 ns at ss_100C_1v60, worst 1.516 ns at an SRAM input; one SRAM output drives 110.6 fF against 27.56 fF (missed) | run 012 |
-| Static IR drop, 8 mW per SRAM | 3 % per rail | passed (`ir`, 2 of 2 items) | run 012 |
-| Power | reported | 141.6 mW | run 012 |
+| Static IR drop, 8 mW per SRAM | 3 % per rail | 1.33 % VDD (23.9 mV), 1.28 % VSS (23.1 mV), fed at both ends of each met5 strap | run 012 |
+| Power | reported | 141.6 mW, `workload` run at tt_025C_1v80 | run 012 |
 | DRC | clean | the KLayout deck passes; the GDS lacked the database's metal fill (fixed since by `flow/gds_tech.py`, deck not run again) | run 012 |
 | LVS | clean | netlist matches (9 of 10 items); the same missing fill | run 012 |
 | Throughput | at most 192 cycles per instant | 192 | run 012, `bench` |
