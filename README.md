@@ -30,9 +30,9 @@ The block is not signed off. The first whole `signoff run`, on the routed GDS of
 | DRC | clean | the KLayout deck passes; the GDS lacked the database's metal fill (fixed since by `flow/gds_tech.py`, deck not run again) | run 012 |
 | LVS | clean | netlist matches (9 of 10 items); the same missing fill | run 012 |
 | Throughput | at most 192 cycles per instant | 192 | run 012, `bench` |
-| Testbench, twelve runs | all pass, under 40 s | 16 of 16 items | `make signoff-ci` on commit `b2d6c0e`, and run 012 |
+| Testbench, twelve runs | all pass, under 40 s | 16 of 16 items | `make signoff-ci` with the bench and RTL of commit `3d34561`, and run 012 |
 | Gate-level simulation | every run from random starts and all ones | 19 of 24: five runs of the final netlist fail, caused by one clock gate copy without a clock (run 012) | run 012 |
-| Mutants | at least 85 %, control 70 % | passed | `make signoff-ci` on commit `b2d6c0e`, and run 012 |
+| Mutants | at least 85 %, control 70 % | passed | `make signoff-ci` with the bench and RTL of commit `3d34561`, and run 012 |
 | Coverage | 90 % of lines and branches | passed | `make signoff-ci` (in CI) |
 | Cells | 36,000 planned; locked setting 72,000; sign-off bar 1.5 x 72,000 | 91,557 synthesized; 108,054 cells and 61,329 taps after routing | run 012 (`size` passed) |
 | Utilization | 45 % at the floorplan | 45.07 % at the floorplan, 47.66 % routed (fill and decap not counted) | run 012, `flow/check_utilization.tcl` |
