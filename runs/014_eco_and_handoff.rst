@@ -53,3 +53,15 @@ with the open clock pin), into a scratch folder: GDS, abstract LEF with
 one corner loaded, differ as they must: ``clk`` to ``frm_valid`` rising at
 the smallest load is 5.021 ns in ``biebrza_src_ss_100C_1v60.lib`` and
 1.915 ns in ``biebrza_src_ff_n40C_1v95.lib``. 11 minutes with 4 threads.
+
+Crossings and unread inputs
+---------------------------
+
+``signoff run --only structure,crossings`` on run 012's database with the
+entries of commit ``b2d6c0e``::
+
+    OPEN  structure    6 of 7 items passed: unread inputs that are listed: 4
+    OPEN  crossings    5 of 6 items passed: synchronisers, resets and qualified data pass
+
+The item left in each is the clock gate copy without a clock, listed in
+``signoff/pending``.
