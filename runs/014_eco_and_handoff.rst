@@ -39,6 +39,12 @@ folder, 4 threads, 15 minutes) leaves no clock pin open::
 
     CLK unconnected: 0:
 
+``flow/check_clock.tcl`` on that tree at ss_100C_1v60 with placement
+parasitics counts 15,206 register clock pins, five more than on the tree of
+run 008, with the same insertion delay (5.455 ns) and skew (2.161 ns)::
+
+    check_clock: FAIL: ss_100C_1v60 func: insertion delay 5.455 ns ... over 15206 register and 8 SRAM clock pins, limit 4.0 ns
+
 The routed database in ``build/`` predates the change; ``make signoff`` on
 the new commit runs again from the clock tree, where the ECO stage then
 finds no open pin.
