@@ -75,10 +75,10 @@ $(STAMPS)/place.sum: FORCE
 	@$(STAMP) $@ $(PLACE_HOOKS) flow/config.mk
 
 $(STAMPS)/cts.sum: FORCE
-	@$(STAMP) $@ $(CTS_HOOKS) flow/config.mk
+	@$(STAMP) $@ $(CTS_HOOKS) flow/config.mk flow/repair.mk
 
 $(STAMPS)/grt.sum: FORCE
-	@$(STAMP) $@ $(GRT_HOOKS) flow/config.mk
+	@$(STAMP) $@ $(GRT_HOOKS) flow/config.mk flow/repair.mk
 
 $(STAMPS)/route.sum: FORCE
 	@$(STAMP) $@ flow/config.mk
@@ -114,13 +114,16 @@ place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sum
 	$(ORFS) do-place
 
+# Repair margins of the clock tree and global-route stages (flow/repair.mk)
+include flow/repair.mk
+
 # Clock tree: the H-tree trunk, the local levels and timing repair
-CTS_HOOKS := flow/cts_pre.tcl flow/htree.tcl flow/cts_post.tcl flow/padding.tcl
+CTS_HOOKS := flow/cts_pre.tcl flow/htree.tcl flow/cts_post.tcl flow/port_buffers.tcl flow/padding.tcl
 
 cts: $(RESULTS)/4_cts.odb
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sum
-	$(ORFS) do-cts
+	$(ORFS) do-cts $(REPAIR_VARS)
 
 # Global routing, repair and antenna repair
 GRT_HOOKS := flow/route_pre.tcl flow/route_post.tcl flow/padding.tcl
@@ -128,7 +131,7 @@ GRT_HOOKS := flow/route_pre.tcl flow/route_post.tcl flow/padding.tcl
 grt: $(RESULTS)/5_1_grt.odb
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sum
-	$(ORFS) do-grt
+	$(ORFS) do-grt $(REPAIR_VARS)
 
 # Detailed routing and filler cells
 route: $(RESULTS)/5_route.odb

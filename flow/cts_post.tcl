@@ -17,6 +17,10 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
 report_worst_slack -max
 report_worst_slack -min
 
+# Buffers at the ports that the scan chains left bare, and at SRAM read
+# data nets whose loads lie more than 80 um from the pin
+source $::env(PROJECT_FLOW)/port_buffers.tcl
+
 # The copies of the clock gates share their enables, so those nets gained
 # loads; repair slew, capacitance and fanout before timing.
 repair_design_helper
