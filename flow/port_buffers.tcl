@@ -206,3 +206,5 @@ biebrza_buffers::buffer_ports
 biebrza_buffers::buffer_sram_outputs 80
 # The new cells get their supplies
 global_connect
+# The parasitics estimated before these edits no longer fit the netlist
+estimate_parasitics -placement
