@@ -118,7 +118,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sum
 include flow/repair.mk
 
 # Clock tree: the H-tree trunk, the local levels and timing repair
-CTS_HOOKS := flow/cts_pre.tcl flow/htree.tcl flow/cts_post.tcl flow/port_buffers.tcl flow/padding.tcl
+CTS_HOOKS := flow/cts_pre.tcl flow/htree.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/port_buffers.tcl flow/padding.tcl
 
 cts: $(RESULTS)/4_cts.odb
 

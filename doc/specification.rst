@@ -606,18 +606,35 @@ trunk buffers at the same fractions of the core's measured width: the half
 buffers at 1/2, the quarter buffers at 1/4 and 3/4, and the tap buffers at
 1/8, 3/8, 5/8 and 7/8, two at each, one for each eighth of the strip.
 
-Clock gates
-~~~~~~~~~~~
+Leaf drivers and balancing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The registers behind one clock gate of the RTL are spread by placement over
 up to 1.5 mm, and a tree built below a single gate added two to four levels to
 the gated branches (run record Clock tree trials). The flow therefore splits
 each gate of the core clock by location: the gate's registers are cut into
-clusters of at most 24 within 120 um, and each cluster gets its own copy of the
+clusters of at most 8 within 40 um, and each cluster gets its own copy of the
 gate (``sky130_fd_sc_hd__sdlclkp_4`` with the same enable and test enable) at
-its centre. The copies are sinks of their eighth's tap like the registers, so
-a gated register trails a free one by the delay of one gate. The copies are
-logically the same gate; the netlist has more of them than the RTL.
+its centre. The copies are logically the same gate; the netlist has more of
+them than the RTL. The free registers are cut the same way into clusters of
+at most 16 within 80 um, each behind a ``sky130_fd_sc_hd__clkbuf_8`` at its
+centre, and each SRAM clock pin gets a ``clkbuf_8`` of its own. Every register
+and SRAM clock pin is then one cell below the tree builder's leaves, and the
+tree builder sees only these leaf drivers. With clusters of 24 registers
+within 120 um a copy's registers saw up to 0.33 ns of clock transition at the
+typical corner, against sign-off's 0.15 ns; with 8 within 40 um, 0.18 ns at
+most and on 4 of 15,346 clock pins (run record Leaf drivers and clock
+balancing, placement parasitics).
+
+The tree builder's depth follows the number of leaf drivers of a tap (28 to
+2,752), so the taps' latencies differ by up to 1.3 ns, and inside a tap its
+branches differ by up to 0.8 ns. After the tree is built,
+``flow/clock_balance.tcl`` measures the clock arrival at every sink at the
+slow corner and adds ``clkbuf_4`` pad buffers, first in series at the output
+of each early tap until its latest sink is within 0.2 ns of the block's
+latest, then one ahead of each leaf whose latest sink is more than 0.35 ns
+early, for up to three rounds. Nothing is made faster, so the insertion delay
+does not grow.
 
 A ``sky130_fd_sc_hd__clkbuf_16`` at the slow corner reaches the 0.5 ns clock
 transition limit at about 0.32 pF. Its Liberty table gives a rise transition of
@@ -699,13 +716,14 @@ at 0.6 um width has 0.047 / 0.6 x 1,250 = 98 ohm, and its Elmore delay is
 
 The delays are rising-edge values from the ``ss_100C_1v60`` Liberty at an input
 transition of 0.3 ns. The estimate of about 3.5 ns leaves 0.5 ns of the 4.0 ns
-insertion target. The skew target is 0.6 ns at every corner. Branches without
-a clock gate are 0.27 to 0.33 ns faster than gated ones, and the tree builder
-balances them below the taps. The first measurements (run record Clock tree
-trials) gave 2.7 ns from the ``clk`` pin to the tap outputs at the slow
-corner, above this estimate, and the tree builder used two to five levels
-below a tap depending on its load. The insertion delay and skew targets are
-not met yet; the README gives the current figures.
+insertion target. The skew target is 0.6 ns at every corner. The first
+measurements (run record Clock tree trials) gave 2.7 ns from the ``clk`` pin
+to the tap outputs at the slow corner, above this estimate, and the tree
+builder uses two to five levels below a tap depending on its load. With the
+leaf drivers and the balancing the sinks arrive within 0.4 ns of each other at
+the slow corner, at 5.0 to 5.4 ns (placement parasitics, run record Leaf
+drivers and clock balancing): the skew target is met there and the insertion
+target is not. The README gives the current figures.
 
 Power grid
 ----------

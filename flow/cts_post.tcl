@@ -6,6 +6,9 @@ set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
+# Even out the latency of the taps and of the leaves
+source $::env(PROJECT_FLOW)/clock_balance.tcl
+
 # Record the tree and the worst paths before repair
 set reports $::env(REPORTS_DIR)
 report_clock_latency -include_internal_latency > $reports/cts_latency.rpt

@@ -7,10 +7,12 @@
 # two tap buffers drive the two eighths of the strip. Every tap is reached
 # through the same four buffers and the same wire length from the root, and
 # the positions are fractions of the core's width, as the Clock tree section
-# of the specification gives them. The sinks of the clk net are moved to the
-# tap of their eighth, and the tree builder makes the local levels below each
-# tap, and below every clock gate, from the list of nets that this script
-# gives it in CTS_ARGS.
+# of the specification gives them. The registers get leaf drivers near them
+# (clock gate copies and leaf buffers, see Leaf clusters below), which are
+# moved to the tap of their eighth, and the tree builder makes the local
+# levels between each tap and its leaf drivers, from the list of nets that
+# this script gives it in CTS_ARGS. flow/clock_balance.tcl then evens out
+# the latency of the taps and of the leaves.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -104,17 +106,25 @@ foreach q {0 1 2 3} {
     htree_drive [lindex $quarter $q] [lrange $taps [expr {2 * $q}] [expr {2 * $q + 1}]]
 }
 
-# Gated clocks: one gate for each cluster of registers
-# The registers behind one clock gate are spread over up to 1.5 mm, and a
-# tree below a single gate added two to four levels to the gated branches.
-# Each gate is therefore split by location into clusters of at most 24
-# registers within 120 um, and each cluster gets its own copy of the gate
-# (sdlclkp_4, same enable and test enable) at its centre. The copies take
-# their clock from the tap of their eighth, like the registers, so a gated
-# register trails a free one by about the gate's delay.
-proc gated_split {iterms} {
+# Leaf clusters
+# Below each tap the tree builder sees only leaf drivers, each near the few
+# registers that it clocks: a copy of a clock gate for gated registers, a
+# leaf buffer for free ones, and a leaf buffer for each SRAM clock pin. Gated
+# and free registers are then one cell below the tree builder's leaves
+# alike, and each leaf drives a short net with a sharp edge.
+#
+# Gated clocks: the registers behind one clock gate are spread over up to
+# 1.5 mm, and a tree below a single gate added two to four levels to the
+# gated branches. Each gate is therefore split by location into clusters of
+# at most 8 registers within 40 um, and each cluster gets its own copy of
+# the gate (sdlclkp_4, same enable and test enable) at its centre. With 24
+# registers within 120 um a copy's registers saw up to 0.33 ns of clock
+# slew at the typical corner, against sign-off's 0.15 ns.
+# Free registers: clusters of at most 16 within 80 um, each behind a
+# clkbuf_8 at its centre (leaf_buffers below).
+proc cluster_split {iterms max_count max_um} {
     # Halve a group across its longer side until each part holds at most
-    # 24 registers within 120 um
+    # max_count registers within max_um
     set points {}
     foreach iterm $iterms {
         set box [[$iterm getInst] getBBox]
@@ -123,7 +133,7 @@ proc gated_split {iterms} {
     set xs [lmap p $points {lindex $p 0}]
     set ys [lmap p $points {lindex $p 1}]
     set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-    if {[llength $iterms] == 1 || ([llength $iterms] <= 24 && $span <= [ord::microns_to_dbu 120.0])} {
+    if {[llength $iterms] == 1 || ([llength $iterms] <= $max_count && $span <= [ord::microns_to_dbu $max_um])} {
         return [list $iterms]
     }
     set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
@@ -131,7 +141,27 @@ proc gated_split {iterms} {
     set middle [expr {[llength $sorted] / 2}]
     set low [lmap p [lrange $sorted 0 [expr {$middle - 1}]] {lindex $p 2}]
     set high [lmap p [lrange $sorted $middle end] {lindex $p 2}]
-    return [concat [gated_split $low] [gated_split $high]]
+    return [concat [cluster_split $low $max_count $max_um] [cluster_split $high $max_count $max_um]]
+}
+
+# The centre of a cluster, moved east by one site at a time while another
+# leaf driver holds that point: the tree builder takes its sinks by
+# position and keeps one sink of several at the same point.
+proc cluster_point {cluster} {
+    set xsum 0
+    set ysum 0
+    foreach iterm $cluster {
+        set box [[$iterm getInst] getBBox]
+        incr xsum [$box xMin]
+        incr ysum [$box yMin]
+    }
+    set x [expr {$xsum / [llength $cluster]}]
+    set y [expr {$ysum / [llength $cluster]}]
+    while {[dict exists $::copy_points $x,$y]} {
+        incr x $::site_width
+    }
+    dict set ::copy_points $x,$y 1
+    return [list $x $y]
 }
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 set core_gates {}
@@ -146,8 +176,8 @@ foreach iterm $sinks {
 }
 set copies 0
 set gate_index 0
-set copy_points [dict create]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set ::copy_points [dict create]
+set ::site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set gated_sinks {}
 foreach gate $core_gates {
     set net [[$gate findITerm GCLK] getNet]
@@ -160,23 +190,8 @@ foreach gate $core_gates {
         }
     }
     set group 0
-    foreach cluster [gated_split $loads] {
-        set xsum 0
-        set ysum 0
-        foreach iterm $cluster {
-            set box [[$iterm getInst] getBBox]
-            incr xsum [$box xMin]
-            incr ysum [$box yMin]
-        }
-        # The tree builder takes its sinks by position and keeps one sink
-        # of several at the same point, so no two copies may share one: a
-        # copy whose centre is taken moves east by one site at a time.
-        set x [expr {$xsum / [llength $cluster]}]
-        set y [expr {$ysum / [llength $cluster]}]
-        while {[dict exists $copy_points $x,$y]} {
-            incr x $site_width
-        }
-        dict set copy_points $x,$y 1
+    foreach cluster [cluster_split $loads 8 40.0] {
+        lassign [cluster_point $cluster] x y
         set copy [odb::dbInst_create $block $gate_master clk_gate_${gate_index}_$group]
         $copy setLocation $x $y
         $copy setPlacementStatus PLACED
@@ -199,7 +214,41 @@ foreach gate $core_gates {
     odb::dbNet_destroy $net
     incr gate_index
 }
-utl::info FLW 607 "[llength $core_gates] clock gates of clk split into $copies copies of at most 24 registers each"
+utl::info FLW 607 "[llength $core_gates] clock gates of clk split into $copies copies of at most 8 registers each"
+
+# Free registers in clusters of at most 16 within 80 um, and each SRAM clock
+# pin alone, each behind a leaf buffer
+set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set registers {}
+set clusters {}
+foreach iterm $remaining {
+    if {[string match sky130_sram_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend clusters [list $iterm]
+    } else {
+        lappend registers $iterm
+    }
+}
+set sram_pins [llength $clusters]
+lappend clusters {*}[cluster_split $registers 16 80.0]
+set leaf_inputs {}
+set leaf_index 0
+foreach cluster $clusters {
+    lassign [cluster_point $cluster] x y
+    set leaf_buffer [odb::dbInst_create $block $leaf_master clk_leaf_$leaf_index]
+    $leaf_buffer setLocation $x $y
+    $leaf_buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block clk_leaf_${leaf_index}_out]
+    $leaf setSigType CLOCK
+    [$leaf_buffer findITerm X] connect $leaf
+    foreach iterm $cluster {
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    lappend leaf_inputs [$leaf_buffer findITerm A]
+    incr leaf_index
+}
+set remaining $leaf_inputs
+utl::info FLW 608 "$leaf_index leaf buffers: $sram_pins for SRAM clock pins, [expr {$leaf_index - $sram_pins}] for clusters of at most 16 free registers"
 
 # Move each sink to the tap of its eighth of the strip
 set counts {0 0 0 0 0 0 0 0}
@@ -239,7 +288,7 @@ utl::info FLW 605 "tree builder nets: 8 taps, [$apb_net getName] and [llength $a
 set ::env(CTS_ARGS) [list -clk_nets $clock_nets \
     -sink_clustering_enable \
     -sink_clustering_size 30 \
-    -sink_clustering_max_diameter 100 \
+    -sink_clustering_max_diameter 200 \
     -repair_clock_nets \
     -apply_ndr none \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \

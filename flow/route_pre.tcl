@@ -4,8 +4,14 @@ source $::env(PROJECT_FLOW)/padding.tcl
 
 # Clock trunk rule of the grade: double width and spacing on met3 and met4
 # for every clock net above the final buffers, that is every clock net whose
-# loads are all clock buffers or inverters. Leaf nets keep the default rule.
-# The flow routes such nets on met3 and met4 (MIN_CLK_ROUTING_LAYER).
+# loads are all clock buffers or inverters and none of them a leaf driver.
+# The leaf drivers (clk_leaf_* buffers, their clk_leaf_pad_* pads and the
+# clock gate copies, flow/htree.tcl and flow/clock_balance.tcl) are the final
+# buffers: the nets into them and out of them keep the default rule. With
+# the rule on the nets into the leaf buffers as well (590 nets), the
+# incremental global route after repair stopped with GRT-0183 (heap
+# underflow) on one of them. The flow routes clock nets on met3 and met4
+# (MIN_CLK_ROUTING_LAYER).
 source $::env(KIT_DIR)/clock_trunk.tcl
 set block [ord::get_db_block]
 set rule [$block findNonDefaultRule clock_trunk]
@@ -18,7 +24,8 @@ foreach net [sta::find_all_clk_nets] {
             continue
         }
         incr loads
-        if {[regexp {__clk(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+        set inst [$iterm getInst]
+        if {[regexp {__clk(buf|inv)_} [[$inst getMaster] getName]] && ![string match clk_leaf_* [$inst getName]]} {
             incr buffers
         }
     }

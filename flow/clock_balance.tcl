@@ -1,0 +1,280 @@
+# Clock balancing: taps, then leaves
+#
+# The eight taps of the H-tree reach their leaf drivers (clock gate copies
+# and leaf buffers, flow/htree.tcl) through local trees of the tree builder,
+# whose depth follows the number of leaf drivers of the tap: an eighth with
+# few registers gets a shallow tree and clocks its registers early, and
+# inside one tap the builder's branches differ by up to 0.8 ns at the slow
+# corner.
+#
+# This step measures the clock arrival at every sink (register and SRAM
+# clock pins) with the timing that is loaded, latest over the corners, that
+# is at the slow corner with its derates.
+# - Taps: the latest sink of every tap is brought within `tolerance` of the
+#   latest sink of the block by clkbuf_4 pad buffers in series at the tap's
+#   output, one a round.
+# - Leaves: each leaf (a cell that drives only sinks, or a single sink on a
+#   net that also feeds clock cells) whose latest sink is earlier than the
+#   block's latest by more than `leaf_tolerance` gets one clkbuf_4 ahead of
+#   it; up to `leaf_rounds` rounds.
+# Nothing is made faster, so the insertion delay does not grow; the skew
+# left is about leaf_tolerance and the spread inside a leaf.
+#
+# Sourced by flow/cts_post.tcl with the constraints read, the tree built and
+# the parasitics estimated from placement.
+
+namespace eval clock_balance {
+    variable block [ord::get_db_block]
+    variable pad_master_name sky130_fd_sc_hd__clkbuf_4
+    variable tolerance 0.20
+    variable rounds 12
+    variable leaf_tolerance 0.35
+    variable leaf_rounds 3
+
+    proc plain {name} {
+        return [string map {\\ ""} $name]
+    }
+
+    # Cells that the clock passes through on its way from a tap to a sink
+    proc is_clock_cell {master_name} {
+        return [regexp {__(clkbuf|clkinv|buf|inv|sdlclkp|dlclkp|clkdlybuf)\w*_[0-9]+$} $master_name]
+    }
+
+    # The sinks below each tap, as "instance/pin" names; leaf_sinks gets
+    # the sinks of each cell that drives sinks directly
+    variable leaf_sinks
+    proc tap_sinks {} {
+        variable block
+        variable leaf_sinks
+        set leaf_sinks [dict create]
+        set result [dict create]
+        for {set tap 0} {$tap < 8} {incr tap} {
+            set net [$block findNet clk_tap_${tap}_out]
+            if {$net eq "NULL"} {
+                utl::error FLW 661 "clock balance: no net clk_tap_${tap}_out"
+            }
+            set sinks {}
+            set queue [list $net]
+            while {[llength $queue]} {
+                set queue [lassign $queue net]
+                # A net that feeds clock cells as well as sinks is no leaf:
+                # a buffer ahead of its driver would delay the cells too
+                set mixed 0
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isOutputSignal] && [is_clock_cell [[[$iterm getInst] getMaster] getName]]} {
+                        set mixed 1
+                    }
+                }
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        continue
+                    }
+                    set inst [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    if {[is_clock_cell $master]} {
+                        foreach out {X Y GCLK} {
+                            set output [$inst findITerm $out]
+                            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                                lappend queue [$output getNet]
+                                break
+                            }
+                        }
+                    } elseif {![regexp {__diode_} $master]} {
+                        set name [plain "[$inst getName]/[[$iterm getMTerm] getName]"]
+                        lappend sinks $name
+                        if {$mixed} {
+                            # A sink beside clock cells is a leaf of its own
+                            dict lappend ::clock_balance::leaf_sinks $iterm $name
+                        } else {
+                            foreach driver [$net getITerms] {
+                                if {[$driver isOutputSignal]} {
+                                    dict lappend ::clock_balance::leaf_sinks [$driver getInst] $name
+                                }
+                            }
+                        }
+                    }
+                }
+            }
+            dict set result $tap $sinks
+        }
+        return $result
+    }
+
+    # Latest and earliest rising arrival at each tap's sinks
+    proc measure {sinks_by_tap pins_by_name} {
+        set result [dict create]
+        dict for {tap sinks} $sinks_by_tap {
+            set arrivals {}
+            foreach name $sinks {
+                if {![dict exists $pins_by_name $name]} {
+                    continue
+                }
+                set arrival [get_property [dict get $pins_by_name $name] arrival_max_rise]
+                if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+                    lappend arrivals $arrival
+                }
+            }
+            if {![llength $arrivals]} {
+                utl::error FLW 662 "clock balance: no clock arrival at the sinks of tap $tap"
+            }
+            dict set result $tap [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+        }
+        return $result
+    }
+
+    proc latest {names pins_by_name} {
+        set result ""
+        foreach name $names {
+            if {![dict exists $pins_by_name $name]} {
+                continue
+            }
+            set arrival [get_property [dict get $pins_by_name $name] arrival_max_rise]
+            if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+                if {$result eq "" || $arrival > $result} {
+                    set result $arrival
+                }
+            }
+        }
+        return $result
+    }
+
+    # One more buffer ahead of a leaf: the clock input of a cell that drives
+    # sinks, or a single sink pin beside clock cells
+    proc pad_leaf {leaf index} {
+        variable block
+        variable pad_master_name
+        set master [[ord::get_db] findMaster $pad_master_name]
+        if {[string match *dbITerm* $leaf]} {
+            set input $leaf
+            set inst [$leaf getInst]
+        } else {
+            set inst $leaf
+            set input "NULL"
+            foreach name {A CLK} {
+                set input [$inst findITerm $name]
+                if {$input ne "NULL"} {
+                    break
+                }
+            }
+        }
+        set net [$input getNet]
+        lassign [$inst getLocation] x y
+        set pad [odb::dbInst_create $block $master clk_leaf_pad_$index]
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+        set out [odb::dbNet_create $block clk_leaf_pad_${index}_out]
+        $out setSigType CLOCK
+        $input disconnect
+        $input connect $out
+        [$pad findITerm A] connect $net
+        [$pad findITerm X] connect $out
+    }
+
+    # One more buffer between a tap buffer and its loads
+    proc pad_tap {tap index} {
+        variable block
+        variable pad_master_name
+        set master [[ord::get_db] findMaster $pad_master_name]
+        set net [$block findNet clk_tap_${tap}_out]
+        set tap_inst [$block findInst clk_tap_$tap]
+        lassign [$tap_inst getLocation] x y
+        set pad [odb::dbInst_create $block $master clk_tap_${tap}_pad_$index]
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+        set out [odb::dbNet_create $block clk_tap_${tap}_pad_${index}_out]
+        $out setSigType CLOCK
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                $iterm disconnect
+                $iterm connect $out
+            }
+        }
+        [$pad findITerm A] connect $net
+        [$pad findITerm X] connect $out
+    }
+
+    proc report {label latencies} {
+        set text {}
+        dict for {tap range} $latencies {
+            lassign $range low high count
+            lappend text [format "tap %d %.3f to %.3f" $tap $low $high]
+        }
+        utl::info FLW 663 "clock balance $label: [join $text {, }] ns"
+    }
+
+    proc run {} {
+        variable tolerance
+        variable rounds
+        set pins_by_name [dict create]
+        foreach pin [get_pins -hierarchical *] {
+            dict set pins_by_name [plain [get_full_name $pin]] $pin
+        }
+        variable leaf_sinks
+        variable leaf_tolerance
+        variable leaf_rounds
+        set sinks_by_tap [tap_sinks]
+        set pads [dict create]
+        set target ""
+        for {set round 0} {$round <= $rounds} {incr round} {
+            set latencies [measure $sinks_by_tap $pins_by_name]
+            report "round $round" $latencies
+            if {$target eq ""} {
+                set target [tcl::mathfunc::max {*}[lmap {tap range} $latencies {lindex $range 1}]]
+            }
+            set padded 0
+            dict for {tap range} $latencies {
+                set short [expr {$target - [lindex $range 1]}]
+                if {$short > $tolerance && $round < $rounds} {
+                    dict incr pads $tap
+                    pad_tap $tap [dict get $pads $tap]
+                    incr padded
+                }
+            }
+            if {!$padded} {
+                break
+            }
+            estimate_parasitics -placement
+        }
+        set low [tcl::mathfunc::min {*}[lmap {tap range} $latencies {lindex $range 0}]]
+        set high [tcl::mathfunc::max {*}[lmap {tap range} $latencies {lindex $range 1}]]
+        utl::info FLW 664 [format "clock balance: %d tap pad buffers (%s), sinks %.3f to %.3f ns" \
+            [::tcl::mathop::+ 0 {*}[dict values $pads]] $pads $low $high]
+
+        # Leaves: each cell that drives sinks directly and whose latest sink
+        # is early by more than leaf_tolerance gets one buffer ahead of it
+        set leaf_pads 0
+        for {set round 0} {$round < $leaf_rounds} {incr round} {
+            set padded 0
+            set high ""
+            set arrivals [dict create]
+            dict for {inst names} $leaf_sinks {
+                set arrival [latest $names $pins_by_name]
+                if {$arrival ne ""} {
+                    dict set arrivals $inst $arrival
+                    if {$high eq "" || $arrival > $high} {
+                        set high $arrival
+                    }
+                }
+            }
+            dict for {inst arrival} $arrivals {
+                if {$high - $arrival > $leaf_tolerance} {
+                    pad_leaf $inst $leaf_pads
+                    incr leaf_pads
+                    incr padded
+                }
+            }
+            utl::info FLW 665 "clock balance leaves, round $round: $padded of [dict size $arrivals] padded, latest [format %.3f $high] ns"
+            if {!$padded} {
+                break
+            }
+            estimate_parasitics -placement
+        }
+        set latencies [measure $sinks_by_tap $pins_by_name]
+        report "after the leaves" $latencies
+        set low [tcl::mathfunc::min {*}[lmap {tap range} $latencies {lindex $range 0}]]
+        set high [tcl::mathfunc::max {*}[lmap {tap range} $latencies {lindex $range 1}]]
+        utl::info FLW 666 [format "clock balance: %d leaf pad buffers, sinks %.3f to %.3f ns" $leaf_pads $low $high]
+    }
+}
+
+clock_balance::run
