@@ -160,6 +160,16 @@ the core area in brackets.
      - ECO route rerouted the whole block (59,112 in its first pass)
      - -
      - The ECO for the open clock pin, the gate copies apart, and the hand-off views
+   * - 015
+     - ``4a7f3eb``
+     - clock tree trials (clock tree stage); global route with the leaf drivers and balancing
+     - +0.16 (global route)
+     - 0
+     - -
+     - 0
+     - 8 antenna left after 6,695 diodes
+     - 3.43 (7.02)
+     - Leaf drivers and clock balancing
 
 The records are the files ``NNN_*.rst`` in this folder. ``placed.png`` is the
 picture of run 008's placement, written by ``make report-place`` (``flow/place_image.py``);
