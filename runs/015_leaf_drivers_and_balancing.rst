@@ -169,7 +169,7 @@ The stage's own report (``5_global_route.rpt``) gives no negative setup
 slack and TNS 0 at the slow corner with global-route parasitics, as before.
 
 Antenna repair after global route (``repair_antennas -iterations 5
--ratio_margin 30``) is the weak point of this run::
+-ratio_margin 30``)::
 
     [INFO GRT-0012] Found 1566 antenna violations.
     [INFO GRT-0015] Inserted 4693 diodes.
@@ -177,13 +177,11 @@ Antenna repair after global route (``repair_antennas -iterations 5
     [INFO GRT-0012] Found 8 antenna violations.
     [INFO GRT-0015] Inserted 72 diodes.
 
-It inserted 6,695 diodes in all, against 18 violations and 6 left before.
-6,651 of them are on signal nets (1,303 nets), 646 of those on clock gate
-enables and most of the rest on repair buffers' nets such as
-``u_coef_even/net12393`` with 55 diodes each; 44 are on clock nets. The
-cause is not found yet: the clock change moves the repair buffers of the
-enable and coefficient nets, and those nets now run long on one layer. To
-be judged before the next detailed route.
+6,695 diodes in all, against 1,609 violations, 6,525 diodes and 6 left
+before: about the same. 6,651 of them are on signal nets, most on nets
+into the SRAMs' inputs, whose Liberty gate area is the 0.06 um2 of the
+grade (``u_coef_even/net12393``, 395 um long, has 55 diodes here and 44
+before); 44 are on clock nets.
 
 Detailed routing, fill, GDS and sign-off have not run with this tree; the
 whole sign-off of record 016 judges the tree before it.

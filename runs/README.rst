@@ -167,7 +167,7 @@ the core area in brackets.
      - 0
      - -
      - 0
-     - 8 antenna left after 6,695 diodes
+     - 8 antenna left after 6,695 diodes (6 after 6,525 before)
      - 3.43 (7.02)
      - Leaf drivers and clock balancing
 
