@@ -174,6 +174,23 @@ foreach iterm $sinks {
         lappend remaining $iterm
     }
 }
+# A leaf driver at the centre of a cluster: the cell, its output on a new
+# clock net, and the cluster's sinks moved to that net
+proc cluster_driver {master inst_name output net_name cluster} {
+    lassign [cluster_point $cluster] x y
+    set inst [odb::dbInst_create [ord::get_db_block] $master $inst_name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create [ord::get_db_block] $net_name]
+    $net setSigType CLOCK
+    [$inst findITerm $output] connect $net
+    foreach iterm $cluster {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return $inst
+}
+
 set copies 0
 set gate_index 0
 set ::copy_points [dict create]
@@ -191,19 +208,10 @@ foreach gate $core_gates {
     }
     set group 0
     foreach cluster [cluster_split $loads 8 40.0] {
-        lassign [cluster_point $cluster] x y
-        set copy [odb::dbInst_create $block $gate_master clk_gate_${gate_index}_$group]
-        $copy setLocation $x $y
-        $copy setPlacementStatus PLACED
+        set copy [cluster_driver $gate_master clk_gate_${gate_index}_$group GCLK \
+            clk_gated_${gate_index}_$group $cluster]
         [$copy findITerm GATE] connect $enable
         [$copy findITerm SCE] connect $test_enable
-        set leaf [odb::dbNet_create $block clk_gated_${gate_index}_$group]
-        $leaf setSigType CLOCK
-        [$copy findITerm GCLK] connect $leaf
-        foreach iterm $cluster {
-            $iterm disconnect
-            $iterm connect $leaf
-        }
         lappend gated_sinks [$copy findITerm CLK]
         incr group
         incr copies
@@ -233,17 +241,8 @@ lappend clusters {*}[cluster_split $registers 16 80.0]
 set leaf_inputs {}
 set leaf_index 0
 foreach cluster $clusters {
-    lassign [cluster_point $cluster] x y
-    set leaf_buffer [odb::dbInst_create $block $leaf_master clk_leaf_$leaf_index]
-    $leaf_buffer setLocation $x $y
-    $leaf_buffer setPlacementStatus PLACED
-    set leaf [odb::dbNet_create $block clk_leaf_${leaf_index}_out]
-    $leaf setSigType CLOCK
-    [$leaf_buffer findITerm X] connect $leaf
-    foreach iterm $cluster {
-        $iterm disconnect
-        $iterm connect $leaf
-    }
+    set leaf_buffer [cluster_driver $leaf_master clk_leaf_$leaf_index X \
+        clk_leaf_${leaf_index}_out $cluster]
     lappend leaf_inputs [$leaf_buffer findITerm A]
     incr leaf_index
 }

@@ -50,6 +50,21 @@ namespace eval biebrza_buffers {
         return [$inst findITerm $name]
     }
 
+    # A buffer named name at (x, y), driven by net, that drives a new net
+    # net_name; the pins (instance or block pins) in movers move to the new
+    # net
+    proc buffer_net {net name net_name x y movers} {
+        variable block
+        set buffer [new_buffer $name $x $y]
+        set out [odb::dbNet_create $block $net_name]
+        foreach pin $movers {
+            $pin disconnect
+            $pin connect $out
+        }
+        [iterm $buffer A] connect $net
+        [iterm $buffer X] connect $out
+    }
+
     # Loads of a net: input instance pins other than antenna diodes
     proc loads {net} {
         set result {}
@@ -104,14 +119,8 @@ namespace eval biebrza_buffers {
                 # The port keeps its net and drives the buffer alone; the
                 # loads move to the buffer's output.
                 lassign [bterm_point $bterm] x y
-                set buffer [new_buffer "port_buffer_[regsub -all {[][]} $name _]" $x $y]
-                set out [odb::dbNet_create $block "port_buffer_net_[regsub -all {[][]} $name _]"]
-                foreach it [loads $net] {
-                    $it disconnect
-                    $it connect $out
-                }
-                [iterm $buffer A] connect $net
-                [iterm $buffer X] connect $out
+                set tag [regsub -all {[][]} $name _]
+                buffer_net $net port_buffer_$tag port_buffer_net_$tag $x $y [loads $net]
             } elseif {[$bterm getIoType] eq "OUTPUT"} {
                 set others [expr {[llength [loads $net]] > 0}]
                 foreach it [drivers $net] {
@@ -125,12 +134,8 @@ namespace eval biebrza_buffers {
                 # The driver keeps its net and its other loads; the port
                 # moves to a net of its own behind the buffer.
                 lassign [bterm_point $bterm] x y
-                set buffer [new_buffer "port_buffer_[regsub -all {[][]} $name _]" $x $y]
-                set out [odb::dbNet_create $block "port_buffer_net_[regsub -all {[][]} $name _]"]
-                $bterm disconnect
-                $bterm connect $out
-                [iterm $buffer A] connect $net
-                [iterm $buffer X] connect $out
+                set tag [regsub -all {[][]} $name _]
+                buffer_net $net port_buffer_$tag port_buffer_net_$tag $x $y [list $bterm]
             } else {
                 continue
             }
@@ -187,14 +192,7 @@ namespace eval biebrza_buffers {
                     west { set bx [expr {[$box xMin] - $gap}] }
                     east { set bx [expr {[$box xMax] + $gap}] }
                 }
-                set buffer [new_buffer "sram_out_buffer_$tag" $bx $by]
-                set out [odb::dbNet_create $block "sram_out_net_$tag"]
-                foreach load [loads $net] {
-                    $load disconnect
-                    $load connect $out
-                }
-                [iterm $buffer A] connect $net
-                [iterm $buffer X] connect $out
+                buffer_net $net sram_out_buffer_$tag sram_out_net_$tag $bx $by [loads $net]
                 lappend buffered "[$inst getName]/$pin [format %.0f $hpwl] um"
             }
         }
