@@ -51,8 +51,7 @@ namespace eval biebrza_buffers {
     }
 
     # A buffer named name at (x, y), driven by net, that drives a new net
-    # net_name; the pins (instance or block pins) in movers move to the new
-    # net
+    # net_name; the instance pins in movers move to the new net
     proc buffer_net {net name net_name x y movers} {
         variable block
         set buffer [new_buffer $name $x $y]
@@ -63,6 +62,23 @@ namespace eval biebrza_buffers {
         }
         [iterm $buffer A] connect $net
         [iterm $buffer X] connect $out
+    }
+
+    # A buffer named name at (x, y) that drives an output port's net alone:
+    # the net's driver and other loads move to a new net net_name ahead of
+    # the buffer. The port keeps its net, whose name may be the port's; had
+    # the port moved instead, the netlist would hold a second net of the
+    # port's name and drive the port twice.
+    proc buffer_port_net {net name net_name x y} {
+        variable block
+        set buffer [new_buffer $name $x $y]
+        set inner [odb::dbNet_create $block $net_name]
+        foreach pin [$net getITerms] {
+            $pin disconnect
+            $pin connect $inner
+        }
+        [iterm $buffer A] connect $inner
+        [iterm $buffer X] connect $net
     }
 
     # Loads of a net: input instance pins other than antenna diodes
@@ -131,11 +147,11 @@ namespace eval biebrza_buffers {
                 if {!$bare && !$others} {
                     continue
                 }
-                # The driver keeps its net and its other loads; the port
-                # moves to a net of its own behind the buffer.
+                # The driver and its other loads move to a net of their own
+                # ahead of the buffer; the port keeps its net.
                 lassign [bterm_point $bterm] x y
                 set tag [regsub -all {[][]} $name _]
-                buffer_net $net port_buffer_$tag port_buffer_net_$tag $x $y [list $bterm]
+                buffer_port_net $net port_buffer_$tag port_buffer_net_$tag $x $y
             } else {
                 continue
             }
