@@ -56,7 +56,7 @@ First review
      - A buffered spine with ribs tapped between its repeaters gave the outer ribs one stage more than the inner ones, about 0.63 ns (0.70 ns derated) at the slow corner, plus 0.27 to 0.33 ns between gated and ungated branches, against a skew target of 0.6 ns.
      - Moderate
      - The clock is a balanced H-tree to eight taps with the same number of buffers to every tap. The tree builder builds and balances only below the taps. Insertion estimate 3.5 ns of 4.0 ns.
-     - Clock tree run with the skew and insertion-delay script at every corner, and the clock wiring report by layer and width. Open: the first tree (run record Placement with the scan chains, and the clock tree) has the equal trunk, but the tree builder's levels below the taps differ. Routed (run record The first whole sign-off run), skew is 2.07 ns and insertion delay 4.86 ns at the slow corner: the taps' earliest sinks range from 2.79 ns (tap 7, 239 sinks, two or three cells below the tap) to 3.88 ns (tap 3, 4,118 sinks, four or five cells), and inside each tap the registers behind the clock gate copies trail the ungated ones by 0.3 to 0.6 ns, since the tree builder takes the copies as ends of its tree. The tree builder also left one copy without a clock, where two copies stood at the same point; the H-tree script now keeps the copies apart (run record The ECO for the open clock pin, the gate copies apart, and the hand-off views).
+     - Clock tree run with the skew and insertion-delay script at every corner, and the clock wiring report by layer and width. Open: the first tree (run record Placement with the scan chains, and the clock tree) has the equal trunk, but the tree builder's levels below the taps differ. Routed (run record The first whole sign-off run), skew is 2.07 ns and insertion delay 4.86 ns at the slow corner: the taps' earliest sinks range from 2.79 ns (tap 7, 239 sinks, two or three cells below the tap) to 3.88 ns (tap 3, 4,118 sinks, four or five cells), and inside each tap the registers behind the clock gate copies trail the ungated ones by 0.3 to 0.6 ns, since the tree builder takes the copies as ends of its tree. The tree builder also left one copy without a clock, where two copies stood at the same point; the H-tree script now keeps the copies apart (run record The ECO for the open clock pin, the gate copies apart, and the hand-off views), and the clean-checkout run with that tree (run record make signoff from a clean checkout, to its end) read 2.08 ns of skew and 4.89 ns of insertion. Since then every register sits one leaf driver below the tree builder, and a balancing step pads early taps and leaves: 0.39 ns of skew and 5.37 ns of insertion at the slow corner at the clock tree stage (run record Leaf drivers and clock balancing), not yet routed. The insertion target stays missed: the trunk alone takes 2.7 ns.
 
 Second review
 -------------

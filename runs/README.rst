@@ -170,9 +170,19 @@ the core area in brackets.
      - 8 antenna left after 6,695 diodes (6 after 6,525 before)
      - 3.43 (7.02)
      - Leaf drivers and clock balancing
+   * - 016
+     - ``2aa9c31``
+     - clean checkout: every stage, own checks and the whole sign-off run, to the end
+     - -0.347 (sign-off)
+     - -1.556
+     - +0.067
+     - 0
+     - 0 router violations; deck and LVS clean, fill in the GDS
+     - 3.35 (7.02)
+     - make signoff from a clean checkout, to its end
 
 The records are the files ``NNN_*.rst`` in this folder. ``placed.png`` is the
 picture of run 008's placement, written by ``make report-place`` (``flow/place_image.py``);
-``routed.png`` the routed layout of run 011 and ``congestion.png`` the congestion map of
+``routed.png`` the routed layout of run 016 and ``congestion.png`` the congestion map of
 its global route (run 009's database), both written by ``make report-route``
 (``flow/route_image.py``, ``flow/congestion_map.tcl``, ``flow/congestion_image.py``).
