@@ -74,3 +74,8 @@ macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 8.0
 [[goal]]
 figure = "bench_instant_cycles"
 max = 192
+
+# Outline at RTL freeze: 45% utilization over the frozen RTL's cells, taps and SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 7163800

@@ -134,13 +134,9 @@ scheme = "qualified"
 from = ["u_apb.apb_req_write", "u_apb.apb_req_wdata", "u_apb.apb_req_addr", "u_regs.core_ack_err", "u_regs.core_ack_rdata"]
 reason = "Address, write data, read data and the error flag are held stable by the sender from before the request or acknowledge rises until it falls; the receiver takes them when the synchronized request or acknowledge arrives."
 
-# Outline at RTL freeze (commit 5a1e4f9): 45% utilization over the
-# synthesized cells at scan area (802,949 um2), taps and SRAMs gives a core
-# of 5,607.40 x 1,251.20 um and a die of 5,627.64 x 1,272.96 um.
+# Core area at RTL freeze (commit 5a1e4f9): 45% utilization over the
+# synthesized cells at scan area (802,949 um2), taps and SRAMs. The die
+# area goal stands in the locked limits.
 [[goal]]
 figure = "core_area_um2"
 max = 7015980
-
-[[goal]]
-figure = "die_area_um2"
-max = 7163800
