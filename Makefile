@@ -107,7 +107,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sum
 	$(ORFS) do-floorplan
 
 # Global and detailed placement
-PLACE_HOOKS := flow/padding.tcl flow/supplies.tcl flow/scan_stitch.tcl
+PLACE_HOOKS := flow/sram_pins.tcl flow/place_post.tcl flow/padding.tcl flow/supplies.tcl flow/scan_stitch.tcl
 
 place: $(RESULTS)/3_place.odb
 
@@ -181,17 +181,19 @@ check-floorplan: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_func CHECK_MODE=func
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_shift CHECK_MODE=shift
 
-# Floorplan check on a copy with a moved SRAM and swapped pins, which must fail
+# Floorplan check on a copy with the old outline, a moved SRAM, swapped pins
+# and a cut chain, which must fail
 BAD_ODB := $(FLOW_WORK)/tests/floorplan_bad.odb
 
 check-floorplan-bad: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/floorplan_bad/corrupt.tcl RUN_LOG_NAME_STEM=corrupt BAD_ODB=$(BAD_ODB)
 	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
 		PLACED_ODB=$(BAD_ODB) > $(FLOW_WORK)/tests/check_floorplan_bad.log 2>&1
-	grep "FAIL: u_coef_even.* x " $(FLOW_WORK)/tests/check_floorplan_bad.log
+	grep "FAIL: die 5627.64 x 1272.96 um, aspect 4.421" $(FLOW_WORK)/tests/check_floorplan_bad.log
+	grep "FAIL: column 2 holds SRAMs at x " $(FLOW_WORK)/tests/check_floorplan_bad.log
 	grep "FAIL: east edge order differs" $(FLOW_WORK)/tests/check_floorplan_bad.log
 	grep "FAIL: chain 2 breaks after" $(FLOW_WORK)/tests/check_floorplan_bad.log
-	@echo "check-floorplan-bad: the check failed on both faults, as it must"
+	@echo "check-floorplan-bad: the check failed on all four faults, as it must"
 
 # Constraint check with a query that matches nothing, which must fail
 check-placed-bad: $(RESULTS)/3_place.odb

@@ -14,11 +14,10 @@ proc um {value} {
 
 # Targets of the floorplan
 set utilization_band {43.0 47.0}
-set columns {u_hist0 240 u_hist1 1000 u_coef_even 2640 u_frame0 3960
-             u_hist2 240 u_hist3 1000 u_coef_odd 2640 u_frame1 3960}
+set aspect_target 4.0
+set columns {u_hist0 0 u_hist1 1 u_coef_even 2 u_frame0 3
+             u_hist2 0 u_hist3 1 u_coef_odd 2 u_frame1 3}
 set north_row {u_hist0 u_hist1 u_coef_even u_frame0}
-set west_end 1683.1
-set apb_centre_target 2500.0
 set east_order {ptp_sync ptp_time frm_ready frm_valid frm_first frm_last frm_keep frm_data}
 set scan_ports {scan_en scan_mode scan_in scan_out}
 
@@ -31,7 +30,7 @@ foreach path [list $floorplan_path $placed_path] {
         exit 1
     }
 }
-foreach name {MACRO_PLACE_HALO MAX_ROUTING_LAYER FLOORPLAN_UTILIZATION FLOORPLAN_EDGE_BAND} {
+foreach name {MACRO_PLACE_HALO MAX_ROUTING_LAYER FLOORPLAN_UTILIZATION FLOORPLAN_EDGE_BAND FLOORPLAN_WEST_MARGIN FLOORPLAN_EAST_MARGIN} {
     if {![info exists ::env($name)]} {
         puts "check_floorplan: FAIL: the flow setting $name is not set"
         exit 1
@@ -69,8 +68,16 @@ if {abs(100.0 * $::env(FLOORPLAN_UTILIZATION) - 45.0) > 1e-6} {
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_x [um [$core xMin]]
-set core_width [um [$core dx]]
 set grid [[ord::get_db_tech] getManufacturingGrid]
+
+# Check the outline's aspect ratio
+set aspect [expr {double([$die dx]) / [$die dy]}]
+set outline [format "die %.2f x %.2f um, aspect %.3f" [um [$die dx]] [um [$die dy]] $aspect]
+if {abs($aspect - $aspect_target) > 0.02} {
+    fail "$outline, $aspect_target expected"
+} else {
+    pass $outline
+}
 
 # Check SRAM places and orientations
 set macros {}
@@ -82,6 +89,7 @@ foreach inst [$block getInsts] {
 if {[llength $macros] != 8} {
     fail "[llength $macros] SRAMs placed, 8 expected"
 }
+set column_x {}
 foreach inst $macros {
     set name [$inst getName]
     if {![regexp {^(u_[a-z_0-9]+?)[./]} $name -> wrapper] || ![dict exists $columns $wrapper]} {
@@ -90,16 +98,18 @@ foreach inst $macros {
     }
     set box [$inst getBBox]
     set column [dict get $columns $wrapper]
-    if {$column > $west_end} {
-        set column [expr {$west_end + ($column - $west_end) * ($core_width - $west_end) / (5000.0 - $west_end)}]
-    }
+    dict lappend column_x $column [um [$box xMin]]
     set x [expr {[um [$box xMin]] - $core_x}]
     set top [um [$box yMax]]
     set orientation [$inst getOrient]
     set expected [expr {$wrapper in $north_row ? "R0" : "MX"}]
     set problems {}
-    if {abs($x - $column) > 0.5} {
-        lappend problems [format "x %.2f um, %.2f expected" $x $column]
+    if {$column == 0 && abs($x - $::env(FLOORPLAN_WEST_MARGIN)) > 0.5} {
+        lappend problems [format "x %.2f um, the west margin of %s expected" $x $::env(FLOORPLAN_WEST_MARGIN)]
+    }
+    set east_gap [expr {[um [$core xMax]] - [um [$box xMax]]}]
+    if {$column == 3 && abs($east_gap - $::env(FLOORPLAN_EAST_MARGIN)) > 0.5} {
+        lappend problems [format "east edge %.2f um from the core's, the east margin of %s expected" $east_gap $::env(FLOORPLAN_EAST_MARGIN)]
     }
     if {$orientation ne $expected} {
         lappend problems "orientation $orientation, $expected expected"
@@ -130,6 +140,23 @@ foreach inst $macros {
     } else {
         pass [format "%s at x %.2f, top %.2f, %s" $name $x $top $orientation]
     }
+}
+
+# Check the columns, north above south, west to east
+set previous ""
+foreach column {0 1 2 3} {
+    if {![dict exists $column_x $column]} {
+        continue
+    }
+    set xs [dict get $column_x $column]
+    if {[llength $xs] != 2 || abs([lindex $xs 0] - [lindex $xs 1]) > 0.01} {
+        fail "column $column holds SRAMs at x [join $xs {, }] um, two at one x expected"
+    } elseif {$previous ne "" && [lindex $xs 0] <= $previous} {
+        fail "column $column lies west of column [expr {$column - 1}]"
+    } else {
+        pass [format "column %d at x %.2f um" $column [lindex $xs 0]]
+    }
+    set previous [lindex $xs 0]
 }
 
 # Check SRAM spacing
@@ -250,9 +277,10 @@ if {$side_misses == 0} {
 if {![llength $apb_x]} {
     fail "no APB pins found"
 } else {
-    set apb_centre [expr {([tcl::mathfunc::min {*}$apb_x] + [tcl::mathfunc::max {*}$apb_x]) / 2.0 - $core_x}]
+    set apb_centre [expr {([tcl::mathfunc::min {*}$apb_x] + [tcl::mathfunc::max {*}$apb_x]) / 2.0}]
+    set apb_centre_target [expr {[um [$die dx]] / 2.0}]
     if {abs($apb_centre - $apb_centre_target) > 3.0} {
-        fail [format "APB group centred at x %.1f um, %.0f expected" $apb_centre $apb_centre_target]
+        fail [format "APB group centred at x %.1f um, %.1f expected" $apb_centre $apb_centre_target]
     } else {
         pass [format "APB group centred at x %.1f um" $apb_centre]
     }

@@ -47,7 +47,9 @@ export SYNTH_HIERARCHICAL = 1
 export PRE_FLOORPLAN_TCL = $(PROJECT)/flow/floorplan_size.tcl
 export FLOORPLAN_UTILIZATION = 0.45
 export FLOORPLAN_EDGE_BAND = 30
-export FLOORPLAN_CHANNEL = 357
+export FLOORPLAN_ASPECT = 4.0
+export FLOORPLAN_WEST_MARGIN = 150
+export FLOORPLAN_EAST_MARGIN = 200
 # Skip the floorplan's timing repair. Before placement the reset and enable
 # nets of every flip-flop are still unbuffered, and the repair spent its
 # iterations on them without gain. Placement buffers them.
@@ -71,9 +73,11 @@ export IO_PLACER_V = met2
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
-# Stitch the scan chains by location once the cells have places, before
-# the placer's repair buffers the new nets
-export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
+# Fix the cells on SRAM pins next to their pins for global placement, then
+# free them and stitch the scan chains by location, before the placer's
+# repair buffers the new nets
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT)/flow/sram_pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT)/flow/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/supplies.tcl
 

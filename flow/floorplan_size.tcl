@@ -44,21 +44,26 @@ if {$macro_area == 0.0} {
 set tap [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
 set tap_share [expr {[ord::dbu_to_microns [$tap getWidth]] / 28.0}]
 
-# Fix the height by the two macro rows, the channel and the edge bands
-set height [expr {2 * $macro_height + $::env(FLOORPLAN_CHANNEL) + 2 * $::env(FLOORPLAN_EDGE_BAND)}]
-set height [expr {ceil($height / $row_height - 1e-6) * $row_height}]
-
-# Size the width for the utilization with taps counted
+# Size the core for the utilization with taps counted
 set utilization $::env(FLOORPLAN_UTILIZATION)
 set core_area [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($utilization - $tap_share)}]
-set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
 
-# Leave about 10 um between core and die on the site grid
+# Shape the die to the aspect ratio
+# The die is the core plus about 10 um on each side, so the core's height
+# solves (area / h + 2 margin_x) = aspect (h + 2 margin_y).
 set margin_x [expr {ceil(10.0 / $site_width) * $site_width}]
 set margin_y [expr {ceil(10.0 / $row_height) * $row_height}]
+set aspect $::env(FLOORPLAN_ASPECT)
+set b [expr {2 * $aspect * $margin_y - 2 * $margin_x}]
+set height [expr {(-$b + sqrt($b * $b + 4 * $aspect * $core_area)) / (2 * $aspect)}]
+set height [expr {round($height / $row_height) * $row_height}]
+set width [expr {floor($core_area / $height / $site_width) * $site_width}]
+set channel [expr {$height - 2 * $macro_height - 2 * $::env(FLOORPLAN_EDGE_BAND)}]
+
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {2 * $margin_x + $width}] [expr {2 * $margin_y + $height}]]
 
 utl::info FLW 502 [format "cells %.0f um2 (%d flip-flops at scan area), macros %.0f um2, taps %.1f%% of rows" \
     $cell_area $flops $macro_area [expr {100 * $tap_share}]]
-utl::info FLW 503 [format "core %.2f x %.2f um (aspect %.2f), die %s" $width $height [expr {$width / $height}] $::env(DIE_AREA)]
+utl::info FLW 503 [format "core %.2f x %.2f um, channel %.1f um, die %s (aspect %.3f)" $width $height $channel $::env(DIE_AREA) \
+    [expr {(2 * $margin_x + $width) / (2 * $margin_y + $height)}]]

@@ -9,16 +9,6 @@ set core_top [ord::dbu_to_microns [$core yMax]]
 set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 set band $::env(FLOORPLAN_EDGE_BAND)
 
-# Columns and rows of the floorplan
-# Columns are given on the 5,000 um provisional core. The two history columns
-# keep their places by the sample pins, and the columns east of them move
-# with the core's width. The north row faces port 0 south (R0), the south row
-# faces it north (MX).
-set columns {u_hist0 240 u_hist1 1000 u_coef_even 2640 u_frame0 3960
-             u_hist2 240 u_hist3 1000 u_coef_odd 2640 u_frame1 3960}
-set north_row {u_hist0 u_hist1 u_coef_even u_frame0}
-set west_end 1683.1
-
 # Set a macro's top edge 0.8 um above a multiple of 6.9 um
 # Global routing cells are 6.9 um (15 met2 pitches) from the die origin, and
 # SRAM edges at this offset route where others overflowed.
@@ -44,6 +34,23 @@ foreach inst [$block getInsts] {
 if {[llength $macros] != 8} {
     utl::error FLW 511 "expected 8 SRAMs, found [llength $macros]"
 }
+set macro_width [ord::dbu_to_microns [[[lindex $macros 0] getMaster] getWidth]]
+
+# Columns and rows of the floorplan
+# The history pair sits at the west end and the frame pair at the east end,
+# each inside a margin for the port logic. The coefficient column splits the
+# space between them, 56% to the west for the lanes and rotator and the rest
+# to the east for scaling and the assembler. The north row faces port 0
+# south (R0), the south row faces it north (MX).
+set west_margin $::env(FLOORPLAN_WEST_MARGIN)
+set east_margin $::env(FLOORPLAN_EAST_MARGIN)
+set history_pitch [expr {$macro_width + 76.9}]
+set frame_x [expr {$core_width - $east_margin - $macro_width}]
+set lane_space [expr {$frame_x - $west_margin - $history_pitch - 2 * $macro_width}]
+set coef_x [expr {$west_margin + $history_pitch + $macro_width + 0.56 * $lane_space}]
+set columns [list u_hist0 $west_margin u_hist1 [expr {$west_margin + $history_pitch}] u_coef_even $coef_x u_frame0 $frame_x \
+                  u_hist2 $west_margin u_hist3 [expr {$west_margin + $history_pitch}] u_coef_odd $coef_x u_frame1 $frame_x]
+set north_row {u_hist0 u_hist1 u_coef_even u_frame0}
 
 foreach inst $macros {
     set name [$inst getName]
@@ -51,11 +58,7 @@ foreach inst $macros {
         utl::error FLW 512 "SRAM $name has no place in the floorplan"
     }
     set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
-    set column [dict get $columns $wrapper]
-    if {$column > $west_end} {
-        set column [expr {$west_end + ($column - $west_end) * ($core_width - $west_end) / (5000.0 - $west_end)}]
-    }
-    set x [expr {$core_x + round($column / $site_width) * $site_width}]
+    set x [expr {$core_x + round([dict get $columns $wrapper] / $site_width) * $site_width}]
     if {$wrapper in $north_row} {
         set orientation R0
         set y [expr {[grid_top [expr {$core_top - $band}]] - $height}]

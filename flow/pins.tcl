@@ -88,9 +88,9 @@ foreach name $west {
     set y [expr {$y - $pitch}]
 }
 
-# Place the south pins six met2 tracks apart, the APB group centred on 2,500 um
+# Place the south pins six met2 tracks apart, the APB group centred on the die
 set pitch [expr {6 * 0.46}]
-set apb_centre [expr {$core_x + 2500.0}]
+set apb_centre [expr {$die_width / 2.0}]
 set first [expr {$apb_centre - ([llength $apb_group] - 1) * $pitch / 2.0 - [llength $south_west] * $pitch}]
 set x [expr {round(($first - 0.23) / 0.46) * 0.46 + 0.23}]
 foreach name $south {
