@@ -319,8 +319,7 @@ macros.
 The 15 um2 average cell lies between a NAND2 (3.75 um2) and a scan flip-flop
 with reset (31.28 um2). Taps add about 0.07 mm2 (a 1.25 um2 tap every 28 um of
 row), which brings the provisional outline to 46 %. The outline is fixed at
-RTL freeze from the measured cell and tap area. Coordinates below are for the
-provisional core, with the origin at its south-west corner.
+RTL freeze from the measured cell and tap area (section RTL freeze below).
 
 RTL freeze
 ~~~~~~~~~~
@@ -341,15 +340,19 @@ goal in the sign-off configuration:
      - 2,276,308 um2
    * - Taps
      - 1.6 % of the row area
-   * - Core (height fixed by the two macro rows, the channel and the bands)
-     - 5,607.40 x 1,251.20 um = 7.016 mm2, aspect 4.48
+   * - Core (shaped so that the die is 4:1)
+     - 5,329.10 x 1,316.48 um = 7.016 mm2
    * - Die (about 10 um between core and die)
-     - 5,627.64 x 1,272.96 um = 7.164 mm2
+     - 5,349.34 x 1,338.24 um = 7.159 mm2, aspect 3.997
    * - Utilization at the floorplan
-     - 45.1 %
+     - 45.0 %
 
-The columns east of the history banks scale with the core's width, as the
-floorplan script gives them (``flow/macros.tcl``).
+The first full pass fixed the height by the macro rows, the channel and the
+bands and put all growth into the width, which gave a die of 5,627.64 x
+1,272.96 um (aspect 4.42). The floorplan script (``flow/floorplan_size.tcl``)
+now solves for the core height that makes the die 4:1 at the same core area,
+rounds it to whole rows and takes the width from the area on the site grid.
+The channel between the macro rows follows from the height.
 
 Macros
 ~~~~~~
@@ -357,16 +360,27 @@ Macros
 The macros stand in two rows of four that face each other across a channel on
 the centre line of the strip. The core height is taken up as follows:
 
-- 30 um band of standard-cell rows along the south edge
+- about 30 um band of standard-cell rows along the south edge
 - south macro row, 416.54 um
-- channel, 1,250 - 2 x 30 - 2 x 416.54 = 356.92 um (357 um)
+- channel, 425.3 um between the two rows
 - north macro row, 416.54 um
-- 30 um band along the north edge
+- about 30 um band along the north edge
 
-The bands hold the tie cells of port 1 and the taps. Port 0 of every macro
-faces the channel.
+The bands hold the taps and most tie cells of port 1. Port 0 of every macro
+faces the channel with its data, mask and two address pins; its other seven
+address pins, chip select, write enable and clock lie on the macro's west
+edge, 40 to 185 um from the channel. Each macro's top edge is set 0.8 um above a multiple of
+6.9 um (the global routing grid), so the bands are 28.8 and 29.4 um.
 
-.. list-table:: Macro placement (um)
+The history pair stands 150 um from the west edge of the core and the frame
+pair 200 um from its east edge, which leaves room for the sample and frame
+port logic. The coefficient column splits the space between the history and
+frame pairs, 56 % to the west for the lanes and the rotator and 44 % to the
+east for scaling and the assembler. The first full pass left 547 um east of
+the frame banks and 240 um west of the history banks, both nearly empty
+after placement, while the middle of the strip was dense.
+
+.. list-table:: Macro placement, die coordinates (um)
    :header-rows: 1
 
    * - Instance
@@ -375,39 +389,36 @@ faces the channel.
      - Upper right
    * - ``u_hist0``
      - R0
-     - 240.00, 803.46
-     - 923.10, 1,220.00
+     - 160.08, 881.46
+     - 843.18, 1,298.00
    * - ``u_hist1``
      - R0
-     - 1,000.00, 803.46
-     - 1,683.10, 1,220.00
+     - 920.00, 881.46
+     - 1,603.10, 1,298.00
    * - ``u_coef_even``
      - R0
-     - 2,640.00, 803.46
-     - 3,323.10, 1,220.00
+     - 2,818.42, 881.46
+     - 3,501.52, 1,298.00
    * - ``u_frame0``
      - R0
-     - 3,960.00, 803.46
-     - 4,643.10, 1,220.00
+     - 4,456.02, 881.46
+     - 5,139.12, 1,298.00
    * - ``u_hist2``
      - MX
-     - 240.00, 30.00
-     - 923.10, 446.54
+     - 160.08, 39.66
+     - 843.18, 456.20
    * - ``u_hist3``
      - MX
-     - 1,000.00, 30.00
-     - 1,683.10, 446.54
+     - 920.00, 39.66
+     - 1,603.10, 456.20
    * - ``u_coef_odd``
      - MX
-     - 2,640.00, 30.00
-     - 3,323.10, 446.54
+     - 2,818.42, 39.66
+     - 3,501.52, 456.20
    * - ``u_frame1``
      - MX
-     - 3,960.00, 30.00
-     - 4,643.10, 446.54
-
-Along the strip the macros take 4 x 683.1 = 2,732.4 um of the 5,000 um. The
-remaining 2,267.6 um form the gaps in which the logic is placed.
+     - 4,456.02, 39.66
+     - 5,139.12, 456.20
 
 .. list-table:: Units along the strip
    :header-rows: 1
@@ -415,27 +426,48 @@ remaining 2,267.6 um form the gaps in which the logic is placed.
    * - x (um)
      - Between
      - Units
-   * - 0 to 240
+   * - 10 to 160
      - West edge and the history banks
      - ``src_input``, ``src_steer``, by the sample pins
-   * - 240 to 1,683.1
-     - History banks (76.9 um gap between the two of a row)
+   * - 160 to 1,603
+     - History banks (76.8 um gap between the two of a row)
      - Lanes in the channel
-   * - 1,683.1 to 2,640
-     - History and coefficient banks (956.9 um)
+   * - 1,603 to 2,818
+     - History and coefficient banks (1,215 um)
      - ``src_engine``, ``src_rotator`` and lanes, with ``src_apb`` and ``src_regs`` by the south pins
-   * - 2,640 to 3,323.1
+   * - 2,818 to 3,502
      - Coefficient banks
      - ``src_coef`` interpolator in the channel
-   * - 3,323.1 to 3,960
-     - Coefficient and frame banks (636.9 um)
+   * - 3,502 to 4,456
+     - Coefficient and frame banks (955 um)
      - ``src_scale``, ``src_assemble``
-   * - 3,960 to 4,643.1
+   * - 4,456 to 5,139
      - Frame banks
      - Frame bank read and write ports in the channel
-   * - 4,643.1 to 5,000
-     - Frame banks and the east edge (356.9 um)
+   * - 5,139 to 5,339
+     - Frame banks and the east edge (200 um)
      - ``src_frame_tx``, ``ptp_time`` capture registers
+
+SRAM pins
+~~~~~~~~~
+
+Every net on a port 0 pin of an SRAM is kept short by placement. Before
+global placement, ``flow/sram_pins.tcl`` fixes these cells on the free sites
+nearest to their pins:
+
+- each read-data capture flip-flop, at its ``dout0`` pin
+- each driver of an input pin (``addr0``, ``din0``, ``wmask0``, ``csb0``,
+  ``web0``) that drives nothing but pins of this SRAM, such as an address
+  register or the chip-select inverter
+- a ``buf_2`` of its own for every other input pin, whose driver is shared
+  (write data sent to both coefficient banks, for example), so that the long
+  net ends on the buffer's input
+
+The cells stay fixed through global placement and are then freed for repair
+and legalization, which move them little. An SRAM input pin has an antenna
+gate area of 0.06 um2, so a long net into it needed antenna diodes in the
+first full pass (6,651 diodes, most of them on SRAM input nets). With the
+buffer at the pin only the short stub reaches the SRAM.
 
 Pins
 ~~~~
@@ -456,11 +488,11 @@ Signals use met1 to met4. The north edge has no pins.
    * - East
      - ``ptp_sync``, ``ptp_time``, ``frm_*``
      - 106
-     - MAC order, spread between the two bands (about 11 um apart)
+     - MAC order, spread between the two bands (about 11.6 um apart)
    * - South
      - APB group, ``clk``, ``rst_n``, ``irq``, ``scan_*``
      - 87 + 3 + 20 = 110
-     - APB group centred on x = 2,500, the others beside it, all within the gap from x = 1,683.1 to 2,640
+     - APB group centred on the die (x = 2,674.7), the others beside it, all within the gap from x = 1,603 to 2,818
    * - North
      - none
      - 0
@@ -586,144 +618,171 @@ the slow corner is more than 5 % of the period (0.667 ns) short. Scan shift at
 Clock tree
 ----------
 
-The clock enters at mid-south and is distributed by a balanced H-tree along
-the channel. The trunk runs north from the ``clk`` pin to the centre of the
-strip at (2,500, 625) on met4, then branches east and west on met3 to eight tap
-points on the channel's centre line. The taps are 5,000 / 8 = 625 um apart, at
-x = 312.5 + 625 i for i = 0 to 7. Every tap is reached through the same
-buffers and 1,250 + 625 + 312.5 = 2,187.5 um of branch wire. A spine with ribs
-tapped between its repeaters is not used, because each repeater adds a step of
-about 0.6 ns between inner and outer ribs.
+The core clock reaches every register through the same six cells. The clock
+enters at mid-south, a root buffer beside the ``clk`` pin drives north on met4
+to the centre of the strip, and from there an H-tree on met3 reaches four tap
+points on the channel's centre line, one in the middle of each quarter of
+the strip. At each tap point a bundle of tap buffers drives out to groups of
+local buffers, each local buffer drives up to 24 leaf drivers, and each
+leaf driver (a copy of a clock gate, or a leaf buffer) drives the few
+registers next to it. The flow builds all of it (``flow/htree.tcl``). The
+tree builder makes only the APB clock's tree.
 
-Below each tap the tree builder makes the local levels. Every trunk level
-above the final buffers is routed on met3 and met4 at double width and double
-spacing (0.6 um and 0.6 um). Leaf nets use the default rule. In the flow a
-clock net counts as a trunk level when all its loads are clock buffers or
-inverters; such nets get the trunk rule and the met3 to met4 layer range.
-
-The positions above are for the provisional 5,000 um core. The flow places the
-trunk buffers at the same fractions of the core's measured width: the half
-buffers at 1/2, the quarter buffers at 1/4 and 3/4, and the tap buffers at
-1/8, 3/8, 5/8 and 7/8, two at each, one for each eighth of the strip.
-
-Leaf drivers and balancing
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The registers behind one clock gate of the RTL are spread by placement over
-up to 1.5 mm, and a tree built below a single gate added two to four levels to
-the gated branches (run record Clock tree trials). The flow therefore splits
-each gate of the core clock by location: the gate's registers are cut into
-clusters of at most 8 within 40 um, and each cluster gets its own copy of the
-gate (``sky130_fd_sc_hd__sdlclkp_4`` with the same enable and test enable) at
-its centre. The copies are logically the same gate; the netlist has more of
-them than the RTL. The free registers are cut the same way into clusters of
-at most 16 within 80 um, each behind a ``sky130_fd_sc_hd__clkbuf_8`` at its
-centre, and each SRAM clock pin gets a ``clkbuf_8`` of its own. Every register
-and SRAM clock pin is then one cell below the tree builder's leaves, and the
-tree builder sees only these leaf drivers. With clusters of 24 registers
-within 120 um a copy's registers saw up to 0.33 ns of clock transition at the
-typical corner, against sign-off's 0.15 ns; with 8 within 40 um, 0.18 ns at
-most and on 4 of 15,346 clock pins (run record Leaf drivers and clock
-balancing, placement parasitics).
-
-The tree builder's depth follows the number of leaf drivers of a tap (28 to
-2,752), so the taps' latencies differ by up to 1.3 ns, and inside a tap its
-branches differ by up to 0.8 ns. After the tree is built,
-``flow/clock_balance.tcl`` measures the clock arrival at every sink at the
-slow corner and adds ``clkbuf_4`` pad buffers, first in series at the output
-of each early tap until its latest sink is within 0.2 ns of the block's
-latest, then one ahead of each leaf whose latest sink is more than 0.35 ns
-early, for up to three rounds. Nothing is made faster, so the insertion delay
-does not grow.
-
-A ``sky130_fd_sc_hd__clkbuf_16`` at the slow corner reaches the 0.5 ns clock
-transition limit at about 0.32 pF. Its Liberty table gives a rise transition of
-0.294 ns at 0.181 pF and 1.174 ns at 0.792 pF, and interpolation between them
-reaches 0.5 ns at 0.32 pF. This load sets the longest trunk segment that one
-buffer may drive. The wire capacitance is taken as 0.215 fF/um on met3 and
-0.148 fF/um on met4 (the platform's correlated figures for the default rule),
-since the double width adds area capacitance and the double spacing removes
-about as much coupling. The clkbuf_16 input is 0.0075 pF.
-
-.. list-table:: Trunk segments
-   :header-rows: 1
-
-   * - Stage
-     - Driver at
-     - Wire
-     - Load
-   * - Root
-     - ``clk`` pin
-     - about 800 um to the centre, 0.16 pF
-     - 0.16 + 2 x 0.0075 = 0.175 pF
-   * - Trunk 1
-     - Centre, one buffer each way
-     - 1,250 um met3, 0.269 pF
-     - 0.269 + 2 x 0.0075 = 0.284 pF
-   * - Trunk 2
-     - x = 1,250 and 3,750, one buffer each way
-     - 625 um met3, 0.134 pF
-     - 0.134 + 2 x 0.0075 = 0.149 pF
-   * - Tap
-     - x = 625, 1,875, 3,125 and 4,375, one buffer each way
-     - 312.5 um met3, 0.067 pF
-     - about 0.13 pF with the local buffers
-
-Every segment stays under 0.32 pF, and no trunk needs a repeater between
-branch points. The wire resistance is small beside the buffers. A 1,250 um met3 trunk
-at 0.6 um width has 0.047 / 0.6 x 1,250 = 98 ohm, and its Elmore delay is
-98 x (0.269 / 2 + 0.015) pF = 15 ps.
-
-.. list-table:: Insertion delay estimate, slow corner
+.. list-table:: Stages of the core clock
    :header-rows: 1
 
    * - Stage
      - Cell
-     - Load (pF)
-     - Liberty delay (ns)
+     - Placed at
+     - Drives
    * - Root
-     - clkbuf_16
-     - 0.175
-     - 0.50
-   * - Trunk 1
-     - clkbuf_16
-     - 0.284
-     - 0.61
-   * - Trunk 2
-     - clkbuf_16
-     - 0.149
-     - 0.47
+     - ``clkbuf_16``
+     - Beside the ``clk`` pin
+     - 650 um of met4 to the centre, and the half buffers there
+   * - Half
+     - ``clkbuf_16``
+     - Centre, one or more each way
+     - W / 4 = 1,332 um of met3 to its quarter point, and at most 2 quarter buffers there
+   * - Quarter
+     - ``clkbuf_16``
+     - W / 4 and 3 W / 4, one or more each way
+     - W / 8 = 666 um of met3 to a tap point, and at most 10 tap buffers there
    * - Tap
-     - clkbuf_16
-     - 0.13
-     - 0.45
-   * - Local buffer
-     - clkbuf_8
-     - 0.10
-     - 0.49
-   * - Clock gate
-     - sdlclkp_4
-     - 0.08
-     - 0.64
-   * - Sum
-     -
-     -
-     - 3.16
-   * - With the 1.113 late derate
-     -
-     -
-     - 3.52
+     - ``clkbuf_16``
+     - Tap point, W / 8, 3 W / 8, 5 W / 8 and 7 W / 8
+     - Its group of local buffers in the quarter, at most 0.2 pF by estimate
+   * - Local
+     - ``clkbuf_16``
+     - Centre of its leaf drivers
+     - At most 16 gate copies, or 16 leaf buffers, within 150 um
+   * - Leaf
+     - ``sdlclkp_4`` or ``clkbuf_8``
+     - Centre of its registers
+     - At most 8 gated registers within 40 um, or 16 free registers within 80 um, or one SRAM clock pin
 
-The delays are rising-edge values from the ``ss_100C_1v60`` Liberty at an input
-transition of 0.3 ns. The estimate of about 3.5 ns leaves 0.5 ns of the 4.0 ns
-insertion target. The skew target is 0.6 ns at every corner. The first
-measurements (run record Clock tree trials) gave 2.7 ns from the ``clk`` pin
-to the tap outputs at the slow corner, above this estimate, and the tree
-builder uses two to five levels below a tap depending on its load. With the
-leaf drivers and the balancing the sinks arrive within 0.4 ns of each other at
-the slow corner, at 5.0 to 5.4 ns (placement parasitics, run record Leaf
-drivers and clock balancing): the skew target is met there and the insertion
-target is not. The README gives the current figures.
+Every register is reached through the same stages, so the tree is balanced
+by its structure, and ``flow/clock_balance.tcl`` pads only the remainder
+(section Balancing below). A clock net whose loads are all buffers or
+inverters is a trunk level and is routed on met3 and met4 at double width
+and double spacing (0.6 um and 0.6 um): the root, half, quarter and tap
+nets, and the nets of local buffers that drive leaf buffers. A net that
+drives registers, SRAM clock pins or clock gates is a leaf net and uses the
+default rule. Gate copies and leaf buffers are therefore given local
+buffers of their own.
+
+Stage budget
+~~~~~~~~~~~~
+
+Each stage is sized from the delays that the first full pass measured at the
+slow corner with the derate and OCV (run record 016, worst paths). Seven
+``clkbuf_16`` stages there, from 36 to 303 fF and from 0.09 to 0.47 ns of input
+transition, fit a delay of 0.19 ns + 1.05 ns/pF x load + 0.66 x input
+transition within 0.02 ns, and an output transition of 0.04 ns + 1.42 ns/pF x
+load. A stage therefore costs 0.19 ns however light its load, and a load of
+1 pF costs about 2 ns along a path, half in its own stage and half in the
+next one through the transition. The wire from the pin to a tap point is
+fixed by the floorplan, so the distribution keeps every other load light:
+the trunk needs three stages (a double-width met3 trunk has about 0.2 fF/um,
+and the path from the pin to a tap point is 650 + 1,332 + 666 um), the tap
+and local stages drive short groups, and no stage only passes the clock on.
+The first full pass had eight cells and 4.84 ns on its worst launch path:
+its tap buffers drove 36 fF and the tree builder's roots 55 fF, two stages
+that passed the clock on.
+
+.. list-table:: Insertion delay budget, slow corner with the derate
+   :header-rows: 1
+
+   * - Stage
+     - Load (pF)
+     - Output transition (ns)
+     - Delay (ns)
+   * - ``clk`` port (``buf_2`` driving cell of the constraints)
+     - 0.02
+     - 0.19
+     - 0.15
+   * - Root
+     - 0.16
+     - 0.27
+     - 0.48
+   * - Half
+     - 0.30
+     - 0.46
+     - 0.68
+   * - Quarter
+     - 0.20
+     - 0.32
+     - 0.70
+   * - Tap
+     - 0.18
+     - 0.29
+     - 0.59
+   * - Local
+     - 0.17
+     - 0.28
+     - 0.56
+   * - Leaf (``sdlclkp_4``, 8 registers)
+     - about 0.04
+     - 0.18
+     - about 0.6
+   * - Latest register
+     -
+     -
+     - 3.76
+
+The estimate leaves 0.24 ns of the 4.0 ns insertion target before routing.
+The half stage carries most of the fixed wire and cannot be split without a
+fourth trunk stage, which would cost 0.19 ns and save about as much. The
+leaf delay is an estimate from a single gate copy of the first full pass
+(0.79 ns at 85 fF and 0.40 ns of input transition). The SRAM clock pins hang
+on leaf buffers like free registers, so the SRAMs are clocked with the
+registers that capture their read data.
+
+Leaf drivers
+~~~~~~~~~~~~
+
+The registers behind one clock gate of the RTL are spread by placement over
+up to 1.5 mm. The flow therefore splits each gate of the core clock by
+location: the gate's registers are cut into clusters of at most 8 within
+40 um, and each cluster gets its own copy of the gate
+(``sky130_fd_sc_hd__sdlclkp_4`` with the same enable and test enable) at its
+centre. The copies are logically the same gate; the netlist has more of them
+than the RTL. The free registers are cut the same way into clusters of at
+most 16 within 80 um, each behind a ``sky130_fd_sc_hd__clkbuf_8`` at its
+centre, and each SRAM clock pin gets a ``clkbuf_8`` of its own. With clusters
+of 24 registers within 120 um a copy's registers saw up to 0.33 ns of clock
+transition at the typical corner, against sign-off's 0.15 ns; with 8 within
+40 um, 0.18 ns at most and on 4 of 15,346 clock pins (run record Leaf drivers
+and clock balancing, placement parasitics).
+
+Tap groups
+~~~~~~~~~~
+
+The local buffers of a quarter are grouped by location, at most 8 within
+300 um, and a group is halved until its estimated load stays under 0.2 pF:
+7.5 fF for each local buffer, plus 0.2 fF/um of wire for the distance from
+the tap point to the group's centre and for the group's own tree (0.7 x the
+square root of count x area). A group far from the tap point therefore holds
+fewer local buffers, and a single local buffer more than about 950 um away
+exceeds the estimate alone. Each group gets a tap buffer at the tap point. A
+quarter with more registers gets more tap buffers, one quarter buffer for
+every 10 taps, and one half buffer for every 2 quarter buffers. A half
+buffer's own wire is 0.30 pF, so two quarter buffers (0.015 pF) keep its
+transition under 0.5 ns. The tap points stay at fixed fractions of the
+width, so every register sees the same trunk wire from the root to its tap
+point, and its tap's wire out to the group is the part that varies.
+
+Balancing
+~~~~~~~~~
+
+After the tree is built, ``flow/clock_balance.tcl`` measures the clock
+arrival at every sink at the slow corner and adds ``clkbuf_4`` pad buffers,
+first in series at the input of each early tap until its latest sink is
+within 0.3 ns of the block's latest, then one ahead of each leaf driver whose
+latest sink is more than 0.35 ns early, for up to three rounds. Nothing is
+made faster, so the insertion delay does not grow. A pad drives only the
+input of the tap or leaf driver behind it, since a ``clkbuf_4`` reaches the
+0.5 ns transition limit at 0.107 pF. The skew target is 0.6 ns at every
+corner, with the slow corner binding. The README gives the current figures.
 
 Power grid
 ----------

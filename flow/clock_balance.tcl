@@ -1,18 +1,14 @@
 # Clock balancing: taps, then leaves
 #
-# The eight taps of the H-tree reach their leaf drivers (clock gate copies
-# and leaf buffers, flow/htree.tcl) through local trees of the tree builder,
-# whose depth follows the number of leaf drivers of the tap: an eighth with
-# few registers gets a shallow tree and clocks its registers early, and
-# inside one tap the builder's branches differ by up to 0.8 ns at the slow
-# corner.
+# The taps of the trunk (flow/htree.tcl) differ in load, and so in latency,
+# and below a tap the local nets differ in length.
 #
 # This step measures the clock arrival at every sink (register and SRAM
 # clock pins) with the timing that is loaded, latest over the corners, that
 # is at the slow corner with its derates.
 # - Taps: the latest sink of every tap is brought within `tolerance` of the
 #   latest sink of the block by clkbuf_4 pad buffers in series at the tap's
-#   output, one a round.
+#   input, one a round.
 # - Leaves: each leaf (a cell that drives only sinks, or a single sink on a
 #   net that also feeds clock cells) whose latest sink is earlier than the
 #   block's latest by more than `leaf_tolerance` gets one clkbuf_4 ahead of
@@ -26,7 +22,7 @@
 namespace eval clock_balance {
     variable block [ord::get_db_block]
     variable pad_master_name sky130_fd_sc_hd__clkbuf_4
-    variable tolerance 0.20
+    variable tolerance 0.30
     variable rounds 12
     variable leaf_tolerance 0.35
     variable leaf_rounds 3
@@ -48,7 +44,16 @@ namespace eval clock_balance {
         variable leaf_sinks
         set leaf_sinks [dict create]
         set result [dict create]
-        for {set tap 0} {$tap < 8} {incr tap} {
+        set count 0
+        foreach inst [$block getInsts] {
+            if {[regexp {^clk_tap_\d+$} [$inst getName]]} {
+                incr count
+            }
+        }
+        if {$count == 0} {
+            utl::error FLW 660 "clock balance: no tap buffers clk_tap_N"
+        }
+        for {set tap 0} {$tap < $count} {incr tap} {
             set net [$block findNet clk_tap_${tap}_out]
             if {$net eq "NULL"} {
                 utl::error FLW 661 "clock balance: no net clk_tap_${tap}_out"
@@ -138,31 +143,17 @@ namespace eval clock_balance {
         return $result
     }
 
-    # One more buffer ahead of a leaf: the clock input of a cell that drives
-    # sinks, or a single sink pin beside clock cells
-    proc pad_leaf {leaf index} {
+    # A pad buffer named name ahead of an input pin
+    proc pad_input {input name} {
         variable block
         variable pad_master_name
         set master [[ord::get_db] findMaster $pad_master_name]
-        if {[string match *dbITerm* $leaf]} {
-            set input $leaf
-            set inst [$leaf getInst]
-        } else {
-            set inst $leaf
-            set input "NULL"
-            foreach name {A CLK} {
-                set input [$inst findITerm $name]
-                if {$input ne "NULL"} {
-                    break
-                }
-            }
-        }
         set net [$input getNet]
-        lassign [$inst getLocation] x y
-        set pad [odb::dbInst_create $block $master clk_leaf_pad_$index]
+        lassign [[$input getInst] getLocation] x y
+        set pad [odb::dbInst_create $block $master $name]
         $pad setLocation $x $y
         $pad setPlacementStatus PLACED
-        set out [odb::dbNet_create $block clk_leaf_pad_${index}_out]
+        set out [odb::dbNet_create $block ${name}_out]
         $out setSigType CLOCK
         $input disconnect
         $input connect $out
@@ -170,27 +161,28 @@ namespace eval clock_balance {
         [$pad findITerm X] connect $out
     }
 
-    # One more buffer between a tap buffer and its loads
-    proc pad_tap {tap index} {
-        variable block
-        variable pad_master_name
-        set master [[ord::get_db] findMaster $pad_master_name]
-        set net [$block findNet clk_tap_${tap}_out]
-        set tap_inst [$block findInst clk_tap_$tap]
-        lassign [$tap_inst getLocation] x y
-        set pad [odb::dbInst_create $block $master clk_tap_${tap}_pad_$index]
-        $pad setLocation $x $y
-        $pad setPlacementStatus PLACED
-        set out [odb::dbNet_create $block clk_tap_${tap}_pad_${index}_out]
-        $out setSigType CLOCK
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} {
-                $iterm disconnect
-                $iterm connect $out
+    # One more buffer ahead of a leaf: the clock input of a cell that drives
+    # sinks, or a single sink pin beside clock cells
+    proc pad_leaf {leaf index} {
+        if {[string match *dbITerm* $leaf]} {
+            set input $leaf
+        } else {
+            set input "NULL"
+            foreach name {A CLK} {
+                set input [$leaf findITerm $name]
+                if {$input ne "NULL"} {
+                    break
+                }
             }
         }
-        [$pad findITerm A] connect $net
-        [$pad findITerm X] connect $out
+        pad_input $input clk_leaf_pad_$index
+    }
+
+    # One more buffer ahead of a tap buffer. The pad drives only the tap's
+    # input: at the tap's output a clkbuf_4 would drive the tap's whole load.
+    proc pad_tap {tap index} {
+        variable block
+        pad_input [[$block findInst clk_tap_$tap] findITerm A] clk_tap_${tap}_pad_$index
     }
 
     proc report {label latencies} {

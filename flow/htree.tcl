@@ -1,18 +1,4 @@
-# Core clock trunk: a balanced H-tree to eight taps
-#
-# The clock enters at mid-south. A root buffer beside the clk pin drives the
-# trunk north to the centre of the channel. Two buffers there drive the two
-# halves of the strip on met3, one each way. At each quarter point two
-# buffers drive the quarters, one each way, and at the middle of each quarter
-# two tap buffers drive the two eighths of the strip. Every tap is reached
-# through the same four buffers and the same wire length from the root, and
-# the positions are fractions of the core's width, as the Clock tree section
-# of the specification gives them. The registers get leaf drivers near them
-# (clock gate copies and leaf buffers, see Leaf clusters below), which are
-# moved to the tap of their eighth, and the tree builder makes the local
-# levels between each tap and its leaf drivers, from the list of nets that
-# this script gives it in CTS_ARGS. flow/clock_balance.tcl then evens out
-# the latency of the taps and of the leaves.
+# Core clock distribution
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -78,40 +64,11 @@ if {[llength $sinks] < 1000} {
     utl::error FLW 603 "the clk net has only [llength $sinks] sinks: it is buffered already or misnamed"
 }
 
-# Build the tree
-set root [htree_buffer clk_trunk_root $pin_x $root_y]
-set half {}
-foreach side {0 1} {
-    lappend half [htree_buffer clk_trunk_half_$side [expr {$x0 + $width / 2}] $y_mid]
-}
-set quarter {}
-foreach q {0 1 2 3} {
-    # Quarter points at 1/4 and 3/4 of the strip, two buffers at each
-    set x [expr {$x0 + $width * (1 + 2 * ($q / 2)) / 4}]
-    lappend quarter [htree_buffer clk_trunk_quarter_$q $x $y_mid]
-}
-set taps {}
-foreach t {0 1 2 3 4 5 6 7} {
-    # Middle of each quarter, two tap buffers at each
-    set x [expr {$x0 + $width * (2 * ($t / 2) + 1) / 8}]
-    lappend taps [htree_buffer clk_tap_$t $x $y_mid]
-}
-
-# Each half drives the two quarter buffers at its quarter point, each
-# quarter buffer the two tap buffers in the middle of its quarter
-htree_drive $root $half
-htree_drive [lindex $half 0] [lrange $quarter 0 1]
-htree_drive [lindex $half 1] [lrange $quarter 2 3]
-foreach q {0 1 2 3} {
-    htree_drive [lindex $quarter $q] [lrange $taps [expr {2 * $q}] [expr {2 * $q + 1}]]
-}
-
 # Leaf clusters
-# Below each tap the tree builder sees only leaf drivers, each near the few
-# registers that it clocks: a copy of a clock gate for gated registers, a
-# leaf buffer for free ones, and a leaf buffer for each SRAM clock pin. Gated
-# and free registers are then one cell below the tree builder's leaves
-# alike, and each leaf drives a short net with a sharp edge.
+# Every register has a leaf driver near it: a copy of a clock gate for gated
+# registers, a leaf buffer for free ones, and a leaf buffer for each SRAM
+# clock pin. Gated and free registers are then the same number of stages
+# from the root, and each leaf drives a short net with a sharp edge.
 #
 # Gated clocks: the registers behind one clock gate are spread over up to
 # 1.5 mm, and a tree below a single gate added two to four levels to the
@@ -246,25 +203,145 @@ foreach cluster $clusters {
     lappend leaf_inputs [$leaf_buffer findITerm A]
     incr leaf_index
 }
-set remaining $leaf_inputs
 utl::info FLW 608 "$leaf_index leaf buffers: $sram_pins for SRAM clock pins, [expr {$leaf_index - $sram_pins}] for clusters of at most 16 free registers"
 
-# Move each sink to the tap of its eighth of the strip
-set counts {0 0 0 0 0 0 0 0}
-foreach iterm [concat $remaining $gated_sinks] {
-    set inst [$iterm getInst]
-    set box [$inst getBBox]
-    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-    set eighth [expr {int(8.0 * ($centre - $x0) / $width)}]
-    set eighth [expr {min(7, max(0, $eighth))}]
-    if {[$iterm getNet] ne "NULL"} {
-        $iterm disconnect
+# Local buffers
+# Leaf drivers in clusters of at most 16 within 150 um, each behind a
+# clkbuf_16 at its centre: 0.06 pF of inputs and about 0.1 pF of wire. Gate
+# copies and leaf buffers are clustered apart, so that a local net drives
+# only buffers, and takes the trunk rule, or only clock gates.
+set locals {}
+foreach drivers [list $leaf_inputs $gated_sinks] {
+    foreach cluster [cluster_split $drivers 16 150.0] {
+        set index [llength $locals]
+        lappend locals [cluster_driver $trunk_master clk_local_$index X clk_local_${index}_out $cluster]
     }
-    $iterm connect [[[lindex $taps $eighth] findITerm X] getNet]
-    lset counts $eighth [expr {[lindex $counts $eighth] + 1}]
 }
-[$root findITerm A] connect $clk_net
-utl::info FLW 604 "H-tree: root, 2 half, 4 quarter and 8 tap buffers; sinks by tap: $counts"
+utl::info FLW 609 "[llength $locals] local buffers"
+
+# Taps
+# Each quarter of the strip has a tap point on the channel's centre line in
+# its middle. The local buffers of a quarter are grouped by location, and
+# each group gets a tap buffer at the tap point. A group is halved until the
+# tap's estimated load (inputs, the wire out to the group and the group's
+# own tree) stays under 0.17 pF, which keeps the tap's transition near
+# 0.3 ns at the slow corner and so speeds the local buffers below it. A
+# single local buffer far from the tap point may exceed it.
+set ::wire_ff_per_um 0.2
+set ::load_limit_ff 170.0
+proc group_load {group point_x point_y} {
+    set xs {}
+    set ys {}
+    foreach iterm $group {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        lappend ys [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set count [llength $group]
+    set centre_x [expr {[::tcl::mathop::+ {*}$xs] / $count}]
+    set centre_y [expr {[::tcl::mathop::+ {*}$ys] / $count}]
+    set reach [expr {abs($centre_x - $point_x) + abs($centre_y - $point_y)}]
+    set area [expr {max(1.0, ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) * ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]))}]
+    set tree [expr {0.7 * sqrt($count * $area)}]
+    return [expr {$count * 7.5 + $::wire_ff_per_um * ($reach + $tree)}]
+}
+proc tap_groups {iterms point_x point_y} {
+    set result {}
+    foreach group [cluster_split $iterms 8 300.0] {
+        if {[llength $group] > 1 && [group_load $group $point_x $point_y] > $::load_limit_ff} {
+            set half [expr {([llength $group] + 1) / 2}]
+            lappend result {*}[tap_groups_split $group $half $point_x $point_y]
+        } else {
+            lappend result $group
+        }
+    }
+    return $result
+}
+proc tap_groups_split {group count point_x point_y} {
+    set result {}
+    foreach part [cluster_split $group $count 1e9] {
+        if {[llength $part] > 1 && [group_load $part $point_x $point_y] > $::load_limit_ff} {
+            lappend result {*}[tap_groups_split $part [expr {([llength $part] + 1) / 2}] $point_x $point_y]
+        } else {
+            lappend result $part
+        }
+    }
+    return $result
+}
+
+set by_quarter {{} {} {} {}}
+foreach local $locals {
+    set box [$local getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set quarter [expr {min(3, max(0, int(4.0 * ($centre - $x0) / $width)))}]
+    lset by_quarter $quarter [concat [lindex $by_quarter $quarter] [list [$local findITerm A]]]
+}
+set taps {}
+set taps_by_quarter {}
+foreach quarter {0 1 2 3} {
+    set point_x [expr {$x0 + $width * (2 * $quarter + 1) / 8}]
+    set point_um [ord::dbu_to_microns $point_x]
+    set quarter_taps {}
+    foreach group [tap_groups [lindex $by_quarter $quarter] $point_um [ord::dbu_to_microns $y_mid]] {
+        set tap [htree_buffer clk_tap_[llength $taps] $point_x $y_mid]
+        foreach iterm $group {
+            $iterm connect [[$tap findITerm X] getNet]
+        }
+        lappend taps $tap
+        lappend quarter_taps $tap
+    }
+    lappend taps_by_quarter $quarter_taps
+}
+
+# Trunk
+# Two root buffers beside the clk pin, one for each side of the strip,
+# drive north on met4 to the channel's centre line and on along met3 to
+# their side's half buffers, 200 um from the centre. The half buffers drive
+# met3 on to the quarter points at 1/4 and 3/4 of the width, and quarter
+# buffers there drive on to the tap points in the middle of each quarter.
+# The 200 um offset shares the trunk wire between the root and half stages:
+# about 0.19 pF of wire and 0.06 pF of inputs for a root, 0.25 pF and two
+# quarter buffers for a half buffer. A quarter buffer drives 0.14 pF of wire
+# and at most 10 taps (0.075 pF).
+proc share_out {loads per_driver} {
+    set count [expr {max(1, int(ceil([llength $loads] / double($per_driver))))}]
+    set share [expr {int(ceil([llength $loads] / double($count)))}]
+    set parts {}
+    for {set part 0} {$part < $count} {incr part} {
+        lappend parts [lrange $loads [expr {$part * $share}] [expr {($part + 1) * $share - 1}]]
+    }
+    return $parts
+}
+set half_offset [htree_um 200.0]
+set roots {}
+set halves {}
+set quarters {}
+foreach side {0 1} {
+    set quarter_point [expr {$x0 + $width * (1 + 2 * $side) / 4}]
+    set side_quarters {}
+    foreach quarter [list [expr {2 * $side}] [expr {2 * $side + 1}]] {
+        foreach part [share_out [lindex $taps_by_quarter $quarter] 10] {
+            set buffer [htree_buffer clk_trunk_quarter_[llength $quarters] $quarter_point $y_mid]
+            htree_drive $buffer $part
+            lappend quarters $buffer
+            lappend side_quarters $buffer
+        }
+    }
+    set half_x [expr {$x0 + $width / 2 + (2 * $side - 1) * $half_offset}]
+    set side_halves {}
+    foreach part [share_out $side_quarters 2] {
+        set half [htree_buffer clk_trunk_half_[llength $halves] $half_x $y_mid]
+        htree_drive $half $part
+        lappend halves $half
+        lappend side_halves $half
+    }
+    set root [htree_buffer clk_trunk_root_$side $pin_x $root_y]
+    [$root findITerm A] connect $clk_net
+    htree_drive $root $side_halves
+    lappend roots $root
+}
+set counts [lmap quarter_taps $taps_by_quarter {llength $quarter_taps}]
+utl::info FLW 604 "H-tree: [llength $roots] root, [llength $halves] half and [llength $quarters] quarter buffers, [llength $taps] taps (by quarter $counts)"
 
 # Gates of the APB clock get plain output names, which the tree builder needs
 set apb_gated {}
@@ -276,13 +353,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Nets for the tree builder: the register taps, the gate taps and the APB clock
-set clock_nets {}
-foreach tap $taps {
-    lappend clock_nets [[[$tap findITerm X] getNet] getName]
-}
-lappend clock_nets [$apb_net getName] {*}$apb_gated
-utl::info FLW 605 "tree builder nets: 8 taps, [$apb_net getName] and [llength $apb_gated] gated APB clocks"
+# The tree builder makes the APB clock's tree only
+set clock_nets [list [$apb_net getName] {*}$apb_gated]
+utl::info FLW 605 "tree builder nets: [$apb_net getName] and [llength $apb_gated] gated APB clocks"
 
 set ::env(CTS_ARGS) [list -clk_nets $clock_nets \
     -sink_clustering_enable \

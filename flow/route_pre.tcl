@@ -4,13 +4,11 @@ source $::env(PROJECT_FLOW)/padding.tcl
 
 # Clock trunk rule of the grade: double width and spacing on met3 and met4
 # for every clock net above the final buffers, that is every clock net whose
-# loads are all clock buffers or inverters and none of them a leaf driver.
-# The leaf drivers (clk_leaf_* buffers, their clk_leaf_pad_* pads and the
-# clock gate copies, flow/htree.tcl and flow/clock_balance.tcl) are the final
-# buffers: the nets into them and out of them keep the default rule. With
-# the rule on the nets into the leaf buffers as well (590 nets), the
-# incremental global route after repair stopped with GRT-0183 (heap
-# underflow) on one of them. The flow routes clock nets on met3 and met4
+# loads are all buffers or inverters (the tree builder's dummy loads among
+# them). In the core clock these are the root, half, quarter and tap nets
+# and the nets of the local buffers that drive leaf buffers
+# (flow/htree.tcl). A net that drives registers, SRAM clock pins or clock
+# gates keeps the default rule. The flow routes clock nets on met3 and met4
 # (MIN_CLK_ROUTING_LAYER).
 source $::env(KIT_DIR)/clock_trunk.tcl
 set block [ord::get_db_block]
@@ -20,12 +18,12 @@ foreach net [sta::find_all_clk_nets] {
     set loads 0
     set buffers 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
+        if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
             continue
         }
         incr loads
-        set inst [$iterm getInst]
-        if {[regexp {__clk(buf|inv)_} [[$inst getMaster] getName]] && ![string match clk_leaf_* [$inst getName]]} {
+        set cell [sta::find_liberty_cell [[[$iterm getInst] getMaster] getName]]
+        if {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])} {
             incr buffers
         }
     }
@@ -34,8 +32,14 @@ foreach net [sta::find_all_clk_nets] {
         incr trunks
     }
 }
-if {$trunks < 15} {
-    utl::error FLW 611 "only $trunks clock nets above the final buffers; the H-tree alone has 15"
+set trunk_drivers 0
+foreach inst [$block getInsts] {
+    if {[regexp {^clk_(trunk_[a-z]+(_\d+)?|tap_\d+)$} [$inst getName]]} {
+        incr trunk_drivers
+    }
+}
+if {$trunks < $trunk_drivers} {
+    utl::error FLW 611 "only $trunks clock nets above the final buffers; the trunk alone has $trunk_drivers"
 }
 utl::info FLW 612 "clock trunk rule on $trunks nets"
 
