@@ -637,12 +637,12 @@ tree builder makes only the APB clock's tree.
      - Drives
    * - Root
      - ``clkbuf_16``
-     - Beside the ``clk`` pin
-     - 650 um of met4 to the centre, and the half buffers there
+     - Beside the ``clk`` pin, one for each side of the strip
+     - 650 um of met4 to the channel's centre line and 200 um of met3 to its side's half buffers
    * - Half
      - ``clkbuf_16``
-     - Centre, one or more each way
-     - W / 4 = 1,332 um of met3 to its quarter point, and at most 2 quarter buffers there
+     - 200 um east or west of the centre
+     - W / 4 - 200 = 1,132 um of met3 to its quarter point, and at most 2 quarter buffers there
    * - Quarter
      - ``clkbuf_16``
      - W / 4 and 3 W / 4, one or more each way
@@ -650,7 +650,7 @@ tree builder makes only the APB clock's tree.
    * - Tap
      - ``clkbuf_16``
      - Tap point, W / 8, 3 W / 8, 5 W / 8 and 7 W / 8
-     - Its group of local buffers in the quarter, at most 0.2 pF by estimate
+     - Its group of local buffers in the quarter, at most 0.17 pF by estimate
    * - Local
      - ``clkbuf_16``
      - Centre of its leaf drivers
@@ -696,46 +696,46 @@ that passed the clock on.
      - Load (pF)
      - Output transition (ns)
      - Delay (ns)
-   * - ``clk`` port (``buf_2`` driving cell of the constraints)
-     - 0.02
+   * - ``clk`` port (``buf_2`` driving cell of the constraints, two roots)
+     - 0.03
+     - 0.25
      - 0.19
-     - 0.15
    * - Root
-     - 0.16
-     - 0.27
-     - 0.48
+     - 0.22 + 0.08
+     - 0.44
+     - 0.63
    * - Half
-     - 0.30
-     - 0.46
-     - 0.68
+     - 0.26
+     - 0.41
+     - 0.73
    * - Quarter
-     - 0.20
-     - 0.32
-     - 0.70
+     - 0.21
+     - 0.34
+     - 0.68
    * - Tap
-     - 0.18
-     - 0.29
-     - 0.59
-   * - Local
-     - 0.17
+     - up to 0.17
      - 0.28
-     - 0.56
-   * - Leaf (``sdlclkp_4``, 8 registers)
-     - about 0.04
+     - 0.53
+   * - Local
+     - about 0.1
      - 0.18
-     - about 0.6
+     - 0.40
+   * - Leaf (``sdlclkp_4``, 8 registers)
+     - about 0.03
+     - 0.18
+     - 0.37
    * - Latest register
      -
      -
-     - 3.76
+     - 3.53
 
-The estimate leaves 0.24 ns of the 4.0 ns insertion target before routing.
-The half stage carries most of the fixed wire and cannot be split without a
-fourth trunk stage, which would cost 0.19 ns and save about as much. The
-leaf delay is an estimate from a single gate copy of the first full pass
-(0.79 ns at 85 fF and 0.40 ns of input transition). The SRAM clock pins hang
-on leaf buffers like free registers, so the SRAMs are clocked with the
-registers that capture their read data.
+The estimate leaves 0.47 ns of the 4.0 ns insertion target for the spread of
+loads between taps and for balancing. The trunk's fixed wire sets most of
+it: the three trunk stages and the port take 2.2 ns before the first tap.
+The leaf delay is the fit for a gate copy with eight registers at 0.18 ns of
+input transition. The SRAM clock pins hang on leaf buffers like free
+registers, so the SRAMs are clocked with the registers that capture their
+read data. The measured stages are given in the run records.
 
 Leaf drivers
 ~~~~~~~~~~~~
@@ -758,16 +758,17 @@ Tap groups
 ~~~~~~~~~~
 
 The local buffers of a quarter are grouped by location, at most 8 within
-300 um, and a group is halved until its estimated load stays under 0.2 pF:
+300 um, and a group is halved until its estimated load stays under 0.17 pF:
 7.5 fF for each local buffer, plus 0.2 fF/um of wire for the distance from
 the tap point to the group's centre and for the group's own tree (0.7 x the
 square root of count x area). A group far from the tap point therefore holds
-fewer local buffers, and a single local buffer more than about 950 um away
+fewer local buffers, and a single local buffer more than about 800 um away
 exceeds the estimate alone. Each group gets a tap buffer at the tap point. A
 quarter with more registers gets more tap buffers, one quarter buffer for
-every 10 taps, and one half buffer for every 2 quarter buffers. A half
-buffer's own wire is 0.30 pF, so two quarter buffers (0.015 pF) keep its
-transition under 0.5 ns. The tap points stay at fixed fractions of the
+every 10 taps, and one half buffer for every 2 quarter buffers. The half
+buffers stand 200 um from the centre, so that the root and half stages share
+the trunk wire: about 0.22 pF of wire for a root and 0.25 pF for a half
+buffer, each with its inputs under the 0.32 pF limit. The tap points stay at fixed fractions of the
 width, so every register sees the same trunk wire from the root to its tap
 point, and its tap's wire out to the group is the part that varies.
 
