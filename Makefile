@@ -261,22 +261,26 @@ check-clock-bad: $(CTS_ODB)
 
 # Clock wiring by layer and width, and the trunk rule
 clock-wiring: $(FINAL_ODB)
-	WIRING_ODB=$(FINAL_ODB) TRUNK_DRIVERS='clk_trunk_*' WIRING_REPORT=$(CHECKS)/clock_wiring.rpt \
-		$(OPENROAD_CHECK) flow/clock_wiring.tcl
+	WIRING_ODB=$(FINAL_ODB) TRUNK_DRIVERS='clk_trunk_* clk_tap_*' PIN_ACCESS_TRACKS=3 \
+		WIRING_REPORT=$(CHECKS)/clock_wiring.rpt $(OPENROAD_CHECK) flow/clock_wiring.tcl
 
-# Wiring check on a trunk with a narrow met3 and a met2 segment, which must fail
+# Wiring check on a trunk with a narrow met3 segment, a met2 segment and a
+# 10 um met2 run at a pin, which must fail, once with the trunk rule and the
+# H-tree's names and once by the loads alone
 WIRING_BAD := WIRING_DEF=tests/cases/clock_wiring_bad/bad.def WIRING_SDC=tests/cases/clock_wiring_bad/bad.sdc
 
 clock-wiring-bad:
 	mkdir -p $(CHECKS)/tests
 	! $(WIRING_BAD) $(OPENROAD_CHECK) flow/clock_wiring.tcl > $(CHECKS)/tests/clock_wiring_bad_rule.log 2>&1
-	! $(WIRING_BAD) TRUNK_RULE=none TRUNK_DRIVERS='clk_trunk_*' $(OPENROAD_CHECK) flow/clock_wiring.tcl \
-		> $(CHECKS)/tests/clock_wiring_bad_drivers.log 2>&1
-	for run in rule drivers; do \
+	! $(WIRING_BAD) TRUNK_RULE=none TRUNK_DRIVERS= $(OPENROAD_CHECK) flow/clock_wiring.tcl \
+		> $(CHECKS)/tests/clock_wiring_bad_loads.log 2>&1
+	grep "2 trunk (2 by loads)" $(CHECKS)/tests/clock_wiring_bad_loads.log
+	for run in rule loads; do \
 		grep "FAIL: trunk segment trunk0: 15.00 um on met3 at 0.300 um wide" $(CHECKS)/tests/clock_wiring_bad_$$run.log && \
-		grep "FAIL: trunk segment trunk0: 20.24 um on met2" $(CHECKS)/tests/clock_wiring_bad_$$run.log || exit 1; \
+		grep "FAIL: trunk segment trunk0: 20.24 um on met2" $(CHECKS)/tests/clock_wiring_bad_$$run.log && \
+		grep "FAIL: trunk segment trunk0: 10.00 um on met2" $(CHECKS)/tests/clock_wiring_bad_$$run.log || exit 1; \
 	done
-	@echo "clock-wiring-bad: the check failed on both segments, as it must"
+	@echo "clock-wiring-bad: the check failed on all three segments, as it must"
 
 # Utilization at the floorplan against 45%, and the final figure
 check-utilization: $(FLOORPLAN_ODB) $(FINAL_ODB)
@@ -349,16 +353,21 @@ acc-range-bad:
 	! grep -q "BENCH PASS" $(ACC_RANGE_BAD_WORK)/run.log
 	@echo "acc-range-bad: the check failed on the forced accumulator, as it must"
 
-# The grade in every timing run of the whole sign-off, read from its files
+# The grade in every timing run of the whole sign-off, read from its files,
+# and its table for the release record
+GRADE_RUNS ?= build/signoff_full
+
 check-grade-runs:
-	python3 flow/check_grade_runs.py build/signoff_full
+	python3 flow/check_grade_runs.py $(GRADE_RUNS) --table $(CHECKS)/grade_runs.rst
 
 check-grade-runs-bad:
 	mkdir -p $(CHECKS)/tests
-	! python3 flow/check_grade_runs.py tests/cases/grade_runs_bad > $(CHECKS)/tests/check_grade_runs_bad.log
-	grep "FAIL: func ss_100C_1v60: derate all cell_delay late is 1.05, 1.113 expected" $(CHECKS)/tests/check_grade_runs_bad.log
-	grep "FAIL: func ss_100C_1v60: clock-path transition limit of clk None" $(CHECKS)/tests/check_grade_runs_bad.log
+	! python3 flow/check_grade_runs.py tests/cases/grade_runs_bad --table $(CHECKS)/tests/grade_runs_bad.rst \
+		> $(CHECKS)/tests/check_grade_runs_bad.log
+	grep "FAIL: func ss_100C_1v60: derate design cell_delay late is 1.050, 1.113 expected" $(CHECKS)/tests/check_grade_runs_bad.log
+	grep "FAIL: shift ss_100C_1v60: clock-path transition limit of clk none" $(CHECKS)/tests/check_grade_runs_bad.log
 	grep "FAIL: shift ff_n40C_1v95: no timing run" $(CHECKS)/tests/check_grade_runs_bad.log
+	grep -m1 -A2 -e "- ss_100C_1v60" $(CHECKS)/tests/grade_runs_bad.rst | tail -1 | grep -x "     - 1.050"
 	@echo "check-grade-runs-bad: the check failed on the missing grade, as it must"
 
 # Whole sign-off: every stage to GDS, the project's checks of the routed

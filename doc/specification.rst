@@ -819,9 +819,18 @@ items below.
      - Every level above the final buffers on met3 and met4 at double width and spacing
 
 Every sign-off timing run must show the derates and both transition limits in
-effect. The clock wiring report must list every trunk segment by layer and
-width, and every segment other than pin access must be on met3 or met4 at
-double width. Both are pending the clock tree and routing stages.
+effect. ``flow/check_grade_runs.py`` reads them from each run's own files and
+writes them as a table for each mode and corner. The clock wiring report
+(``flow/clock_wiring.tcl``) must list every trunk segment by layer and width,
+and every segment other than pin access must be on met3 or met4 at double
+width. A trunk net is a clock net that drives only buffers and inverters, and
+a leaf net drives at least one register, macro or clock gate. Pin access is
+the via stack on a pin and a stub of at most three routing tracks of its own
+layer there (1.02 um on met1, 1.38 um on met2).
+
+In run 016 all six timing runs carry the grade in full. Its clock wiring
+misses the trunk rule on 1,382 segments, which the pending list of the
+sign-off configuration describes.
 
 .. toctree::
    :hidden:

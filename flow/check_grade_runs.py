@@ -1,25 +1,69 @@
-"""Grade check of a sign-off run.
-
-Reads the constraints that each timing run of signoff applied (its own
-timing/MODE/CORNER/effective.sdc) and fails unless every run of both modes
-at all three corners carries the long-life grade: late derates of
-1.05 x 1.06 = 1.113 on cells and 1.05 on nets at the slow corner, 1.05 at the
-others, 0.95 early, the SRAMs at 1.10 (x 1.06 at the slow corner) late and
-0.90 early, and transition limits of 1.0 ns on data and 0.5 ns on the clock
-paths of clk and apb_pclk.
-"""
+"""Long-life grade in every sign-off timing run."""
+import argparse
 import re
 import sys
 from pathlib import Path
 
 MODES = ("func", "shift")
-CORNERS = {"ss_100C_1v60": 1.06, "tt_025C_1v80": 1.0, "ff_n40C_1v95": 1.0}
+CORNERS = ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95")
 CLOCKS = ("clk", "apb_pclk")
-DERATE = re.compile(r"^set_timing_derate((?:\s+-\S+)*)\s+([\d.]+)(\s+\[get_lib_cells\s+\{?([^}\]]+)\}?\])?\s*$")
-TRANSITION = re.compile(r"^set_max_transition(\s+-clock_path)?\s+([\d.]+)\s+\[(current_design|get_clocks \{?([^}\]]+)\}?)\]\s*$")
+SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# The grade's +6% on late cell delays applies at the slow corner only
+# (specification, Long-life grade).
+GRADE = {"ss_100C_1v60": 1.06, "tt_025C_1v80": 1.0, "ff_n40C_1v95": 1.0}
+DATA_TRANSITION = 1.0
+CLOCK_TRANSITION = 0.5
+
+# Table columns: heading and derate key (target, kind, side)
+DERATE_COLUMNS = (
+    ("Cell late", ("design", "cell_delay", "late")),
+    ("Cell early", ("design", "cell_delay", "early")),
+    ("Net late", ("design", "net_delay", "late")),
+    ("Net early", ("design", "net_delay", "early")),
+    ("SRAM late", ("sram", "cell_delay", "late")),
+    ("SRAM early", ("sram", "cell_delay", "early")),
+)
+PATHS = ("clock", "data")
+EDGES = ("rise", "fall")
+
+DERATE = re.compile(r"^set_timing_derate((?:\s+-[a-z_]+)*)\s+([\d.]+)(?:\s+\[get_lib_cells\s+\{([^}]+)\}\])?\s*$")
+TRANSITION = re.compile(r"^set_max_transition((?:\s+-[a-z_]+)*)\s+([\d.]+)\s+\[(current_design|get_clocks\s+\{([^}]+)\})\]\s*$")
+TCL_LIST = re.compile(r"^set ::so::(vars|libs) \[list (.*)\]\s*$")
 
 
-def read_run(path):
+def expected_derates(corner):
+    grade = GRADE[corner]
+    return {
+        ("design", "cell_delay", "late"): round(1.05 * grade, 6),
+        ("design", "cell_delay", "early"): 0.95,
+        ("design", "net_delay", "late"): 1.05,
+        ("design", "net_delay", "early"): 0.95,
+        ("sram", "cell_delay", "late"): round(1.10 * grade, 6),
+        ("sram", "cell_delay", "early"): 0.90,
+    }
+
+
+def pick(flags, choices, default):
+    chosen = [choice for choice in choices if f"-{choice}" in flags]
+    return chosen or list(default)
+
+
+def read_script(path):
+    """Corner, mode and libraries that the run's own script set."""
+    lists = {}
+    for line in path.read_text().splitlines():
+        found = TCL_LIST.match(line)
+        if found:
+            lists[found.group(1)] = re.findall(r'"([^"]*)"', found.group(2))
+    if "vars" not in lists or "libs" not in lists:
+        raise ValueError(f"{path}: no ::so::vars or ::so::libs line")
+    words = lists["vars"]
+    return dict(zip(words[0::2], words[1::2])), lists["libs"]
+
+
+def read_constraints(path):
+    """Derates and transition limits as the timer wrote them back."""
     derates = {}
     transitions = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
@@ -29,73 +73,160 @@ def read_run(path):
             if not found:
                 raise ValueError(f"{path}:{number}: unparsed line: {line}")
             flags = found.group(1).split()
-            value = float(found.group(2))
-            target = "sram" if found.group(4) and "sky130_sram" in found.group(4) else "all"
-            kinds = [k for k in ("cell_delay", "net_delay") if f"-{k}" in flags] or ["cell_delay", "net_delay"]
-            if target == "sram":
-                kinds = ["cell_delay"]
-            sides = [s for s in ("early", "late") if f"-{s}" in flags] or ["early", "late"]
+            unknown = set(flags) - {"-early", "-late", "-cell_delay", "-net_delay", "-cell_check",
+                                    "-clock", "-data", "-rise", "-fall"}
+            if unknown:
+                raise ValueError(f"{path}:{number}: unknown option {' '.join(sorted(unknown))}: {line}")
+            cells = found.group(3)
+            if cells is None:
+                target = "design"
+            elif cells.split("/")[-1] == SRAM:
+                target = "sram"
+            else:
+                raise ValueError(f"{path}:{number}: derate on other cells than the SRAM: {line}")
+            # Without a type, write_sdc means cell and net delays alike
+            kinds = pick(flags, ("cell_delay", "net_delay", "cell_check"), ("cell_delay", "net_delay"))
             for kind in kinds:
-                for side in sides:
-                    derates[(target, kind, side)] = value
+                for side in pick(flags, ("early", "late"), ("early", "late")):
+                    for path_type in pick(flags, PATHS, PATHS):
+                        for edge in pick(flags, EDGES, EDGES):
+                            derates[(target, kind, side, path_type, edge)] = float(found.group(2))
         elif line.startswith("set_max_transition"):
             found = TRANSITION.match(line)
             if not found:
                 raise ValueError(f"{path}:{number}: unparsed line: {line}")
-            key = "data" if found.group(3) == "current_design" else f"clock {found.group(4)}"
-            if key != "data" and not found.group(1):
-                key = f"pin {found.group(4)}"
-            transitions[key] = float(found.group(2))
+            flags = found.group(1).split()
+            unknown = set(flags) - {"-clock_path", "-data_path", "-rise", "-fall"}
+            if unknown:
+                raise ValueError(f"{path}:{number}: unknown option {' '.join(sorted(unknown))}: {line}")
+            if found.group(3) == "current_design":
+                if flags:
+                    raise ValueError(f"{path}:{number}: design limit with options: {line}")
+                targets = ["design"]
+            else:
+                targets = [f"{path_type} {found.group(4)}"
+                           for path_type in pick(flags, ("clock_path", "data_path"), ("clock_path", "data_path"))]
+            for target in targets:
+                for edge in pick(flags, EDGES, EDGES):
+                    transitions[(target, edge)] = float(found.group(2))
     return derates, transitions
 
 
-def main(argv):
-    if len(argv) != 2:
-        print("usage: check_grade_runs.py SIGNOFF_OUT", file=sys.stderr)
-        return 2
-    root = Path(argv[1]) / "timing"
+def one_value(values):
+    """A single figure where every path and edge agrees, else each one."""
+    def text(value):
+        return "none" if value is None else f"{value:.3f}"
+
+    if len(set(values.values())) == 1:
+        return text(next(iter(values.values())))
+    return ", ".join(f"{key} {text(value)}" for key, value in values.items())
+
+
+def judge_run(folder, mode, corner, fail):
+    """Check one timing run and return its table row."""
+    columns = len(DERATE_COLUMNS) + 1 + len(CLOCKS)
+    row = {"mode": mode, "corner": corner, "role": "missing", "read": False, "cells": ["missing"] * columns}
+    script = folder / "sta.tcl"
+    constraints = folder / "effective.sdc"
+    missing = [path.name for path in (script, constraints) if not path.is_file()]
+    if missing:
+        fail(f"{mode} {corner}: no timing run ({' and '.join(missing)} missing in {folder})")
+        return row
+    try:
+        variables, libraries = read_script(script)
+        derates, transitions = read_constraints(constraints)
+    except ValueError as error:
+        fail(f"{mode} {corner}: {error}")
+        row["role"] = "unread"
+        row["cells"] = ["unread"] * columns
+        return row
+
+    # Confirm the corner and mode from the run's own script
+    row["read"] = True
+    row["role"] = variables.get("SIGNOFF_ROLE", "none")
+    if variables.get("SIGNOFF_CORNER") != corner or variables.get("SIGNOFF_MODE") != mode:
+        fail(f"{mode} {corner}: the run's script sets corner {variables.get('SIGNOFF_CORNER')} "
+             f"and mode {variables.get('SIGNOFF_MODE')}")
+    library = f"sky130_fd_sc_hd__{corner}.lib"
+    if not any(Path(name).name == library for name in libraries):
+        fail(f"{mode} {corner}: the run did not read {library}")
+
+    # Derates, every path type and edge
+    cells = []
+    for heading, key in DERATE_COLUMNS:
+        values = {f"{path_type} {edge}": derates.get((*key, path_type, edge)) for path_type in PATHS for edge in EDGES}
+        cells.append(one_value(values))
+        expected = expected_derates(corner)[key]
+        wrong = {name: value for name, value in values.items() if value is None or abs(value - expected) > 1e-6}
+        if wrong:
+            seen = one_value(values)
+            fail(f"{mode} {corner}: derate {' '.join(key)} is {seen}, {expected:.3f} expected")
+
+    # Transition limits
+    data = {edge: transitions.get(("design", edge)) for edge in EDGES}
+    cells.append(one_value(data))
+    if any(value != DATA_TRANSITION for value in data.values()):
+        fail(f"{mode} {corner}: data transition limit {one_value(data)}, {DATA_TRANSITION:.3f} expected")
+    for clock in CLOCKS:
+        limit = {edge: transitions.get((f"clock_path {clock}", edge)) for edge in EDGES}
+        cells.append(one_value(limit))
+        if any(value != CLOCK_TRANSITION for value in limit.values()):
+            fail(f"{mode} {corner}: clock-path transition limit of {clock} {one_value(limit)}, "
+                 f"{CLOCK_TRANSITION:.3f} expected")
+    row["cells"] = cells
+    return row
+
+
+def write_table(path, rows, source):
+    headings = ["Mode", "Corner", "Role"] + [heading for heading, _ in DERATE_COLUMNS] + \
+        ["Data transition (ns)"] + [f"Clock transition {clock} (ns)" for clock in CLOCKS] + ["Result"]
+    lines = [
+        f".. list-table:: Long-life grade in each timing run of {source}",
+        "   :header-rows: 1",
+        "",
+    ]
+    for cells in [headings] + [[row["mode"], row["corner"], row["role"]] + row["cells"] + [row["result"]] for row in rows]:
+        lines.append(f"   * - {cells[0]}")
+        lines.extend(f"     - {cell}" for cell in cells[1:])
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Long-life grade in every sign-off timing run")
+    parser.add_argument("signoff_out", type=Path, help="the sign-off run's output folder")
+    parser.add_argument("--table", type=Path, help="reStructuredText table to write")
+    args = parser.parse_args()
+
     misses = 0
     runs = 0
+    rows = []
 
     def fail(text):
         nonlocal misses
         misses += 1
         print(f"check_grade_runs: FAIL: {text}")
 
+    # Judge each run
     for mode in MODES:
-        for corner, grade in CORNERS.items():
-            path = root / mode / corner / "effective.sdc"
-            if not path.is_file():
-                fail(f"{mode} {corner}: no timing run ({path} is missing)")
-                continue
-            try:
-                derates, transitions = read_run(path)
-            except ValueError as error:
-                fail(str(error))
-                continue
-            runs += 1
-            expected = {
-                ("all", "cell_delay", "late"): round(1.05 * grade, 6),
-                ("all", "net_delay", "late"): 1.05,
-                ("all", "cell_delay", "early"): 0.95,
-                ("all", "net_delay", "early"): 0.95,
-                ("sram", "cell_delay", "late"): round(1.10 * grade, 6),
-                ("sram", "cell_delay", "early"): 0.90,
-            }
+        for corner in CORNERS:
             before = misses
-            for key, value in expected.items():
-                seen = derates.get(key)
-                if seen is None or abs(seen - value) > 1e-6:
-                    fail(f"{mode} {corner}: derate {' '.join(key)} is {seen}, {value} expected")
-            if transitions.get("data") != 1.0:
-                fail(f"{mode} {corner}: data transition limit {transitions.get('data')}, 1.0 expected")
-            for clock in CLOCKS:
-                if transitions.get(f"clock {clock}") != 0.5:
-                    fail(f"{mode} {corner}: clock-path transition limit of {clock} {transitions.get(f'clock {clock}')}, 0.5 expected")
+            row = judge_run(args.signoff_out / "timing" / mode / corner, mode, corner, fail)
+            row["result"] = "pass" if misses == before else "FAIL"
+            rows.append(row)
+            if row["read"]:
+                runs += 1
             if misses == before:
-                print(f"check_grade_runs: ok: {mode} {corner}: late cell {expected[('all', 'cell_delay', 'late')]}, "
-                      f"net 1.05, early 0.95, SRAM {expected[('sram', 'cell_delay', 'late')]} / 0.90, "
-                      f"transition 1.0 data, 0.5 clock")
+                cells = dict(zip([heading for heading, _ in DERATE_COLUMNS], row["cells"]))
+                print(f"check_grade_runs: ok: {mode} {corner}: cell late {cells['Cell late']} early {cells['Cell early']}, "
+                      f"net {cells['Net late']} / {cells['Net early']}, SRAM {cells['SRAM late']} / {cells['SRAM early']}, "
+                      f"transition {row['cells'][6]} data, {row['cells'][7]} and {row['cells'][8]} clock")
+
+    # Write the table
+    if args.table:
+        write_table(args.table, rows, args.signoff_out)
+        print(f"check_grade_runs: table written to {args.table}")
+
     if misses:
         print(f"check_grade_runs: FAILED with {misses} misses in {runs} runs read")
         return 1
@@ -104,4 +235,4 @@ def main(argv):
 
 
 if __name__ == "__main__":
-    sys.exit(main(sys.argv))
+    sys.exit(main())

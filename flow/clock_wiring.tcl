@@ -2,8 +2,8 @@
 
 set trunk_layers {met3 met4}
 set trunk_rule_name [expr {[info exists ::env(TRUNK_RULE)] ? $::env(TRUNK_RULE) : "clock_trunk"}]
-set trunk_drivers [expr {[info exists ::env(TRUNK_DRIVERS)] ? $::env(TRUNK_DRIVERS) : ""}]
-set pin_access_um [expr {[info exists ::env(PIN_ACCESS_UM)] ? $::env(PIN_ACCESS_UM) : 10.0}]
+set trunk_drivers [expr {[info exists ::env(TRUNK_DRIVERS)] ? $::env(TRUNK_DRIVERS) : "clk_trunk_* clk_tap_*"}]
+set access_tracks [expr {[info exists ::env(PIN_ACCESS_TRACKS)] ? $::env(PIN_ACCESS_TRACKS) : 3}]
 set sdc_path [expr {[info exists ::env(WIRING_SDC)] ? $::env(WIRING_SDC) : "constraints/func.sdc"}]
 
 set sram sky130_sram_2kbyte_1rw1r_32x512_8
@@ -49,6 +49,10 @@ proc stop {text} {
 }
 proc um {value} {
     return [ord::dbu_to_microns $value]
+}
+proc add {name key value} {
+    upvar $name table
+    dict set table $key [expr {([dict exists $table $key] ? [dict get $table $key] : 0) + $value}]
 }
 
 # Read the libraries and the layout
@@ -98,10 +102,7 @@ if {![grt::have_detailed_route $block]} {
 # It must ask for twice the default width and spacing on each trunk layer.
 set trunk_rule [$block findNonDefaultRule $trunk_rule_name]
 if {$trunk_rule eq "NULL"} {
-    if {$trunk_drivers eq ""} {
-        stop "no rule $trunk_rule_name in the layout, and no TRUNK_DRIVERS pattern"
-    }
-    note "no rule $trunk_rule_name, trunk nets found by their drivers $trunk_drivers"
+    note "no rule $trunk_rule_name in the layout"
 } else {
     foreach name $trunk_layers {
         set layer [$tech findLayer $name]
@@ -124,66 +125,129 @@ if {$trunk_rule eq "NULL"} {
     }
 }
 
+# Set the pin access limits of each routing layer
+# A stub may be access_tracks tracks of its own layer long. It may lie as far
+# from the pin as access_tracks tracks of every layer from li1 up to its own,
+# because the stubs of one via stack can offset each other.
+set stub_limit [dict create]
+set reach_limit [dict create]
+set reach 0
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+        continue
+    }
+    set stub [expr {round($access_tracks * [$layer getPitch])}]
+    incr reach $stub
+    dict set stub_limit [$layer getName] $stub
+    dict set reach_limit [$layer getName] $reach
+    note [format "pin access on %s: a stub of at most %.2f um (%s tracks of %.3f um) within %.2f um of a pin" \
+        [$layer getName] [um $stub] $access_tracks [um [$layer getPitch]] [um $reach]]
+}
+
 # Find the clock nets
 set clock_nets [sta::find_all_clk_nets]
 if {![llength $clock_nets]} {
     stop "no clock net found"
 }
 
-# Classify each wire shape of a net
-# A segment counts as pin access where it lies within pin_access_um of one of
-# the net's pins. Its width is the short side of its rectangle, and its length
-# the long side less the width, which removes the end extensions.
-set access [ord::microns_to_dbu $pin_access_um]
-proc pin_boxes {net} {
-    set boxes {}
-    foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    return $boxes
-}
-proc near_pin {boxes x0 y0 x1 y1} {
-    foreach box $boxes {
-        lassign $box px0 py0 px1 py1
-        if {$x0 >= $px0 - $::access && $y0 >= $py0 - $::access && $x1 <= $px1 + $::access && $y1 <= $py1 + $::access} {
-            return 1
+# Classify the clock nets
+# A trunk net drives only buffers and inverters, the tree builder's dummy
+# loads included, and a leaf net drives a register, a macro or a clock gate.
+# Antenna diodes count as neither. Nets driven by the H-tree's cells
+# (trunk_drivers) and nets that carry the trunk rule are trunk nets as well.
+# The nets into the leaf buffers of flow/htree.tcl are therefore trunk nets
+# here, although flow/route_pre.tcl leaves them at the default rule.
+set load_kinds [dict create]
+proc load_kind {iterm} {
+    set master [[$iterm getInst] getMaster]
+    set name [$master getName]
+    if {![dict exists $::load_kinds $name]} {
+        set cell [sta::find_liberty_cell $name]
+        if {[$master getType] eq "CORE_ANTENNACELL"} {
+            set kind diode
+        } elseif {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])} {
+            set kind buffer
+        } else {
+            set kind sink
         }
+        dict set ::load_kinds $name $kind
     }
-    return 0
+    return [dict get $::load_kinds $name]
 }
 
+set kinds [dict create]
+set drivers [dict create]
+set reasons [dict create]
+foreach net $clock_nets {
+    set driver [expr {[$net getBTermCount] ? "port [[lindex [$net getBTerms] 0] getName]" : ""}]
+    set buffers 0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [[$iterm getInst] getName]
+            continue
+        }
+        switch [load_kind $iterm] {
+            buffer { incr buffers }
+            sink { incr sinks }
+        }
+    }
+    set kind leaf
+    if {$buffers && !$sinks} {
+        set kind trunk
+        add reasons loads 1
+    }
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq $trunk_rule_name && $kind ne "trunk"} {
+        set kind trunk
+        add reasons rule 1
+    }
+    foreach pattern $trunk_drivers {
+        if {[string match $pattern $driver] && $kind ne "trunk"} {
+            set kind trunk
+            add reasons "driver name" 1
+        }
+    }
+    dict set kinds $net $kind
+    dict set drivers $net $driver
+}
+set trunk_nets [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+    [dict keys [dict filter $kinds value trunk]]]
+set leaf_count [expr {[llength $clock_nets] - [llength $trunk_nets]}]
+set reason_text [join [lmap {reason count} $reasons { string cat $count " by " $reason }] ", "]
+note "[llength $clock_nets] clock nets: [llength $trunk_nets] trunk ($reason_text), $leaf_count leaf"
+
+# Count the H-tree's nets by their driver names
+set htree_nets {}
+foreach net $trunk_nets {
+    foreach pattern $trunk_drivers {
+        if {[string match $pattern [dict get $drivers $net]]} {
+            lappend htree_nets $net
+            break
+        }
+    }
+}
+note "[llength $htree_nets] trunk nets driven by the H-tree's cells ($trunk_drivers)"
+
+# Walk the wires
+# A wire's width is its extent across the path, and its length the distance
+# between its end points. Via shapes and patches of no length belong to the
+# via stack.
 set path_iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 set totals [dict create]
-set trunk_count 0
-set leaf_count 0
+set via_totals [dict create]
 set unrouted {}
 set misses {}
-foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $clock_nets] {
+set without_rule {}
+foreach net [concat $trunk_nets [dict keys [dict filter $kinds value leaf]]] {
     set name [$net getName]
+    set kind [dict get $kinds $net]
     set rule [$net getNonDefaultRule]
     set rule_name [expr {$rule eq "NULL" ? "default" : [$rule getName]}]
-    set kind leaf
-    if {$rule_name eq $trunk_rule_name} {
-        set kind trunk
-    }
-    if {$trunk_drivers ne ""} {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [string match $trunk_drivers [[$iterm getInst] getName]]} {
-                set kind trunk
-            }
-        }
-    }
-    if {$kind eq "trunk"} {
-        incr trunk_count
-    } else {
-        incr leaf_count
+    if {$kind eq "trunk" && $rule_name ne $trunk_rule_name} {
+        lappend without_rule $name
     }
     set wire [$net getWire]
     if {$wire eq "NULL"} {
@@ -193,17 +257,38 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
         continue
     }
 
-    # Sum segment lengths by layer and width, and count vias by name
-    set boxes [pin_boxes $net]
+    # Collect the pin boxes of the net
+    set pins {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set box [$term getBBox]
+        lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+
+    # Sum wire lengths by layer, width and place, and count vias
     set lengths [dict create]
     set vias [dict create]
     $path_iterator begin $wire
     while {[$path_iterator getNextPath $path]} {
+        set point [$path cget -point]
+        set x [$point getX]
+        set y [$point getY]
         while {[$path_iterator getNextShape $path_shape]} {
             set shape [$path_shape cget -shape]
+            set point [$path_shape cget -point]
+            set end_x [$point getX]
+            set end_y [$point getY]
+            set dx [expr {abs($end_x - $x)}]
+            set dy [expr {abs($end_y - $y)}]
+            set start [list $x $y]
+            set x $end_x
+            set y $end_y
             if {[$shape isVia]} {
                 set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
                 dict incr vias [$via getName]
+                continue
+            }
+            if {$dx == 0 && $dy == 0} {
+                dict incr vias "patch"
                 continue
             }
             set layer [[$shape getTechLayer] getName]
@@ -211,65 +296,108 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
             set y0 [$shape yMin]
             set x1 [$shape xMax]
             set y1 [$shape yMax]
-            set width [expr {min($x1 - $x0, $y1 - $y0)}]
-            set length [expr {max($x1 - $x0, $y1 - $y0) - $width}]
-            set place [expr {[near_pin $boxes $x0 $y0 $x1 $y1] ? "pin access" : "routing"}]
-            set key [list $layer [format %.3f [um $width]] $place]
-            dict set lengths $key [expr {([dict exists $lengths $key] ? [dict get $lengths $key] : 0) + $length}]
-            set total_key [list $kind {*}$key]
-            dict set totals $total_key [expr {([dict exists $totals $total_key] ? [dict get $totals $total_key] : 0) + $length}]
+            set width [expr {$dx > 0 ? $y1 - $y0 : $x1 - $x0}]
+            set length [expr {$dx + $dy}]
+
+            # Pin access: a short stub that lies near one of the net's pins
+            set near 0
+            set reach [dict get $reach_limit $layer]
+            foreach pin $pins {
+                lassign $pin px0 py0 px1 py1
+                if {$x0 >= $px0 - $reach && $y0 >= $py0 - $reach && $x1 <= $px1 + $reach && $y1 <= $py1 + $reach} {
+                    set near 1
+                    break
+                }
+            }
+            set place [expr {$near && $length <= [dict get $stub_limit $layer] ? "access" : "routing"}]
+            add lengths [list $layer [format %.3f [um $width]] $place] $length
+            add totals [list $kind $layer [format %.3f [um $width]] $place] $length
+
+            # Judge a trunk segment outside pin access
             if {$kind eq "trunk" && $place eq "routing"} {
-                set default_width [[$tech findLayer $layer] getWidth]
-                if {$layer ni $trunk_layers} {
-                    lappend misses [format "%s: %.2f um on %s from (%.2f, %.2f) to (%.2f, %.2f)" \
-                        $name [um $length] $layer [um $x0] [um $y0] [um $x1] [um $y1]]
-                } elseif {$width < 2 * $default_width} {
-                    lappend misses [format "%s: %.2f um on %s at %.3f um wide, %.3f expected, from (%.2f, %.2f) to (%.2f, %.2f)" \
-                        $name [um $length] $layer [um $width] [um [expr {2 * $default_width}]] [um $x0] [um $y0] [um $x1] [um $y1]]
+                set double_width [expr {2 * [[$tech findLayer $layer] getWidth]}]
+                if {$layer ni $trunk_layers || $width < $double_width} {
+                    lappend misses [list $name $layer $length $near [format \
+                        "%s: %.2f um on %s at %.3f um wide, from (%.2f, %.2f) to (%.2f, %.2f)%s" \
+                        $name [um $length] $layer [um $width] [um [lindex $start 0]] [um [lindex $start 1]] [um $x] [um $y] \
+                        [expr {$near ? ", near a pin" : ""}]]]
                 }
             }
         }
     }
+    dict for {via count} $vias {
+        add via_totals [list $kind $via] $count
+    }
 
-    # Report the net
-    set parts {}
-    foreach key [lsort -index 0 [dict keys $lengths]] {
-        lassign $key layer width place
-        set part [format "%s %s %.1f" $layer $width [um [dict get $lengths $key]]]
-        if {$place eq "pin access"} {
-            append part " (pin access)"
+    # Report each trunk net
+    if {$kind eq "trunk"} {
+        set parts {}
+        foreach key [lsort [dict keys $lengths]] {
+            lassign $key layer width place
+            lappend parts [format "%s %s %.1f%s" $layer $width [um [dict get $lengths $key]] \
+                [expr {$place eq "access" ? " (pin access)" : ""}]]
         }
-        lappend parts $part
+        set via_parts [lmap via [lsort [dict keys $vias]] { string cat $via " " [dict get $vias $via] }]
+        note "trunk $name, driver [dict get $drivers $net], rule $rule_name: [join $parts {, }] um; vias [join $via_parts {, }]"
     }
-    set via_parts {}
-    foreach layer [lsort [dict keys $vias]] {
-        lappend via_parts "$layer [dict get $vias $layer]"
-    }
-    note "$kind $name, rule $rule_name: [join $parts {, }] um; vias [join $via_parts {, }]"
 }
 
 # Report totals by kind, layer and width
-foreach key [lsort [dict keys $totals]] {
-    lassign $key kind layer width place
-    note [format "total %s %s %s um wide%s: %.1f um" $kind $layer $width \
-        [expr {$place eq "pin access" ? " (pin access)" : ""}] [um [dict get $totals $key]]]
+note "total wire length by kind, layer and width (um):"
+note [format "  %-6s %-5s %10s %12s %12s" kind layer width routing "pin access"]
+set rows [lsort -unique [lmap key [dict keys $totals] { lrange $key 0 2 }]]
+foreach row [lsort -index 0 -decreasing [lsort -index 1 $rows]] {
+    lassign $row kind layer width
+    set routing [expr {[dict exists $totals [list {*}$row routing]] ? [dict get $totals [list {*}$row routing]] : 0}]
+    set access [expr {[dict exists $totals [list {*}$row access]] ? [dict get $totals [list {*}$row access]] : 0}]
+    note [format "  %-6s %-5s %10s %12.1f %12.1f" $kind $layer $width [um $routing] [um $access]]
 }
-note "[llength $clock_nets] clock nets: $trunk_count trunk, $leaf_count leaf; pin access within $pin_access_um um of a pin"
+foreach kind {trunk leaf} {
+    set via_parts {}
+    dict for {key count} $via_totals {
+        if {[lindex $key 0] eq $kind} {
+            lappend via_parts "[lindex $key 1] $count"
+        }
+    }
+    note "vias on $kind nets: [join [lsort $via_parts] {, }]"
+}
+
+# Report trunk nets without the rule
+if {[llength $without_rule]} {
+    note "[llength $without_rule] trunk nets without rule $trunk_rule_name, such as [lrange $without_rule 0 9]"
+}
 
 # Judge the trunks
-if {$trunk_count == 0} {
-    fail "no trunk net found (rule $trunk_rule_name, drivers '$trunk_drivers')"
+if {![llength $trunk_nets]} {
+    fail "no trunk net found (loads, rule $trunk_rule_name, drivers '$trunk_drivers')"
 }
 if {[llength $unrouted]} {
     fail "[llength $unrouted] clock nets have no wire, such as [lrange $unrouted 0 2]"
 }
-foreach miss [lrange $misses 0 49] {
-    fail "trunk segment $miss"
+set miss_length 0
+set near_count 0
+set by_layer [dict create]
+set by_net [dict create]
+foreach miss $misses {
+    lassign $miss name layer length near text
+    fail "trunk segment $text"
+    incr miss_length $length
+    incr near_count $near
+    add by_layer $layer 1
+    add by_net $name 1
 }
-if {[llength $misses] > 50} {
-    fail "[expr {[llength $misses] - 50}] more trunk segments off met3 and met4 at double width"
-}
-if {$trunk_count && ![llength $misses]} {
+if {[llength $misses]} {
+    set layer_parts [lmap {layer count} $by_layer { string cat $layer " " $count }]
+    note [format "%d trunk segments off %s at double width, %.1f um, on %d nets; by layer: %s" \
+        [llength $misses] [join $trunk_layers " and "] [um $miss_length] [dict size $by_net] [join $layer_parts {, }]]
+    note "$near_count of these segments lie near a pin but are longer than a stub of $access_tracks tracks"
+    set htree_names [lmap net $htree_nets { $net getName }]
+    set net_parts {}
+    foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $by_net] {
+        lappend net_parts "$name $count[expr {$name in $htree_names ? " (H-tree)" : ""}]"
+    }
+    note "segments off by net: [join $net_parts {, }]"
+} elseif {[llength $trunk_nets]} {
     pass "every trunk segment outside pin access is on [join $trunk_layers { or }] at twice the default width"
 }
 

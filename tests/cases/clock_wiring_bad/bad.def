@@ -31,6 +31,7 @@ END PINS
 
 NETS 4 ;
     - clk ( PIN clk ) ( clk_trunk_root A ) + USE CLOCK
+      + NONDEFAULTRULE clock_trunk
       + ROUTED met3 ( 400 28020 ) ( 20480 * ) M2M3_PR
       NEW met2 ( 20480 28020 ) ( * 28245 ) M1M2_PR
       NEW met1 ( 20480 28245 ) L1M1_PR_MR ;
@@ -44,8 +45,8 @@ NETS 4 ;
       NEW met3 ( 55000 28020 ) ( 60000 * ) M3M4_PR
       NEW met4 ( 60000 11925 ) ( * 44565 )
       NEW met3 ( 60000 11925 ) M3M4_PR
-      NEW met3 ( 60000 11925 ) ( 70240 * ) M2M3_PR
-      NEW met2 ( 70240 11925 ) M1M2_PR
+      NEW met3 ( 60000 11925 ) ( 60240 * ) M2M3_PR
+      NEW met2 ( 60240 11925 ) ( 70240 * ) M1M2_PR
       NEW met1 ( 70240 11925 ) L1M1_PR_MR
       NEW met3 ( 60000 44565 ) M3M4_PR
       NEW met3 ( 60000 44565 ) M2M3_PR

@@ -23,7 +23,7 @@ The block is not signed off. `make signoff` ran to its end from a clean checkout
 | Core clock insertion delay | 4.0 ns at every corner | 4.886 ns slow (missed), 2.681 ns typical, 1.861 ns fast (run 016); the balanced tree: 5.370, 2.955 and 2.039 ns at the clock tree stage (run 015) | runs 015 and 016, `flow/check_clock.tcl` |
 | Clock transition | 0.5 ns at every pin of the tree (own check); sign-off's clock slew bars | 0.618 ns at ss_100C_1v60 on nine nets (missed); sign-off: 341 ps at tt_025C_1v80 against 150 ps, 5,141 clock pins over (missed) (run 016); the balanced tree: 0.657 ns at ss_100C_1v60 on 4 nets, 4 register clock pins over 150 ps at typical, at the clock tree stage (run 015) | runs 015 and 016 |
 | Port registers' clock spread | sign-off's 0.5 ns | 1.463 ns slow, 0.781 ns typical, 0.510 ns fast (missed) | run 016 |
-| Clock trunks on met3 and met4 at double width | every trunk segment | 115 segments off (missed): most on the tree builder's upper levels of tap 3, and short met1 and met2 segments of the H-tree's own nets near the centre (up to 13.4 um) | run 016, `flow/clock_wiring.tcl` |
+| Clock trunks on met3 and met4 at double width | every trunk segment, pin access aside (the via stack and a stub of three tracks) | 1,382 segments off (missed): 830 met1 and met2 segments (382 of them near a pin but longer than a stub) on nets with the trunk rule, 52 of them on the H-tree's own nets (up to 13.4 um), and 552 on 24 nets of the tree builder that lack the rule because they also drive a dummy load | run 016, `flow/clock_wiring.tcl` |
 | Data transition and load | 1.0 ns; Liberty's capacitance limits | 367 pins over 1.0 ns at ss_100C_1v60 (722 in run 012), worst 1.697 ns; one SRAM output drives 86.2 fF against 27.56 fF (missed) | run 016 |
 | Static IR drop, 8 mW per SRAM | 3 % per rail | 1.33 % VDD (23.9 mV), 1.28 % VSS (23.1 mV), fed at both ends of each met5 strap (run 012); none in run 016, whose workload failed on the final netlist | runs 012 and 016 |
 | Power | reported | 141.6 mW, `workload` run at tt_025C_1v80 (run 012); none in run 016, as above | runs 012 and 016 |
