@@ -155,8 +155,7 @@ if {![llength $clock_nets]} {
 # loads included, and a leaf net drives a register, a macro or a clock gate.
 # Antenna diodes count as neither. Nets driven by the H-tree's cells
 # (trunk_drivers) and nets that carry the trunk rule are trunk nets as well.
-# The nets into the leaf buffers of flow/htree.tcl are therefore trunk nets
-# here, although flow/route_pre.tcl leaves them at the default rule.
+# flow/route_pre.tcl gives the rule by the same load test.
 set load_kinds [dict create]
 proc load_kind {iterm} {
     set master [[$iterm getInst] getMaster]
