@@ -23,8 +23,8 @@ all: place report-place
 # Continuous integration: model, bench and mutants, the flow through
 # placement, the project's own checks and their bad-input cases, the scan
 # shift simulation, the four-state reset simulation, the accumulator range
-# check of the bench (review row R4) with its bad case, and the early sign-off
-# checks on the placed database
+# and step checks of the bench (review row R4) with their bad cases, and the
+# early sign-off checks on the placed database
 ci:
 	$(MAKE) test-model
 	$(MAKE) signoff-ci
@@ -34,6 +34,7 @@ ci:
 	$(MAKE) scan-sim scan-sim-bad
 	$(MAKE) xcheck xcheck-bad clock-wiring-bad check-utilization-bad check-grade-runs-bad
 	$(MAKE) acc-range acc-range-bad
+	$(MAKE) acc-step acc-step-bad
 	$(MAKE) early
 
 # Reference model self-test, and the committed cases equal to what the
@@ -348,6 +349,59 @@ acc-range-bad:
 	grep -x "BENCH FAIL" $(ACC_RANGE_BAD_WORK)/run.log
 	! grep -q "BENCH PASS" $(ACC_RANGE_BAD_WORK)/run.log
 	@echo "acc-range-bad: the check failed on the forced accumulator, as it must"
+
+# Accumulator step check: the bench with acc_step_check (tb/acc_step.svh)
+# bound into src_steer by tb/acc_step_bind.sv. Every update of each
+# accumulator must equal the step of the one-cycle path, modulo 80 samples,
+# with the net step within 0.5 to 2.5 samples, or the reload to the target
+# position plus the nominal step where the loop must reload.
+ACC_STEP_WORK ?= $(CHECKS)/acc_step
+ACC_STEP_BAD_WORK ?= $(CHECKS)/acc_step_bad
+ACC_STEP_BENCH := tb/biebrza_src_tb.sv tb/acc_step_bind.sv
+
+.PHONY: acc-step acc-step-bad
+
+acc-step:
+	rm -rf $(ACC_STEP_WORK) && mkdir -p $(ACC_STEP_WORK)
+	@echo "acc-step: building the bench with the step checker"
+	$(ACC_RANGE_VERILATOR) --Mdir $(ACC_STEP_WORK)/obj tb/sky130_fd_sc_hd__sdlclkp_2.sv $(RTL) \
+		tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv $(ACC_STEP_BENCH) > $(ACC_STEP_WORK)/build.log 2>&1 \
+		|| { tail -20 $(ACC_STEP_WORK)/build.log; exit 1; }
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+		> $(ACC_STEP_WORK)/runs.txt
+	test -s $(ACC_STEP_WORK)/runs.txt
+	total=0; \
+	while read -r args; do \
+		name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+		log=$(ACC_STEP_WORK)/run.$$name.log; \
+		$(ACC_STEP_WORK)/obj/bench +verilator+seed+1 $$args +period_ns=$(ACC_RANGE_PERIOD) > $$log 2>&1 \
+			|| { echo "acc-step: $$name exited with $$?, see $$log"; exit 1; }; \
+		grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log \
+			|| { grep "^ERROR" $$log | head -5; echo "acc-step: $$name did not pass, see $$log"; exit 1; }; \
+		line=$$(grep "^acc_step: [0-9]* steps, [0-9]* reloads" $$log) \
+			|| { echo "acc-step: $$name printed no count of steps"; exit 1; }; \
+		echo "$$name: $$line"; \
+		total=$$((total + $$(echo "$$line" | sed 's/^acc_step: \([0-9]*\) steps.*/\1/'))); \
+	done < $(ACC_STEP_WORK)/runs.txt; \
+	test $$total -gt 0 || { echo "acc-step: no run checked a step"; exit 1; }; \
+	echo "acc-step: every run passed, $$total steps checked in all"
+
+# The same bench on a copy of src_steer whose wrapped sum is 2^-40 samples
+# high, which must fail at the first wrap
+acc-step-bad:
+	rm -rf $(ACC_STEP_BAD_WORK) && mkdir -p $(ACC_STEP_BAD_WORK)
+	python3 tests/cases/acc_step_bad/mutate_wrap.py $(ACC_STEP_BAD_WORK)/src_steer.sv
+	$(ACC_RANGE_VERILATOR) --Mdir $(ACC_STEP_BAD_WORK)/obj tb/sky130_fd_sc_hd__sdlclkp_2.sv \
+		$(filter-out rtl/src_steer.sv,$(RTL)) $(ACC_STEP_BAD_WORK)/src_steer.sv \
+		tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv $(ACC_STEP_BENCH) > $(ACC_STEP_BAD_WORK)/build.log 2>&1 \
+		|| { tail -20 $(ACC_STEP_BAD_WORK)/build.log; exit 1; }
+	$(ACC_STEP_BAD_WORK)/obj/bench +verilator+seed+1 +test=workload +period_ns=$(ACC_RANGE_PERIOD) \
+		> $(ACC_STEP_BAD_WORK)/run.log 2>&1
+	grep "^ERROR: acc_step: stream [0-2] wrap: 0x[0-9a-f]* + step 0x[0-9a-f]* gives 0x[0-9a-f]* .*, 0x[0-9a-f]* stored at [0-9.]* ns" \
+		$(ACC_STEP_BAD_WORK)/run.log
+	grep -x "BENCH FAIL" $(ACC_STEP_BAD_WORK)/run.log
+	! grep -q "BENCH PASS" $(ACC_STEP_BAD_WORK)/run.log
+	@echo "acc-step-bad: the check failed on the mutated wrap, as it must"
 
 # The grade in every timing run of the whole sign-off, read from its files
 check-grade-runs:

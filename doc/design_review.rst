@@ -41,7 +41,7 @@ First review
      - A stream restarted 40 samples out of place drove the net step to -0.4 samples. With the accumulator at 0.2, the one-cycle sum wrapped to 255.8, the select took 175.8, and the tap addresses left the ring.
      - Moderate
      - The trim is clamped so that the net step stays between 0.5 and 2.5 samples, outside the one-cycle path. An error of more than two samples reloads the accumulator from the timestamp position.
-     - ``stop_restart`` (restart out of place) and ``timing_spread`` (rate offset of 1 %). Both passed. The check that the accumulator's integer part stays below 80 is a checker bound into the steering (``make acc-range``, in CI): every bench run passes it, and it fails on an accumulator forced to 80 (``make acc-range-bad``). It runs in a bench build of its own, since sign-off's bench may not reach inside the block. Its weakness: the stored accumulator has a 7-bit integer part, so the wrapped value 175.8 of the fault above is stored as 47.8 and passes; a check that each step advances the position by 0.5 to 2.5 samples, which would see it, is not written. Every accumulator runs through all of 0 to 80, so the largest value seen (79.97 in ``backpressure``) is no margin.
+     - ``stop_restart`` (restart out of place) and ``timing_spread`` (rate offset of 1 %). Both passed. Two checkers are bound into the steering, each in a bench build of its own, since sign-off's bench may not reach inside the block. The step check (``make acc-step``, in CI) compares every update of each accumulator with the rule of the Data path chapter, in 64-bit arithmetic. At a firing the stored value must be (acc + NOMINAL + trim) mod 80 x 2^40, and the net step NOMINAL + trim must lie within 0.5 to 2.5 samples. Between firings the accumulator may change only where the loop must reload, and then to (target + NOMINAL) mod 80 x 2^40, with the target computed from the two newest sample timestamps. All twelve bench runs passed it, with 2,591 steps and 39 reloads checked. It fails on a copy of the steering whose wrapped sum is 2^-40 samples high (``make acc-step-bad``), a fault that the bench and the range check pass in ``workload``, ``stop_restart`` and ``timing_spread``. The range check (``make acc-range``, in CI) passes every bench run and fails on an accumulator forced to 80 (``make acc-range-bad``). It cannot see the fault above, since the wrapped value 175.8 is stored as 47.8 in the 7-bit integer part. Weaknesses: the net step stayed between 1.2856 and 1.3689 samples in every run, so no run reaches the clamp, and the fault above is not re-created. No run disables or restarts a stream while its loop update is in flight, so the discarded update is not exercised.
    * - R5
      - An APB coefficient write waited up to 193 core cycles for a free slot. An APB reset of four ``apb_pclk`` cycles let the next access raise the request again with new address and data, and the core performed one write and acknowledged the other. A gain write was lost and reported OKAY.
      - Moderate

@@ -1,6 +1,7 @@
 // Biebrza-SRC top-level testbench
 
 `include "acc_range.svh"
+`include "acc_step.svh"
 
 module biebrza_src_tb;
 
@@ -149,6 +150,7 @@ module biebrza_src_tb;
 
   task automatic finish_test();
     $display("%s", acc_range_pkg::summary());
+    $display("%s", acc_step_pkg::summary());
     $display("bench: %s finished at cycle %0d with %0d errors", test_name, cycle, errors);
     if (errors == 0)
       $display("BENCH PASS");
@@ -850,6 +852,16 @@ module biebrza_src_tb;
   initial begin
     wait (acc_range_pkg::failed);
     fail(acc_range_pkg::failure);
+    finish_test();
+  end
+
+  // Accumulator steps
+  // The checker in acc_step.svh records the first update of an accumulator
+  // that differs from the step or the reload of the loop, and the run ends
+  // with it.
+  initial begin
+    wait (acc_step_pkg::failed);
+    fail(acc_step_pkg::failure);
     finish_test();
   end
 

@@ -51,7 +51,7 @@ Open:
 - Setup at the slow corner: -0.347 ns in func mode, 16 endpoints (run 016; -0.679 ns in run 012). The worst path, from `addr_q` through the register read mux of `u_regs`, is launched by a register behind a clock gate copy whose clock arrives 1.26 ns after the capturing register's; the balanced tree at `HEAD` brings the spread of all sinks to about 0.4 ns at the clock tree stage, not yet routed.
 - The cell count is 2.5 times the plan's estimate, because the flow maps adders for delay rather than as ripple chains (record 001).
 - CI takes about an hour on 8 threads, against an aim of 20 minutes; global placement of the full block is 17 minutes of it.
-- The accumulator range check (review row R4) cannot see the wrap of the fault that it was asked for; a check of each step is not written.
+- The accumulator step check (review row R4) passes every bench run, but no run drives the net step near its clamp of 0.5 or 2.5 samples, or restarts a stream while its loop update is in flight.
 
 ## Documents
 
@@ -68,7 +68,8 @@ The specification is in `doc/`, starting from its Specification chapter. The Int
 | `make report-route` | The routed picture and the congestion map of the global route |
 | `make handoff` | The hand-off views in `build/handoff/`: GDS, abstract LEF, netlist, SPEF, SDC, pin order and one timing model a corner (`flow/handoff.tcl`; Integration chapter) |
 | `make acc-range` | The bench with the accumulator range checker bound in (review row R4) |
-| `make ci` | The checks that CI runs: the model, bench, coverage and mutants, the flow through placement, the placed checks and their bad-input cases, the accumulator range check, and `signoff run --early` |
+| `make acc-step` | The bench with the accumulator step checker bound in: every update is the step or the reload of the Data path chapter (review row R4) |
+| `make ci` | The checks that CI runs: the model, bench, coverage and mutants, the flow through placement, the placed checks and their bad-input cases, the accumulator range and step checks, and `signoff run --early` |
 | `make signoff` | Rebuilds every stage to GDS and runs `signoff` in full, then the project's own checks of the routed design: clock insertion, skew and slew (`flow/check_clock.tcl`), clock wiring by layer and width (`flow/clock_wiring.tcl`), utilization, the four-state reset simulation, the scan shift simulation of the final netlist, and the grade in every timing run (`flow/check_grade_runs.py`). From a clean checkout at 12 threads it reached the GDS in 3 h 45 min and ended after 5 h 19 min, 82 minutes of it `signoff run` (record 016); most of the sign-off run is the KLayout deck. |
 | `bash .ci/run` | What CI calls: it installs the packages and runs the test command, `make ci` |
 
