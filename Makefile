@@ -20,22 +20,88 @@ SDC := $(wildcard constraints/*.sdc)
 
 all: place report-place
 
-# Continuous integration: model, bench and mutants, the flow through
-# placement, the project's own checks and their bad-input cases, the scan
-# shift simulation, the four-state reset simulation, the accumulator range
-# and step checks of the bench (review row R4) with their bad cases, and the
-# early sign-off checks on the placed database
+# Continuous integration
+# The parts run side by side, each at a fixed number of threads, so that
+# together they use at most 15 cores: the flow through placement at
+# NUM_CORES (8 in CI), the bench with coverage and mutants at 4, the bench
+# builds with the accumulator checkers at 2, and the model with the checks
+# that need no layout at 1. The checks of the placed database wait for the
+# placement, and also for the bench and accumulator parts, which end well
+# before it, so that the three of them can take 4 threads each. Each part
+# writes build/ci/PART.log and build/ci/PART.time (part, exit status,
+# seconds). A failed part prints its log, and the run fails once every part
+# that could run has ended.
+CI_LOGS := build/ci
+CI_PARTS := kit checks signoff acc flow placed scan early
+CI_SIGNOFF_CORES := 4
+CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
+CI_PLACED_CORES := 4
+
+# Run one part: name, command
+define ci_part
+	@echo "ci: $(1) started at $$(date +%T)"
+	@start=$$(date +%s); \
+	$(2) > $(CI_LOGS)/$(1).log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$(1) $$status $$seconds" > $(CI_LOGS)/$(1).time; \
+	if [ $$status -ne 0 ]; then \
+		echo "ci: $(1) FAILED with exit status $$status after $$seconds s, log $(CI_LOGS)/$(1).log:"; \
+		cat $(CI_LOGS)/$(1).log; \
+		echo "ci: end of the $(1) log"; \
+		exit 1; \
+	fi; \
+	echo "ci: $(1) passed in $$seconds s"
+endef
+
 ci:
-	$(MAKE) test-model
-	$(MAKE) signoff-ci
-	$(MAKE) place
-	$(MAKE) report-place check-place-timing check-place-timing-bad
-	$(MAKE) check-floorplan check-floorplan-bad check-placed-bad
-	$(MAKE) scan-sim scan-sim-bad
-	$(MAKE) xcheck xcheck-bad clock-wiring-bad check-utilization-bad check-grade-runs-bad
-	$(MAKE) acc-range acc-range-bad
-	$(MAKE) acc-step acc-step-bad
-	$(MAKE) early
+	rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(words $(CI_PARTS)) $(addprefix ci-,$(CI_PARTS)); status=$$?; \
+	echo "ci: part, exit status, seconds"; \
+	for part in $(CI_PARTS); do \
+		cat $(CI_LOGS)/$$part.time 2>/dev/null || echo "$$part not run"; \
+	done; \
+	echo "ci: wall time $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -ne 0 ]; then echo "ci: FAILED"; exit 1; fi; \
+	echo "ci: every part passed"
+
+.PHONY: $(addprefix ci-,$(CI_PARTS))
+
+# Long-life grade, which the flow and the clock wiring case read
+ci-kit:
+	$(call ci_part,kit,$(MAKE) --no-print-directory -j1 kit)
+
+# Model, the bad-report case of the placed timing gate, the four-state reset
+# simulation and the bad-input cases that need no layout
+ci-checks: ci-kit
+	$(call ci_part,checks,$(MAKE) --no-print-directory -j1 test-model check-place-timing-bad \
+		xcheck xcheck-bad clock-wiring-bad check-grade-runs-bad)
+
+# Bench, coverage and mutants (signoff-ci at a fixed core count)
+ci-signoff:
+	$(call ci_part,signoff,signoff run signoff/biebrza_src.toml -j $(CI_SIGNOFF_CORES) \
+		--only $(CI_SIGNOFF_CHECKS) --out build/signoff_ci)
+
+# Accumulator range and step checks with their bad cases
+ci-acc:
+	$(call ci_part,acc,$(MAKE) --no-print-directory -j1 acc-range acc-range-bad acc-step acc-step-bad)
+
+# Synthesis, floorplan and placement
+ci-flow: ci-kit
+	$(call ci_part,flow,$(MAKE) --no-print-directory -j1 place)
+
+# Placed timing, floorplan, scan and constraint checks, and the utilization case
+ci-placed: ci-flow ci-signoff ci-acc
+	$(call ci_part,placed,$(MAKE) --no-print-directory -j1 NUM_CORES=$(CI_PLACED_CORES) report-place \
+		check-place-timing check-floorplan check-floorplan-bad check-placed-bad check-utilization-bad)
+
+# Scan shift simulation and its broken chain, side by side on one netlist
+ci-scan: ci-flow ci-signoff ci-acc
+	$(call ci_part,scan,$(MAKE) --no-print-directory -j2 scan-sim scan-sim-bad)
+
+# Sign-off's early checks on the placed database
+ci-early: ci-flow ci-signoff ci-acc
+	$(call ci_part,early,$(MAKE) --no-print-directory -j1 NUM_CORES=$(CI_PLACED_CORES) early)
 
 # Reference model self-test, and the committed cases equal to what the
 # model generates now
