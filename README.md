@@ -50,7 +50,7 @@ Open:
 - Data transition (367 pins over 1.0 ns at the slow corner) and one SRAM read-data net at 86.2 fF (run 016): the repair margins helped, and detailed routing still adds transition; an ECO round on the routed database is the next step.
 - Setup at the slow corner: -0.347 ns in func mode, 16 endpoints (run 016; -0.679 ns in run 012). The worst path, from `addr_q` through the register read mux of `u_regs`, is launched by a register behind a clock gate copy whose clock arrives 1.26 ns after the capturing register's; the balanced tree at `HEAD` brings the spread of all sinks to about 0.4 ns at the clock tree stage, not yet routed.
 - The cell count is 2.5 times the plan's estimate, because the flow maps adders for delay rather than as ripple chains (record 001).
-- CI takes about an hour on 8 threads, against an aim of 20 minutes; global placement of the full block is 17 minutes of it.
+- CI takes about 50 minutes against an aim of 20 minutes, although its parts now run side by side. The flow through placement alone is its critical path: in the CI run of commit `83da698` it took 44.8 minutes (global placement 23 minutes) on a machine shared with other work, and the checks of the placed database 5.6 minutes after it.
 - The accumulator step check (review row R4) passes every bench run, but no run drives the net step near its clamp of 0.5 or 2.5 samples, or restarts a stream while its loop update is in flight.
 
 ## Documents
@@ -69,11 +69,11 @@ The specification is in `doc/`, starting from its Specification chapter. The Int
 | `make handoff` | The hand-off views in `build/handoff/`: GDS, abstract LEF, netlist, SPEF, SDC, pin order and one timing model a corner (`flow/handoff.tcl`; Integration chapter) |
 | `make acc-range` | The bench with the accumulator range checker bound in (review row R4) |
 | `make acc-step` | The bench with the accumulator step checker bound in: every update is the step or the reload of the Data path chapter (review row R4) |
-| `make ci` | The checks that CI runs: the model, bench, coverage and mutants, the flow through placement, the placed checks and their bad-input cases, the accumulator range and step checks, and `signoff run --early` |
+| `make ci` | The checks that CI runs: the model, bench, coverage and mutants, the flow through placement, the placed checks and their bad-input cases, the accumulator range and step checks, and `signoff run --early`. Independent parts run side by side within 15 threads, and each part's log and time go to `build/ci/` |
 | `make signoff` | Rebuilds every stage to GDS and runs `signoff` in full, then the project's own checks of the routed design: clock insertion, skew and slew (`flow/check_clock.tcl`), clock wiring by layer and width (`flow/clock_wiring.tcl`), utilization, the four-state reset simulation, the scan shift simulation of the final netlist, and the grade in every timing run (`flow/check_grade_runs.py`). From a clean checkout at 12 threads it reached the GDS in 3 h 45 min and ended after 5 h 19 min, 82 minutes of it `signoff run` (record 016); most of the sign-off run is the KLayout deck. |
 | `bash .ci/run` | What CI calls: it installs the packages and runs the test command, `make ci` |
 
-Generated files go to `build/`, which is not committed. Each stage reruns when the content of its inputs changes (`flow/stamp.py`). `bash .ci/run` takes about 45 minutes on 8 threads; `make signoff` takes hours, so it runs outside CI.
+Generated files go to `build/`, which is not committed. Each stage reruns when the content of its inputs changes (`flow/stamp.py`). `make ci NUM_CORES=8` took 50 min 22 s from a fresh clone of commit `83da698`; `make signoff` takes hours, so it runs outside CI.
 
 The design is signed off only when `signoff run signoff/biebrza_src.toml` ends with `SIGNOFF PASS` and the project's own checks pass. `SIGNOFF OPEN`, `PARTIAL` or `FAIL` means that it is not signed off. Misses are listed in `signoff/pending`: rows keyed `biebrza_src:CHECK` are sign-off's, rows without a colon are the project's own checks. `signoff` is a tool the project needs; nothing in the repository wraps or repeats its checks.
 
