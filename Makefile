@@ -16,7 +16,7 @@ SDC := $(wildcard constraints/*.sdc)
 
 .PHONY: all ci test-model bench signoff-ci kit synth floorplan place cts grt route final check-floorplan check-floorplan-bad \
 	check-placed-bad check-place-timing check-place-timing-bad early report-place report-route scan-sim scan-sim-bad check-clock check-clock-bad clock-wiring clock-wiring-bad \
-	check-utilization check-utilization-bad xcheck xcheck-bad check-grade-runs check-grade-runs-bad acc-range acc-range-bad signoff signoff-sources handoff clean-flow
+	check-utilization check-utilization-bad xcheck xcheck-bad check-grade-runs check-grade-runs-bad acc-range acc-range-bad signoff signoff-sources handoff handoff-check handoff-check-bad clean-flow
 
 all: place report-place
 
@@ -386,10 +386,41 @@ signoff: $(RESULTS)/6_final.gds
 	grep -h "PASSED\|FAILED" build/signoff_own_checks.log build/signoff_scan.log
 	! grep -q "exit [1-9]" build/signoff_times.txt
 
-# Hand-off views of the routed block: GDS, abstract LEF, netlist, SPEF, a
-# timing model for each corner, the SDC and the pin order (flow/handoff.tcl)
-handoff: $(RESULTS)/6_final.gds
-	openroad -no_splash -exit -threads 4 flow/handoff.tcl
+# Hand-off views of a routed database: GDS, abstract LEF, netlist, SPEF and a
+# timing model for each corner, the SDC of each mode and the pin order. The
+# GDS and netlist are taken from beside the database (flow/handoff.tcl).
+HANDOFF_ODB ?= $(RESULTS)/6_final.odb
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK ?= build/handoff_work
+HANDOFF_RUN := HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK)
+
+handoff: $(basename $(HANDOFF_ODB)).gds $(KIT)/SOURCES
+	$(HANDOFF_RUN) openroad -no_splash -exit -threads 4 flow/handoff.tcl
+
+# Hand-off views against the block: model arcs against the block's timing
+# at each corner, LEF pins against the RTL and the pin plan, and both views
+# read into OpenROAD (flow/handoff_check.tcl)
+handoff-check:
+	$(HANDOFF_RUN) openroad -no_splash -exit -threads 4 flow/handoff_check.tcl
+
+# The same on a slow-corner model written without the grade's derate, which
+# must fail
+HANDOFF_BAD := build/handoff_bad
+
+handoff-check-bad:
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	cp $(HANDOFF_DIR)/biebrza_src_model_common.sdc $(HANDOFF_DIR)/biebrza_src_model_func.sdc $(HANDOFF_BAD)
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_BAD) HANDOFF_WORK=$(HANDOFF_BAD) \
+		HANDOFF_CORNER=ss_100C_1v60 HANDOFF_SPEF=$(HANDOFF_DIR)/biebrza_src_ss_100C_1v60.spef \
+		HANDOFF_MODEL_TCL=tests/cases/handoff_bad/no_grade.tcl \
+		openroad -no_splash -exit -threads 4 flow/handoff.tcl > $(HANDOFF_BAD)/model.log 2>&1 \
+		|| { cat $(HANDOFF_BAD)/model.log; exit 1; }
+	grep "^handoff: ss_100C_1v60: sourcing tests/cases/handoff_bad/no_grade.tcl" $(HANDOFF_BAD)/model.log
+	! $(HANDOFF_RUN) HANDOFF_MODELS=$(HANDOFF_BAD) CHECK_CORNERS=ss_100C_1v60 CHECK_WORK=$(HANDOFF_BAD)/check \
+		openroad -no_splash -exit -threads 4 flow/handoff_check.tcl > $(HANDOFF_BAD)/check.log 2>&1
+	grep "FAIL: ss_100C_1v60: clk to frm_valid late rise: model" $(HANDOFF_BAD)/check.log
+	grep "FAIL: ss_100C_1v60: setup of smp0_data\[0\] rise: model" $(HANDOFF_BAD)/check.log
+	@echo "handoff-check-bad: the check failed on the model without the grade, as it must"
 
 # Sign-off's early checks on the placed database
 early: $(RESULTS)/3_place.odb

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-``biebrza_src`` is delivered as one hard block of about 5,000 x 1,250 um for
+``biebrza_src`` is delivered as one hard block of 5,627.6 x 1,273.0 um (run 016) for
 the strip between the isolated-receiver row and the processor subsystem. It
 takes samples from the decimator at its west edge, PTP time from the MAC and
 frames to the MAC at its east edge, and APB, clocks, resets, interrupt and scan
@@ -11,13 +11,13 @@ chip must provide.
 Hand-off views
 --------------
 
-``make handoff`` (``flow/handoff.tcl``) builds every view from the routed
-database ``6_final.odb`` into ``build/handoff/``. Each timing model is written
-in an OpenROAD session of its own with one corner's Liberty loaded, so that
-the fast model cannot carry the slow corner's delays. The views have been
-written once, from the final database of the first whole sign-off run, which
-has one clock gate copy without a clock (run record The ECO for the open clock
-pin, the gate copies apart, and the hand-off views): they are not for use.
+``make handoff`` (``flow/handoff.tcl``) builds every view from a routed
+database into ``build/handoff/``. ``HANDOFF_ODB`` names the database, by
+default the flow's ``6_final.odb``, and the GDS and netlist are taken from
+beside it. ``make handoff-check`` then checks the views against the block
+(see Checks of the views below). The views have been built from the final
+database of run 016 only, which misses several sign-off targets (see the
+README): they show what you will receive, not the release.
 
 .. list-table::
    :header-rows: 1
@@ -27,36 +27,125 @@ pin, the gate copies apart, and the hand-off views): they are not for use.
      - Notes
    * - Layout
      - ``biebrza_src.gds``
-     - Merged with the standard cells and the SRAMs, with fill
+     - The flow's GDS, merged with the standard cells and the SRAMs, with fill
    * - Abstract
      - ``biebrza_src.lef``
-     - Signal pins within met1 to met4, supply pins on met5, obstructions over the used layers
+     - Signal pins on met3 (west and east) and met2 (south), supply pins ``VDD`` and ``VSS`` on met5, obstructions over li1 to met4 and none on met5
    * - Timing model
      - ``biebrza_src_ss_100C_1v60.lib``, ``biebrza_src_tt_025C_1v80.lib``, ``biebrza_src_ff_n40C_1v95.lib``
-     - Function mode, propagated clocks, with the derates of the long-life grade for the corner's role; written from the constraints without their driving cell, so that the input arcs do not count the driver that the chip's netlist brings
+     - Function mode, propagated clocks, with the corner's derates (see Timing models)
    * - Netlist
      - ``biebrza_src.v``
      - Final netlist with the scan chains and the clock tree, without physical-only cells
    * - Parasitics
-     - ``biebrza_src.spef``
-     - Extracted from the routed layout by OpenRCX with the kit's rules, one extraction for all corners
+     - ``biebrza_src_ss_100C_1v60.spef``, ``biebrza_src_tt_025C_1v80.spef``, ``biebrza_src_ff_n40C_1v95.spef``
+     - Extracted by OpenRCX with the PDK's maximum, nominal and minimum rules for the slow, typical and fast corner, and the nominal via resistances
    * - Constraints
      - ``biebrza_src_func.sdc``, ``biebrza_src_shift.sdc``, ``biebrza_src_common.sdc``
-     - The block's own constraints for each mode; both source the common file, which sources the sign-off tool's SDC helpers (``/opt/signoff/sdc.tcl``)
+     - The block's own constraints for each mode. Both source the common file, which sources the sign-off tool's SDC helpers (``/opt/signoff/sdc.tcl``)
+   * - Model constraints
+     - ``biebrza_src_model_func.sdc``, ``biebrza_src_model_common.sdc``
+     - The function mode as the timing models were written from it, without driving cells and output loads
    * - Pin order
      - ``biebrza_src.pinorder``
-     - Every signal pin with its direction, layer, edge and centre in um
+     - Every signal pin by edge, in order, with its direction, layer and centre in um
 
 The abstract is written by OpenROAD and carries no antenna figures. Until the
 flow adds them, check the nets into the block's inputs in the chip's GDS, since
 the chip's antenna check on the abstract cannot see them.
 
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in an OpenROAD session of its own, with only its
+corner's Liberty loaded, so that the fast model cannot carry the slow
+corner's delays. The session reads the database and the corner's SPEF and
+loads the function mode with the corner's derates, as the block is signed
+off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells, late and early
+     - Nets, late and early
+     - SRAMs, late and early
+   * - ``ss_100C_1v60``
+     - 1.113, 0.95
+     - 1.05, 0.95
+     - 1.166, 0.90
+   * - ``tt_025C_1v80``, ``ff_n40C_1v95``
+     - 1.05, 0.95
+     - 1.05, 0.95
+     - 1.10, 0.90
+
+OpenROAD's ``write_timing_model`` ignores ``set_timing_derate``, so
+``flow/handoff.tcl`` gives every arc of its model the block's derated figure.
+Each library's ``comment`` lists the derates that were in effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Figure in the model
+   * - Setup and hold of each input
+     - The block's setup or hold time at the port: late data against the early capture clock, and the reverse
+   * - Each output, from its clock
+     - Two arcs, late and early, whose tables are scaled to the block's late and early arrival at the pin's own capacitance. They differ only in ``sdf_cond``, so that OpenSTA keeps both and times setup on the late arc and hold on the early one. A reader that merges them keeps the first, the late one.
+   * - Clock tree path of ``clk`` and ``apb_pclk``
+     - The earliest early and the latest late clock arrival over the block's registers
+
+When you time the chip with the models, note the following:
+
+* The models carry the block's derates. Set the cell derates of the block's
+  instance to 1.0, late and early, or the chip's derates apply a second time.
+* Clock uncertainty is left out of the models, and the chip adds its own.
+* The models were written without driving cells and output loads, which the
+  chip's netlist brings. The output tables count the load from the pin's own
+  capacitance up.
+* The tables have no input transition index, since ``write_timing_model``
+  times the ports at zero transition. Every pin carries the grade's limit,
+  0.5 ns on ``clk`` and ``apb_pclk`` and 1.0 ns on the others.
+* The setup arcs of ``rst_n`` and ``apb_presetn`` express the constraints'
+  10 ns bound on the reset paths against the function mode's periods, and
+  hold at those periods only.
+* Scan shift has no model. Time it with the netlist, the SPEF and the shift
+  constraints.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` (``flow/handoff_check.tcl``) times the block at each
+corner in a session of its own, from the database, the hand-off SPEF and the
+model constraints with the corner's derates, and the corner's model in a
+small wrapper netlist. Both sessions load the outputs with the constraints' 10 fF and
+leave out clock uncertainty. For the arcs ``clk`` to ``frm_valid`` (late and
+early), the setup and hold of ``smp0_data[0]`` and ``apb_pwdata[0]``, and
+``apb_pclk`` to ``apb_prdata[0]`` (late and early), rising and falling, model
+and block must agree within 10 ps. On run 016's database they agree within
+2.6 ps at every corner. The setup and hold figures of the model are the
+block's own, and the output tables are scaled at zero load and checked at
+10 fF, so the check tests the scaling and the tables' slope. A slow model
+without the grade's 6 % misses by 0.34 ns on ``clk`` to ``frm_valid``, which
+``make handoff-check-bad`` shows.
+
+The check also reads the abstract and the three models into OpenROAD. It
+compares the abstract's pins with the ports of ``rtl/biebrza_src.sv`` by name
+and direction, their edges and layers and the east edge's order with the pin
+plan that ``flow/check_floorplan.tcl`` holds for the placed design
+(``flow/pin_plan.tcl``), and the pin order file with the abstract. It
+requires obstructions over at least 99 % of the outline on met1 to met4 and
+none on met5, and the same 300 pins and the outline's area in every model.
+
 Pins
 ----
 
-The pin order file (``build/handoff/biebrza_src.pinorder``) gives the placed
-pins with their edge and position, as ``flow/pins.tcl`` placed them. The east
-edge follows the MAC's order, and the other edges are as follows.
+The pin order file (``build/handoff/biebrza_src.pinorder``) lists every
+signal pin by edge, in the order in which you place the neighbours: the west
+and east edges from north to south, the south and north edges from west to
+east. Each line gives the edge, the position on it, the name, the direction,
+the layer and the pin's centre in um from the die's south-west corner. The
+east edge follows the MAC's order, and the other edges are as follows.
 
 .. list-table::
    :header-rows: 1
@@ -75,11 +164,13 @@ edge follows the MAC's order, and the other edges are as follows.
 Supplies and power grid
 -----------------------
 
-The block has one supply pair, ``vccd1`` and ``vssd1`` at 1.8 V, shared by the
-standard cells and the SRAMs. Its supply pins are the met5 straps, which run
-east-west over the whole block and are meant to continue the chip's straps.
-The block's met5 straps must have the chip's pitch, width and offset. Until
-the chip gives them, the block uses 1.6 um straps at a 27.2 um pitch.
+The block has one supply pair at 1.8 V, ``VDD`` and ``VSS``, shared by the
+standard cells and the SRAMs (whose own pins are ``vccd1`` and ``vssd1``). Its
+supply pins are the met5 straps, which run east-west over the whole block and
+are meant to continue the chip's straps. The block's met5 straps must have
+the chip's pitch, width and offset. Until the chip gives them, the block uses
+8 um straps at a 180 um pitch for each net, ``VSS`` and ``VDD`` 90 um apart,
+as the abstract shows them.
 
 The static IR drop limit of the block is 3 % of each rail, with the rails fed
 at the west and east ends of each met5 strap. The chip's own drop along its

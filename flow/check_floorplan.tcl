@@ -19,8 +19,7 @@ set columns {u_hist0 240 u_hist1 1000 u_coef_even 2640 u_frame0 3960
 set north_row {u_hist0 u_hist1 u_coef_even u_frame0}
 set west_end 1683.1
 set apb_centre_target 2500.0
-set east_order {ptp_sync ptp_time frm_ready frm_valid frm_first frm_last frm_keep frm_data}
-set scan_ports {scan_en scan_mode scan_in scan_out}
+source [file join [file dirname [info script]] pin_plan.tcl]
 
 # Read the databases
 set floorplan_path [expr {[info exists ::env(FLOORPLAN_ODB)] ? $::env(FLOORPLAN_ODB) : "$::env(RESULTS_DIR)/2_floorplan.odb"}]
@@ -183,17 +182,8 @@ foreach bterm [$block getBTerms] {
     }
     set name [$bterm getName]
     set box [$bterm getBBox]
-    if {[$box xMin] <= [$die xMin]} {
-        set side west
-    } elseif {[$box xMax] >= [$die xMax]} {
-        set side east
-    } elseif {[$box yMin] <= [$die yMin]} {
-        set side south
-    } elseif {[$box yMax] >= [$die yMax]} {
-        set side north
-    } else {
-        set side inside
-    }
+    set side [touched_edge [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
     set layers {}
     foreach bpin [$bterm getBPins] {
         foreach shape [$bpin getBoxes] {
@@ -220,14 +210,7 @@ set max_level [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRouti
 set side_misses 0
 dict for {name pin} $pins {
     lassign $pin side x y levels
-    regsub {\[\d+\]$} $name {} base
-    if {[regexp {^smp[0-2]_} $base]} {
-        set expected west
-    } elseif {$base in $east_order} {
-        set expected east
-    } else {
-        set expected south
-    }
+    set expected [planned_edge $name]
     if {$side ne $expected} {
         fail "pin $name is on the $side edge, $expected expected"
         incr side_misses
@@ -259,53 +242,17 @@ if {![llength $apb_x]} {
 }
 
 # Check the east edge order, north to south
-set east {}
-dict for {name pin} $pins {
-    if {[lindex $pin 0] eq "east"} {
-        lappend east [list [lindex $pin 2] $name]
-    }
-}
-set seen {}
-foreach item [lsort -real -decreasing -index 0 $east] {
-    lappend seen [lindex $item 1]
-}
-set expected {}
-foreach group $east_order {
-    set members {}
-    dict for {name pin} $pins {
-        if {[regexp "^${group}(\\\[(\\d+)\\\])?\$" $name -> - bit]} {
-            lappend members [list [expr {$bit eq "" ? 0 : $bit}] $name]
-        }
-    }
-    foreach member [lsort -integer -decreasing -index 0 $members] {
-        lappend expected [lindex $member 1]
-    }
-}
-if {$seen ne $expected} {
-    set index 0
-    while {[lindex $seen $index] eq [lindex $expected $index]} {
-        incr index
-    }
-    fail "east edge order differs at position $index: [lindex $seen $index] where [lindex $expected $index] belongs"
+set miss [east_order_miss $pins]
+if {$miss ne ""} {
+    fail $miss
 } else {
-    pass "east edge in the MAC's order, [llength $seen] pins from [lindex $seen 0] to [lindex $seen end]"
+    pass "east edge in the MAC's order, [llength [lsearch -all -index 0 [dict values $pins] east]] pins"
 }
 
 # Check that stream 0 is northmost on the west edge
-set lowest {}
-dict for {name pin} $pins {
-    if {[regexp {^smp([0-2])_} $name -> stream]} {
-        set y [lindex $pin 2]
-        if {![dict exists $lowest $stream] || $y < [lindex [dict get $lowest $stream] 0]} {
-            dict set lowest $stream [list $y $name]
-        }
-        if {![dict exists $lowest highest$stream] || $y > [dict get $lowest highest$stream]} {
-            dict set lowest highest$stream $y
-        }
-    }
-}
-if {[dict get $lowest 0] < [dict get $lowest highest1] || [dict get $lowest 1] < [dict get $lowest highest2]} {
-    fail "sample streams are not in order 0, 1, 2 from north to south"
+set miss [stream_order_miss $pins]
+if {$miss ne ""} {
+    fail $miss
 } else {
     pass "sample streams 0, 1, 2 from north to south"
 }

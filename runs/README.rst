@@ -180,6 +180,16 @@ the core area in brackets.
      - 0 router violations; deck and LVS clean, fill in the GDS
      - 3.35 (7.02)
      - make signoff from a clean checkout, to its end
+   * - 017
+     - ``2aa9c31`` (database)
+     - hand-off views and their check, from run 016's final database
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Derated timing models and a check of the hand-off views
 
 The records are the files ``NNN_*.rst`` in this folder. ``placed.png`` is the
 picture of run 008's placement, written by ``make report-place`` (``flow/place_image.py``);

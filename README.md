@@ -38,6 +38,7 @@ The block is not signed off. `make signoff` ran to its end from a clean checkout
 | Utilization | 45 % at the floorplan | 45.07 % at the floorplan, 47.70 % routed (fill and decap not counted) | run 016, `flow/check_utilization.tcl` |
 | Outline goals | core at most 7,015,980 um2, die at most 7,163,800 um2 | 7,015,980 and 7,163,760 um2 | run 012, `goals` |
 | Scan | 9 chains, shift at 20 MHz | 8 chains of 1,900 or 1,901 (`clk`) and one of 124 (`apb_pclk`); the final netlist of run 016 does not compile in the simulation (`scan_out[2]` driven twice); at `5b3714f` the clock tree stage's netlist passes all 9 chains | run 016, `make scan-sim` |
+| Hand-off views | GDS, LEF, derated Liberty for each corner, netlist, SPEF, SDC, pin order; each model within 10 ps of the block's own timing on the checked arcs | all views built from run 016's database; 48 arcs at three corners within 2.6 ps; 300 LEF pins equal to the RTL's ports, on their edges; 5,627.64 x 1,272.96 um in LEF and models; met5 free of obstructions | run 017, `make handoff-check` |
 
 The outline comes from 45 % utilization over the cells of the frozen RTL: core 5,607.4 x 1,251.2 um (7.02 mm2), die 5,627.6 x 1,273.0 um (7.16 mm2), with 2.28 mm2 of SRAMs (8 x 683.1 x 416.54 um). It is held as a goal in `signoff/biebrza_src.toml` (specification, Floorplan, RTL freeze).
 
@@ -66,7 +67,8 @@ The specification is in `doc/`, starting from its Specification chapter. The Int
 | `make place` | Runs the flow through global and detailed placement |
 | `make cts`, `make grt`, `make route`, `make final` | The later stages: clock tree, global routing, detailed routing, and the final stage: the ECO that connects clock pins the tree left open (`flow/eco_clock_pins.tcl`), fill, final report and GDS |
 | `make report-route` | The routed picture and the congestion map of the global route |
-| `make handoff` | The hand-off views in `build/handoff/`: GDS, abstract LEF, netlist, SPEF, SDC, pin order and one timing model a corner (`flow/handoff.tcl`; Integration chapter) |
+| `make handoff` | The hand-off views in `build/handoff/`: GDS, abstract LEF, netlist, SDC, pin order, and the SPEF and derated timing model of each corner (`flow/handoff.tcl`; Integration chapter). `HANDOFF_ODB` names the routed database, by default the flow's `6_final.odb` |
+| `make handoff-check` | Checks the views: each model's arcs against the block's own timing at its corner, the LEF's pins against the RTL and the pin plan, its obstructions, and the pin count and size of LEF and models read into OpenROAD (`flow/handoff_check.tcl`); `make handoff-check-bad` runs it on a model without the grade, which must fail |
 | `make acc-range` | The bench with the accumulator range checker bound in (review row R4) |
 | `make ci` | The checks that CI runs: the model, bench, coverage and mutants, the flow through placement, the placed checks and their bad-input cases, the accumulator range check, and `signoff run --early` |
 | `make signoff` | Rebuilds every stage to GDS and runs `signoff` in full, then the project's own checks of the routed design: clock insertion, skew and slew (`flow/check_clock.tcl`), clock wiring by layer and width (`flow/clock_wiring.tcl`), utilization, the four-state reset simulation, the scan shift simulation of the final netlist, and the grade in every timing run (`flow/check_grade_runs.py`). From a clean checkout at 12 threads it reached the GDS in 3 h 45 min and ended after 5 h 19 min, 82 minutes of it `signoff run` (record 016); most of the sign-off run is the KLayout deck. |
