@@ -93,6 +93,13 @@ derates at 1.05 and 1.10, without the grade, and the check fails::
     handoff_check: FAIL: ss_100C_1v60: clk to frm_valid late rise: model 5.7705 ns, block 6.1091 ns, -0.3386 ns apart, 0.0100 allowed
     handoff_check: FAIL: ss_100C_1v60: setup of smp0_data[0] rise: model -1.4795 ns, block -1.3943 ns, -0.0852 ns apart, 0.0100 allowed
 
+In the check's wrapper with the slow model, a chip-wide late cell derate of
+1.113 moved ``clk`` to ``frm_valid`` from 6.107 to 6.797 ns, and a derate of
+1.0 on the block's instance brought it back to 6.107 ns. The hold time of
+``smp0_data[0]`` stayed at 2.218 ns, since a cell delay derate does not
+reach timing checks. The Integration chapter therefore asks the chip to set
+the block's instance to 1.0.
+
 The abstract and the models read into OpenROAD give 300 signal pins, equal
 to the RTL's port bits by name and direction, 84 on the west edge, 106 on the
 east edge in the MAC's order and 110 on the south edge between x 2,336.1 and
