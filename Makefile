@@ -256,10 +256,12 @@ check-floorplan-bad: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/floorplan_bad/corrupt.tcl RUN_LOG_NAME_STEM=corrupt BAD_ODB=$(BAD_ODB)
 	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
 		PLACED_ODB=$(BAD_ODB) > $(FLOW_WORK)/tests/check_floorplan_bad.log 2>&1
-	grep "FAIL: die 5627.64 x 1272.96 um, aspect 4.421" $(FLOW_WORK)/tests/check_floorplan_bad.log
 	grep "FAIL: column 2 holds SRAMs at x " $(FLOW_WORK)/tests/check_floorplan_bad.log
 	grep "FAIL: east edge order differs" $(FLOW_WORK)/tests/check_floorplan_bad.log
 	grep "FAIL: chain 2 breaks after" $(FLOW_WORK)/tests/check_floorplan_bad.log
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_outline \
+		PLACED_ODB=$(basename $(BAD_ODB))_outline.odb > $(FLOW_WORK)/tests/check_floorplan_outline.log 2>&1
+	grep "FAIL: die 5627.64 x 1272.96 um, aspect 4.421" $(FLOW_WORK)/tests/check_floorplan_outline.log
 	@echo "check-floorplan-bad: the check failed on all four faults, as it must"
 
 # Constraint check with a query that matches nothing, which must fail

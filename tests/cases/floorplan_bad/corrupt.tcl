@@ -1,4 +1,4 @@
-# Floorplan with the old outline, a moved SRAM and swapped east pins
+# Floorplan with a moved SRAM, swapped east pins and a cut chain, and the old outline
 
 set placed_path $::env(RESULTS_DIR)/3_place.odb
 set bad_path $::env(BAD_ODB)
@@ -19,10 +19,6 @@ foreach inst [$block getInsts] {
         puts "corrupt: moved [$inst getName] 50 um east"
     }
 }
-
-# Restore the outline of the first full pass, 5,627.64 x 1,272.96 um
-$block setDieArea [odb::new_Rect [ord::microns_to_dbu 0] [ord::microns_to_dbu 0] [ord::microns_to_dbu 5627.64] [ord::microns_to_dbu 1272.96]]
-puts "corrupt: die set to 5627.64 x 1272.96 um"
 
 # Swap frm_valid and frm_first
 set locations {}
@@ -68,3 +64,9 @@ puts "corrupt: cut chain 2 at [$flop getName]"
 
 file mkdir [file dirname $bad_path]
 write_db $bad_path
+
+# Write a second copy with the outline of the first full pass
+# The east pins then lie inside the die, so the outline has a copy of its own.
+$block setDieArea [odb::new_Rect 0 0 [ord::microns_to_dbu 5627.64] [ord::microns_to_dbu 1272.96]]
+puts "corrupt: die set to 5627.64 x 1272.96 um"
+write_db [file rootname $bad_path]_outline.odb
