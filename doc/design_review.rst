@@ -139,17 +139,17 @@ and their placed and routed pictures.
      - The die was 5,627.6 x 1,273.0 um, aspect 4.42, because the floorplan script fixed the height by the macro rows, the channel and the bands and put all the growth from 36,000 to 91,565 cells into the width. The requirements give a 4:1 strip. The 547 um east of the frame banks and the 240 um west of the history banks held almost no cells, while the middle third was dense.
      - Moderate
      - The floorplan script solves for the core height that makes the die 4:1 at the frozen core area: 5,349.34 x 1,338.24 um, aspect 3.997, channel 425 um. The frame pair stands 200 um from the core's east edge and the history pair 150 um from its west edge, and the coefficient column splits the space between them. The floorplan check fails on an aspect more than 0.02 from 4:1.
-     - ``make check-floorplan`` and ``check-floorplan-bad`` (fails on the old outline with aspect 4.421). Fixed at placement (run record 017).
+     - ``make check-floorplan`` and ``check-floorplan-bad`` (fails on the old outline with aspect 4.421). Fixed at placement (run record 019); not yet routed.
    * - C2
      - The clock insertion delay was set by the number of stages. The worst launch clock of run 016 passed nine cells, 4.84 ns at the slow corner, two of them (a tap buffer at 36 fF and the tree builder's root at 55 fF) only passing the clock on, and the densest of eight equally spaced taps needed five tree-builder levels. With balancing the latest register was at 5.37 ns.
      - Serious
      - The flow builds the whole distribution from a stage budget: roots, half and quarter trunk stages, tap buffers in bundles at four tap points, local buffers and leaf drivers, the same six cells to every register, each stage sized from the measured stage delays (specification, section Clock tree).
-     - Clock tree stage with the project's clock script (run record 017). Open: see the record for the latest register's arrival against 4.0 ns.
+     - Clock tree stage (run record 019): latest register 3.958 ns and skew 0.396 ns at the slow corner with placement parasitics, against 5.370 ns before; 3.926 ns with the pad rule of attempt 4. Open: the 0.3 ns to spare is not reached, and global route overflowed with the trunk rule on about 1,000 nets and took it off 172 (attempt 3) and 88 or more (attempt 5).
    * - C3
      - SRAM pins were reached by long nets: ``u_coef_odd`` ``dout0[25]`` drove 86.2 fF against the SRAM Liberty's 27.56 fF, and 6,651 antenna diodes stood mostly on nets into SRAM inputs (up to 1,184 um long at placement).
      - Moderate
      - Every capture flip-flop, every single-use driver and a buffer for every shared input net are fixed next to their SRAM pin for global placement (``flow/sram_pins.tcl``).
-     - Placement (run record 017): the longest net on an SRAM port 0 pin fell from 1,184 um to 220 um, and nets over 50 um from 355 to 2. Diodes and routed loads: open until routed.
+     - Placement (run record 019): the longest net on an SRAM port 0 pin fell from 1,184 um to 220 um, and nets over 50 um from 355 to 2. Diodes and routed loads: open until routed.
    * - C4
      - Data transition was repaired only on estimated parasitics: run 016 had 367 pins over 1.0 ns at the slow corner after detailed routing.
      - Moderate
@@ -159,7 +159,7 @@ and their placed and routed pictures.
      - Setup at the slow corner was -0.347 ns, from ``u_regs/addr_q`` through the register read multiplexer, launched 1.26 ns later than its capture register behind a gate copy.
      - Moderate
      - Judged again with the new clock distribution, whose launch and capture clocks differ far less. The read path is pipelined in the RTL only if it still has less than 0.3 ns of margin at global route.
-     - Global route (run record 017).
+     - Open: the global routes of run record 019 stopped in their overflow iterations and gave no setup figure. At the clock tree stage, setup repair ended at +0.276 ns.
 
 Review of the clock distribution
 --------------------------------
@@ -185,7 +185,7 @@ the requirements before they were built.
      - A ``clkbuf_4`` pad in series at a tap's output drives the tap's whole load of up to 0.25 pF, a 1.14 ns transition at the slow corner.
      - Serious
      - Tap pads go at the tap buffer's input, where they drive 7.5 fF.
-     - Clock tree stage (run record 017): every pad drives one clock buffer input.
+     - Clock tree stage (run record 019): every pad drives one clock buffer input.
    * - D3
      - SRAM read data arrives half a cycle after the falling edge, and with the derate the estimate leaves no time before the capture register's setup. The SRAM clock pins are balanced like free registers.
      - Serious
@@ -195,7 +195,7 @@ the requirements before they were built.
      - The insertion estimate did not follow its own stage fit, which also missed the measured 0.79 ns at 263 fF and 0.41 ns of input transition. The margin was 0.1 ns or less.
      - Moderate
      - The fit was redone on all seven measured stages (within 0.02 ns), and the trunk's root and half stages share the wire through a 200 um offset.
-     - Clock tree stage (run record 017).
+     - Clock tree stage (run record 019): the stages measured there follow the fit, 3.56 ns on the unpadded earliest path against 3.53 ns estimated.
    * - D5
      - The leaf transition of ``sdlclkp_4`` at 0.03 pF was given as 0.15 ns; the slow Liberty gives 0.178 ns before wire.
      - Minor
@@ -205,9 +205,9 @@ the requirements before they were built.
      - Seven of the nine ``addr0`` pins, ``csb0``, ``web0`` and ``clk0`` lie on the macro's west edge, not facing the channel.
      - Moderate
      - The SRAM pin script finds each pin's place by query and fixes its cell beside it, on whichever edge.
-     - Placement (run record 017).
+     - Placement (run record 019): 456 cells moved and 144 buffers placed, at most 28.3 um from their pins.
    * - D7
      - A single local buffer far from its tap point exceeds the tap group's load estimate, which halving cannot split.
      - Minor
      - Allowed and stated: such a group holds one local buffer.
-     - Clock tree stage (run record 017).
+     - Clock tree stage (run record 019).

@@ -646,10 +646,10 @@ tree builder makes only the APB clock's tree.
    * - Quarter
      - ``clkbuf_16``
      - W / 4 and 3 W / 4, one or more each way
-     - W / 8 = 666 um of met3 to a tap point, and at most 10 tap buffers there
+     - W / 8 = 666 um of met3 to a tap point, its part of the bar, and at most 8 tap buffers there
    * - Tap
      - ``clkbuf_16``
-     - Tap point, W / 8, 3 W / 8, 5 W / 8 and 7 W / 8
+     - A 300 um bar of the centre line around its tap point (W / 8, 3 W / 8, 5 W / 8 or 7 W / 8)
      - Its group of local buffers in the quarter, at most 0.17 pF by estimate
    * - Local
      - ``clkbuf_16``
@@ -763,9 +763,13 @@ The local buffers of a quarter are grouped by location, at most 8 within
 the tap point to the group's centre and for the group's own tree (0.7 x the
 square root of count x area). A group far from the tap point therefore holds
 fewer local buffers, and a single local buffer more than about 800 um away
-exceeds the estimate alone. Each group gets a tap buffer at the tap point. A
-quarter with more registers gets more tap buffers, one quarter buffer for
-every 10 taps, and one half buffer for every 2 quarter buffers. The half
+exceeds the estimate alone. Each group gets a tap buffer on a 300 um bar of
+the centre line around the tap point, at the group's x where the bar allows.
+With every tap at the point itself, 140 to 160 tap nets left one spot in the
+two dense quarters, and global routing took the trunk rule off 172 of them
+to relieve the congestion (run record 019). A quarter with more registers
+gets more tap buffers, one quarter buffer for every 8 taps in order along
+the bar, and one half buffer for every 2 quarter buffers. The half
 buffers stand 200 um from the centre, so that the root and half stages share
 the trunk wire: about 0.22 pF of wire for a root and 0.25 pF for a half
 buffer, each with its inputs under the 0.32 pF limit. The tap points stay at fixed fractions of the
@@ -778,9 +782,12 @@ Balancing
 After the tree is built, ``flow/clock_balance.tcl`` measures the clock
 arrival at every sink at the slow corner and adds ``clkbuf_4`` pad buffers,
 first in series at the input of each early tap until its latest sink is
-within 0.3 ns of the block's latest, then one ahead of each leaf driver whose
+within 0.45 ns of the block's latest, then one ahead of each leaf driver whose
 latest sink is more than 0.35 ns early, for up to three rounds. Nothing is
-made faster, so the insertion delay does not grow. A pad drives only the
+made faster, so the insertion delay does not grow. A pad at a tap's input
+takes 0.30 to 0.45 ns at the slow corner, since it sees the quarter net's
+edge, so a tap is padded only where a whole pad fits; a pad with less room
+would make its tap the latest. A pad drives only the
 input of the tap or leaf driver behind it, since a ``clkbuf_4`` reaches the
 0.5 ns transition limit at 0.107 pF. The skew target is 0.6 ns at every
 corner, with the slow corner binding. The README gives the current figures.

@@ -8,7 +8,8 @@
 # is at the slow corner with its derates.
 # - Taps: the latest sink of every tap is brought within `tolerance` of the
 #   latest sink of the block by clkbuf_4 pad buffers in series at the tap's
-#   input, one a round.
+#   input, one a round. A pad there takes 0.30 to 0.45 ns, since it sees the
+#   quarter net's edge, so a tap is padded only where a whole pad fits.
 # - Leaves: each leaf (a cell that drives only sinks, or a single sink on a
 #   net that also feeds clock cells) whose latest sink is earlier than the
 #   block's latest by more than `leaf_tolerance` gets one clkbuf_4 ahead of
@@ -22,7 +23,7 @@
 namespace eval clock_balance {
     variable block [ord::get_db_block]
     variable pad_master_name sky130_fd_sc_hd__clkbuf_4
-    variable tolerance 0.30
+    variable tolerance 0.45
     variable rounds 12
     variable leaf_tolerance 0.35
     variable leaf_rounds 3

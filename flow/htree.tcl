@@ -276,14 +276,25 @@ foreach local $locals {
     set quarter [expr {min(3, max(0, int(4.0 * ($centre - $x0) / $width)))}]
     lset by_quarter $quarter [concat [lindex $by_quarter $quarter] [list [$local findITerm A]]]
 }
+# Each tap stands on a 300 um bar of the centre line around its tap point,
+# at its group's x where the bar allows, so that the tap nets leave the bar
+# spread out and in order instead of from a single point.
+set bar_half [htree_um 150.0]
 set taps {}
 set taps_by_quarter {}
 foreach quarter {0 1 2 3} {
     set point_x [expr {$x0 + $width * (2 * $quarter + 1) / 8}]
     set point_um [ord::dbu_to_microns $point_x]
-    set quarter_taps {}
+    set groups {}
     foreach group [tap_groups [lindex $by_quarter $quarter] $point_um [ord::dbu_to_microns $y_mid]] {
-        set tap [htree_buffer clk_tap_[llength $taps] $point_x $y_mid]
+        set xs [lmap iterm $group {set box [[$iterm getInst] getBBox]; expr {([$box xMin] + [$box xMax]) / 2}}]
+        lappend groups [list [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}] $group]
+    }
+    set quarter_taps {}
+    foreach entry [lsort -integer -index 0 $groups] {
+        lassign $entry group_x group
+        set tap_x [expr {max($point_x - $bar_half, min($point_x + $bar_half, $group_x))}]
+        set tap [htree_buffer clk_tap_[llength $taps] $tap_x $y_mid]
         foreach iterm $group {
             $iterm connect [[$tap findITerm X] getNet]
         }
@@ -302,7 +313,8 @@ foreach quarter {0 1 2 3} {
 # The 200 um offset shares the trunk wire between the root and half stages:
 # about 0.19 pF of wire and 0.06 pF of inputs for a root, 0.25 pF and two
 # quarter buffers for a half buffer. A quarter buffer drives 0.14 pF of wire
-# and at most 10 taps (0.075 pF).
+# to the tap point, its part of the bar, and at most 8 taps (0.06 pF), taken
+# in order along the bar.
 proc share_out {loads per_driver} {
     set count [expr {max(1, int(ceil([llength $loads] / double($per_driver))))}]
     set share [expr {int(ceil([llength $loads] / double($count)))}]
@@ -320,7 +332,7 @@ foreach side {0 1} {
     set quarter_point [expr {$x0 + $width * (1 + 2 * $side) / 4}]
     set side_quarters {}
     foreach quarter [list [expr {2 * $side}] [expr {2 * $side + 1}]] {
-        foreach part [share_out [lindex $taps_by_quarter $quarter] 10] {
+        foreach part [share_out [lindex $taps_by_quarter $quarter] 8] {
             set buffer [htree_buffer clk_trunk_quarter_[llength $quarters] $quarter_point $y_mid]
             htree_drive $buffer $part
             lappend quarters $buffer

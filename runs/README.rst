@@ -190,9 +190,19 @@ the core area in brackets.
      - -
      - -
      - Derated timing models and a check of the hand-off views
+   * - 019
+     - ``681e618`` to ``69b74aa``
+     - 4:1 outline and SRAM pin cells (placement); clock from a stage budget (clock tree stage, five attempts); global route stopped in overflow
+     - -0.264 (placed, ideal clock); +0.276 (clock tree stage repair)
+     - -6.679 (placed)
+     - -
+     - overflow left after 30 iterations, trunk rule taken off 172 nets
+     - -
+     - 3.39 (7.02)
+     - The 4:1 outline, the SRAM pin cells and the clock from a stage budget
 
 The records are the files ``NNN_*.rst`` in this folder. ``placed.png`` is the
-picture of run 008's placement, written by ``make report-place`` (``flow/place_image.py``);
+picture of run 019's placement (the 4:1 outline), written by ``make report-place`` (``flow/place_image.py``);
 ``routed.png`` the routed layout of run 016 and ``congestion.png`` the congestion map of
 its global route (run 009's database), both written by ``make report-route``
 (``flow/route_image.py``, ``flow/congestion_map.tcl``, ``flow/congestion_image.py``).

@@ -1,14 +1,14 @@
 # Biebrza-SRC
 
-Biebrza-SRC is the sample-rate converter and sampled-value publisher of an instrument-transformer merging-unit chip. It converts three streams of eight 24-bit channels, each arriving at about 125 kS/s, to a 96 kS/s grid locked to PTP time, and sends the results to the MAC as IEC 61850-9-2 frames. It is one flat block of about 36,000 cells and eight SRAMs on sky130_fd_sc_hd, closed at 75 MHz on a long-life grade of the library.
+Biebrza-SRC is the sample-rate converter and sampled-value publisher of an instrument-transformer merging-unit chip. It converts three streams of eight 24-bit channels, each arriving at about 125 kS/s, to a 96 kS/s grid locked to PTP time, and sends the results to the MAC as IEC 61850-9-2 frames. It is one flat block of 91,557 synthesized cells (36,000 were planned) and eight SRAMs on sky130_fd_sc_hd, designed for 75 MHz on a long-life grade of the library.
 
 ![Routed layout: eight SRAMs in two rows, met1 to met4 wiring in the channel and the gaps, met5 straps](runs/routed.png)
 
-The routed block (run 016): 5,627.6 x 1,273.0 um, SRAMs in dark grey, met1 blue, met2 red, met3 green, met4 ochre, met5 straps grey.
+The routed block (run 016): 5,627.6 x 1,273.0 um, SRAMs in dark grey, met1 blue, met2 red, met3 green, met4 ochre, met5 straps grey. `HEAD` has a 4:1 outline of 5,349.3 x 1,338.2 um, placed in run 019 (`runs/placed.png`) and not yet routed.
 
 ## Status
 
-The block is not signed off. `make signoff` ran to its end from a clean checkout of commit `2aa9c31` (run 016): every stage to the GDS in 3 h 45 min at 12 threads, then the project's own checks and `signoff run` in both modes at every corner, which ended `SIGNOFF FAIL`: 15 checks passed, 10 failed and 3 open (gatesim, slack and clocks, whose misses were all on the pending list of run 012); four of the failures (crossings, constrained, LVS and DRC) are only stale pending rows under which nothing failed any more. Its misses and the own checks' misses are in `signoff/pending`, each with its figure and cause. Most of the new ones have one cause, a port buffer that drove `scan_out[2]` twice in the netlist, fixed since at commit `5b3714f`. The clock tree at `HEAD` is newer than run 016's: leaf drivers and a balancing step (record 015), judged at the clock tree stage and global route only. The RTL is frozen at commit `5a1e4f9`. Figures come from the runs named; `runs/README.rst` has the table of runs and a record of each.
+The block is not signed off. The last whole sign-off is run 016 (`make signoff` from a clean checkout of commit `2aa9c31`), which ended `SIGNOFF FAIL` with its misses in `signoff/pending`. Since then `HEAD` has changed the floorplan, the placement of the cells on SRAM pins and the whole core clock distribution (record 019). These were judged at placement, at the clock tree stage and at global route only: none of them has been routed in detail or signed off, so the routed and sign-off figures below are still run 016's, with the old outline and clock tree. The RTL is frozen at commit `5a1e4f9`. Figures come from the runs named; `runs/README.rst` has the table of runs and a record of each.
 
 | Target | Limit | Measured | Run that gives it |
 |---|---|---|---|
@@ -19,8 +19,8 @@ The block is not signed off. `make signoff` ran to its end from a clean checkout
 | Output ports (frame outputs, `irq`, APB read data) | port budgets of the specification | +1.729 ns at ss_100C_1v60 (worst `irq`) | run 012 |
 | Global routing overflow | none | 0 on every layer, 21.66 % of resources (run 016), 22.08 % with the balanced clock tree (run 015) | runs 015 and 016 |
 | Detailed routing | no violations | 0 router violations after four antenna rounds (120, 11, 2 and 1 antenna violations); 4,670,574 um of wire, 786,327 vias; 2 h 9 min at 12 threads | run 016 |
-| Core clock skew | 0.6 ns at every corner | 2.081 ns slow, 1.118 ns typical, 0.767 ns fast (missed, run 016); the balanced tree of `HEAD`: 0.386, 0.219 and 0.166 ns at the clock tree stage, placement parasitics (run 015) | runs 015 and 016, `flow/check_clock.tcl` |
-| Core clock insertion delay | 4.0 ns at every corner | 4.886 ns slow (missed), 2.681 ns typical, 1.861 ns fast (run 016); the balanced tree: 5.370, 2.955 and 2.039 ns at the clock tree stage (run 015) | runs 015 and 016, `flow/check_clock.tcl` |
+| Core clock skew | 0.6 ns at every corner | 2.081 ns slow, 1.118 ns typical, 0.767 ns fast (missed, run 016); the stage-budget distribution of `HEAD`: 0.396 ns at the slow corner at the clock tree stage, placement parasitics (run 019) | runs 016 and 019, `flow/check_clock.tcl`, `flow/clock_stages.tcl` |
+| Core clock insertion delay | 4.0 ns at every corner | 4.886 ns slow (missed), 2.681 ns typical, 1.861 ns fast (run 016); the stage-budget distribution: 3.958 ns at the slow corner at the clock tree stage, placement parasitics, against 5.370 ns for record 015's tree (run 019) | runs 016 and 019 |
 | Clock transition | 0.5 ns at every pin of the tree (own check); sign-off's clock slew bars | 0.618 ns at ss_100C_1v60 on nine nets (missed); sign-off: 341 ps at tt_025C_1v80 against 150 ps, 5,141 clock pins over (missed) (run 016); the balanced tree: 0.657 ns at ss_100C_1v60 on 4 nets, 4 register clock pins over 150 ps at typical, at the clock tree stage (run 015) | runs 015 and 016 |
 | Port registers' clock spread | sign-off's 0.5 ns | 1.463 ns slow, 0.781 ns typical, 0.510 ns fast (missed) | run 016 |
 | Clock trunks on met3 and met4 at double width | every trunk segment, pin access aside (the via stack and a stub of three tracks) | 1,382 segments off (missed): 830 met1 and met2 segments (382 of them near a pin but longer than a stub) on nets with the trunk rule, 52 of them on the H-tree's own nets (up to 13.4 um), and 552 on 24 nets of the tree builder that lack the rule because they also drive a dummy load | run 016, `flow/clock_wiring.tcl` |
@@ -36,20 +36,21 @@ The block is not signed off. `make signoff` ran to its end from a clean checkout
 | Coverage | 90 % of lines and branches | passed | `make signoff-ci` (in CI) |
 | Cells | 36,000 planned; locked setting 72,000; sign-off bar 1.5 x 72,000 | 91,557 synthesized; 108,129 cells and 61,329 taps after routing (run 016); 108,300 after the balanced clock tree stage (run 015) | runs 015 and 016 (`size` passed) |
 | Utilization | 45 % at the floorplan | 45.07 % at the floorplan, 47.70 % routed (fill and decap not counted) | run 016, `flow/check_utilization.tcl` |
-| Outline goals | core at most 7,015,980 um2, die at most 7,163,800 um2 | 7,015,980 and 7,163,760 um2 | run 012, `goals` |
+| Outline goals | core at most 7,015,980 um2, die at most 7,163,800 um2, 4:1 | run 016: 7,015,980 and 7,163,760 um2, aspect 4.42 (`goals` passed); `HEAD`: 7,015,653 and 7,158,694 um2, aspect 3.997 | run 016 `goals`; run 019, `flow/check_floorplan.tcl` |
 | Scan | 9 chains, shift at 20 MHz | 8 chains of 1,900 or 1,901 (`clk`) and one of 124 (`apb_pclk`); the final netlist of run 016 does not compile in the simulation (`scan_out[2]` driven twice); at `5b3714f` the clock tree stage's netlist passes all 9 chains | run 016, `make scan-sim` |
 | Hand-off views | GDS, LEF, derated Liberty for each corner, netlist, SPEF, SDC, pin order; each model within 10 ps of the block's own timing on the checked arcs | all views built from run 016's database; 48 arcs at three corners within 2.6 ps; 300 LEF pins equal to the RTL's ports, on their edges; 5,627.64 x 1,272.96 um in LEF and models; met5 free of obstructions | run 017, `make handoff-check` |
 
-The outline comes from 45 % utilization over the cells of the frozen RTL: core 5,607.4 x 1,251.2 um (7.02 mm2), die 5,627.6 x 1,273.0 um (7.16 mm2), with 2.28 mm2 of SRAMs (8 x 683.1 x 416.54 um). It is held as a goal in `signoff/biebrza_src.toml` (specification, Floorplan, RTL freeze).
+The outline comes from 45 % utilization over the cells of the frozen RTL, with 2.28 mm2 of SRAMs (8 x 683.1 x 416.54 um), shaped so that the die is 4:1: core 5,329.1 x 1,316.5 um (7.02 mm2), die 5,349.3 x 1,338.2 um (7.16 mm2). The locked limits hold the die area as a goal, and `signoff/biebrza_src.toml` the core area (specification, Floorplan, RTL freeze).
 
 Closed: the specification, the review table, the reference model, the RTL with `LANES` = 3 (record 001) and its freeze with the outline above, the testbench with coverage and mutants in CI, the constraints for both modes, the long-life grade, scan chains and their shift simulation, the H-tree trunk, global and detailed routing without violations, fill and GDS, a whole sign-off run of the routed GDS, and `make signoff` from a clean checkout to its end (run 016).
 
 Open:
 
 - Run 016's final netlist drove `scan_out[2]` twice: `flow/port_buffers.tcl` moved the port to its buffer's net while the old net kept the port's name. That caused sign-off's loop, fighting drivers, equivalence and RTL comparison misses, seven gate-level runs, the failed workload (so no power or IR figure), and the scan simulation that did not compile. Fixed at `5b3714f`: the clock tree stage's netlist then passes all 9 scan chains, but nothing after the clock tree has run with it.
-- The clock tree. Run 016, with the tree of run 012, misses skew, insertion delay, clock transition, the port registers' spread and the trunk rule. `HEAD` has leaf drivers and a balancing step (record 015): skew 0.386 ns at the slow corner and 4 register clock pins over sign-off's 0.15 ns at typical, at the clock tree stage. Its insertion delay stays 5.37 ns against 4.0 ns, since the trunk alone takes 2.7 ns, and four nets of the tree builder's middle levels exceed 0.5 ns of transition there. It has been judged at global route only.
+- The clock tree. Run 016, with the tree of run 012, misses skew, insertion delay, clock transition, the port registers' spread and the trunk rule. `HEAD` builds the whole core clock from a stage budget (specification, Clock tree; record 019): six cells to every register, 3.958 ns of insertion and 0.396 ns of skew at the slow corner at the clock tree stage, against 5.37 ns for the tree of record 015. Its trunk rule then covers about 1,000 nets, and global routing overflowed in the channel and took the rule off 88 to 172 of them; the next attempt must put fewer trunk wires side by side (record 019). Not routed in detail.
 - Data transition (367 pins over 1.0 ns at the slow corner) and one SRAM read-data net at 86.2 fF (run 016): the repair margins helped, and detailed routing still adds transition; an ECO round on the routed database is the next step.
-- Setup at the slow corner: -0.347 ns in func mode, 16 endpoints (run 016; -0.679 ns in run 012). The worst path, from `addr_q` through the register read mux of `u_regs`, is launched by a register behind a clock gate copy whose clock arrives 1.26 ns after the capturing register's; the balanced tree at `HEAD` brings the spread of all sinks to about 0.4 ns at the clock tree stage, not yet routed.
+- Setup at the slow corner: -0.347 ns in func mode, 16 endpoints (run 016; -0.679 ns in run 012). The worst path, from `addr_q` through the register read mux of `u_regs`, is launched by a register behind a clock gate copy whose clock arrives 1.26 ns after the capturing register's. With the distribution of `HEAD` the sinks spread over 0.4 ns, and setup repair at the clock tree stage ended at +0.276 ns; no global route of it has finished, so the register read path has not been judged there (review row C5).
+- The 4:1 outline and the SRAM pin cells (record 019) are placed but not routed: the longest net on an SRAM pin fell from 1,184 to 220 um at placement, and its antenna diodes and routed loads are not measured.
 - The cell count is 2.5 times the plan's estimate, because the flow maps adders for delay rather than as ripple chains (record 001).
 - CI takes about 50 minutes against an aim of 20 minutes, although its parts now run side by side. The flow through placement alone is its critical path: in the CI run of commit `83da698` it took 44.8 minutes (global placement 23 minutes) on a machine shared with other work, and the checks of the placed database 5.6 minutes after it.
 - The accumulator step check (review row R4) passes every bench run, but no run drives the net step near its clamp of 0.5 or 2.5 samples, or restarts a stream while its loop update is in flight.
