@@ -646,11 +646,11 @@ tree builder makes only the APB clock's tree.
    * - Quarter
      - ``clkbuf_16``
      - W / 4 and 3 W / 4, one or more each way
-     - W / 8 = 666 um of met3 to a tap point, its part of the bar, and at most 8 tap buffers there
+     - W / 8 = 666 um of met3 to a tap point, its part of the patch, and at most 8 tap buffers there
    * - Tap
      - ``clkbuf_16``
-     - A 300 um bar of the centre line around its tap point (W / 8, 3 W / 8, 5 W / 8 or 7 W / 8)
-     - Its group of local buffers in the quarter, at most 0.17 pF by estimate
+     - A patch of 300 x 200 um around its tap point (W / 8, 3 W / 8, 5 W / 8 or 7 W / 8) on the channel's centre line
+     - Its group of local buffers in the quarter, at most 0.22 pF by estimate
    * - Local
      - ``clkbuf_16``
      - Centre of its leaf drivers
@@ -758,21 +758,24 @@ Tap groups
 ~~~~~~~~~~
 
 The local buffers of a quarter are grouped by location, at most 8 within
-300 um, and a group is halved until its estimated load stays under 0.17 pF:
+300 um, and a group is halved until its estimated load stays under 0.22 pF:
 7.5 fF for each local buffer, plus 0.2 fF/um of wire for the distance from
 the tap point to the group's centre and for the group's own tree (0.7 x the
 square root of count x area). A group far from the tap point therefore holds
-fewer local buffers, and a single local buffer more than about 800 um away
-exceeds the estimate alone. Each group gets a tap buffer on a 300 um bar of
-the centre line around the tap point, at the group's x where the bar allows.
+fewer local buffers, and a single local buffer more than about 1,050 um away
+exceeds the estimate alone. Each group gets a tap buffer in a patch of 300 x
+200 um around the tap point, at the group's place where the patch allows.
 With every tap at the point itself, 140 to 160 tap nets left one spot in the
 two dense quarters, and global routing took the trunk rule off 172 of them
 to relieve the congestion (run record 019). A quarter with more registers
 gets more tap buffers, one quarter buffer for every 8 taps in order along
-the bar, and one half buffer for every 2 quarter buffers. The half
+the patch, and one half buffer for every 2 quarter buffers. The half
 buffers stand 200 um from the centre, so that the root and half stages share
 the trunk wire: about 0.22 pF of wire for a root and 0.25 pF for a half
-buffer, each with its inputs under the 0.32 pF limit. The tap points stay at fixed fractions of the
+buffer, each with its inputs under the 0.32 pF limit. Parallel half and
+quarter buffers stand at different heights of the channel, up to 150 um
+either side of its centre line, so that their double-width wires take
+different rows of met3. The tap points stay at fixed fractions of the
 width, so every register sees the same trunk wire from the root to its tap
 point, and its tap's wire out to the group is the part that varies.
 

@@ -47,7 +47,8 @@ proc htree_drive {driver loads} {
 # Geometry of the strip
 set x0 [$core xMin]
 set width [$core dx]
-set y_mid [expr {([$core yMin] + [$core yMax]) / 2}]
+set ::y_mid [expr {([$core yMin] + [$core yMax]) / 2}]
+set y_mid $::y_mid
 set pin_box [$clk_port getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set root_y [expr {[$core yMin] + [htree_um 12.0]}]
@@ -224,11 +225,11 @@ utl::info FLW 609 "[llength $locals] local buffers"
 # its middle. The local buffers of a quarter are grouped by location, and
 # each group gets a tap buffer at the tap point. A group is halved until the
 # tap's estimated load (inputs, the wire out to the group and the group's
-# own tree) stays under 0.17 pF, which keeps the tap's transition near
+# own tree) stays under 0.22 pF, which keeps the tap's transition near
 # 0.3 ns at the slow corner and so speeds the local buffers below it. A
 # single local buffer far from the tap point may exceed it.
 set ::wire_ff_per_um 0.2
-set ::load_limit_ff 170.0
+set ::load_limit_ff 220.0
 proc group_load {group point_x point_y} {
     set xs {}
     set ys {}
@@ -276,10 +277,11 @@ foreach local $locals {
     set quarter [expr {min(3, max(0, int(4.0 * ($centre - $x0) / $width)))}]
     lset by_quarter $quarter [concat [lindex $by_quarter $quarter] [list [$local findITerm A]]]
 }
-# Each tap stands on a 300 um bar of the centre line around its tap point,
-# at its group's x where the bar allows, so that the tap nets leave the bar
-# spread out and in order instead of from a single point.
+# Each tap stands in a patch of 300 x 200 um around its tap point, at its
+# group's place where the patch allows, so that the tap nets leave spread
+# out and in order instead of from a single point.
 set bar_half [htree_um 150.0]
+set bar_reach [htree_um 100.0]
 set taps {}
 set taps_by_quarter {}
 foreach quarter {0 1 2 3} {
@@ -288,13 +290,15 @@ foreach quarter {0 1 2 3} {
     set groups {}
     foreach group [tap_groups [lindex $by_quarter $quarter] $point_um [ord::dbu_to_microns $y_mid]] {
         set xs [lmap iterm $group {set box [[$iterm getInst] getBBox]; expr {([$box xMin] + [$box xMax]) / 2}}]
-        lappend groups [list [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}] $group]
+        set ys [lmap iterm $group {set box [[$iterm getInst] getBBox]; expr {([$box yMin] + [$box yMax]) / 2}}]
+        lappend groups [list [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}] $group]
     }
     set quarter_taps {}
     foreach entry [lsort -integer -index 0 $groups] {
-        lassign $entry group_x group
+        lassign $entry group_x group_y group
         set tap_x [expr {max($point_x - $bar_half, min($point_x + $bar_half, $group_x))}]
-        set tap [htree_buffer clk_tap_[llength $taps] $tap_x $y_mid]
+        set tap_y [expr {max($y_mid - $bar_reach, min($y_mid + $bar_reach, $group_y))}]
+        set tap [htree_buffer clk_tap_[llength $taps] $tap_x $tap_y]
         foreach iterm $group {
             $iterm connect [[$tap findITerm X] getNet]
         }
@@ -325,24 +329,41 @@ proc share_out {loads per_driver} {
     return $parts
 }
 set half_offset [htree_um 200.0]
+
+# Height of the index-th of count parallel trunk buffers
+# Parallel half and quarter buffers stand at different heights of the
+# channel, up to 150 um either side of its centre line, so that their
+# double-width wires take different rows of met3.
+proc row_height {index count} {
+    if {$count < 2} {
+        return $::y_mid
+    }
+    set step [expr {min([htree_um 30.0], [htree_um 300.0] / ($count - 1))}]
+    return [expr {$::y_mid + round(($index - ($count - 1) / 2.0) * $step)}]
+}
 set roots {}
 set halves {}
 set quarters {}
 foreach side {0 1} {
     set quarter_point [expr {$x0 + $width * (1 + 2 * $side) / 4}]
     set side_quarters {}
+    set parts {}
     foreach quarter [list [expr {2 * $side}] [expr {2 * $side + 1}]] {
-        foreach part [share_out [lindex $taps_by_quarter $quarter] 8] {
-            set buffer [htree_buffer clk_trunk_quarter_[llength $quarters] $quarter_point $y_mid]
-            htree_drive $buffer $part
-            lappend quarters $buffer
-            lappend side_quarters $buffer
-        }
+        lappend parts {*}[share_out [lindex $taps_by_quarter $quarter] 8]
+    }
+    set index 0
+    foreach part $parts {
+        set buffer [htree_buffer clk_trunk_quarter_[llength $quarters] $quarter_point [row_height $index [llength $parts]]]
+        htree_drive $buffer $part
+        lappend quarters $buffer
+        lappend side_quarters $buffer
+        incr index
     }
     set half_x [expr {$x0 + $width / 2 + (2 * $side - 1) * $half_offset}]
     set side_halves {}
-    foreach part [share_out $side_quarters 2] {
-        set half [htree_buffer clk_trunk_half_[llength $halves] $half_x $y_mid]
+    set half_parts [share_out $side_quarters 2]
+    foreach part $half_parts {
+        set half [htree_buffer clk_trunk_half_[llength $halves] $half_x [row_height [llength $side_halves] [llength $half_parts]]]
         htree_drive $half $part
         lappend halves $half
         lappend side_halves $half
