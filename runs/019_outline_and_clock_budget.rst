@@ -3,7 +3,8 @@
 
 Floorplan, placement and the clock tree stage of the flow in ``build/`` at 8
 threads (commits ``681e618`` to ``69b74aa``), clock trials in a scratch folder
-at 4 threads, and one global route. Nothing of this run was routed in detail.
+at 4 to 8 threads (to ``0b1dda1``), and three global routes, all stopped in
+their overflow iterations. Nothing of this run was routed in detail.
 
 Floorplan
 ---------
@@ -127,6 +128,16 @@ with placement parasitics.
      - 50 tap and 1,472 leaf pads
      - 3.926 / 3.563 before the repair
      - 0.363
+   * - 5 (scratch, this placement)
+     - as 3, with each tap on a 300 um bar of the centre line at its group's x, 8 taps for each quarter buffer
+     - 387 taps, 50 quarter and 25 half buffers, 569 tap pads
+     - 4.115 / 3.656
+     - 0.459
+   * - 6 (scratch, this placement)
+     - as 5 with 4's pad rule, taps in a 300 x 200 um patch, tap groups up to 0.22 pF, parallel half and quarter buffers at different heights
+     - 213 taps, 29 quarter and 15 half buffers, 89 tap and 3,835 leaf pads
+     - 3.986 / 3.618
+     - 0.368
 
 Attempt 3 is the flow's stage at ``69b74aa``. Its latest and earliest
 registers, slow corner, placement parasitics (``build/stages_017b_cts.log``
@@ -199,7 +210,16 @@ spread the tap nets, and the quarter and half nets, now 50 and 25 side by
 side, took their place. Its clock tree stage was also later, 4.115 ns, since
 its two roots drove 12 and 13 half buffers (0.32 pF).
 
-Neither attempt met the conditions for detailed routing (no overflow, the
+Attempt 6, the flow's stage at commit ``0b1dda1``, cut the trunk nets'
+count by larger tap groups and put the parallel quarter and half buffers at
+different heights of the channel. The rule went on 1,293 nets, 3,835 leaf
+pads among their loads, and the router found overflow again. Once its 30
+extra iterations had passed it took the rule off 38 nets (24 tap nets, 8
+quarter nets, 5 local nets and one half net) in the first ten minutes of a
+new round, against 172 and 88 for attempts 3 and 5 at the same point. The
+run was stopped there for this record.
+
+None of the attempts met the conditions for detailed routing (no overflow, the
 clock at its targets with margin, setup at least 0.3 ns at global route), so
 nothing was routed in detail.
 
@@ -212,14 +232,14 @@ What the next attempt must change
 - Fewer tap nets: larger local clusters and tap groups, at the cost of the
   tap and local stages' delay, which the budget allows only where the trunk
   stages gain it back.
-- Balancing by leaf pads rather than tap pads where a tap pad would add a
-  trunk net.
+- Balancing that adds no trunk nets: a leaf pad ahead of a leaf buffer
+  makes the net between them a trunk net, and attempt 6 added 3,835 of them.
 
 What was not run
 ----------------
 
 No detailed route, no sign-off and none of the project's routed checks ran
 on this design. The antenna diodes on SRAM nets, the clock wiring report and
-the clock's share of the workload power are not measured for it. The
-``HEAD`` commit combines attempt 5's bar with attempt 4's pad rule; that
-combination has not run.
+the clock's share of the workload power are not measured for it. None of the
+global routes finished, so there is no setup figure at global route for the
+register read path of review row C5.

@@ -191,12 +191,12 @@ the core area in brackets.
      - -
      - Derated timing models and a check of the hand-off views
    * - 019
-     - ``681e618`` to ``69b74aa``
-     - 4:1 outline and SRAM pin cells (placement); clock from a stage budget (clock tree stage, five attempts); global route stopped in overflow
+     - ``681e618`` to ``0b1dda1``
+     - 4:1 outline and SRAM pin cells (placement); clock from a stage budget (clock tree stage, six attempts); global routes stopped in overflow
      - -0.264 (placed, ideal clock); +0.276 (clock tree stage repair)
      - -6.679 (placed)
      - -
-     - overflow left after 30 iterations, trunk rule taken off 172 nets
+     - overflow left after 30 iterations; trunk rule taken off 172, 88 and 38 nets (attempts 3, 5, 6)
      - -
      - 3.39 (7.02)
      - The 4:1 outline, the SRAM pin cells and the clock from a stage budget

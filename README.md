@@ -19,8 +19,8 @@ The block is not signed off. The last whole sign-off is run 016 (`make signoff` 
 | Output ports (frame outputs, `irq`, APB read data) | port budgets of the specification | +1.729 ns at ss_100C_1v60 (worst `irq`) | run 012 |
 | Global routing overflow | none | 0 on every layer, 21.66 % of resources (run 016), 22.08 % with the balanced clock tree (run 015) | runs 015 and 016 |
 | Detailed routing | no violations | 0 router violations after four antenna rounds (120, 11, 2 and 1 antenna violations); 4,670,574 um of wire, 786,327 vias; 2 h 9 min at 12 threads | run 016 |
-| Core clock skew | 0.6 ns at every corner | 2.081 ns slow, 1.118 ns typical, 0.767 ns fast (missed, run 016); the stage-budget distribution of `HEAD`: 0.396 ns at the slow corner at the clock tree stage, placement parasitics (run 019) | runs 016 and 019, `flow/check_clock.tcl`, `flow/clock_stages.tcl` |
-| Core clock insertion delay | 4.0 ns at every corner | 4.886 ns slow (missed), 2.681 ns typical, 1.861 ns fast (run 016); the stage-budget distribution: 3.958 ns at the slow corner at the clock tree stage, placement parasitics, against 5.370 ns for record 015's tree (run 019) | runs 016 and 019 |
+| Core clock skew | 0.6 ns at every corner | 2.081 ns slow, 1.118 ns typical, 0.767 ns fast (missed, run 016); the stage-budget distribution of `HEAD`: 0.368 ns at the slow corner at the clock tree stage, placement parasitics (run 019) | runs 016 and 019, `flow/check_clock.tcl`, `flow/clock_stages.tcl` |
+| Core clock insertion delay | 4.0 ns at every corner | 4.886 ns slow (missed), 2.681 ns typical, 1.861 ns fast (run 016); the stage-budget distribution: 3.986 ns at the slow corner at the clock tree stage, placement parasitics (3.926 ns at best), against 5.370 ns for record 015's tree (run 019) | runs 016 and 019 |
 | Clock transition | 0.5 ns at every pin of the tree (own check); sign-off's clock slew bars | 0.618 ns at ss_100C_1v60 on nine nets (missed); sign-off: 341 ps at tt_025C_1v80 against 150 ps, 5,141 clock pins over (missed) (run 016); the balanced tree: 0.657 ns at ss_100C_1v60 on 4 nets, 4 register clock pins over 150 ps at typical, at the clock tree stage (run 015) | runs 015 and 016 |
 | Port registers' clock spread | sign-off's 0.5 ns | 1.463 ns slow, 0.781 ns typical, 0.510 ns fast (missed) | run 016 |
 | Clock trunks on met3 and met4 at double width | every trunk segment, pin access aside (the via stack and a stub of three tracks) | 1,382 segments off (missed): 830 met1 and met2 segments (382 of them near a pin but longer than a stub) on nets with the trunk rule, 52 of them on the H-tree's own nets (up to 13.4 um), and 552 on 24 nets of the tree builder that lack the rule because they also drive a dummy load | run 016, `flow/clock_wiring.tcl` |
@@ -47,7 +47,7 @@ Closed: the specification, the review table, the reference model, the RTL with `
 Open:
 
 - Run 016's final netlist drove `scan_out[2]` twice: `flow/port_buffers.tcl` moved the port to its buffer's net while the old net kept the port's name. That caused sign-off's loop, fighting drivers, equivalence and RTL comparison misses, seven gate-level runs, the failed workload (so no power or IR figure), and the scan simulation that did not compile. Fixed at `5b3714f`: the clock tree stage's netlist then passes all 9 scan chains, but nothing after the clock tree has run with it.
-- The clock tree. Run 016, with the tree of run 012, misses skew, insertion delay, clock transition, the port registers' spread and the trunk rule. `HEAD` builds the whole core clock from a stage budget (specification, Clock tree; record 019): six cells to every register, 3.958 ns of insertion and 0.396 ns of skew at the slow corner at the clock tree stage, against 5.37 ns for the tree of record 015. Its trunk rule then covers about 1,000 nets, and global routing overflowed in the channel and took the rule off 88 to 172 of them; the next attempt must put fewer trunk wires side by side (record 019). Not routed in detail.
+- The clock tree. Run 016, with the tree of run 012, misses skew, insertion delay, clock transition, the port registers' spread and the trunk rule. `HEAD` builds the whole core clock from a stage budget (specification, Clock tree; record 019): six cells to every register, 3.986 ns of insertion and 0.368 ns of skew at the slow corner at the clock tree stage, against 5.37 ns for the tree of record 015. Its trunk rule then covers about 1,300 nets, and global routing overflowed in the channel and took the rule off 38 of them before it was stopped (172 with the first version); the next attempt must add fewer trunk nets, also in balancing (record 019). Not routed in detail.
 - Data transition (367 pins over 1.0 ns at the slow corner) and one SRAM read-data net at 86.2 fF (run 016): the repair margins helped, and detailed routing still adds transition; an ECO round on the routed database is the next step.
 - Setup at the slow corner: -0.347 ns in func mode, 16 endpoints (run 016; -0.679 ns in run 012). The worst path, from `addr_q` through the register read mux of `u_regs`, is launched by a register behind a clock gate copy whose clock arrives 1.26 ns after the capturing register's. With the distribution of `HEAD` the sinks spread over 0.4 ns, and setup repair at the clock tree stage ended at +0.276 ns; no global route of it has finished, so the register read path has not been judged there (review row C5).
 - The 4:1 outline and the SRAM pin cells (record 019) are placed but not routed: the longest net on an SRAM pin fell from 1,184 to 220 um at placement, and its antenna diodes and routed loads are not measured.
