@@ -144,7 +144,7 @@ and their placed and routed pictures.
      - The clock insertion delay was set by the number of stages. The worst launch clock of run 016 passed nine cells, 4.84 ns at the slow corner, two of them (a tap buffer at 36 fF and the tree builder's root at 55 fF) only passing the clock on, and the densest of eight equally spaced taps needed five tree-builder levels. With balancing the latest register was at 5.37 ns.
      - Serious
      - The flow builds the whole distribution from a stage budget: roots, half and quarter trunk stages, tap buffers in bundles at four tap points, local buffers and leaf drivers, the same six cells to every register, each stage sized from the measured stage delays (specification, section Clock tree).
-     - Clock tree stage (run record 019): latest register 3.958 ns and skew 0.396 ns at the slow corner with placement parasitics, against 5.370 ns before; 3.926 ns with the pad rule of attempt 4. Open: the 0.3 ns to spare is not reached, and global route overflowed with the trunk rule on about 1,000 nets and took it off 172 (attempt 3) and 88 or more (attempt 5).
+     - Clock tree stage (run record 019): latest register 3.986 ns and skew 0.368 ns at the slow corner with placement parasitics at ``HEAD``, against 5.370 ns before; 3.926 ns at best (attempt 4). Open: the 0.3 ns to spare is not reached, and each global route overflowed with the trunk rule on 978 to 1,300 nets and took it off 172 (attempt 3), 88 (attempt 5) and 38 (attempt 6) nets before it was stopped.
    * - C3
      - SRAM pins were reached by long nets: ``u_coef_odd`` ``dout0[25]`` drove 86.2 fF against the SRAM Liberty's 27.56 fF, and 6,651 antenna diodes stood mostly on nets into SRAM inputs (up to 1,184 um long at placement).
      - Moderate
