@@ -32,7 +32,7 @@ ci:
 	$(MAKE) report-place check-place-timing check-place-timing-bad
 	$(MAKE) check-floorplan check-floorplan-bad check-placed-bad
 	$(MAKE) scan-sim scan-sim-bad
-	$(MAKE) xcheck xcheck-bad clock-wiring-bad check-utilization-bad check-grade-runs-bad
+	$(MAKE) xcheck xcheck-bad clock-wiring-bad check-utilization-bad check-grade-runs-bad eco-bad
 	$(MAKE) acc-range acc-range-bad
 	$(MAKE) early
 
@@ -84,7 +84,7 @@ $(STAMPS)/route.sum: FORCE
 	@$(STAMP) $@ flow/config.mk
 
 $(STAMPS)/final.sum: FORCE
-	@$(STAMP) $@ flow/eco_clock_pins.tcl flow/gds_tech.py
+	@$(STAMP) $@ flow/eco_clock_pins.tcl flow/eco_fill.tcl flow/gds_tech.py
 
 # Long-life grade
 kit: $(KIT)/SOURCES
@@ -139,8 +139,12 @@ route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sum
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Transition, capacitance and setup repair on the routed database, with
+# extracted parasitics and incremental routing (5_4_eco.odb)
+include flow/eco.mk
+
 # ECO on the routed database, metal fill, final report, netlist and GDS
-# flow/eco_clock_pins.tcl runs before the metal fill on 5_route.odb and
+# flow/eco_clock_pins.tcl runs before the metal fill on 5_4_eco.odb and
 # connects any clock pin that the clock tree left open. The GDS is written
 # with a technology file that maps the metal fill (flow/gds_tech.py). Both
 # are given here and not in flow/config.mk, so that the stamps of the
@@ -149,10 +153,11 @@ GDS_TECH := build/gds_tech/sky130hd.lyt
 
 final: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
+$(RESULTS)/6_final.gds: $(ECO_ODB) $(STAMPS)/final.sum
 	mkdir -p $(dir $(GDS_TECH))
 	python3 flow/gds_tech.py $(KIT)/sky130hd/sky130hd.lyt $(GDS_TECH)
-	$(ORFS) do-finish do-gds PRE_DENSITY_FILL_TCL=$(CURDIR)/flow/eco_clock_pins.tcl \
+	$(ECO_FILL) PRE_DENSITY_FILL_TCL=$(CURDIR)/flow/eco_clock_pins.tcl
+	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed do-gds \
 		KLAYOUT_TECH_FILE=$(CURDIR)/$(GDS_TECH)
 
 # Placed timing at the slow corner and a picture of the layout

@@ -1,0 +1,275 @@
+# ECO on the routed database
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set kit $::env(KIT_DIR)
+set started [clock seconds]
+source $::env(PROJECT_FLOW)/eco_report.tcl
+
+# Read the three corners and the routed block
+set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
+define_corners {*}$corners
+foreach corner $corners {
+    read_liberty -corner $corner $kit/lib/sky130_fd_sc_hd__$corner.lib
+    read_liberty -corner $corner $kit/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+}
+read_db $results/5_route.odb
+set block [ord::get_db_block]
+
+# Time func mode as sign-off does
+# The test controls are held at 0 and every corner takes the slow corner's
+# derate. The ECO repairs no hold, so the flow's free scan_en is not needed.
+set ::SIGNOFF_MODE func
+set ::SIGNOFF_ROLE slow
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Read the extracted parasitics of each corner
+# Nets that the repair changes keep no parasitics until they are routed
+# and extracted again (EST-0027), so the repair aims 20% inside the limits.
+foreach corner $corners {
+    set spef $::env(ECO_SPEF_DIR)/$corner.spef
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef -corner $corner $spef
+    sta::set_path_divider /
+}
+report_parasitic_annotation
+eco_report before $corners
+foreach corner $corners {
+    eco_causes before $corner
+}
+
+# Take out the filler cells and record every net's pins
+remove_fillers
+
+proc net_pins {block} {
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set terms {}
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            lassign [$inst getLocation] x y
+            lappend terms "[$inst getName]/[[$term getMTerm] getName] [[$inst getMaster] getName] $x $y [$inst getOrient]"
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
+
+proc inst_masters {block} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+set pins_before [net_pins $block]
+set masters_before [inst_masters $block]
+utl::info FLW 711 "[dict size $pins_before] signal nets and [dict size $masters_before] cells before the repair"
+
+# Set up global routing as the flow's global route stage did
+source $::env(FASTROUTE_TCL)
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+
+# Repair transition, capacitance and setup
+global_route -start_incremental
+
+# Buffer SRAM read data over the SRAM Liberty's load limit
+# repair_design leaves a macro's output alone, so each such net gets a
+# buffer 3 um outside the SRAM edge nearest the pin, and the loads and
+# diodes move behind it.
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set sram_buffers {}
+dict for {name load} [eco_violators max_capacitance ss_100C_1v60] {
+    set pin [eco_iterm $block $name]
+    if {$pin eq "NULL" || ![[[$pin getInst] getMaster] isBlock]} {
+        continue
+    }
+    set net [$pin getNet]
+    set box [[$pin getInst] getBBox]
+    lassign [$pin getAvgXY] found x y
+    set gaps [dict create south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}] \
+        west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}]]
+    switch [lindex [lsort -stride 2 -index 1 -integer $gaps] 0] {
+        south { set y [expr {[$box yMin] - 3000}] }
+        north { set y [expr {[$box yMax] + 3000}] }
+        west { set x [expr {[$box xMin] - 3000}] }
+        east { set x [expr {[$box xMax] + 3000}] }
+    }
+    set tag [regsub -all {[][/\\]} $name _]
+    set buffer [odb::dbInst_create $block $buffer_master eco_sram_buffer_$tag]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create $block eco_sram_net_$tag]
+    foreach term [$net getITerms] {
+        if {$term ne $pin} {
+            $term disconnect
+            $term connect $out
+        }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    lappend sram_buffers $name
+}
+utl::info FLW 722 "SRAM read data buffered on [llength $sram_buffers] nets: [join $sram_buffers {, }]"
+
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+eco_report repaired $corners
+
+# Legalize only new and resized cells
+# Every other placed cell is locked, so that no routed cell moves.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+            && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+source $::env(PROJECT_FLOW)/padding.tcl
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Count the new, resized and removed cells
+set masters_after [inst_masters $block]
+set added 0
+set resized 0
+set new_masters [dict create]
+dict for {name master} $masters_after {
+    if {![dict exists $masters_before $name]} {
+        incr added
+        dict incr new_masters $master
+    } elseif {[dict get $masters_before $name] ne $master} {
+        incr resized
+    }
+}
+dict for {master count} $new_masters {
+    utl::info FLW 721 "added $count $master"
+}
+set removed 0
+dict for {name master} $masters_before {
+    if {![dict exists $masters_after $name]} {
+        incr removed
+    }
+}
+utl::info FLW 712 "$added cells added, $resized resized, $removed removed, [llength $locked] locked while legalizing"
+
+# Remove the wiring of every net whose pins changed or moved
+# A net that the router could not reach in an earlier run of this stage
+# (DRT-1231, listed in eco_access_nets.txt) is routed again as well.
+set pins_after [net_pins $block]
+set changed {}
+dict for {name terms} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms} {
+        lappend changed $name
+    }
+}
+set access_file $results/eco_access_nets.txt
+if {[file exists $access_file]} {
+    set stream [open $access_file]
+    foreach name [split [string trim [read $stream]] \n] {
+        if {$name ne "" && $name ni $changed && [$block findNet $name] ne "NULL"} {
+            lappend changed $name
+        }
+    }
+    close $stream
+}
+set unwired 0
+foreach name $changed {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unwired
+    }
+}
+utl::info FLW 713 "[llength $changed] nets changed, wiring removed from $unwired"
+global_route -end_incremental
+
+# Route the changed nets with the flow's settings
+# The router can stop on a pin without an access point on a net that the
+# ECO did not touch (DRT-1231). The stage then lists that net in
+# eco_access_nets.txt and stops; its next run removes that net's wiring
+# too. Routing again in the same session routed the whole block anew.
+set_propagated_clock [all_clocks]
+set route_round 0
+
+proc route_eco {} {
+    global results reports route_round access_file block
+    incr route_round
+    set log $reports/5_4_eco_route_$route_round.log
+    set route [list detailed_route -output_drc $reports/5_4_eco_drc.rpt -output_maze $results/eco_maze.log \
+        -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
+    set failed [catch {tee -file $log $route} message]
+    if {!$failed} {
+        return
+    }
+    set stream [open $log]
+    set text [read $stream]
+    close $stream
+    set nets {}
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        set iterm [eco_iterm $block $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend nets [[$iterm getNet] getName]
+        }
+    }
+    if {[llength $nets]} {
+        set stream [open $access_file a]
+        puts $stream [join $nets \n]
+        close $stream
+        utl::error FLW 714 "ECO route $route_round stopped without access to [llength $nets] pins,\
+            on nets [join $nets {, }]; they are listed in $access_file, and the next run routes them again"
+    }
+    utl::error FLW 715 "ECO route $route_round failed: $message"
+}
+
+route_eco
+utl::info FLW 716 "route $route_round: [detailed_route_num_drvs] router violations"
+
+# Repair antennas on the rerouted nets, and route again
+set antennas [check_antennas -report_file $reports/5_4_eco_antennas_$route_round.log]
+while {$antennas > 0 && $route_round < 4} {
+    utl::info FLW 717 "route $route_round: $antennas antenna violations, repair and route again"
+    repair_antennas
+    route_eco
+    set antennas [check_antennas -report_file $reports/5_4_eco_antennas_$route_round.log]
+}
+
+# Put the filler cells back
+filler_placement $::env(FILL_CELLS)
+check_placement
+
+# Count what is left
+set violations [detailed_route_num_drvs]
+set antennas [check_antennas -report_file $reports/5_4_eco_antennas.log]
+set unrouted 0
+foreach name $changed {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+    }
+}
+set minutes [expr {([clock seconds] - $started) / 60.0}]
+utl::info FLW 718 [format "ECO: %d router violations, %d antenna violations, %d changed nets without wiring, after %d routes and %.1f min" \
+    $violations $antennas $unrouted $route_round $minutes]
+if {$violations > 0 || $antennas > 0 || $unrouted > 0} {
+    write_db $results/5_4_eco-failed.odb
+    utl::error FLW 719 "ECO left $violations router violations, $antennas antenna violations and $unrouted unrouted nets; see 5_4_eco-failed.odb"
+}
+write_db $results/5_4_eco.odb
+utl::info FLW 720 "5_4_eco.odb written: $added cells added, $resized resized, $removed removed"

@@ -65,6 +65,7 @@ The specification is in `doc/`, starting from its Specification chapter. The Int
 | `make bench` | Runs the testbench on the RTL under `signoff` |
 | `make place` | Runs the flow through global and detailed placement |
 | `make cts`, `make grt`, `make route`, `make final` | The later stages: clock tree, global routing, detailed routing, and the final stage: the ECO that connects clock pins the tree left open (`flow/eco_clock_pins.tcl`), fill, final report and GDS |
+| `make eco` | The ECO between detailed routing and the final stage: transition, capacitance and setup repair on `5_route.odb` with parasitics extracted at each corner, legalization of the new and resized cells only, and an incremental route of the changed nets; writes `5_4_eco.odb`, which `make final` takes (`flow/eco_route.tcl`, record 017) |
 | `make report-route` | The routed picture and the congestion map of the global route |
 | `make handoff` | The hand-off views in `build/handoff/`: GDS, abstract LEF, netlist, SPEF, SDC, pin order and one timing model a corner (`flow/handoff.tcl`; Integration chapter) |
 | `make acc-range` | The bench with the accumulator range checker bound in (review row R4) |
