@@ -58,10 +58,10 @@ $(ECO_ODB): $(RESULTS)/5_route.odb $(STAMPS)/eco.sum
 # The gate on a route with violations left, which must fail
 eco-bad:
 	mkdir -p $(ECO_WORK)
-	! python3 flow/eco_gate.py --log tests/cases/eco_bad/5_4_eco.log --drc tests/cases/eco_bad/5_4_eco_drc.rpt \
-		--antennas tests/cases/eco_bad/5_4_eco_antennas.log > $(ECO_WORK)/eco_bad.log
+	! python3 flow/eco_gate.py --log tests/cases/eco_bad/stage_messages.txt --drc tests/cases/eco_bad/drc.rpt \
+		--antennas tests/cases/eco_bad/antennas.rpt > $(ECO_WORK)/eco_bad.log
 	grep "eco_gate: FAIL: 2 router violations (stage count)" $(ECO_WORK)/eco_bad.log
-	grep "eco_gate: FAIL: 2 router violations in tests/cases/eco_bad/5_4_eco_drc.rpt" $(ECO_WORK)/eco_bad.log
+	grep "eco_gate: FAIL: 2 router violations in tests/cases/eco_bad/drc.rpt" $(ECO_WORK)/eco_bad.log
 	grep "eco_gate: FAIL: 1 nets with antenna violations .*, first u_regs/net16428" $(ECO_WORK)/eco_bad.log
 	@echo "eco-bad: the gate failed on the violations left, as it must"
 
