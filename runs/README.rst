@@ -180,6 +180,16 @@ the core area in brackets.
      - 0 router violations; deck and LVS clean, fill in the GDS
      - 3.35 (7.02)
      - make signoff from a clean checkout, to its end
+   * - 017
+     - ``8f92591``
+     - ECO stage on a copy of run 016's ``5_route.odb`` (stopped in its fourth route)
+     - +0.108 (in the session after repair, not routed)
+     - 0
+     - -
+     - -
+     - 0 router violations after three routes; 1 antenna violation left
+     - -
+     - ECO on the routed database: transition, load and setup
 
 The records are the files ``NNN_*.rst`` in this folder. ``placed.png`` is the
 picture of run 008's placement, written by ``make report-place`` (``flow/place_image.py``);

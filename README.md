@@ -47,7 +47,7 @@ Open:
 
 - Run 016's final netlist drove `scan_out[2]` twice: `flow/port_buffers.tcl` moved the port to its buffer's net while the old net kept the port's name. That caused sign-off's loop, fighting drivers, equivalence and RTL comparison misses, seven gate-level runs, the failed workload (so no power or IR figure), and the scan simulation that did not compile. Fixed at `5b3714f`: the clock tree stage's netlist then passes all 9 scan chains, but nothing after the clock tree has run with it.
 - The clock tree. Run 016, with the tree of run 012, misses skew, insertion delay, clock transition, the port registers' spread and the trunk rule. `HEAD` has leaf drivers and a balancing step (record 015): skew 0.386 ns at the slow corner and 4 register clock pins over sign-off's 0.15 ns at typical, at the clock tree stage. Its insertion delay stays 5.37 ns against 4.0 ns, since the trunk alone takes 2.7 ns, and four nets of the tree builder's middle levels exceed 0.5 ns of transition there. It has been judged at global route only.
-- Data transition (367 pins over 1.0 ns at the slow corner) and one SRAM read-data net at 86.2 fF (run 016): the repair margins helped, and detailed routing still adds transition; an ECO round on the routed database is the next step.
+- Data transition (367 pins over 1.0 ns at the slow corner) and one SRAM read-data net at 86.2 fF (run 016): the repair margins helped, and detailed routing still adds transition; most of the misses sit on nets where the antenna repair at global route put a diode beside nearly every load after the repairs had run. The ECO stage `make eco` (record 017) repairs them on the routed database; on run 016's database its antenna rounds did not converge (10, 1 and 1 violations after three routes), and it was stopped before a routed result was measured.
 - Setup at the slow corner: -0.347 ns in func mode, 16 endpoints (run 016; -0.679 ns in run 012). The worst path, from `addr_q` through the register read mux of `u_regs`, is launched by a register behind a clock gate copy whose clock arrives 1.26 ns after the capturing register's; the balanced tree at `HEAD` brings the spread of all sinks to about 0.4 ns at the clock tree stage, not yet routed.
 - The cell count is 2.5 times the plan's estimate, because the flow maps adders for delay rather than as ripple chains (record 001).
 - CI takes about an hour on 8 threads, against an aim of 20 minutes; global placement of the full block is 17 minutes of it.
