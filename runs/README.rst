@@ -190,6 +190,16 @@ the core area in brackets.
      - -
      - -
      - Derated timing models and a check of the hand-off views
+   * - 018
+     - ``8f92591``
+     - ECO stage on a copy of run 016's ``5_route.odb`` (stopped in its fourth route)
+     - +0.108 (in the session after repair, not routed)
+     - 0
+     - -
+     - -
+     - 0 router violations after three routes; 1 antenna violation left
+     - -
+     - ECO on the routed database: transition, load and setup
    * - 019
      - ``681e618`` to ``0b1dda1``
      - 4:1 outline and SRAM pin cells (placement); clock from a stage budget (clock tree stage, six attempts); global routes stopped in overflow

@@ -48,7 +48,7 @@ Open:
 
 - Run 016's final netlist drove `scan_out[2]` twice: `flow/port_buffers.tcl` moved the port to its buffer's net while the old net kept the port's name. That caused sign-off's loop, fighting drivers, equivalence and RTL comparison misses, seven gate-level runs, the failed workload (so no power or IR figure), and the scan simulation that did not compile. Fixed at `5b3714f`: the clock tree stage's netlist then passes all 9 scan chains, but nothing after the clock tree has run with it.
 - The clock tree. Run 016, with the tree of run 012, misses skew, insertion delay, clock transition, the port registers' spread and the trunk rule. `HEAD` builds the whole core clock from a stage budget (specification, Clock tree; record 019): six cells to every register, 3.986 ns of insertion and 0.368 ns of skew at the slow corner at the clock tree stage, against 5.37 ns for the tree of record 015. Its trunk rule then covers about 1,300 nets, and global routing overflowed in the channel and took the rule off 38 of them before it was stopped (172 with the first version); the next attempt must add fewer trunk nets, also in balancing (record 019). Not routed in detail.
-- Data transition (367 pins over 1.0 ns at the slow corner) and one SRAM read-data net at 86.2 fF (run 016): the repair margins helped, and detailed routing still adds transition; an ECO round on the routed database is the next step.
+- Data transition (367 pins over 1.0 ns at the slow corner) and one SRAM read-data net at 86.2 fF (run 016): the repair margins helped, and detailed routing still adds transition; most of the misses sit on nets where the antenna repair at global route put a diode beside nearly every load after the repairs had run. The ECO stage `make eco` (record 018) repairs them on the routed database; on run 016's database its antenna rounds did not converge (10, 1 and 1 violations after three routes), and it was stopped before a routed result was measured.
 - Setup at the slow corner: -0.347 ns in func mode, 16 endpoints (run 016; -0.679 ns in run 012). The worst path, from `addr_q` through the register read mux of `u_regs`, is launched by a register behind a clock gate copy whose clock arrives 1.26 ns after the capturing register's. With the distribution of `HEAD` the sinks spread over 0.4 ns, and setup repair at the clock tree stage ended at +0.276 ns; no global route of it has finished, so the register read path has not been judged there (review row C5).
 - The 4:1 outline and the SRAM pin cells (record 019) are placed but not routed: the longest net on an SRAM pin fell from 1,184 to 220 um at placement, and its antenna diodes and routed loads are not measured.
 - The cell count is 2.5 times the plan's estimate, because the flow maps adders for delay rather than as ripple chains (record 001).
@@ -67,6 +67,7 @@ The specification is in `doc/`, starting from its Specification chapter. The Int
 | `make bench` | Runs the testbench on the RTL under `signoff` |
 | `make place` | Runs the flow through global and detailed placement |
 | `make cts`, `make grt`, `make route`, `make final` | The later stages: clock tree, global routing, detailed routing, and the final stage: the ECO that connects clock pins the tree left open (`flow/eco_clock_pins.tcl`), fill, final report and GDS |
+| `make eco` | The ECO between detailed routing and the final stage: transition, capacitance and setup repair on `5_route.odb` with parasitics extracted at each corner, legalization of the new and resized cells only, and an incremental route of the changed nets; writes `5_4_eco.odb`, which `make final` takes (`flow/eco_route.tcl`, record 018) |
 | `make report-route` | The routed picture and the congestion map of the global route |
 | `make handoff` | The hand-off views in `build/handoff/`: GDS, abstract LEF, netlist, SDC, pin order, and the SPEF and derated timing model of each corner (`flow/handoff.tcl`; Integration chapter). `HANDOFF_ODB` names the routed database, by default the flow's `6_final.odb` |
 | `make handoff-check` | Checks the views: each model's arcs against the block's own timing at its corner, the LEF's pins against the RTL and the pin plan, its obstructions, and the pin count and size of LEF and models read into OpenROAD (`flow/handoff_check.tcl`); `make handoff-check-bad` runs it on a model without the grade, which must fail |
