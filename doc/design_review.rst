@@ -154,7 +154,7 @@ and their placed and routed pictures.
      - Data transition was repaired only on estimated parasitics: run 016 had 367 pins over 1.0 ns at the slow corner after detailed routing.
      - Moderate
      - The causes are sorted and an ECO stage on the routed database repairs with extracted parasitics, followed by incremental detailed routing.
-     - Open until the ECO stage runs in a whole ``make signoff``.
+     - Open. Run record 018 sorted run 016's misses: 20 of the 22 nets carry antenna diodes that global routing adds after its repairs, beside nearly every load. ``make eco`` on run 016's routed database left no pin over the limits in its session before routing, and its antenna rounds left 10, 1 and 1 violations after three routes, so no routed result was measured.
    * - C5
      - Setup at the slow corner was -0.347 ns, from ``u_regs/addr_q`` through the register read multiplexer, launched 1.26 ns later than its capture register behind a gate copy.
      - Moderate
