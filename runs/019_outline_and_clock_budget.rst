@@ -219,6 +219,18 @@ quarter nets, 5 local nets and one half net) in the first ten minutes of a
 new round, against 172 and 88 for attempts 3 and 5 at the same point. The
 run was stopped there for this record.
 
+To find where, attempt 6's database was routed globally once more on its
+own, without the pin access step and with ``-allow_congestion``, in a scratch
+session. In 35 minutes the router took the rule off 67 nets and was still
+in its rounds when it was stopped. The driver cells of those nets lie between
+x = 1,332 and 4,000 um, 36 of them between 2,000 and 2,664 um: tap nets of
+the second and third quarters that climb from the tap patch in the channel
+to the logic packed north of it beside ``u_coef_even`` (up to y = 1,110 um),
+local nets of the lanes there, and the quarter nets that run beside them::
+
+    clk_tap_101_out              x   2713-  3186 y   775- 1110
+    clk_trunk_quarter_9_out      x   1338-  2163 y   555-  781
+
 None of the attempts met the conditions for detailed routing (no overflow, the
 clock at its targets with margin, setup at least 0.3 ns at global route), so
 nothing was routed in detail.
