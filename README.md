@@ -52,7 +52,7 @@ Open:
 - Setup at the slow corner: -0.347 ns in func mode, 16 endpoints (run 016; -0.679 ns in run 012). The worst path, from `addr_q` through the register read mux of `u_regs`, is launched by a register behind a clock gate copy whose clock arrives 1.26 ns after the capturing register's. With the distribution of `HEAD` the sinks spread over 0.4 ns, and setup repair at the clock tree stage ended at +0.276 ns; no global route of it has finished, so the register read path has not been judged there (review row C5).
 - The 4:1 outline and the SRAM pin cells (record 019) are placed but not routed: the longest net on an SRAM pin fell from 1,184 to 220 um at placement, and its antenna diodes and routed loads are not measured.
 - The cell count is 2.5 times the plan's estimate, because the flow maps adders for delay rather than as ripple chains (record 001).
-- CI takes about 50 minutes against an aim of 20 minutes, although its parts now run side by side. The flow through placement alone is its critical path: in the CI run of commit `83da698` it took 44.8 minutes (global placement 23 minutes) on a machine shared with other work, and the checks of the placed database 5.6 minutes after it.
+- CI takes 40 to 50 minutes against an aim of 20 minutes, although its parts now run side by side. The flow through placement alone is its critical path: `.ci/run` on a clean clone of commit `de250f0` passed in 40 min 22 s, 33.9 minutes of it the flow through placement; in the run of commit `83da698`, on a machine shared with other work, the flow took 44.8 minutes.
 - The accumulator step check (review row R4) passes every bench run, but no run drives the net step near its clamp of 0.5 or 2.5 samples, or restarts a stream while its loop update is in flight.
 
 ## Documents
