@@ -8,6 +8,12 @@ frames to the MAC at its east edge, and APB, clocks, resets, interrupt and scan
 at mid-south. This chapter lists what you receive with the block and what the
 chip must provide.
 
+The views described here were built from run 016's routed database. The
+design at ``HEAD`` has a 4:1 outline of 5,349.3 x 1,338.2 um (run record 019)
+and a new clock distribution, and is not yet routed, so the size, the pin
+coordinates and the clock figures below change with the next routed run. The
+pin order and the edges do not.
+
 Hand-off views
 --------------
 
@@ -192,6 +198,13 @@ Clocks and resets
    * - ``apb_pclk``
      - 50 MHz, asynchronous to ``clk``
      - None beyond the APB budgets
+
+The clock figures that you can rely on are those of the timing model that
+comes with the views. Run 016, from which the present views come, measured
+4.886 ns of insertion delay and 2.081 ns of skew at the slow corner, both
+over the limits above. At ``HEAD`` the clock tree stage gives 3.986 ns and
+0.368 ns at the slow corner with placement parasitics (run record 019), which
+are estimates until the block is routed.
 
 Balance the ``clk`` pin with the insertion delay in the block's timing model,
 so that the block's registers and the neighbours' registers see the same edge.
