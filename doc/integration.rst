@@ -14,6 +14,13 @@ and a new clock distribution, and is not yet routed, so the size, the pin
 coordinates and the clock figures below change with the next routed run. The
 pin order and the edges do not.
 
+The SRAM macro has only a typical Liberty view, so the timing of every path
+into or out of an SRAM (read data after the falling edge, setup and hold at
+its pins), the SRAM derates in the timing models, and every power or IR drop
+figure that includes the SRAMs at 8 mW each are estimates. None of the worst
+setup or hold paths of the run that the views come from starts or ends at an
+SRAM.
+
 Hand-off views
 --------------
 

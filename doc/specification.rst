@@ -119,6 +119,16 @@ kit's only Liberty view is typical (0.383 to 0.529 ns from the falling edge to
 registered at the next rising edge in flip-flops placed at the macro's pins,
 and no logic sits between the macro and those flip-flops.
 
+In this chapter the estimates for that reason are the SRAM read budget and
+the macro's derated delay (section Timing budget), the SRAM delay derates of
+the long-life grade, and every power and IR drop figure that includes the
+SRAMs at 8 mW each (section Power grid). Any other timing figure of a path
+into or out of an SRAM, such as setup and hold at its input pins, is an
+estimate as well. The worst setup and hold paths of the sign-off run from a
+clean checkout (run record make signoff from a clean checkout, to its end)
+neither start nor end at an SRAM in any mode or corner, so the block's
+measured slacks are not estimates of this kind.
+
 A port serves one access a cycle. The engine has priority on the history and
 coefficient banks, and the input writes use the cycles that the engine leaves
 free. The frame sender has priority on the frame banks, and the assembler
@@ -605,9 +615,10 @@ such delay to its inputs. It relies on the chip balancing its clock pin, which
 is also how sign-off checks input hold.
 
 The SRAM figure takes the falling edge at half the period and 0.6 ns of skew
-between the macro's clock pin and the capture register. The 5.67 ns must cover
-the macro's delay from the falling edge (0.529 ns typical, 0.62 ns with the
-1.166 derate), the wire to the capture register and its setup time.
+between the macro's clock pin and the capture register. The estimated 5.67 ns
+must cover the macro's delay from the falling edge (0.529 ns typical, an
+estimated 0.62 ns with the 1.166 derate), the wire to the capture register and
+its setup time.
 
 The steering update is the designed critical path. In one cycle it adds the
 accumulator, the nominal step and the trim, tests for a wrap at 80 and selects
@@ -847,17 +858,18 @@ per cell and cycle at 1.8 V and 75 MHz.
 The sheet resistance is the kit's figure for met5. A strap over the north row
 that carries only the four macros' current (4 x 8 mW / 1.8 V over
 416.54 / 27.2 = 15.3 straps, 1.16 mA each, over the macros' length) drops
-12.2 mV, which is below the even case. The rest of the limit, about 2.25 %
-(40 mV), is left for the met4 straps, the vias, the met1 rails and the SRAM
-rings.
+an estimated 12.2 mV, which is below the even case. The rest of the limit,
+about 2.25 % (40 mV) by this estimate, is left for the met4 straps, the vias,
+the met1 rails and the SRAM rings.
 
 In general the met5 drop is P x 0.0285 x 5,000 x pitch / (8 x 1.8 V x 1,250 x
-width). For 100 mW it stays under half the limit (27 mV) while the chip's met5
-pitch is at most 34 times the strap width. On the routed block (run record
-The first whole sign-off run) sign-off reads 141.6 mW on the ``workload`` run
+width). For the estimated 100 mW it stays under half the limit (27 mV) while
+the chip's met5 pitch is at most 34 times the strap width. On the routed block
+(run record The first whole sign-off run) sign-off reads 141.6 mW on the ``workload`` run
 at tt_025C_1v80, and a static drop of 1.33 % on VDD (23.9 mV) and 1.28 % on
 VSS (23.1 mV), both worst at the coefficient SRAMs, with the rails fed at the
-two ends of each met5 strap.
+two ends of each met5 strap. All three figures include the assumed 8 mW for
+each SRAM, so they are estimates.
 
 Long-life grade
 ---------------
@@ -876,9 +888,9 @@ items below.
    * - Cell delay derate, typical and fast corners
      - Late 1.05, early 0.95
    * - SRAM delay derate, slow corner (typical view only)
-     - Late 1.10 x 1.06 = 1.166, early 0.90
-   * - SRAM delay derate, typical and fast corners
-     - Late 1.10, early 0.90
+     - Late 1.10 x 1.06 = 1.166, early 0.90, estimate
+   * - SRAM delay derate, typical and fast corners (typical view only)
+     - Late 1.10, early 0.90, estimate
    * - Net delay derate, every corner
      - Late 1.05, early 0.95
    * - Maximum transition, data nets

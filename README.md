@@ -24,9 +24,9 @@ The block is not signed off. The last whole sign-off is run 016 (`make signoff` 
 | Clock transition | 0.5 ns at every pin of the tree (own check); sign-off's clock slew bars | 0.618 ns at ss_100C_1v60 on nine nets (missed); sign-off: 341 ps at tt_025C_1v80 against 150 ps, 5,141 clock pins over (missed) (run 016); the balanced tree: 0.657 ns at ss_100C_1v60 on 4 nets, 4 register clock pins over 150 ps at typical, at the clock tree stage (run 015) | runs 015 and 016 |
 | Port registers' clock spread | sign-off's 0.5 ns | 1.463 ns slow, 0.781 ns typical, 0.510 ns fast (missed) | run 016 |
 | Clock trunks on met3 and met4 at double width | every trunk segment, pin access aside (the via stack and a stub of three tracks) | 1,382 segments off (missed): 830 met1 and met2 segments (382 of them near a pin but longer than a stub) on nets with the trunk rule, 52 of them on the H-tree's own nets (up to 13.4 um), and 552 on 24 nets of the tree builder that lack the rule because they also drive a dummy load | run 016, `flow/clock_wiring.tcl` |
-| Data transition and load | 1.0 ns; Liberty's capacitance limits | 367 pins over 1.0 ns at ss_100C_1v60 (722 in run 012), worst 1.697 ns; one SRAM output drives 86.2 fF against 27.56 fF (missed) | run 016 |
-| Static IR drop, 8 mW per SRAM | 3 % per rail | 1.33 % VDD (23.9 mV), 1.28 % VSS (23.1 mV), fed at both ends of each met5 strap (run 012); none in run 016, whose workload failed on the final netlist | runs 012 and 016 |
-| Power | reported | 141.6 mW, `workload` run at tt_025C_1v80 (run 012); none in run 016, as above | runs 012 and 016 |
+| Data transition and load | 1.0 ns; Liberty's capacitance limits | 367 pins over 1.0 ns at ss_100C_1v60 (722 in run 012), worst 1.697 ns; one SRAM output drives 86.2 fF against the 27.56 fF limit of the SRAM's typical view, an estimate at the slow and fast corners (missed) | run 016 |
+| Static IR drop, 8 mW per SRAM | 3 % per rail | 1.33 % VDD (23.9 mV), 1.28 % VSS (23.1 mV), fed at both ends of each met5 strap, estimates with 8 mW per SRAM (run 012); none in run 016, whose workload failed on the final netlist | runs 012 and 016 |
+| Power | reported | 141.6 mW, `workload` run at tt_025C_1v80, an estimate with 8 mW per SRAM (run 012); none in run 016, as above | runs 012 and 016 |
 | DRC | clean | the KLayout deck passes and the GDS holds the database's shapes, fill included; the check's only miss is run 012's stale pending row (removed since) | run 016 |
 | LVS | clean | the extracted GDS matches the database, fill included; the check's only miss is the pending row of run 012's missing fill, which nothing fails under any more (removed since) | run 016 |
 | Throughput | at most 192 cycles per instant | 192 | run 016, `bench` |
