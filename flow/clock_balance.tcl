@@ -10,6 +10,12 @@
 #   latest sink of the block by clkbuf_4 pad buffers in series at the tap's
 #   input, one a round. A pad there takes 0.30 to 0.45 ns, since it sees the
 #   quarter net's edge, so a tap is padded only where a whole pad fits.
+# - Local buffers: each local buffer (clk_local_N) whose latest sink is
+#   earlier than the block's latest by more than `leaf_tolerance` gets one
+#   clkbuf_4 ahead of it, up to `local_rounds` rounds. One pad there serves
+#   the 16 or so leaves below it, which would otherwise each take a pad of
+#   their own (3,424 leaf pads in the first leaf round of the sixth clock
+#   attempt, most of them in the dense register arrays).
 # - Leaves: each leaf (a cell that drives only sinks, or a single sink on a
 #   net that also feeds clock cells) whose latest sink is earlier than the
 #   block's latest by more than `leaf_tolerance` gets one clkbuf_4 ahead of
@@ -27,6 +33,7 @@ namespace eval clock_balance {
     variable rounds 12
     variable leaf_tolerance 0.35
     variable leaf_rounds 3
+    variable local_rounds 3
 
     proc plain {name} {
         return [string map {\\ ""} $name]
@@ -102,6 +109,47 @@ namespace eval clock_balance {
                 }
             }
             dict set result $tap $sinks
+        }
+        return $result
+    }
+
+    # The sinks below each local buffer, as "instance/pin" names
+    proc local_sinks {} {
+        variable block
+        set result [dict create]
+        foreach local [$block getInsts] {
+            if {![regexp {^clk_local_\d+$} [$local getName]]} {
+                continue
+            }
+            set sinks {}
+            set queue [list [[$local findITerm X] getNet]]
+            while {[llength $queue]} {
+                set queue [lassign $queue net]
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        continue
+                    }
+                    set inst [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    if {[is_clock_cell $master]} {
+                        foreach out {X Y GCLK} {
+                            set output [$inst findITerm $out]
+                            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                                lappend queue [$output getNet]
+                                break
+                            }
+                        }
+                    } elseif {![regexp {__diode_} $master]} {
+                        lappend sinks [plain "[$inst getName]/[[$iterm getMTerm] getName]"]
+                    }
+                }
+            }
+            if {[llength $sinks]} {
+                dict set result $local $sinks
+            }
+        }
+        if {![dict size $result]} {
+            utl::error FLW 667 "clock balance: no local buffers clk_local_N with sinks"
         }
         return $result
     }
@@ -232,6 +280,38 @@ namespace eval clock_balance {
         set high [tcl::mathfunc::max {*}[lmap {tap range} $latencies {lindex $range 1}]]
         utl::info FLW 664 [format "clock balance: %d tap pad buffers (%s), sinks %.3f to %.3f ns" \
             [::tcl::mathop::+ 0 {*}[dict values $pads]] $pads $low $high]
+
+        # Local buffers: one pad ahead of each local buffer whose latest
+        # sink is early by more than leaf_tolerance
+        variable local_rounds
+        set sinks_by_local [local_sinks]
+        set local_pads 0
+        for {set round 0} {$round < $local_rounds} {incr round} {
+            set padded 0
+            set arrivals [dict create]
+            set high ""
+            dict for {local names} $sinks_by_local {
+                set arrival [latest $names $pins_by_name]
+                if {$arrival ne ""} {
+                    dict set arrivals $local $arrival
+                    if {$high eq "" || $arrival > $high} {
+                        set high $arrival
+                    }
+                }
+            }
+            dict for {local arrival} $arrivals {
+                if {$high - $arrival > $leaf_tolerance} {
+                    pad_input [$local findITerm A] clk_local_pad_$local_pads
+                    incr local_pads
+                    incr padded
+                }
+            }
+            utl::info FLW 668 "clock balance local buffers, round $round: $padded of [dict size $arrivals] padded, latest [format %.3f $high] ns"
+            if {!$padded} {
+                break
+            }
+            estimate_parasitics -placement
+        }
 
         # Leaves: each cell that drives sinks directly and whose latest sink
         # is early by more than leaf_tolerance gets one buffer ahead of it

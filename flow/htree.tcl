@@ -221,16 +221,32 @@ foreach drivers [list $leaf_inputs $gated_sinks] {
 utl::info FLW 609 "[llength $locals] local buffers"
 
 # Taps
-# Each quarter of the strip has a tap point on the channel's centre line in
-# its middle. The local buffers of a quarter are grouped by location, and
-# each group gets a tap buffer at the tap point. A group is halved until the
-# tap's estimated load (inputs, the wire out to the group and the group's
-# own tree) stays under 0.22 pF, which keeps the tap's transition near
-# 0.3 ns at the slow corner and so speeds the local buffers below it. A
-# single local buffer far from the tap point may exceed it.
+# Each quarter of the strip is served from the channel. The local buffers of
+# a quarter are grouped by location, and each group gets a tap buffer in the
+# channel below or above the group's centre: at the group's x within 400 um
+# of the quarter's middle, and at its y within 100 um of the channel's
+# centre line. A group
+# is halved until the tap's estimated load (inputs, the wire out to the
+# group and the group's own tree) stays under 0.22 pF, which keeps the
+# tap's transition near 0.3 ns at the slow corner and so speeds the local
+# buffers below it. A single local buffer far from the channel may exceed
+# it. Taps spread in this way, rather than in one patch of 300 x 200 um at
+# the quarter's middle, so that no patch of the channel carries the inputs
+# and outputs of 75 taps (the global-route hot spots of the sixth clock
+# attempt), while the quarter nets stay within about 1,070 um.
 set ::wire_ff_per_um 0.2
 set ::load_limit_ff 220.0
-proc group_load {group point_x point_y} {
+# The tap's place for a group centred at x, y (um): within the quarter
+# being built (::tap_x_low to ::tap_x_high) and within ::tap_y_reach of the
+# channel's centre line
+proc tap_place {x y} {
+    set mid [ord::dbu_to_microns $::y_mid]
+    return [list [expr {max($::tap_x_low, min($::tap_x_high, $x))}] \
+        [expr {max($mid - $::tap_y_reach, min($mid + $::tap_y_reach, $y))}]]
+}
+set ::tap_x_reach 400.0
+set ::tap_y_reach 100.0
+proc group_load {group} {
     set xs {}
     set ys {}
     foreach iterm $group {
@@ -241,28 +257,29 @@ proc group_load {group point_x point_y} {
     set count [llength $group]
     set centre_x [expr {[::tcl::mathop::+ {*}$xs] / $count}]
     set centre_y [expr {[::tcl::mathop::+ {*}$ys] / $count}]
-    set reach [expr {abs($centre_x - $point_x) + abs($centre_y - $point_y)}]
+    lassign [tap_place $centre_x $centre_y] tap_x tap_y
+    set reach [expr {abs($centre_x - $tap_x) + abs($centre_y - $tap_y)}]
     set area [expr {max(1.0, ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) * ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]))}]
     set tree [expr {0.7 * sqrt($count * $area)}]
     return [expr {$count * 7.5 + $::wire_ff_per_um * ($reach + $tree)}]
 }
-proc tap_groups {iterms point_x point_y} {
+proc tap_groups {iterms} {
     set result {}
     foreach group [cluster_split $iterms 8 300.0] {
-        if {[llength $group] > 1 && [group_load $group $point_x $point_y] > $::load_limit_ff} {
+        if {[llength $group] > 1 && [group_load $group] > $::load_limit_ff} {
             set half [expr {([llength $group] + 1) / 2}]
-            lappend result {*}[tap_groups_split $group $half $point_x $point_y]
+            lappend result {*}[tap_groups_split $group $half]
         } else {
             lappend result $group
         }
     }
     return $result
 }
-proc tap_groups_split {group count point_x point_y} {
+proc tap_groups_split {group count} {
     set result {}
     foreach part [cluster_split $group $count 1e9] {
-        if {[llength $part] > 1 && [group_load $part $point_x $point_y] > $::load_limit_ff} {
-            lappend result {*}[tap_groups_split $part [expr {([llength $part] + 1) / 2}] $point_x $point_y]
+        if {[llength $part] > 1 && [group_load $part] > $::load_limit_ff} {
+            lappend result {*}[tap_groups_split $part [expr {([llength $part] + 1) / 2}]]
         } else {
             lappend result $part
         }
@@ -277,18 +294,14 @@ foreach local $locals {
     set quarter [expr {min(3, max(0, int(4.0 * ($centre - $x0) / $width)))}]
     lset by_quarter $quarter [concat [lindex $by_quarter $quarter] [list [$local findITerm A]]]
 }
-# Each tap stands in a patch of 300 x 200 um around its tap point, at its
-# group's place where the patch allows, so that the tap nets leave spread
-# out and in order instead of from a single point.
-set bar_half [htree_um 150.0]
-set bar_reach [htree_um 100.0]
 set taps {}
 set taps_by_quarter {}
 foreach quarter {0 1 2 3} {
     set point_x [expr {$x0 + $width * (2 * $quarter + 1) / 8}]
-    set point_um [ord::dbu_to_microns $point_x]
+    set ::tap_x_low [ord::dbu_to_microns [expr {$point_x - [htree_um $::tap_x_reach]}]]
+    set ::tap_x_high [ord::dbu_to_microns [expr {$point_x + [htree_um $::tap_x_reach]}]]
     set groups {}
-    foreach group [tap_groups [lindex $by_quarter $quarter] $point_um [ord::dbu_to_microns $y_mid]] {
+    foreach group [tap_groups [lindex $by_quarter $quarter]] {
         set xs [lmap iterm $group {set box [[$iterm getInst] getBBox]; expr {([$box xMin] + [$box xMax]) / 2}}]
         set ys [lmap iterm $group {set box [[$iterm getInst] getBBox]; expr {([$box yMin] + [$box yMax]) / 2}}]
         lappend groups [list [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}] $group]
@@ -296,8 +309,9 @@ foreach quarter {0 1 2 3} {
     set quarter_taps {}
     foreach entry [lsort -integer -index 0 $groups] {
         lassign $entry group_x group_y group
-        set tap_x [expr {max($point_x - $bar_half, min($point_x + $bar_half, $group_x))}]
-        set tap_y [expr {max($y_mid - $bar_reach, min($y_mid + $bar_reach, $group_y))}]
+        lassign [tap_place [ord::dbu_to_microns $group_x] [ord::dbu_to_microns $group_y]] tap_x tap_y
+        set tap_x [htree_um $tap_x]
+        set tap_y [htree_um $tap_y]
         set tap [htree_buffer clk_tap_[llength $taps] $tap_x $tap_y]
         foreach iterm $group {
             $iterm connect [[$tap findITerm X] getNet]
@@ -313,12 +327,17 @@ foreach quarter {0 1 2 3} {
 # drive north on met4 to the channel's centre line and on along met3 to
 # their side's half buffers, 200 um from the centre. The half buffers drive
 # met3 on to the quarter points at 1/4 and 3/4 of the width, and quarter
-# buffers there drive on to the tap points in the middle of each quarter.
+# buffers there drive on along the channel to the taps of their quarter.
 # The 200 um offset shares the trunk wire between the root and half stages:
-# about 0.19 pF of wire and 0.06 pF of inputs for a root, 0.25 pF and two
-# quarter buffers for a half buffer. A quarter buffer drives 0.14 pF of wire
-# to the tap point, its part of the bar, and at most 8 taps (0.06 pF), taken
-# in order along the bar.
+# about 0.19 pF of wire and 0.06 pF of inputs for a root, 0.25 pF of wire,
+# up to 4 quarter buffers (0.03 pF) and up to 90 um of wire between their
+# rows for a half buffer. Each half net runs the 1,132 um of the channel in
+# parallel with the others, so fewer and fuller half buffers leave the
+# channel's met3 to the quarter nets and the signals: with 2 quarter
+# buffers a half buffer, the ten half nets were among the first to lose the
+# trunk rule at global route (clock attempt 7). A quarter buffer drives at
+# most 8 taps (0.06 pF), taken in order along the channel, and the wire to
+# them.
 proc share_out {loads per_driver} {
     set count [expr {max(1, int(ceil([llength $loads] / double($per_driver))))}]
     set share [expr {int(ceil([llength $loads] / double($count)))}]
@@ -329,6 +348,36 @@ proc share_out {loads per_driver} {
     return $parts
 }
 set half_offset [htree_um 200.0]
+
+# Taps of one quarter shared among quarter buffers at quarter_x
+# Taking taps nearest the quarter point first, a quarter buffer gets at
+# most 8 taps and at most 0.29 pF by estimate: 7.5 fF and 40 um of branch a
+# tap, and 0.2 fF/um of run out to its farthest tap. The estimate follows
+# the quarter nets of clock attempt 7b at placement: eight taps spread along
+# 1,200 um of channel gave 0.59 ns of transition at the slow corner, one
+# tap at that distance 0.44 ns.
+proc quarter_parts {taps quarter_x} {
+    set entries {}
+    foreach tap $taps {
+        lappend entries [list [expr {abs([lindex [$tap getLocation] 0] - $quarter_x)}] $tap]
+    }
+    set parts {}
+    set part {}
+    foreach entry [lsort -integer -index 0 $entries] {
+        lassign $entry distance tap
+        set count [expr {[llength $part] + 1}]
+        set load [expr {(7.5 + $::wire_ff_per_um * 40.0) * $count + $::wire_ff_per_um * [ord::dbu_to_microns $distance]}]
+        if {[llength $part] && ($count > 8 || $load > 290.0)} {
+            lappend parts $part
+            set part {}
+        }
+        lappend part $tap
+    }
+    if {[llength $part]} {
+        lappend parts $part
+    }
+    return $parts
+}
 
 # Height of the index-th of count parallel trunk buffers
 # Parallel half and quarter buffers stand at different heights of the
@@ -349,7 +398,7 @@ foreach side {0 1} {
     set side_quarters {}
     set parts {}
     foreach quarter [list [expr {2 * $side}] [expr {2 * $side + 1}]] {
-        lappend parts {*}[share_out [lindex $taps_by_quarter $quarter] 8]
+        lappend parts {*}[quarter_parts [lindex $taps_by_quarter $quarter] $quarter_point]
     }
     set index 0
     foreach part $parts {
@@ -361,7 +410,7 @@ foreach side {0 1} {
     }
     set half_x [expr {$x0 + $width / 2 + (2 * $side - 1) * $half_offset}]
     set side_halves {}
-    set half_parts [share_out $side_quarters 2]
+    set half_parts [share_out $side_quarters 4]
     foreach part $half_parts {
         set half [htree_buffer clk_trunk_half_[llength $halves] $half_x [row_height [llength $side_halves] [llength $half_parts]]]
         htree_drive $half $part
