@@ -379,8 +379,12 @@ the centre line of the strip. The core height is taken up as follows:
 The bands hold the taps and most tie cells of port 1. Port 0 of every macro
 faces the channel with its data, mask and two address pins; its other seven
 address pins, chip select, write enable and clock lie on the macro's west
-edge, 40 to 185 um from the channel. Each macro's top edge is set 0.8 um above a multiple of
-6.9 um (the global routing grid), so the bands are 28.8 and 29.4 um.
+edge, 40 to 185 um from the channel. The global routing grid is 6.9 um. The
+north row's top edge is set 0.8 um above a multiple of it, and the south
+row's top edge, which carries port 0, 1.74 um above one. The 1.06 um pins
+of port 0 then lie inside one routing cell in both rows. With the south
+row's top edge at 0.8 um the pins crossed a grid line, and 42 pin nets
+overflowed at global route (run record 020).
 
 The history pair stands 150 um from the west edge of the core and the frame
 pair 200 um from its east edge, which leaves room for the sample and frame
@@ -633,8 +637,9 @@ The core clock reaches every register through the same six cells. The clock
 enters at mid-south, a root buffer beside the ``clk`` pin drives north on met4
 to the centre of the strip, and from there an H-tree on met3 reaches four tap
 points on the channel's centre line, one in the middle of each quarter of
-the strip. At each tap point a bundle of tap buffers drives out to groups of
-local buffers, each local buffer drives up to 24 leaf drivers, and each
+the strip. Around each tap point a row of tap buffers in the channel drives
+out to groups of local buffers, each local buffer drives up to 16 leaf
+drivers, and each
 leaf driver (a copy of a clock gate, or a leaf buffer) drives the few
 registers next to it. The flow builds all of it (``flow/htree.tcl``). The
 tree builder makes only the APB clock's tree.
@@ -653,14 +658,14 @@ tree builder makes only the APB clock's tree.
    * - Half
      - ``clkbuf_16``
      - 200 um east or west of the centre
-     - W / 4 - 200 = 1,132 um of met3 to its quarter point, and at most 2 quarter buffers there
+     - W / 4 - 200 = 1,132 um of met3 to its quarter point, and at most 4 quarter buffers there
    * - Quarter
      - ``clkbuf_16``
      - W / 4 and 3 W / 4, one or more each way
-     - W / 8 = 666 um of met3 to a tap point, its part of the patch, and at most 8 tap buffers there
+     - Met3 along the channel to at most 8 tap buffers, at most 0.29 pF by estimate
    * - Tap
      - ``clkbuf_16``
-     - A patch of 300 x 200 um around its tap point (W / 8, 3 W / 8, 5 W / 8 or 7 W / 8) on the channel's centre line
+     - In the channel below or above its group, within 400 um of its tap point (W / 8, 3 W / 8, 5 W / 8 or 7 W / 8) and within 100 um of the channel's centre line
      - Its group of local buffers in the quarter, at most 0.22 pF by estimate
    * - Local
      - ``clkbuf_16``
@@ -771,40 +776,48 @@ Tap groups
 The local buffers of a quarter are grouped by location, at most 8 within
 300 um, and a group is halved until its estimated load stays under 0.22 pF:
 7.5 fF for each local buffer, plus 0.2 fF/um of wire for the distance from
-the tap point to the group's centre and for the group's own tree (0.7 x the
-square root of count x area). A group far from the tap point therefore holds
-fewer local buffers, and a single local buffer more than about 1,050 um away
-exceeds the estimate alone. Each group gets a tap buffer in a patch of 300 x
-200 um around the tap point, at the group's place where the patch allows.
-With every tap at the point itself, 140 to 160 tap nets left one spot in the
-two dense quarters, and global routing took the trunk rule off 172 of them
-to relieve the congestion (run record 019). A quarter with more registers
-gets more tap buffers, one quarter buffer for every 8 taps in order along
-the patch, and one half buffer for every 2 quarter buffers. The half
-buffers stand 200 um from the centre, so that the root and half stages share
-the trunk wire: about 0.22 pF of wire for a root and 0.25 pF for a half
-buffer, each with its inputs under the 0.32 pF limit. Parallel half and
-quarter buffers stand at different heights of the channel, up to 150 um
-either side of its centre line, so that their double-width wires take
-different rows of met3. The tap points stay at fixed fractions of the
-width, so every register sees the same trunk wire from the root to its tap
-point, and its tap's wire out to the group is the part that varies.
+its tap to the group's centre and for the group's own tree (0.7 x the
+square root of count x area). Each group's tap buffer stands in the channel
+below or above the group's centre, within 400 um of the quarter's tap point
+and within 100 um of the channel's centre line. With every tap in a patch
+of 300 x 200 um at its tap point, the two dense quarters put 65 to 77 taps
+into one patch each, and global routing overflowed there and took the
+trunk rule off the tap nets (run records 019 and 020).
+
+A quarter buffer takes the taps nearest its quarter point first, up to 8
+taps and 0.29 pF by estimate: 7.5 fF and 40 um of branch for each tap, and
+0.2 fF/um for the run out to its farthest tap. One half buffer serves up to
+4 quarter buffers. The half buffers stand 200 um from the centre, so that
+the root and half stages share the trunk wire: about 0.22 pF of wire for a
+root, and 0.25 pF of wire and 0.03 pF of inputs for a half buffer. Every
+half net runs the full 1,132 um of the channel, so a few full half
+buffers leave more of the channel's met3 to the quarter nets and the
+signals than many light ones. Parallel half and quarter buffers stand at
+different heights of the channel, up to 150 um either side of its centre
+line, so that their double-width wires take different rows of met3. A tap
+near its quarter point sees less trunk wire than a far one, and the
+balancing below pads the difference.
 
 Balancing
 ~~~~~~~~~
 
 After the tree is built, ``flow/clock_balance.tcl`` measures the clock
-arrival at every sink at the slow corner and adds ``clkbuf_4`` pad buffers,
-first in series at the input of each early tap until its latest sink is
-within 0.45 ns of the block's latest, then one ahead of each leaf driver whose
-latest sink is more than 0.35 ns early, for up to three rounds. Nothing is
-made faster, so the insertion delay does not grow. A pad at a tap's input
-takes 0.30 to 0.45 ns at the slow corner, since it sees the quarter net's
-edge, so a tap is padded only where a whole pad fits; a pad with less room
-would make its tap the latest. A pad drives only the
-input of the tap or leaf driver behind it, since a ``clkbuf_4`` reaches the
-0.5 ns transition limit at 0.107 pF. The skew target is 0.6 ns at every
-corner, with the slow corner binding. The README gives the current figures.
+arrival at every sink at the slow corner and adds ``clkbuf_4`` pad buffers
+in three steps. First, pads go in series at the input of each early tap
+until its latest sink is within 0.45 ns of the block's latest. A pad there
+takes 0.30 to 0.50 ns at the slow corner, since it sees the quarter net's
+edge, so a tap is padded only where a whole pad fits. Then one pad goes
+ahead of each local buffer whose latest sink is more than 0.35 ns early,
+for up to three rounds, and last one ahead of each leaf driver whose latest
+sink is still more than 0.35 ns early, for up to three rounds. A pad at a
+local buffer serves the 16 or so leaf drivers below it. Padding leaves
+alone took 3,835 pads in the sixth clock attempt, most of them in the dense
+register arrays, against 1,361 pads in all with the local step (run
+record 020). Nothing is made faster, so the insertion delay does not grow.
+A pad drives only the input of the tap, local buffer or leaf driver behind
+it, since a ``clkbuf_4`` reaches the 0.5 ns transition limit at 0.107 pF.
+The skew target is 0.6 ns at every corner, with the slow corner binding.
+The README gives the current figures.
 
 Power grid
 ----------

@@ -114,8 +114,9 @@ foreach inst $macros {
         lappend problems "orientation $orientation, $expected expected"
     }
     set offset [expr {fmod($top, 6.9)}]
-    if {abs($offset - 0.8) > 0.01} {
-        lappend problems [format "top edge %.3f um is %.3f above the 6.9 um grid, 0.8 expected" $top $offset]
+    set grid_offset [expr {$wrapper in $north_row ? 0.8 : 1.74}]
+    if {abs($offset - $grid_offset) > 0.01} {
+        lappend problems [format "top edge %.3f um is %.3f above the 6.9 um grid, %.2f expected" $top $offset $grid_offset]
     }
     if {[$box xMin] % $grid || [$box yMin] % $grid} {
         lappend problems "off the manufacturing grid"
