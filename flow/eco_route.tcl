@@ -241,12 +241,20 @@ proc route_eco {} {
 route_eco
 utl::info FLW 716 "route $route_round: [detailed_route_num_drvs] router violations"
 
+# Save each route, so that a stopped stage leaves its last routed database
+write_db $results/5_4_eco_route_$route_round.odb
+
 # Repair antennas on the rerouted nets, and route again
+# Diodes for only the ratio found let the next route, which rips up and
+# lays again nets near the repaired ones, break the rule elsewhere: on run
+# 016's database the rounds went 10, 1 and 1 (record 018). The 30% margin
+# is the one of the global-route stage's repair (flow/route_post.tcl).
 set antennas [check_antennas -report_file $reports/5_4_eco_antennas_$route_round.log]
 while {$antennas > 0 && $route_round < 4} {
     utl::info FLW 717 "route $route_round: $antennas antenna violations, repair and route again"
-    repair_antennas
+    repair_antennas -ratio_margin 30
     route_eco
+    write_db $results/5_4_eco_route_$route_round.odb
     set antennas [check_antennas -report_file $reports/5_4_eco_antennas_$route_round.log]
 }
 
