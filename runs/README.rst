@@ -210,6 +210,16 @@ the core area in brackets.
      - -
      - 3.39 (7.02)
      - The 4:1 outline, the SRAM pin cells and the clock from a stage budget
+   * - 020
+     - ``ef4d689`` to ``d716a5c``
+     - clock attempts 7 to 7c (clock tree stage); the flow's global route of 7c, stopped on 43 overflows at the south SRAM row's pins
+     - +0.289 (clock tree stage repair, 7c)
+     - -
+     - -
+     - 43 after 30 iterations, trunk rule kept on all 1,202 nets
+     - -
+     - -
+     - Spread clock taps, load-shared quarter buffers and the south SRAM edge
 
 The records are the files ``NNN_*.rst`` in this folder. ``placed.png`` is the
 picture of run 019's placement (the 4:1 outline), written by ``make report-place`` (``flow/place_image.py``);
