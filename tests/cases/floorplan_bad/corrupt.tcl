@@ -1,4 +1,4 @@
-# Floorplan with a moved SRAM, swapped east pins and a cut chain, and the old outline
+# Floorplan with moved SRAMs, swapped east pins and a cut chain, and the old outline
 
 set placed_path $::env(RESULTS_DIR)/3_place.odb
 set bad_path $::env(BAD_ODB)
@@ -17,6 +17,17 @@ foreach inst [$block getInsts] {
         $inst setLocation [expr {$x + [ord::microns_to_dbu 50.0]}] $y
         $inst setPlacementStatus FIRM
         puts "corrupt: moved [$inst getName] 50 um east"
+    }
+}
+
+# Lower u_frame1 to 0.8 um above the routing grid, the north row's offset
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match u_frame1* [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        lassign [$inst getLocation] x y
+        $inst setLocation $x [expr {$y - [ord::microns_to_dbu 0.94]}]
+        $inst setPlacementStatus FIRM
+        puts "corrupt: lowered [$inst getName] by 0.94 um"
     }
 }
 
