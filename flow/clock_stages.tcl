@@ -26,6 +26,7 @@ if {[info exists ::env(STAGES_SPEF)] && $::env(STAGES_SPEF) ne ""} {
 set latest ""
 set earliest ""
 set count 0
+set sum 0.0
 foreach pin [get_pins -hierarchical */CLK] {
     if {[get_property $pin is_clock] == 0 && [llength [get_property $pin clocks]] == 0} {
         continue
@@ -42,6 +43,7 @@ foreach pin [get_pins -hierarchical */CLK] {
         continue
     }
     incr count
+    set sum [expr {$sum + $arrival}]
     if {$latest eq "" || $arrival > [lindex $latest 1]} {
         set latest [list $pin $arrival]
     }
@@ -55,6 +57,7 @@ if {$count == 0} {
 }
 puts [format "clock_stages: %d register clock pins, latest %.3f ns at %s, earliest %.3f ns at %s" $count \
     [lindex $latest 1] [get_full_name [lindex $latest 0]] [lindex $earliest 1] [get_full_name [lindex $earliest 0]]]
+puts [format "clock_stages: mean arrival %.3f ns over the %d register clock pins" [expr {$sum / $count}] $count]
 
 # Print the clock path of each
 foreach {label entry} [list latest $latest earliest $earliest] {
