@@ -379,12 +379,13 @@ the centre line of the strip. The core height is taken up as follows:
 The bands hold the taps and most tie cells of port 1. Port 0 of every macro
 faces the channel with its data, mask and two address pins; its other seven
 address pins, chip select, write enable and clock lie on the macro's west
-edge, 40 to 185 um from the channel. The global routing grid is 6.9 um. The
-north row's top edge is set 0.8 um above a multiple of it, and the south
-row's top edge, which carries port 0, 1.74 um above one. The 1.06 um pins
-of port 0 then lie inside one routing cell in both rows. With the south
-row's top edge at 0.8 um the pins crossed a grid line, and 42 pin nets
-overflowed at global route (run record 020).
+edge, 40 to 185 um from the channel. The global routing grid is 6.9 um, and
+the global router takes every vertical track of a routing cell that a macro
+enters as blocked. The north row's top edge is set 0.8 um above a multiple
+of the grid, and the south row's top edge, which carries port 0, on a
+multiple, so that the routing cells above its pins stay free. With that
+edge 0.8 or 1.74 um above a multiple, up to 42 of the south row's pin nets
+overflowed at global route (run records 020 and 021).
 
 The history pair stands 150 um from the west edge of the core and the frame
 pair 200 um from its east edge, which leaves room for the sample and frame

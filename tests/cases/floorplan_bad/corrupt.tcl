@@ -20,14 +20,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Lower u_frame1 to 0.8 um above the routing grid, the north row's offset
+# Raise u_frame1 to 0.8 um above the routing grid, the north row's offset
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [string match u_frame1* [$inst getName]]} {
         $inst setPlacementStatus PLACED
         lassign [$inst getLocation] x y
-        $inst setLocation $x [expr {$y - [ord::microns_to_dbu 0.94]}]
+        $inst setLocation $x [expr {$y + [ord::microns_to_dbu 0.8]}]
         $inst setPlacementStatus FIRM
-        puts "corrupt: lowered [$inst getName] by 0.94 um"
+        puts "corrupt: raised [$inst getName] by 0.8 um"
     }
 }
 
