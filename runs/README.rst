@@ -220,6 +220,16 @@ the core area in brackets.
      - -
      - -
      - Spread clock taps, load-shared quarter buffers and the south SRAM edge
+   * - 021
+     - ``d716a5c``
+     - global route, stopped after the trunk rule was taken off 2 nets
+     - +0.303 (clock tree stage repair)
+     - -
+     - -
+     - 260 after 10 iterations: 208 on one edge above ``u_coef_odd``, 14 on south SRAM pins, 38 east of the coefficient SRAMs
+     - -
+     - -
+     - The south SRAM edge 1.74 um above the routing grid
 
 The records are the files ``NNN_*.rst`` in this folder. ``placed.png`` is the
 picture of run 019's placement (the 4:1 outline), written by ``make report-place`` (``flow/place_image.py``);
