@@ -209,14 +209,18 @@ Clocks and resets
 The clock figures that you can rely on are those of the timing model that
 comes with the views. Run 016, from which the present views come, measured
 4.886 ns of insertion delay and 2.081 ns of skew at the slow corner, both
-over the limits above. At ``HEAD`` the clock tree stage gives 3.986 ns and
-0.368 ns at the slow corner with placement parasitics (run record 019), which
-are estimates until the block is routed.
+over the limits above. At ``HEAD`` the clock tree stage gives the registers
+of ``clk`` their clock between 3.522 and 3.880 ns after the pin at the slow
+corner with placement parasitics, 3.661 ns on average (run record 021).
+These are estimates until the block is routed, and the typical and fast
+corners have not been measured for this tree.
 
-Balance the ``clk`` pin with the insertion delay in the block's timing model,
-so that the block's registers and the neighbours' registers see the same edge.
-The port budgets of the block are met on that assumption, and its input hold
-depends on it. The frame outputs are designed to meet their budget even if the
+The port budgets of the block count from the mean clock arrival over its
+registers, which is also the reference of sign-off's spread check of the
+port registers. Balance the ``clk`` pin with the insertion delay in the
+block's timing model, so that the block's registers and the neighbours'
+registers see the same edge. The port budgets of the block are met on that
+assumption, and its input hold depends on it. The frame outputs are designed to meet their budget even if the
 chip does not absorb the insertion delay, which is checked after the clock
 tree stage. The input and output delays that the block is
 built for are listed in the timing budget section of the specification.
