@@ -85,13 +85,7 @@ namespace eval clock_balance {
                     set inst [$iterm getInst]
                     set master [[$inst getMaster] getName]
                     if {[is_clock_cell $master]} {
-                        foreach out {X Y GCLK} {
-                            set output [$inst findITerm $out]
-                            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                                lappend queue [$output getNet]
-                                break
-                            }
-                        }
+                        lappend queue {*}[clock_output $inst]
                     } elseif {![regexp {__diode_} $master]} {
                         set name [plain "[$inst getName]/[[$iterm getMTerm] getName]"]
                         lappend sinks $name
@@ -113,6 +107,17 @@ namespace eval clock_balance {
         return $result
     }
 
+    # The output net of a clock cell, as a list of none or one
+    proc clock_output {inst} {
+        foreach out {X Y GCLK} {
+            set output [$inst findITerm $out]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                return [list [$output getNet]]
+            }
+        }
+        return {}
+    }
+
     # The sinks below each local buffer, as "instance/pin" names
     proc local_sinks {} {
         variable block
@@ -126,20 +131,13 @@ namespace eval clock_balance {
             while {[llength $queue]} {
                 set queue [lassign $queue net]
                 foreach iterm [$net getITerms] {
-                    if {[$iterm isOutputSignal]} {
-                        continue
-                    }
                     set inst [$iterm getInst]
                     set master [[$inst getMaster] getName]
-                    if {[is_clock_cell $master]} {
-                        foreach out {X Y GCLK} {
-                            set output [$inst findITerm $out]
-                            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                                lappend queue [$output getNet]
-                                break
-                            }
-                        }
-                    } elseif {![regexp {__diode_} $master]} {
+                    if {[$iterm isOutputSignal] || [regexp {__diode_} $master]} {
+                        continue
+                    } elseif {[is_clock_cell $master]} {
+                        lappend queue {*}[clock_output $inst]
+                    } else {
                         lappend sinks [plain "[$inst getName]/[[$iterm getMTerm] getName]"]
                     }
                 }
@@ -192,6 +190,22 @@ namespace eval clock_balance {
         return $result
     }
 
+    # The latest arrival of each key's sinks, and the latest of all
+    proc latest_each {sinks_by_key pins_by_name} {
+        set arrivals [dict create]
+        set high ""
+        dict for {key names} $sinks_by_key {
+            set arrival [latest $names $pins_by_name]
+            if {$arrival ne ""} {
+                dict set arrivals $key $arrival
+                if {$high eq "" || $arrival > $high} {
+                    set high $arrival
+                }
+            }
+        }
+        return [list $arrivals $high]
+    }
+
     # A pad buffer named name ahead of an input pin
     proc pad_input {input name} {
         variable block
@@ -232,6 +246,34 @@ namespace eval clock_balance {
     proc pad_tap {tap index} {
         variable block
         pad_input [[$block findInst clk_tap_$tap] findITerm A] clk_tap_${tap}_pad_$index
+    }
+
+    # One pad ahead of each key (a local buffer or a leaf) whose latest sink
+    # is early by more than leaf_tolerance, for up to rounds rounds
+    proc pad_early {sinks_by_key pins_by_name rounds id label pad_command} {
+        variable leaf_tolerance
+        set pads 0
+        for {set round 0} {$round < $rounds} {incr round} {
+            set padded 0
+            lassign [latest_each $sinks_by_key $pins_by_name] arrivals high
+            dict for {key arrival} $arrivals {
+                if {$high - $arrival > $leaf_tolerance} {
+                    $pad_command $key $pads
+                    incr pads
+                    incr padded
+                }
+            }
+            utl::info FLW $id "clock balance $label, round $round: $padded of [dict size $arrivals] padded, latest [format %.3f $high] ns"
+            if {!$padded} {
+                break
+            }
+            estimate_parasitics -placement
+        }
+        return $pads
+    }
+
+    proc pad_local {local index} {
+        pad_input [$local findITerm A] clk_local_pad_$index
     }
 
     proc report {label latencies} {
@@ -284,64 +326,11 @@ namespace eval clock_balance {
         # Local buffers: one pad ahead of each local buffer whose latest
         # sink is early by more than leaf_tolerance
         variable local_rounds
-        set sinks_by_local [local_sinks]
-        set local_pads 0
-        for {set round 0} {$round < $local_rounds} {incr round} {
-            set padded 0
-            set arrivals [dict create]
-            set high ""
-            dict for {local names} $sinks_by_local {
-                set arrival [latest $names $pins_by_name]
-                if {$arrival ne ""} {
-                    dict set arrivals $local $arrival
-                    if {$high eq "" || $arrival > $high} {
-                        set high $arrival
-                    }
-                }
-            }
-            dict for {local arrival} $arrivals {
-                if {$high - $arrival > $leaf_tolerance} {
-                    pad_input [$local findITerm A] clk_local_pad_$local_pads
-                    incr local_pads
-                    incr padded
-                }
-            }
-            utl::info FLW 668 "clock balance local buffers, round $round: $padded of [dict size $arrivals] padded, latest [format %.3f $high] ns"
-            if {!$padded} {
-                break
-            }
-            estimate_parasitics -placement
-        }
+        pad_early [local_sinks] $pins_by_name $local_rounds 668 "local buffers" pad_local
 
         # Leaves: each cell that drives sinks directly and whose latest sink
         # is early by more than leaf_tolerance gets one buffer ahead of it
-        set leaf_pads 0
-        for {set round 0} {$round < $leaf_rounds} {incr round} {
-            set padded 0
-            set high ""
-            set arrivals [dict create]
-            dict for {inst names} $leaf_sinks {
-                set arrival [latest $names $pins_by_name]
-                if {$arrival ne ""} {
-                    dict set arrivals $inst $arrival
-                    if {$high eq "" || $arrival > $high} {
-                        set high $arrival
-                    }
-                }
-            }
-            dict for {inst arrival} $arrivals {
-                if {$high - $arrival > $leaf_tolerance} {
-                    pad_leaf $inst $leaf_pads
-                    incr leaf_pads
-                    incr padded
-                }
-            }
-            utl::info FLW 665 "clock balance leaves, round $round: $padded of [dict size $arrivals] padded, latest [format %.3f $high] ns"
-            if {!$padded} {
-                break
-            }
-            estimate_parasitics -placement
-        }
+        set leaf_pads [pad_early $leaf_sinks $pins_by_name $leaf_rounds 665 leaves pad_leaf]
         set latencies [measure $sinks_by_tap $pins_by_name]
         report "after the leaves" $latencies
         set low [tcl::mathfunc::min {*}[lmap {tap range} $latencies {lindex $range 0}]]
