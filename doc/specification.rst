@@ -379,13 +379,13 @@ the centre line of the strip. The core height is taken up as follows:
 The bands hold the taps and most tie cells of port 1. Port 0 of every macro
 faces the channel with its data, mask and two address pins; its other seven
 address pins, chip select, write enable and clock lie on the macro's west
-edge, 40 to 185 um from the channel. The global routing grid is 6.9 um, and
-the global router takes every vertical track of a routing cell that a macro
-enters as blocked. The north row's top edge is set 0.8 um above a multiple
-of the grid, and the south row's top edge, which carries port 0, on a
-multiple, so that the routing cells above its pins stay free. With that
-edge 0.8 or 1.74 um above a multiple, up to 42 of the south row's pin nets
-overflowed at global route (run records 020 and 021).
+edge, 40 to 185 um from the channel. Each macro's top edge is set 0.8 um
+above a multiple of 6.9 um (the global routing grid), so the bands are 28.8
+and 29.4 um. The global router takes every vertical track of a routing cell
+that a macro enters as blocked, so the south row's port 0 pins, on its top
+edge, sit in such a cell, and up to 42 of their nets overflowed at global
+route (run records 020 and 021). With that edge on a grid line they routed,
+but the placement then missed the placed timing limit (run record 022).
 
 The history pair stands 150 um from the west edge of the core and the frame
 pair 200 um from its east edge, which leaves room for the sample and frame
