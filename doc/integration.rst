@@ -210,8 +210,9 @@ The clock figures that you can rely on are those of the timing model that
 comes with the views. Run 016, from which the present views come, measured
 4.886 ns of insertion delay and 2.081 ns of skew at the slow corner, both
 over the limits above. At ``HEAD`` the clock tree stage gives the registers
-of ``clk`` their clock between 3.522 and 3.880 ns after the pin at the slow
-corner with placement parasitics, 3.661 ns on average (run record 021).
+of ``clk`` their clock between 3.675 and 4.033 ns after the pin at the slow
+corner with placement parasitics, 3.820 ns on average (run record 020,
+attempt 7c).
 These are estimates until the block is routed, and the typical and fast
 corners have not been measured for this tree.
 

@@ -230,6 +230,16 @@ the core area in brackets.
      - -
      - -
      - The south SRAM edge 1.74 um above the routing grid
+   * - 022
+     - ``4de58c5``
+     - global route, failed on overflow; placed timing gate missed (-1.167 ns), so ``3f00a89`` returned the south row to 0.8 um
+     - +0.287 (clock tree stage repair)
+     - -
+     - -
+     - 17 after 30 iterations, none on SRAM pins, trunk rule kept on every net
+     - -
+     - -
+     - The south SRAM edge on the routing grid
 
 The records are the files ``NNN_*.rst`` in this folder. ``placed.png`` is the
 picture of run 019's placement (the 4:1 outline), written by ``make report-place`` (``flow/place_image.py``);

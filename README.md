@@ -4,7 +4,7 @@ Biebrza-SRC is the sample-rate converter and sampled-value publisher of an instr
 
 ![Routed layout: eight SRAMs in two rows, met1 to met4 wiring in the channel and the gaps, met5 straps](runs/routed.png)
 
-The routed block (run 016): 5,627.6 x 1,273.0 um, SRAMs in dark grey, met1 blue, met2 red, met3 green, met4 ochre, met5 straps grey. `HEAD` has a 4:1 outline of 5,349.3 x 1,338.2 um, placed in runs 019 to 022 (`runs/placed.png` is run 019's) and not yet routed in detail.
+The routed block (run 016): 5,627.6 x 1,273.0 um, SRAMs in dark grey, met1 blue, met2 red, met3 green, met4 ochre, met5 straps grey. `HEAD` has a 4:1 outline of 5,349.3 x 1,338.2 um, placed in run 019 (`runs/placed.png`) and not yet routed in detail.
 
 ## Status
 
@@ -19,8 +19,8 @@ The block is not signed off. The last whole sign-off is run 016 (`make signoff` 
 | Output ports (frame outputs, `irq`, APB read data) | port budgets of the specification | +1.729 ns at ss_100C_1v60 (worst `irq`) | run 012 |
 | Global routing overflow | none | 0 on every layer, 21.66 % of resources (run 016), 22.08 % with the balanced clock tree (run 015) | runs 015 and 016 |
 | Detailed routing | no violations | 0 router violations after four antenna rounds (120, 11, 2 and 1 antenna violations); 4,670,574 um of wire, 786,327 vias; 2 h 9 min at 12 threads | run 016 |
-| Core clock skew | 0.6 ns at every corner | 2.081 ns slow, 1.118 ns typical, 0.767 ns fast (missed, run 016); the stage-budget distribution of `HEAD`: 0.358 ns at the slow corner at the clock tree stage, placement parasitics (3.522 to 3.880 ns, run 021) | runs 016 and 021, `flow/check_clock.tcl`, `flow/clock_stages.tcl` |
-| Core clock insertion delay | 4.0 ns at every corner, with 0.3 ns to spare before routing (review row C2) | 4.886 ns slow (missed), 2.681 ns typical, 1.861 ns fast (run 016); the stage-budget distribution: 3.880 ns at the slow corner at the clock tree stage, placement parasitics (run 021), against 5.370 ns for record 015's tree; the 0.3 ns to spare is not reached in nine attempts (records 019 to 021) | runs 016 and 021 |
+| Core clock skew | 0.6 ns at every corner | 2.081 ns slow, 1.118 ns typical, 0.767 ns fast (missed, run 016); the stage-budget distribution of `HEAD`: 0.358 ns at the slow corner at the clock tree stage, placement parasitics (3.675 to 4.033 ns, attempt 7c of run 020) | runs 016 and 020, `flow/check_clock.tcl`, `flow/clock_stages.tcl` |
+| Core clock insertion delay | 4.0 ns at every corner, with 0.3 ns to spare before routing (review row C2) | 4.886 ns slow (missed), 2.681 ns typical, 1.861 ns fast (run 016); the stage-budget distribution of `HEAD`: 4.033 ns at the slow corner at the clock tree stage, placement parasitics (attempt 7c, run 020), and 3.880 to 4.053 ns for the same tree on two other placements (runs 021 and 022), against 5.370 ns for record 015's tree; the 0.3 ns to spare is not reached in nine attempts (records 019 to 022) | runs 016, 020 to 022 |
 | Clock transition | 0.5 ns at every pin of the tree (own check); sign-off's clock slew bars | 0.618 ns at ss_100C_1v60 on nine nets (missed); sign-off: 341 ps at tt_025C_1v80 against 150 ps, 5,141 clock pins over (missed) (run 016); the balanced tree: 0.657 ns at ss_100C_1v60 on 4 nets, 4 register clock pins over 150 ps at typical, at the clock tree stage (run 015) | runs 015 and 016 |
 | Port registers' clock spread | sign-off's 0.5 ns | 1.463 ns slow, 0.781 ns typical, 0.510 ns fast (missed) | run 016 |
 | Clock trunks on met3 and met4 at double width | every trunk segment, pin access aside (the via stack and a stub of three tracks) | 1,382 segments off (missed): 830 met1 and met2 segments (382 of them near a pin but longer than a stub) on nets with the trunk rule, 52 of them on the H-tree's own nets (up to 13.4 um), and 552 on 24 nets of the tree builder that lack the rule because they also drive a dummy load | run 016, `flow/clock_wiring.tcl` |
@@ -47,9 +47,10 @@ Closed: the specification, the review table, the reference model, the RTL with `
 Open:
 
 - Run 016's final netlist drove `scan_out[2]` twice: `flow/port_buffers.tcl` moved the port to its buffer's net while the old net kept the port's name. That caused sign-off's loop, fighting drivers, equivalence and RTL comparison misses, seven gate-level runs, the failed workload (so no power or IR figure), and the scan simulation that did not compile. Fixed at `5b3714f`: the clock tree stage's netlist then passes all 9 scan chains, but nothing after the clock tree has run with it.
-- The clock tree. Run 016, with the tree of run 012, misses skew, insertion delay, clock transition, the port registers' spread and the trunk rule. `HEAD` builds the whole core clock from a stage budget (specification, Clock tree): six cells to every register, with the taps spread along the channel, quarter buffers shared by load and pads at local buffers before leaves (record 020). At the clock tree stage it gives 3.880 ns of insertion and 0.358 ns of skew at the slow corner (run 021), against 5.37 ns for the tree of record 015; the 0.3 ns to spare that review row C2 asks for before routing is not reached. Its trunk rule covers about 1,200 nets. The tap patches of record 019, where global routing overflowed and took the rule off up to 172 nets, are gone: the flow's global route of attempt 7c kept the rule on every net and overflowed only at the south SRAM row's pins (record 020), and the pins now sit under a free row of routing cells (record 021). Not routed in detail.
+- The clock tree. Run 016, with the tree of run 012, misses skew, insertion delay, clock transition, the port registers' spread and the trunk rule. `HEAD` builds the whole core clock from a stage budget (specification, Clock tree): six cells to every register, with the taps spread along the channel, quarter buffers shared by load and pads at local buffers before leaves (record 020). At the clock tree stage it gives 4.033 ns of insertion and 0.358 ns of skew at the slow corner (attempt 7c), against 5.37 ns for the tree of record 015, and 3.880 to 4.053 ns on the placements of runs 021 and 022. The 0.3 ns to spare that review row C2 asks for before routing is not reached. Not routed in detail.
+- Global routing overflows at `HEAD`. The tap patches of record 019, where the router took the trunk rule off up to 172 nets, are gone: the flow's global route of attempt 7c kept the rule on all 1,202 trunk nets and left 43 overflows, 42 of them on the south SRAM row's pins (record 020). The router takes every vertical track of a routing cell that a macro enters as blocked. With the south row's top edge on a grid line no SRAM pin overflowed, and 17 overflows were left east of the coefficient SRAMs, where all east-west wiring passes the channel (run 022); but that placement missed the placed timing limit by 0.5 ns (-1.167 ns against -0.667 ns, in CI too), so `HEAD` keeps the row 0.8 um above the line. Neither the cause of that placement's miss nor the overflow east of the coefficient SRAMs is resolved.
 - Data transition (367 pins over 1.0 ns at the slow corner) and one SRAM read-data net at 86.2 fF (run 016): the repair margins helped, and detailed routing still adds transition; most of the misses sit on nets where the antenna repair at global route put a diode beside nearly every load after the repairs had run. The ECO stage `make eco` (record 018) repairs them on the routed database; on run 016's database its antenna rounds did not converge (10, 1 and 1 violations after three routes), and it was stopped before a routed result was measured.
-- Setup at the slow corner: -0.347 ns in func mode, 16 endpoints (run 016; -0.679 ns in run 012). The worst path, from `addr_q` through the register read mux of `u_regs`, is launched by a register behind a clock gate copy whose clock arrives 1.26 ns after the capturing register's. With the distribution of `HEAD` the sinks spread over 0.36 ns, and setup repair at the clock tree stage ended at +0.303 ns (run 021); no global route of it has finished without overflow, so the register read path has not been judged there (review row C5), and the RTL is unchanged.
+- Setup at the slow corner: -0.347 ns in func mode, 16 endpoints (run 016; -0.679 ns in run 012). The worst path, from `addr_q` through the register read mux of `u_regs`, is launched by a register behind a clock gate copy whose clock arrives 1.26 ns after the capturing register's. With the distribution of `HEAD` the sinks spread over 0.36 ns, and setup repair at the clock tree stage ended at +0.289 ns (attempt 7c); no global route of it has finished without overflow, so the register read path has not been judged there (review row C5), and the RTL is unchanged.
 - The 4:1 outline and the SRAM pin cells (record 019) are placed but not routed: the longest net on an SRAM pin fell from 1,184 to 220 um at placement, and its antenna diodes and routed loads are not measured.
 - The cell count is 2.5 times the plan's estimate, because the flow maps adders for delay rather than as ripple chains (record 001).
 - CI takes 40 to 50 minutes against an aim of 20 minutes, although its parts now run side by side. The flow through placement alone is its critical path: `.ci/run` on a clean clone of commit `de250f0` passed in 40 min 22 s, 33.9 minutes of it the flow through placement; in the run of commit `83da698`, on a machine shared with other work, the flow took 44.8 minutes.
