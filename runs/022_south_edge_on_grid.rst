@@ -20,9 +20,21 @@ in ``build/`` at 12 threads and in CI at 8 threads alike::
     -1.167   31     u_input/g_stream[1].g_queue[0].count[0]$_DFF_PN0_/Q          u_steer/head_smpcnt[15]$_DFFE_PN0P_/D
 
 Run 019, with the row 0.8 um above the line and otherwise the same inputs,
-placed at -0.264 ns. The cause of the 0.9 ns between the two placements was
-not found. The failing endpoints all lie on the 31-level path from an input
-queue's count to the steering's sample count. The specification cuts such a
+placed at -0.264 ns. The failing endpoints all lie on the 31-level path from
+an input queue's count to the steering's sample count. In this placement it
+runs from ``u_input`` at x 778 um through ``u_engine`` to ``u_steer`` at x 2,802
+um, with single hops of 1,060 um (``u_engine/place11540`` to ``u_engine/_1686_``)
+and 575 um (``u_engine/place10526`` to ``u_engine/_1699_``), each costing about
+0.5 ns::
+
+    u_engine/place11540/A                                             3.881  (  907.1   737.1)
+    u_engine/_1686_/A                                                 4.485  ( 1967.0   731.7)
+    u_engine/place10526/A                                             5.576  ( 1963.7   671.8)
+    u_engine/_1699_/A                                                 6.073  ( 2539.2   674.6)
+    u_steer/head_smpcnt[15]$_DFFE_PN0P_/D                            13.385  ( 2801.9   655.5)
+
+The same path was not traced in run 019's placement, so why the global
+placer spread it this far here is not known. The specification cuts such a
 path in the RTL while placed timing misses the limit; that was not done, and
 the RTL is unchanged.
 
@@ -79,5 +91,5 @@ Not run
 
 - Detailed routing, and setup at global route: the flow stops on the
   overflow before its repair, so review row C5 is still not judged.
-- The cause of the placement's -1.167 ns, and the overflow east of the
-  coefficient SRAMs.
+- Why the global placer spread the queue-count path over 2 mm in this
+  placement, and a fix for the overflow east of the coefficient SRAMs.
