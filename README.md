@@ -49,9 +49,10 @@ Open:
 - Run 016's final netlist drove `scan_out[2]` twice: `flow/port_buffers.tcl` moved the port to its buffer's net while the old net kept the port's name. That caused sign-off's loop, fighting drivers, equivalence and RTL comparison misses, seven gate-level runs, the failed workload (so no power or IR figure), and the scan simulation that did not compile. Fixed at `5b3714f`: the clock tree stage's netlist then passes all 9 scan chains, but nothing after the clock tree has run with it.
 - The clock tree. Run 016, with the tree of run 012, misses skew, insertion delay, clock transition, the port registers' spread and the trunk rule. `HEAD` builds the whole core clock from a stage budget (specification, Clock tree): six cells to every register, with the taps spread along the channel, quarter buffers shared by load and pads at local buffers before leaves (record 020). At the clock tree stage it gives 4.033 ns of insertion and 0.358 ns of skew at the slow corner (attempt 7c), against 5.37 ns for the tree of record 015, and 3.880 to 4.053 ns on the placements of runs 021 and 022. The 0.3 ns to spare that review row C2 asks for before routing is not reached. Not routed in detail.
 - Global routing overflows at `HEAD`. The tap patches of record 019, where the router took the trunk rule off up to 172 nets, are gone: the flow's global route of attempt 7c kept the rule on all 1,202 trunk nets and left 43 overflows, 42 of them on the south SRAM row's pins (record 020). The router takes every vertical track of a routing cell that a macro enters as blocked. With the south row's top edge on a grid line no SRAM pin overflowed, and 17 overflows were left east of the coefficient SRAMs, where all east-west wiring passes the channel (run 022); but that placement missed the placed timing limit by 0.5 ns (-1.167 ns against -0.667 ns, in CI too), so `HEAD` keeps the row 0.8 um above the line. Neither the cause of that placement's miss nor the overflow east of the coefficient SRAMs is resolved.
-- Data transition (367 pins over 1.0 ns at the slow corner) and one SRAM read-data net at 86.2 fF (run 016): the repair margins helped, and detailed routing still adds transition; most of the misses sit on nets where the antenna repair at global route put a diode beside nearly every load after the repairs had run. The ECO stage `make eco` (record 018) repairs them on the routed database; on run 016's database its antenna rounds did not converge (10, 1 and 1 violations after three routes), and it was stopped before a routed result was measured.
+- Data transition (367 pins over 1.0 ns at the slow corner) and one SRAM read-data net at 86.2 fF (run 016): the repair margins helped, and detailed routing still adds transition; most of the misses sit on nets where the antenna repair at global route put a diode beside nearly every load after the repairs had run. The ECO stage `make eco` (record 018) repairs them on the routed database; on run 016's database its antenna rounds did not converge (10, 1 and 1 violations after three routes), and it was stopped before a routed result was measured. The stage now repairs antennas with the global-route stage's 30 % margin and saves its database after each route; neither change has run yet.
 - Setup at the slow corner: -0.347 ns in func mode, 16 endpoints (run 016; -0.679 ns in run 012). The worst path, from `addr_q` through the register read mux of `u_regs`, is launched by a register behind a clock gate copy whose clock arrives 1.26 ns after the capturing register's. With the distribution of `HEAD` the sinks spread over 0.36 ns, and setup repair at the clock tree stage ended at +0.289 ns (attempt 7c); no global route of it has finished without overflow, so the register read path has not been judged there (review row C5), and the RTL is unchanged.
 - The 4:1 outline and the SRAM pin cells (record 019) are placed but not routed: the longest net on an SRAM pin fell from 1,184 to 220 um at placement, and its antenna diodes and routed loads are not measured.
+- Release 1.0 has not been made. The release run (`make signoff` from a clean checkout of the release commit, then `signoff run --release` on the same build) needs a routed database of `HEAD`, and none exists; the hand-off views of run 017 come from run 016's database.
 - The cell count is 2.5 times the plan's estimate, because the flow maps adders for delay rather than as ripple chains (record 001).
 - CI takes 40 to 50 minutes against an aim of 20 minutes, although its parts now run side by side. The flow through placement alone is its critical path: `.ci/run` on a clean clone of commit `de250f0` passed in 40 min 22 s, 33.9 minutes of it the flow through placement; in the run of commit `83da698`, on a machine shared with other work, the flow took 44.8 minutes.
 - The accumulator step check (review row R4) passes every bench run, but no run drives the net step near its clamp of 0.5 or 2.5 samples, or restarts a stream while its loop update is in flight.
