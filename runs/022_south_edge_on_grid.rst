@@ -86,10 +86,33 @@ channel there, beside a VSS met4 strap with its via stack in every row.
      - none
      - none
 
+A diagnostic copy of this run's clock tree stage database, with the VSS
+met4 strap and its via stacks removed between x 3,490 and 3,505 um in the
+channel (378 shapes), was routed globally beside the unchanged database,
+both without the trunk rule, 10 iterations and no pin access:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - As built
+     - Strap removed there
+   * - Overflow, met1 / met3 / met4
+     - 3 / 66 / 14
+     - 0 / 49 / 10
+   * - Overflowing cells in the column at x 3,491.4 um
+     - 9
+     - 1
+
+So the strap's via stacks, 5.4 um east of the coefficient SRAMs' edge where
+the channel's east-west wiring fans out, take a large part of the column's
+capacity. The copy only locates the cause: the grid was not changed.
+
 Not run
 -------
 
 - Detailed routing, and setup at global route: the flow stops on the
   overflow before its repair, so review row C5 is still not judged.
 - Why the global placer spread the queue-count path over 2 mm in this
-  placement, and a fix for the overflow east of the coefficient SRAMs.
+  placement, and a fix of the power grid for the overflow east of the
+  coefficient SRAMs.
