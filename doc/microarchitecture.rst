@@ -43,6 +43,12 @@ one input period. Within that time a stream can deliver at most the words of
 two samples, so at most four words for one bank. Should a queue still be full,
 the word is dropped and its sample becomes incomplete.
 
+``queue_low`` comes from a register that takes the empty test of the queues'
+next counts. Every count takes its next value in every cycle and all reset to
+zero, so the register equals the empty test of the present counts in every
+cycle. The register cuts the engine's start decision from the queue counts,
+the placed worst path of run record 022.
+
 A sample counts as written once the words that were queued for its stream when
 channel 7 arrived have all been written. At that moment the unit records the
 occupancy of the stream's four queues and counts each down as its queue is

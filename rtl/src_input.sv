@@ -412,6 +412,30 @@ module src_input (
   end
 
   // Let the engine start an instant only while every queue is empty
-  assign queue_low = queue_filled == '0;
+  // The flag is registered from the queues' next counts. Each count takes its
+  // next value in every cycle and resets to zero, so the register equals the
+  // empty test of the present counts in every cycle, while the engine's start
+  // decision no longer begins at the counts here (run record 023).
+  logic queue_low_next;
+  logic queue_low_q;
+
+  always_comb begin
+    queue_low_next = 1'b1;
+    for (int q = 0; q < 12; q++) begin
+      if (queue_count_next[q] != 3'd0) begin
+        queue_low_next = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_low_q <= 1'b1;
+    end else begin
+      queue_low_q <= queue_low_next;
+    end
+  end
+
+  assign queue_low = queue_low_q;
 
 endmodule
