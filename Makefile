@@ -264,7 +264,7 @@ check-floorplan-bad: $(RESULTS)/3_place.odb
 	grep "FAIL: column 2 holds SRAMs at x " $(FLOW_WORK)/tests/check_floorplan_bad.log
 	grep "FAIL: east edge order differs" $(FLOW_WORK)/tests/check_floorplan_bad.log
 	grep "FAIL: chain 2 breaks after" $(FLOW_WORK)/tests/check_floorplan_bad.log
-	grep "FAIL: u_frame1/u_macro: top edge 457.000 um is 1.600 above the 6.9 um grid, 0.80 expected" $(FLOW_WORK)/tests/check_floorplan_bad.log
+	grep "FAIL: u_frame1/u_macro: top edge 456.200 um is 0.800 above the 6.9 um grid, 0.00 expected" $(FLOW_WORK)/tests/check_floorplan_bad.log
 	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_outline \
 		PLACED_ODB=$(basename $(BAD_ODB))_outline.odb > $(FLOW_WORK)/tests/check_floorplan_outline.log 2>&1
 	grep "FAIL: die 5627.64 x 1272.96 um, aspect 4.421" $(FLOW_WORK)/tests/check_floorplan_outline.log

@@ -379,13 +379,15 @@ the centre line of the strip. The core height is taken up as follows:
 The bands hold the taps and most tie cells of port 1. Port 0 of every macro
 faces the channel with its data, mask and two address pins; its other seven
 address pins, chip select, write enable and clock lie on the macro's west
-edge, 40 to 185 um from the channel. Each macro's top edge is set 0.8 um
-above a multiple of 6.9 um (the global routing grid), so the bands are 28.8
-and 29.4 um. The global router takes every vertical track of a routing cell
-that a macro enters as blocked, so the south row's port 0 pins, on its top
-edge, sit in such a cell, and up to 42 of their nets overflowed at global
-route (run records 020 and 021). With that edge on a grid line they routed,
-but the placement then missed the placed timing limit (run record 022).
+edge, 40 to 185 um from the channel. The north row's top edge is set 0.8 um
+above a multiple of 6.9 um (the global routing grid), and the south row's top
+edge on such a multiple. The global router takes every vertical track of a
+routing cell that a macro enters as blocked: with the south row's top edge
+0.8 or 1.74 um above a grid line, its port 0 pins on that edge sat in such a
+cell, and up to 42 of their nets overflowed at global route (run records 020
+and 021). On a grid line they routed (run record 022). That placement missed
+the placed timing limit on the path from the input queues' counts to the
+steering's head registers, which the RTL now cuts (run record 023).
 
 The history pair stands 150 um from the west edge of the core and the frame
 pair 200 um from its east edge, which leaves room for the sample and frame

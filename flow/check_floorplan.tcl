@@ -117,7 +117,7 @@ foreach inst $macros {
     if {$offset > 6.89} {
         set offset [expr {$offset - 6.9}]
     }
-    set grid_offset 0.8
+    set grid_offset [expr {$wrapper in $north_row ? 0.8 : 0.0}]
     if {abs($offset - $grid_offset) > 0.01} {
         lappend problems [format "top edge %.3f um is %.3f above the 6.9 um grid, %.2f expected" $top $offset $grid_offset]
     }

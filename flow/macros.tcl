@@ -10,12 +10,14 @@ set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWi
 set band $::env(FLOORPLAN_EDGE_BAND)
 
 # Set a macro's top edge a given offset above a multiple of 6.9 um
-# Global routing cells are 6.9 um (15 met2 pitches) from the die origin, and
-# SRAM edges 0.8 um above a grid line routed where others overflowed. The
-# router still takes every vertical track of a routing cell that a macro
-# enters as blocked, and the south row's port 0 pins overflowed there (run
-# record 020). With that row's top edge on a grid line the pins routed, but
-# the placement then missed the placed timing gate (run record 022).
+# Global routing cells are 6.9 um (15 met2 pitches) from the die origin,
+# and the router takes every vertical track of a cell that a macro enters
+# as blocked. The north row's top edge goes 0.8 um above a grid line, where
+# SRAM edges routed while others overflowed. The mirrored south row carries
+# its port 0 pins on its top edge, so that edge goes on a grid line, and the
+# cell above the pins stays free. At 0.8 and 1.74 um above a line, global
+# routing overflowed by one on up to 42 of the south row's pin nets (run
+# records 020 and 021).
 proc grid_top {nominal offset} {
     set base [expr {floor($nominal / 6.9) * 6.9 + $offset}]
     set choices [list [expr {$base - 6.9}] $base [expr {$base + 6.9}]]
@@ -68,7 +70,7 @@ foreach inst $macros {
         set y [expr {[grid_top [expr {$core_top - $band}] 0.8] - $height}]
     } else {
         set orientation MX
-        set y [expr {[grid_top [expr {$core_y + $band + $height}] 0.8] - $height}]
+        set y [expr {[grid_top [expr {$core_y + $band + $height}] 0.0] - $height}]
     }
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM

@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Raise u_frame1 by 0.8 um, off the routing grid offset
+# Raise u_frame1 to 0.8 um above the routing grid, the north row's offset
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [string match u_frame1* [$inst getName]]} {
         $inst setPlacementStatus PLACED
