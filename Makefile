@@ -166,7 +166,7 @@ $(RESULTS)/1_synth.odb: $(KIT)/SOURCES $(STAMPS)/synth.sum
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 # Floorplan, SRAMs, pins, scan flip-flops, taps and power grid
-FLOORPLAN_HOOKS := flow/floorplan_size.tcl flow/pins.tcl flow/scan.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+FLOORPLAN_HOOKS := flow/floorplan_size.tcl flow/pins.tcl flow/scan.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_channel.tcl
 
 floorplan: $(RESULTS)/2_floorplan.odb
 

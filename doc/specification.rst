@@ -833,7 +833,15 @@ The grid joins the chip's. It has these layers:
   pitch so that they continue beyond the block
 
 The supplies are ``vccd1`` and ``vssd1``. The SRAM supply pins (met4, on the
-macro's edges) join the met5 straps through the macro grid. Until the chip's
+macro's edges) join the met5 straps through the macro grid.
+
+In the channel, a met4 strap that stands within 10 um of an SRAM's east or
+west edge keeps its met5 vias but has no via stack down to the met1 rails.
+All east-west wiring between the column groups passes the channel, and it
+fans out where a column ends. There each stack takes a met2 and a met3 track
+at every rail of its net, and the global route overflowed in the column of
+routing cells beside such a strap (run record 022). The rails there are fed
+by the neighbouring straps of the same net, 54.28 um away. Until the chip's
 met5 pitch is known, the block uses 1.6 um straps at 27.2 um, with one
 ``vccd1`` and one ``vssd1`` strap in each pitch.
 

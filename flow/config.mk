@@ -60,6 +60,7 @@ export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/macros.tcl
 export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(PROJECT)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT)/flow/pdn_channel.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = met1
