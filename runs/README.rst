@@ -240,6 +240,16 @@ the core area in brackets.
      - -
      - -
      - The south SRAM edge on the routing grid
+   * - 023
+     - ``36956cb``
+     - global route without overflow (trunk rule taken off one net); detailed routing started
+     - +0.016 (global-route repair); placed +0.864
+     - -
+     - -
+     - 0 after 41 iterations
+     - -
+     - -
+     - The input queue cut, the south SRAM edge on the grid and the channel grid
 
 The records are the files ``NNN_*.rst`` in this folder. ``placed.png`` is the
 picture of run 019's placement (the 4:1 outline), written by ``make report-place`` (``flow/place_image.py``);

@@ -1,0 +1,98 @@
+023 The input queue cut, the south SRAM edge on the grid and the channel grid
+==============================================================================
+
+``make place``, ``make report-place``, ``make cts``, ``make grt`` and
+``make route`` in ``build/`` at 12 threads with commit ``36956cb``, from
+synthesis on, and ``.ci/run`` on a clean clone of the same commit. Three
+changes, each at the cause that run 022 found:
+
+- RTL (``7c9835b``): ``queue_low``, the empty test of the twelve input
+  queues, comes from a register of the queues' next counts. Every count takes
+  its next value in every cycle and all of them reset to zero, so the register
+  equals the empty test of the present counts in every cycle, and the unit's
+  outputs do not change. The engine's start decision no longer begins at the
+  counts, which started the placed worst path of run 022 (-1.167 ns) and led
+  every earlier placement's worst list.
+- Floorplan (``705c593``): the south SRAM row's top edge on a 6.9 um grid
+  line again, as in run 022, where no SRAM pin overflowed at global route.
+- Power grid (``36956cb``, ``flow/pdn_channel.tcl``): in the channel, the
+  met4 straps within 10 um of an SRAM's east or west edge keep their met5
+  vias but drop their via stacks to met1, with the stacks' met2 and met3
+  pads: 7 strap positions, 1,563 vias and 1,042 pads. Run 022 overflowed in
+  the column of routing cells at the coefficient SRAMs' east edge, where such
+  a strap crosses the channel. The placed power-grid check
+  (``flow/check_placed.tcl``) failed on a first version of the script that
+  left the pads (PSM-0069, unconnected met2 and met3 shapes) and passes now.
+
+Checks of the RTL change
+------------------------
+
+``signoff run --only lock,design,bench,coverage,mutants -j 3`` on the
+working tree of ``7c9835b``: bench, coverage and mutants passed (mutants 892
+s). ``.ci/run`` on a clean clone of ``36956cb`` passed every part in 2,899 s
+(48 min 19 s), beside this run's clock tree and global route stages: model,
+bench, coverage, mutants, placement, the placed checks with their failing
+cases, the scan shift simulation of all 9 chains and sign-off's early
+checks.
+
+Placement
+---------
+
+Placed timing at the slow corner with an ideal clock, ``make report-place``,
+the same in CI::
+
+    Placed timing at ss_100C_1v60, ideal clocks, placement parasitics
+    WNS 0.864 ns, TNS 0.000 ns, 0 failing endpoints
+    0.864    35     u_input/g_stream[1].written_place_q[1]$_DFFE_PN0P_/Q         u_steer/head_smpcnt[36]$_DFFE_PN0P_/D
+
+The power grid script does not move a cell: the placement with it and the
+one before it (the first version of the script) gave the same report.
+
+Clock tree stage
+----------------
+
+::
+
+    [INFO FLW-0604] H-tree: 2 root, 7 half and 25 quarter buffers, 145 taps (by quarter 20 66 36 23)
+    [INFO FLW-0664] clock balance: 37 tap pad buffers ..., sinks 3.170 to 3.931 ns
+    [INFO FLW-0666] clock balance: 787 leaf pad buffers, sinks 3.566 to 3.921 ns
+    clock_stages: 15207 register clock pins, latest 3.921 ns at u_steer/acc[60]$_DFFE_PN0P_/CLK, earliest 3.567 ns at u_steer/g_row[43].row_q[5]$_DFF_P_/CLK
+    clock_stages: mean arrival 3.701 ns over the 15207 register clock pins
+
+At the slow corner with placement parasitics the latest register is at 3.921
+ns, 0.112 ns earlier than attempt 7c on run 019's placement, and the skew is
+0.354 ns. The 4.0 ns limit is met; the 0.3 ns to spare before routing that
+review row C2 asks for is not (0.079 ns). Setup repair ended at +0.298 ns
+against its 0.3 ns margin, with 8 endpoints under the margin.
+
+Global route
+------------
+
+Pin access took 574 s and the global route 511 s. The overflow fell to 2
+routing cells after 30 iterations, both in the column at x 3,491.4 um at the
+coefficient SRAMs' east edge (9 cells there in run 022). The router then took
+the trunk rule off one net, ``clk_trunk_half_4_out``, and ended without
+overflow::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_trunk_half_4_out
+    Total          3070447        685098           22.31%             0 /  0 /  0
+
+Timing repair at global route (margin 0.3 ns) ended at +0.016 ns with 106
+endpoints under the margin; the stage's report after antenna repair gives
++0.03 ns, on the path from ``u_input/g_stream[1].written_place_q[2]`` through
+the engine's start decision to ``u_steer/head_smpcnt[42]``. Antenna repair at
+global route left one net with a violation after five rounds.
+
+The register read path of review row C5 (``u_regs/addr_q`` to
+``u_regs/core_ack_rdata``) has +2.696 ns at the slow corner in a session that
+read this stage's database and route guides with global-route parasitics
+(``read_guides``, ``estimate_parasitics -global_routing``), against -0.347 ns
+after routing in run 016, where its launching register was clocked 1.26 ns
+late behind a gate copy. It has far more than 0.3 ns of margin at global
+route, so the RTL read path is not pipelined.
+
+Detailed routing was started from this database although setup at global
+route, +0.016 ns, was under the 0.3 ns margin that its repair aims at, the
+clock has less than 0.3 ns to spare and the trunk rule is off one net:
+setup is positive and nothing overflows, and the routed figures are the
+first of the new clock distribution.
