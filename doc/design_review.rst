@@ -144,7 +144,7 @@ and their placed and routed pictures.
      - The clock insertion delay was set by the number of stages. The worst launch clock of run 016 passed nine cells, 4.84 ns at the slow corner, two of them (a tap buffer at 36 fF and the tree builder's root at 55 fF) only passing the clock on, and the densest of eight equally spaced taps needed five tree-builder levels. With balancing the latest register was at 5.37 ns.
      - Serious
      - The flow builds the whole distribution from a stage budget: roots, half and quarter trunk stages, tap buffers in the channel near four tap points, local buffers and leaf drivers, the same six cells to every register, each stage sized from the measured stage delays (specification, section Clock tree). Quarter buffers are shared by estimated load, and balancing pads local buffers before leaves (run record 020).
-     - Clock tree stage: latest register 4.033 ns and skew 0.358 ns at the slow corner with placement parasitics at ``HEAD`` (attempt 7c, run record 020), 3.880 and 4.053 ns on the placements of run records 021 and 022, against 5.370 ns before. Open: the 0.3 ns to spare is not reached in nine attempts (run records 019 to 022). The global routes of the first six attempts overflowed at the tap patches and took the trunk rule off 38 to 172 nets; with the taps spread, the flow's global route kept the rule on all 1,202 trunk nets (attempt 7c, run record 020) and overflowed at the south SRAM row's pins.
+     - Clock tree stage: latest register 3.921 ns and skew 0.354 ns at the slow corner with placement parasitics (run record 023), 3.880 to 4.053 ns on the placements of run records 020 to 022, against 5.370 ns before. Open: the 0.3 ns to spare is not reached in ten attempts (run records 019 to 023). The global routes of the first six attempts overflowed at the tap patches and took the trunk rule off 38 to 172 nets; with the taps spread, the flow's global route kept the rule on all 1,202 trunk nets (attempt 7c, run record 020), and in run record 023 it took the rule off one half net, ``clk_trunk_half_4_out``, to end without overflow.
    * - C3
      - SRAM pins were reached by long nets: ``u_coef_odd`` ``dout0[25]`` drove 86.2 fF against the SRAM Liberty's 27.56 fF, and 6,651 antenna diodes stood mostly on nets into SRAM inputs (up to 1,184 um long at placement).
      - Moderate
@@ -159,7 +159,7 @@ and their placed and routed pictures.
      - Setup at the slow corner was -0.347 ns, from ``u_regs/addr_q`` through the register read multiplexer, launched 1.26 ns later than its capture register behind a gate copy.
      - Moderate
      - Judged again with the new clock distribution, whose launch and capture clocks differ far less. The read path is pipelined in the RTL only if it still has less than 0.3 ns of margin at global route.
-     - Open: no global route of the new distribution has finished without overflow (run records 019 to 022), so there is no setup figure at global route, and the RTL is unchanged. At the clock tree stage, setup repair ended at +0.289 ns (attempt 7c, run record 020).
+     - Global route of run record 023: the read path from ``u_regs/addr_q`` to ``u_regs/core_ack_rdata`` has +2.696 ns at the slow corner with global-route parasitics, so it is not pipelined in the RTL. Its routed figure is open until that run is signed off.
 
 Review of the clock distribution
 --------------------------------

@@ -357,6 +357,14 @@ goal in the sign-off configuration:
    * - Utilization at the floorplan
      - 45.0 %
 
+One RTL change has been made since the freeze: commit ``7c9835b`` registers
+``queue_low`` from the input queues' next counts, with the placed worst path
+of run record 022 as its reason, and without a change at the unit's outputs.
+Its synthesis has 90,964 cells and 801,469 um2 of standard cells, and the
+floorplan script then gives a core of 5,326.34 x 1,316.48 um (7.012 mm2) and
+a die of 5,346.58 x 1,338.24 um (7.155 mm2, aspect 3.995), inside both goals
+(run record 023).
+
 The first full pass fixed the height by the macro rows, the channel and the
 bands and put all growth into the width, which gave a die of 5,627.64 x
 1,272.96 um (aspect 4.42). The floorplan script (``flow/floorplan_size.tcl``)
