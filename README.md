@@ -8,19 +8,19 @@ The routed block (run 016): 5,627.6 x 1,273.0 um, SRAMs in dark grey, met1 blue,
 
 ## Status
 
-The block is not signed off. The last whole sign-off is run 016 (`make signoff` from a clean checkout of commit `2aa9c31`), which ended `SIGNOFF FAIL` with its misses in `signoff/pending`. Since then `HEAD` has changed the floorplan, the placement of the cells on SRAM pins and the whole core clock distribution (records 019 to 022). These were judged at placement, at the clock tree stage and at global route only: none of them has been routed in detail or signed off, so the routed and sign-off figures below are still run 016's, with the old outline and clock tree. The RTL is frozen at commit `5a1e4f9`. Figures come from the runs named; `runs/README.rst` has the table of runs and a record of each.
+The block is not signed off. The last whole sign-off is run 016 (`make signoff` from a clean checkout of commit `2aa9c31`), which ended `SIGNOFF FAIL` with its misses in `signoff/pending`. Since then `HEAD` has changed the floorplan, the placement of the cells on SRAM pins, the whole core clock distribution and the power grid in the channel, and registered one RTL signal (records 019 to 023). Run 023 took `HEAD` through global route without overflow; none of these changes has been signed off, so the routed and sign-off figures below are still run 016's, with the old outline and clock tree. The RTL was frozen at commit `5a1e4f9`; one change has been made since, at `7c9835b`, with run 022's placed worst path as its reason (specification, RTL freeze). Figures come from the runs named; `runs/README.rst` has the table of runs and a record of each.
 
 | Target | Limit | Measured | Run that gives it |
 |---|---|---|---|
-| Core clock at ss_100C_1v60, placed, ideal clock, with scan flip-flops, clock gates, OCV, the long-life derate and 0.4 ns uncertainty | worst slack at least -0.667 ns (5 % of 13.333 ns) | +0.309 ns, TNS 0 | run 008, `make report-place` (the same in CI) |
-| Core clock at ss_100C_1v60 at global route, propagated clock, global-route parasitics | 13.333 ns (75 MHz) | no negative slack; repair ended at +0.060 ns with its 0.3 ns margin (run 016), +0.155 ns with the balanced clock tree (run 015) | runs 015 and 016 |
+| Core clock at ss_100C_1v60, placed, ideal clock, with scan flip-flops, clock gates, OCV, the long-life derate and 0.4 ns uncertainty | worst slack at least -0.667 ns (5 % of 13.333 ns) | +0.864 ns, TNS 0 (-1.167 ns in run 022 before the RTL change of `7c9835b`) | run 023, `make report-place` (the same in CI) |
+| Core clock at ss_100C_1v60 at global route, propagated clock, global-route parasitics | 13.333 ns (75 MHz) | no negative slack; repair ended at +0.016 ns with its 0.3 ns margin (run 023, the stage-budget clock distribution), +0.060 ns in run 016 | runs 016 and 023 |
 | Setup after routing, sign-off's extraction | slack at least 0 at every corner and mode | -0.347 ns at ss_100C_1v60 func, 16 of 34,270 endpoints, 1.556 ns in all (missed; -0.679 ns in run 012); +3.671 ns typical, +4.960 ns fast; shift mode +0.341 ns | run 016, `signoff run` |
 | Hold after routing | slack at least 0, uncertainty 0.05 ns | +0.067 ns at ff_n40C_1v95, +0.142 ns typical, +0.351 ns slow | run 016 |
 | Output ports (frame outputs, `irq`, APB read data) | port budgets of the specification | +1.729 ns at ss_100C_1v60 (worst `irq`) | run 012 |
-| Global routing overflow | none | 0 on every layer, 21.66 % of resources (run 016), 22.08 % with the balanced clock tree (run 015) | runs 015 and 016 |
+| Global routing overflow | none | 0 on every layer, 22.31 % of resources, after the router took the trunk rule off one half net (run 023); 0 and 21.66 % in run 016 | runs 016 and 023 |
 | Detailed routing | no violations | 0 router violations after four antenna rounds (120, 11, 2 and 1 antenna violations); 4,670,574 um of wire, 786,327 vias; 2 h 9 min at 12 threads | run 016 |
-| Core clock skew | 0.6 ns at every corner | 2.081 ns slow, 1.118 ns typical, 0.767 ns fast (missed, run 016); the stage-budget distribution of `HEAD`: 0.358 ns at the slow corner at the clock tree stage, placement parasitics (3.675 to 4.033 ns, attempt 7c of run 020) | runs 016 and 020, `flow/check_clock.tcl`, `flow/clock_stages.tcl` |
-| Core clock insertion delay | 4.0 ns at every corner, with 0.3 ns to spare before routing (review row C2) | 4.886 ns slow (missed), 2.681 ns typical, 1.861 ns fast (run 016); the stage-budget distribution of `HEAD`: 4.033 ns at the slow corner at the clock tree stage, placement parasitics (attempt 7c, run 020), and 3.880 to 4.053 ns for the same tree on two other placements (runs 021 and 022), against 5.370 ns for record 015's tree; the 0.3 ns to spare is not reached in nine attempts (records 019 to 022) | runs 016, 020 to 022 |
+| Core clock skew | 0.6 ns at every corner | 2.081 ns slow, 1.118 ns typical, 0.767 ns fast (missed, run 016); the stage-budget distribution of `HEAD`: 0.354 ns at the slow corner at the clock tree stage, placement parasitics (3.567 to 3.921 ns, run 023) | runs 016 and 023, `flow/check_clock.tcl`, `flow/clock_stages.tcl` |
+| Core clock insertion delay | 4.0 ns at every corner, with 0.3 ns to spare before routing (review row C2) | 4.886 ns slow (missed), 2.681 ns typical, 1.861 ns fast (run 016); the stage-budget distribution of `HEAD`: 3.921 ns at the slow corner at the clock tree stage, placement parasitics (run 023), and 3.880 to 4.053 ns for the same tree on three other placements (runs 020 to 022), against 5.370 ns for record 015's tree; the 0.3 ns to spare is not reached in ten attempts (records 019 to 023) | runs 016, 020 to 023 |
 | Clock transition | 0.5 ns at every pin of the tree (own check); sign-off's clock slew bars | 0.618 ns at ss_100C_1v60 on nine nets (missed); sign-off: 341 ps at tt_025C_1v80 against 150 ps, 5,141 clock pins over (missed) (run 016); the balanced tree: 0.657 ns at ss_100C_1v60 on 4 nets, 4 register clock pins over 150 ps at typical, at the clock tree stage (run 015) | runs 015 and 016 |
 | Port registers' clock spread | sign-off's 0.5 ns | 1.463 ns slow, 0.781 ns typical, 0.510 ns fast (missed) | run 016 |
 | Clock trunks on met3 and met4 at double width | every trunk segment, pin access aside (the via stack and a stub of three tracks) | 1,382 segments off (missed): 830 met1 and met2 segments (382 of them near a pin but longer than a stub) on nets with the trunk rule, 52 of them on the H-tree's own nets (up to 13.4 um), and 552 on 24 nets of the tree builder that lack the rule because they also drive a dummy load | run 016, `flow/clock_wiring.tcl` |
@@ -47,10 +47,10 @@ Closed: the specification, the review table, the reference model, the RTL with `
 Open:
 
 - Run 016's final netlist drove `scan_out[2]` twice: `flow/port_buffers.tcl` moved the port to its buffer's net while the old net kept the port's name. That caused sign-off's loop, fighting drivers, equivalence and RTL comparison misses, seven gate-level runs, the failed workload (so no power or IR figure), and the scan simulation that did not compile. Fixed at `5b3714f`: the clock tree stage's netlist then passes all 9 scan chains, but nothing after the clock tree has run with it.
-- The clock tree. Run 016, with the tree of run 012, misses skew, insertion delay, clock transition, the port registers' spread and the trunk rule. `HEAD` builds the whole core clock from a stage budget (specification, Clock tree): six cells to every register, with the taps spread along the channel, quarter buffers shared by load and pads at local buffers before leaves (record 020). At the clock tree stage it gives 4.033 ns of insertion and 0.358 ns of skew at the slow corner (attempt 7c), against 5.37 ns for the tree of record 015, and 3.880 to 4.053 ns on the placements of runs 021 and 022. The 0.3 ns to spare that review row C2 asks for before routing is not reached. Not routed in detail.
-- Global routing overflows at `HEAD`. The tap patches of record 019, where the router took the trunk rule off up to 172 nets, are gone: the flow's global route of attempt 7c kept the rule on all 1,202 trunk nets and left 43 overflows, 42 of them on the south SRAM row's pins (record 020). The router takes every vertical track of a routing cell that a macro enters as blocked. With the south row's top edge on a grid line no SRAM pin overflowed, and 17 overflows were left east of the coefficient SRAMs, where all east-west wiring passes the channel (run 022); but that placement missed the placed timing limit by 0.5 ns (-1.167 ns against -0.667 ns, in CI too), so `HEAD` keeps the row 0.8 um above the line. Neither the cause of that placement's miss nor the overflow east of the coefficient SRAMs is resolved.
+- The clock tree. Run 016, with the tree of run 012, misses skew, insertion delay, clock transition, the port registers' spread and the trunk rule. `HEAD` builds the whole core clock from a stage budget (specification, Clock tree): six cells to every register, with the taps spread along the channel, quarter buffers shared by load and pads at local buffers before leaves (record 020). At the clock tree stage of run 023 it gives 3.921 ns of insertion and 0.354 ns of skew at the slow corner, against 5.37 ns for the tree of record 015, and 3.880 to 4.053 ns on the placements of runs 020 to 022. The 0.3 ns to spare that review row C2 asks for before routing is not reached (0.079 ns). In run 023's global route the router took the trunk rule off one half net, `clk_trunk_half_4_out`, to end without overflow.
+- Global routing. At 0.8 um above a grid line the south SRAM row's pins overflowed (record 020), since the router takes every vertical track of a routing cell that a macro enters as blocked; on a grid line they routed, and 17 overflows were left in the channel at the coefficient SRAMs' east edge, beside a strap's via stacks (run 022), whose placement missed the placed limit on the path from the input queue counts. `HEAD` registers that path's start in the RTL, puts the south row on the grid line and takes the via stacks off the straps within 10 um of SRAM edges in the channel (record 023): placed +0.864 ns, and the global route ends without overflow after 41 iterations, with 2 overflowing cells left in that column after 30 and the trunk rule off one half net.
 - Data transition (367 pins over 1.0 ns at the slow corner) and one SRAM read-data net at 86.2 fF (run 016): the repair margins helped, and detailed routing still adds transition; most of the misses sit on nets where the antenna repair at global route put a diode beside nearly every load after the repairs had run. The ECO stage `make eco` (record 018) repairs them on the routed database; on run 016's database its antenna rounds did not converge (10, 1 and 1 violations after three routes), and it was stopped before a routed result was measured. The stage now repairs antennas with the global-route stage's 30 % margin and saves its database after each route; neither change has run yet.
-- Setup at the slow corner: -0.347 ns in func mode, 16 endpoints (run 016; -0.679 ns in run 012). The worst path, from `addr_q` through the register read mux of `u_regs`, is launched by a register behind a clock gate copy whose clock arrives 1.26 ns after the capturing register's. With the distribution of `HEAD` the sinks spread over 0.36 ns, and setup repair at the clock tree stage ended at +0.289 ns (attempt 7c); no global route of it has finished without overflow, so the register read path has not been judged there (review row C5), and the RTL is unchanged.
+- Setup at the slow corner: -0.347 ns in func mode, 16 endpoints (run 016; -0.679 ns in run 012). The worst path, from `addr_q` through the register read mux of `u_regs`, was launched by a register behind a clock gate copy whose clock arrived 1.26 ns after the capturing register's. With the distribution of `HEAD` that path has +2.696 ns at global route (run 023), so it is not pipelined (review row C5); the worst path there, +0.016 ns after repair against its 0.3 ns margin, runs from `u_input`'s written place through the engine's start decision to `u_steer`'s head sample count.
 - The 4:1 outline and the SRAM pin cells (record 019) are placed but not routed: the longest net on an SRAM pin fell from 1,184 to 220 um at placement, and its antenna diodes and routed loads are not measured.
 - Release 1.0 has not been made. The release run (`make signoff` from a clean checkout of the release commit, then `signoff run --release` on the same build) needs a routed database of `HEAD`, and none exists; the hand-off views of run 017 come from run 016's database.
 - The cell count is 2.5 times the plan's estimate, because the flow maps adders for delay rather than as ripple chains (record 001).
