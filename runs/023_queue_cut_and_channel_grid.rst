@@ -96,3 +96,29 @@ route, +0.016 ns, was under the 0.3 ns margin that its repair aims at, the
 clock has less than 0.3 ns to spare and the trunk rule is off one net:
 setup is positive and nothing overflows, and the routed figures are the
 first of the new clock distribution.
+
+Detailed routing
+----------------
+
+``make route`` took 1 h 46 min at 12 threads. The router's three runs (the
+flow repairs antennas after each) ended with 0 violations, and 0 antenna
+violations were left::
+
+    violations by iteration, first run   59791 24682 22821 3014 171 28 3 3 0
+    second run                           4101 566 372 30 6 1 0
+    third run                            476 71 27 1 1 0
+    Total wire length = 4743727 um.
+    Total number of vias = 825978.
+
+Congestion map
+--------------
+
+``flow/congestion_map.tcl`` routed this run's global-route database again
+with the flow's resources, at 3 threads beside the detailed route
+(``runs/congestion.png``)::
+
+    Total          3070359        687617           22.40%             0 /  0 /  0
+    [INFO FLW-0623] congestion map: 101862 tiles outside the SRAMs, usage 55.6 % of their capacity, worst tile 100.0 %, 2736 tiles at 90 % or more
+
+The densest tiles lie in the lane area west of the coefficient SRAMs and in
+the scaling area east of them, and along the coefficient SRAMs' channel edge.

@@ -242,7 +242,7 @@ the core area in brackets.
      - The south SRAM edge on the routing grid
    * - 023
      - ``36956cb``
-     - global route without overflow (trunk rule taken off one net); detailed routing started
+     - detailed routing without violations (trunk rule taken off one net at global route)
      - +0.016 (global-route repair); placed +0.864
      - -
      - -
@@ -252,7 +252,7 @@ the core area in brackets.
      - The input queue cut, the south SRAM edge on the grid and the channel grid
 
 The records are the files ``NNN_*.rst`` in this folder. ``placed.png`` is the
-picture of run 019's placement (the 4:1 outline), written by ``make report-place`` (``flow/place_image.py``);
-``routed.png`` the routed layout of run 016 and ``congestion.png`` the congestion map of
-its global route (run 009's database), both written by ``make report-route``
-(``flow/route_image.py``, ``flow/congestion_map.tcl``, ``flow/congestion_image.py``).
+picture of run 023's placement, written by ``make report-place`` (``flow/place_image.py``);
+``congestion.png`` the congestion map of run 023's global route and ``routed.png`` the routed
+layout of run 016, written by ``make report-route``
+(``flow/congestion_map.tcl``, ``flow/congestion_image.py``, ``flow/route_image.py``).
