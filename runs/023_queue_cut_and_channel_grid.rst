@@ -122,3 +122,32 @@ with the flow's resources, at 3 threads beside the detailed route
 
 The densest tiles lie in the lane area west of the coefficient SRAMs and in
 the scaling area east of them, and along the coefficient SRAMs' channel edge.
+
+ECO stage
+---------
+
+``make eco NUM_CORES=12`` extracted the routed database at each corner with
+the kit's rules and measured it before the repair
+(``flow/slew_causes.tcl``)::
+
+    [INFO FLW-0701] before: ss_100C_1v60: 209 pins over the transition limit, worst ANTENNA_2032/DIODE 1.791 ns
+    [INFO FLW-0702] before: ss_100C_1v60: u_regs/place11645/X drives 226.1 fF, limit 198.7 fF
+    [INFO FLW-0701] before: tt_025C_1v80: 12 pins over the transition limit, worst ANTENNA_2032/DIODE 1.055 ns
+    [INFO FLW-0701] before: ff_n40C_1v95: 0 pins over the transition limit, worst  0.000 ns
+    [INFO FLW-0703] before: setup worst slack -0.195 ns, total -1.160 ns, 9 endpoints below zero
+    [INFO FLW-0705] before: ss_100C_1v60: sram        0 pins on   0 nets, worst  0.000 ns
+    [INFO FLW-0705] before: ss_100C_1v60: apb_regs   43 pins on   6 nets, worst ANTENNA_2032/DIODE 1.791 ns
+    [INFO FLW-0705] before: ss_100C_1v60: diode     160 pins on  13 nets, worst ANTENNA_617/DIODE 1.442 ns
+    [INFO FLW-0705] before: ss_100C_1v60: other       6 pins on   3 nets, worst u_scale/_8581_/B 1.525 ns
+
+So after detailed routing no SRAM pin is over the transition or load limits
+(review row C3; run 016 had an SRAM output at 86.2 fF), and the pins over
+1.0 ns at the slow corner fell from 367 (run 016) to 209, on 22 nets, 13 of
+them nets with antenna diodes. In the stage's session the repair left 23
+pins over the limit (worst ``u_steer/_25189_/A`` 1.335 ns), with the changed
+nets still unextracted, and setup at +0.123 ns: 21 buffers added and 130
+cells resized. Its first route stopped on a pin without an access point
+(DRT-1231, ``u_input/g_stream[2].delay_valid[1]`` reset pin, net
+``net13733``, not touched by the ECO); the stage then ran again with that
+net's wiring removed as well, and its route ended with 0 router violations
+and 13 antenna violations, which the stage repairs and routes again.
