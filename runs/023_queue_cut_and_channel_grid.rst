@@ -151,3 +151,27 @@ cells resized. Its first route stopped on a pin without an access point
 ``net13733``, not touched by the ECO); the stage then ran again with that
 net's wiring removed as well, and its route ended with 0 router violations
 and 13 antenna violations, which the stage repairs and routes again.
+
+The fourth route left no antenna violation, and the stage ended after 4
+routes and 92.3 minutes::
+
+    [INFO FLW-0718] ECO: 0 router violations, 0 antenna violations, 0 changed nets without wiring, after 4 routes and 92.3 min
+    [INFO FLW-0703] after: setup worst slack 0.108 ns, total 0.000 ns, 0 endpoints below zero
+    [INFO FLW-0701] after: ss_100C_1v60: 69 pins over the transition limit, worst ANTENNA_4854/DIODE 2.858 ns
+    [INFO FLW-0701] after: tt_025C_1v80: 26 pins over the transition limit, worst ANTENNA_4854/DIODE 1.656 ns
+    [INFO FLW-0705] after: ss_100C_1v60: apb_regs   18 pins on   6 nets, worst u_apb/place15963/A 2.171 ns
+    [INFO FLW-0705] after: ss_100C_1v60: diode      44 pins on   6 nets, worst ANTENNA_4854/DIODE 2.858 ns
+    [INFO FLW-0705] after: ss_100C_1v60: other       7 pins on   3 nets, worst place14665/A 1.168 ns
+    [INFO FLW-0702] after: ss_100C_1v60: wire20888/X drives 156.3 fF, limit 81.5 fF
+
+Setup went from -0.195 to +0.108 ns with the kit's extraction, and the
+pins over 1.0 ns at the slow corner from 209 to 69, but the worst
+transition rose from 1.791 to 2.858 ns, and 15 pins at the fast corner are
+over the limit (none before). The repair put ``clkbuf_1`` wire buffers on
+long APB and register-file nets (``wire20888`` and four more now drive 83
+to 156 fF against 81.5 fF), and the three antenna rounds after it added
+diodes on the rerouted nets with no repair after them. So the stage's
+order, repair first and antennas after, breaks the limits it has just
+repaired: review row C4 stays open, and the next change is a repair with
+the extracted parasitics after the last antenna round, without the
+smallest buffers.
