@@ -175,3 +175,44 @@ order, repair first and antennas after, breaks the limits it has just
 repaired: review row C4 stays open, and the next change is a repair with
 the extracted parasitics after the last antenna round, without the
 smallest buffers.
+
+Final stage and routed pictures
+-------------------------------
+
+``make final NUM_CORES=12`` (clock pin check, fill, final report, GDS) took
+12 minutes. ``runs/routed.png`` is the routed layout of this run
+(``flow/route_image.py`` on ``6_final.def``).
+
+Routed clock, the project's checks
+----------------------------------
+
+``make check-clock clock-wiring`` on ``6_final.odb`` with the flow's
+``6_final.spef``. ``flow/check_clock.tcl``::
+
+    check_clock: ok: ss_100C_1v60 func: insertion delay 3.385 ns at u_frame_tx/tag_keep[6]$_DFF_PN0_/CLK over 15207 register and 8 SRAM clock pins, limit 4.0 ns
+    check_clock: FAIL: ss_100C_1v60 func: skew 1.427 ns, latency 1.957 ns at u_input/g_stream[0].delay_chan[0][6]$_DFF_P_/CLK to 3.385 ns at u_frame_tx/tag_keep[6]$_DFF_PN0_/CLK, limit 0.6 ns
+    check_clock: ok: ss_100C_1v60 func: slew at most 0.398 ns at clk_trunk_quarter_23/A over 32521 pins on 8503 clock nets, limit 0.5 ns
+    check_clock: FAIL: tt_025C_1v80 func: skew 0.809 ns, latency 1.047 ns at u_input/g_stream[0].delay_chan[0][6]$_DFF_P_/CLK to 1.856 ns at u_frame_tx/tag_keep[6]$_DFF_PN0_/CLK, limit 0.6 ns
+    check_clock: ok: ff_n40C_1v95 func: skew 0.575 ns, latency 0.715 ns at u_input/g_stream[0].delay_chan[0][6]$_DFF_P_/CLK to 1.290 ns at u_frame1/rdata[30]$_DFFE_PP_/CLK, limit 0.6 ns
+    check_clock: FAILED in 2 of 6 sessions
+
+Insertion delay and clock transition are inside their limits at every
+corner, and the transition limit is met on every clock pin (0.398 ns at
+most at the slow corner; 0.618 ns in run 016). Skew is not: the taps'
+register arrivals at the slow corner run from 1.96 to 2.15 ns (tap 10) to
+2.64 to 2.76 ns (tap 14), although the clock tree stage balanced them
+within 0.354 ns with placement parasitics. This check's arrivals are also
+lower than the clock tree stage's (3.385 against 3.921 ns latest), so the
+two do not time the clock alike, and which of the two sign-off agrees with
+is read from its clocks check below. The balancing at the clock tree
+stage rests on estimated trunk wires; the routed trunk, and the half net
+that lost its rule at global route, are not what it estimated.
+
+``flow/clock_wiring.tcl``: 4,946 trunk segments off met3 and met4 at double
+width (1,382 in run 016), 26,028 um in all, 2,300 on met1 and 2,646 on met2,
+1,930 of them near a pin but longer than a stub, on 609 nets: 2,262 on local
+nets, 1,412 on tap nets, 685 on quarter nets, 204 on half nets, 14 on the
+root nets and 287 on pads. The trunk rule sets width and spacing on met3
+and met4 only, and the router is free to take met1 and met2 for these nets,
+which it did wherever the upper layers were busy. A minimum routing layer
+of met3 for the trunk nets is the next change to try.

@@ -254,5 +254,5 @@ the core area in brackets.
 The records are the files ``NNN_*.rst`` in this folder. ``placed.png`` is the
 picture of run 023's placement, written by ``make report-place`` (``flow/place_image.py``);
 ``congestion.png`` the congestion map of run 023's global route and ``routed.png`` the routed
-layout of run 016, written by ``make report-route``
+layout of run 023, written by ``make report-route``
 (``flow/congestion_map.tcl``, ``flow/congestion_image.py``, ``flow/route_image.py``).

@@ -4,7 +4,7 @@ Biebrza-SRC is the sample-rate converter and sampled-value publisher of an instr
 
 ![Routed layout: eight SRAMs in two rows, met1 to met4 wiring in the channel and the gaps, met5 straps](runs/routed.png)
 
-The routed block (run 016): 5,627.6 x 1,273.0 um, SRAMs in dark grey, met1 blue, met2 red, met3 green, met4 ochre, met5 straps grey. `HEAD` has a 4:1 outline of 5,349.3 x 1,338.2 um, placed in run 019 (`runs/placed.png`) and not yet routed in detail.
+The routed block of `HEAD` (run 023, after its ECO stage): 5,346.6 x 1,338.2 um, SRAMs in dark grey, met1 blue, met2 red, met3 green, met4 ochre, met5 straps grey. Its placement is `runs/placed.png` and the congestion map of its global route `runs/congestion.png`. Run 023 has not been signed off in full.
 
 ## Status
 
