@@ -216,3 +216,53 @@ root nets and 287 on pads. The trunk rule sets width and spacing on met3
 and met4 only, and the router is free to take met1 and met2 for these nets,
 which it did wherever the upper layers were busy. A minimum routing layer
 of met3 for the trunk nets is the next change to try.
+
+Sign-off, timing groups only
+----------------------------
+
+``signoff run signoff/biebrza_src.toml -j 12 --only
+corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,structure``
+on this run's final database, 18 minutes. The other checks (function,
+equivalence, layout decks, power and IR) were not run on it, so this is not
+a sign-off of run 023. ``runs/023_worst_paths.txt`` holds the worst setup
+and hold path of each mode and corner (``flow/path_excerpts.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - every setup and hold item of both modes and three corners passes:
+       setup +0.108 ns slow, +4.513 typical, +5.417 fast (func); hold
+       +0.202 ns slow, +0.077 typical, +0.020 fast. The only failing item
+       is the pending row of run 016's setup miss, under which nothing fails.
+   * - clocks
+     - register clock slew at typical 123.7 ps against 150 ps (341 ps in
+       run 016); port registers' spread 0.902 ns slow and 0.527 ns typical
+       against 0.5 ns (missed), 0.342 ns fast, worst
+       ``u_frame_tx/skid[0][34]`` at 3.264 ns against a mean of 2.362 ns
+       (slow); ``apb_pclk`` 0.017 ns.
+   * - electrical
+     - 69 pins over 1.0 ns at the slow corner (worst
+       ``ANTENNA_4854/DIODE`` 2.858 ns), 26 typical, 15 fast; 5 pins over
+       their load limit at the slow corner (``wire20888/X`` 156.3 fF
+       against 81.5 fF), 1 typical. The same as the ECO stage's figures.
+   * - parasitics
+     - fails at every corner: 174 of 106,932 loaded nets have no or partial
+       parasitics, ``apb_pclk`` and clock local nets among them. In the
+       slow corner's SPEF, ``clk_local_2_out`` has one load whose
+       resistors join only a stub that does not reach the driver's tree.
+       Whether the routed wiring is open there or the extraction misses a
+       junction of the trunk rule's wide wires was not found; LVS, which
+       would tell, was not run.
+   * - structure
+     - passes but for the two pending rows of run 016's twice-driven
+       ``scan_out[2]``, under which nothing fails now.
+   * - corners, sdc, constrained, exceptions
+     - pass.
+
+The mean clock arrival of the port registers (sign-off's figure, from which
+the port budgets count) is 2.362 ns at ss_100C_1v60, 1.279 ns at
+tt_025C_1v80 and 0.862 ns at ff_n40C_1v95 in this run; they rest on the
+clock nets whose parasitics are partial.
