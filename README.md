@@ -8,23 +8,23 @@ The routed block of `HEAD` (run 023, after its ECO stage): 5,346.6 x 1,338.2 um,
 
 ## Status
 
-The block is not signed off. The last whole sign-off is run 016 (`make signoff` from a clean checkout of commit `2aa9c31`), which ended `SIGNOFF FAIL` with its misses in `signoff/pending`. Since then `HEAD` has changed the floorplan, the placement of the cells on SRAM pins, the whole core clock distribution and the power grid in the channel, and registered one RTL signal (records 019 to 023). Run 023 took `HEAD` through global route without overflow; none of these changes has been signed off, so the routed and sign-off figures below are still run 016's, with the old outline and clock tree. The RTL was frozen at commit `5a1e4f9`; one change has been made since, at `7c9835b`, with run 022's placed worst path as its reason (specification, RTL freeze). Figures come from the runs named; `runs/README.rst` has the table of runs and a record of each.
+The block is not signed off. The last whole sign-off is run 016 (`make signoff` from a clean checkout of commit `2aa9c31`), which ended `SIGNOFF FAIL` with its misses in `signoff/pending`. Since then `HEAD` has changed the floorplan, the placement of the cells on SRAM pins, the whole core clock distribution and the power grid in the channel, and registered one RTL signal (records 019 to 023). Run 023 took `HEAD` through detailed routing, its ECO stage and the final stage, and `signoff run` judged its timing groups and structure only (record 023); the checks that were not run on it (function, equivalence, layout decks, power and IR) still give run 016's figures below, with the old outline and clock tree. The RTL was frozen at commit `5a1e4f9`; one change has been made since, at `7c9835b`, with run 022's placed worst path as its reason (specification, RTL freeze). Figures come from the runs named; `runs/README.rst` has the table of runs and a record of each.
 
 | Target | Limit | Measured | Run that gives it |
 |---|---|---|---|
 | Core clock at ss_100C_1v60, placed, ideal clock, with scan flip-flops, clock gates, OCV, the long-life derate and 0.4 ns uncertainty | worst slack at least -0.667 ns (5 % of 13.333 ns) | +0.864 ns, TNS 0 (-1.167 ns in run 022 before the RTL change of `7c9835b`) | run 023, `make report-place` (the same in CI) |
 | Core clock at ss_100C_1v60 at global route, propagated clock, global-route parasitics | 13.333 ns (75 MHz) | no negative slack; repair ended at +0.016 ns with its 0.3 ns margin (run 023, the stage-budget clock distribution), +0.060 ns in run 016 | runs 016 and 023 |
-| Setup after routing, sign-off's extraction | slack at least 0 at every corner and mode | -0.347 ns at ss_100C_1v60 func, 16 of 34,270 endpoints, 1.556 ns in all (missed; -0.679 ns in run 012); +3.671 ns typical, +4.960 ns fast; shift mode +0.341 ns | run 016, `signoff run` |
-| Hold after routing | slack at least 0, uncertainty 0.05 ns | +0.067 ns at ff_n40C_1v95, +0.142 ns typical, +0.351 ns slow | run 016 |
+| Setup after routing, sign-off's extraction | slack at least 0 at every corner and mode | +0.108 ns at ss_100C_1v60 func, +4.513 ns typical, +5.417 ns fast; shift mode +1.309 ns (run 023, after its ECO stage; sign-off's timing groups only, with 174 nets of partial parasitics); -0.347 ns in run 016 | run 023, `signoff run --only` the timing groups; `runs/023_worst_paths.txt` |
+| Hold after routing | slack at least 0, uncertainty 0.05 ns | +0.020 ns at ff_n40C_1v95, +0.077 ns typical, +0.202 ns slow (run 023, as above); +0.067 ns fast in run 016 | runs 016 and 023 |
 | Output ports (frame outputs, `irq`, APB read data) | port budgets of the specification | +1.729 ns at ss_100C_1v60 (worst `irq`) | run 012 |
 | Global routing overflow | none | 0 on every layer, 22.31 % of resources, after the router took the trunk rule off one half net (run 023); 0 and 21.66 % in run 016 | runs 016 and 023 |
-| Detailed routing | no violations | 0 router violations after four antenna rounds (120, 11, 2 and 1 antenna violations); 4,670,574 um of wire, 786,327 vias; 2 h 9 min at 12 threads | run 016 |
-| Core clock skew | 0.6 ns at every corner | 2.081 ns slow, 1.118 ns typical, 0.767 ns fast (missed, run 016); the stage-budget distribution of `HEAD`: 0.354 ns at the slow corner at the clock tree stage, placement parasitics (3.567 to 3.921 ns, run 023) | runs 016 and 023, `flow/check_clock.tcl`, `flow/clock_stages.tcl` |
-| Core clock insertion delay | 4.0 ns at every corner, with 0.3 ns to spare before routing (review row C2) | 4.886 ns slow (missed), 2.681 ns typical, 1.861 ns fast (run 016); the stage-budget distribution of `HEAD`: 3.921 ns at the slow corner at the clock tree stage, placement parasitics (run 023), and 3.880 to 4.053 ns for the same tree on three other placements (runs 020 to 022), against 5.370 ns for record 015's tree; the 0.3 ns to spare is not reached in ten attempts (records 019 to 023) | runs 016, 020 to 023 |
-| Clock transition | 0.5 ns at every pin of the tree (own check); sign-off's clock slew bars | 0.618 ns at ss_100C_1v60 on nine nets (missed); sign-off: 341 ps at tt_025C_1v80 against 150 ps, 5,141 clock pins over (missed) (run 016); the balanced tree: 0.657 ns at ss_100C_1v60 on 4 nets, 4 register clock pins over 150 ps at typical, at the clock tree stage (run 015) | runs 015 and 016 |
-| Port registers' clock spread | sign-off's 0.5 ns | 1.463 ns slow, 0.781 ns typical, 0.510 ns fast (missed) | run 016 |
-| Clock trunks on met3 and met4 at double width | every trunk segment, pin access aside (the via stack and a stub of three tracks) | 1,382 segments off (missed): 830 met1 and met2 segments (382 of them near a pin but longer than a stub) on nets with the trunk rule, 52 of them on the H-tree's own nets (up to 13.4 um), and 552 on 24 nets of the tree builder that lack the rule because they also drive a dummy load | run 016, `flow/clock_wiring.tcl` |
-| Data transition and load | 1.0 ns; Liberty's capacitance limits | 367 pins over 1.0 ns at ss_100C_1v60 (722 in run 012), worst 1.697 ns; one SRAM output drives 86.2 fF against the 27.56 fF limit of the SRAM's typical view, an estimate at the slow and fast corners (missed) | run 016 |
+| Detailed routing | no violations | 0 router and 0 antenna violations after three routes in 1 h 46 min at 12 threads, 4,743,727 um of wire, 825,978 vias; the ECO stage's four routes left 0 of either (run 023) | run 023 |
+| Core clock skew | 0.6 ns at every corner | 1.427 ns slow and 0.809 ns typical (missed), 0.575 ns fast after routing (run 023, `flow/check_clock.tcl`), against 0.354 ns at the slow corner at the clock tree stage with placement parasitics; 2.081 ns slow in run 016 | runs 016 and 023, `flow/check_clock.tcl`, `flow/clock_stages.tcl` |
+| Core clock insertion delay | 4.0 ns at every corner, with 0.3 ns to spare before routing (review row C2) | after routing 3.385 ns slow, 1.856 ns typical, 1.290 ns fast (run 023, `flow/check_clock.tcl`); at the clock tree stage 3.921 ns at the slow corner with placement parasitics (run 023), so the 0.3 ns to spare is not reached in ten attempts (records 019 to 023); 4.886 ns slow in run 016 | runs 016 and 023 |
+| Clock transition | 0.5 ns at every pin of the tree (own check); sign-off's clock slew bars | 0.398 ns at most at ss_100C_1v60 over 32,521 clock pins; sign-off: 123.7 ps at register clock pins at tt_025C_1v80 against 150 ps (run 023); 0.618 ns and 341 ps in run 016 (missed) | runs 016 and 023 |
+| Port registers' clock spread | sign-off's 0.5 ns | 0.902 ns slow, 0.527 ns typical (missed), 0.342 ns fast (run 023); 1.463 ns slow in run 016 | runs 016 and 023 |
+| Clock trunks on met3 and met4 at double width | every trunk segment, pin access aside (the via stack and a stub of three tracks) | 4,946 segments off (missed), 26,028 um on met1 and met2 on 609 nets, 1,930 of them near a pin but longer than a stub (run 023); 1,382 in run 016 | runs 016 and 023, `flow/clock_wiring.tcl` |
+| Data transition and load | 1.0 ns; Liberty's capacitance limits | after the ECO stage 69 pins over 1.0 ns at ss_100C_1v60 (worst 2.858 ns, at an antenna diode), 26 typical, 15 fast, and 5 outputs over their load limit (worst 156.3 fF against 81.5 fF), all missed; no SRAM pin over a limit; 209 pins before the ECO stage (run 023); 367 in run 016 | runs 016 and 023 |
 | Static IR drop, 8 mW per SRAM | 3 % per rail | 1.33 % VDD (23.9 mV), 1.28 % VSS (23.1 mV), fed at both ends of each met5 strap, estimates with 8 mW per SRAM (run 012); none in run 016, whose workload failed on the final netlist | runs 012 and 016 |
 | Power | reported | 141.6 mW, `workload` run at tt_025C_1v80, an estimate with 8 mW per SRAM (run 012); none in run 016, as above | runs 012 and 016 |
 | DRC | clean | the KLayout deck passes and the GDS holds the database's shapes, fill included; the check's only miss is run 012's stale pending row (removed since) | run 016 |
@@ -47,12 +47,12 @@ Closed: the specification, the review table, the reference model, the RTL with `
 Open:
 
 - Run 016's final netlist drove `scan_out[2]` twice: `flow/port_buffers.tcl` moved the port to its buffer's net while the old net kept the port's name. That caused sign-off's loop, fighting drivers, equivalence and RTL comparison misses, seven gate-level runs, the failed workload (so no power or IR figure), and the scan simulation that did not compile. Fixed at `5b3714f`: the clock tree stage's netlist then passes all 9 scan chains, but nothing after the clock tree has run with it.
-- The clock tree. Run 016, with the tree of run 012, misses skew, insertion delay, clock transition, the port registers' spread and the trunk rule. `HEAD` builds the whole core clock from a stage budget (specification, Clock tree): six cells to every register, with the taps spread along the channel, quarter buffers shared by load and pads at local buffers before leaves (record 020). At the clock tree stage of run 023 it gives 3.921 ns of insertion and 0.354 ns of skew at the slow corner, against 5.37 ns for the tree of record 015, and 3.880 to 4.053 ns on the placements of runs 020 to 022. The 0.3 ns to spare that review row C2 asks for before routing is not reached (0.079 ns). In run 023's global route the router took the trunk rule off one half net, `clk_trunk_half_4_out`, to end without overflow.
+- The clock tree. Run 016, with the tree of run 012, misses skew, insertion delay, clock transition, the port registers' spread and the trunk rule. `HEAD` builds the whole core clock from a stage budget (specification, Clock tree): six cells to every register, with the taps spread along the channel, quarter buffers shared by load and pads at local buffers before leaves (record 020). At the clock tree stage of run 023 it gives 3.921 ns of insertion and 0.354 ns of skew at the slow corner, against 5.37 ns for the tree of record 015, and 3.880 to 4.053 ns on the placements of runs 020 to 022. The 0.3 ns to spare that review row C2 asks for before routing is not reached (0.079 ns). In run 023's global route the router took the trunk rule off one half net, `clk_trunk_half_4_out`, to end without overflow. After routing, insertion delay and clock transition are inside their limits at every corner, but the skew is 1.427 ns at the slow corner and the port registers' spread 0.902 ns: the taps' arrivals, balanced on estimated wires, spread once routed. 4,946 trunk segments lie on met1 and met2, since the trunk rule does not bar those layers (record 023).
 - Global routing. At 0.8 um above a grid line the south SRAM row's pins overflowed (record 020), since the router takes every vertical track of a routing cell that a macro enters as blocked; on a grid line they routed, and 17 overflows were left in the channel at the coefficient SRAMs' east edge, beside a strap's via stacks (run 022), whose placement missed the placed limit on the path from the input queue counts. `HEAD` registers that path's start in the RTL, puts the south row on the grid line and takes the via stacks off the straps within 10 um of SRAM edges in the channel (record 023): placed +0.864 ns, and the global route ends without overflow after 41 iterations, with 2 overflowing cells left in that column after 30 and the trunk rule off one half net.
-- Data transition (367 pins over 1.0 ns at the slow corner) and one SRAM read-data net at 86.2 fF (run 016): the repair margins helped, and detailed routing still adds transition; most of the misses sit on nets where the antenna repair at global route put a diode beside nearly every load after the repairs had run. The ECO stage `make eco` (record 018) repairs them on the routed database; on run 016's database its antenna rounds did not converge (10, 1 and 1 violations after three routes), and it was stopped before a routed result was measured. The stage now repairs antennas with the global-route stage's 30 % margin and saves its database after each route; neither change has run yet.
-- Setup at the slow corner: -0.347 ns in func mode, 16 endpoints (run 016; -0.679 ns in run 012). The worst path, from `addr_q` through the register read mux of `u_regs`, was launched by a register behind a clock gate copy whose clock arrived 1.26 ns after the capturing register's. With the distribution of `HEAD` that path has +2.696 ns at global route (run 023), so it is not pipelined (review row C5); the worst path there, +0.016 ns after repair against its 0.3 ns margin, runs from `u_input`'s written place through the engine's start decision to `u_steer`'s head sample count.
-- The 4:1 outline and the SRAM pin cells (record 019) are placed but not routed: the longest net on an SRAM pin fell from 1,184 to 220 um at placement, and its antenna diodes and routed loads are not measured.
-- Release 1.0 has not been made. The release run (`make signoff` from a clean checkout of the release commit, then `signoff run --release` on the same build) needs a routed database of `HEAD`, and none exists; the hand-off views of run 017 come from run 016's database.
+- Data transition and load. Run 023's routed database had 209 pins over 1.0 ns at the slow corner before its ECO stage (367 in run 016), none on SRAM nets. The ECO stage's repair brought setup from -0.195 to +0.108 ns and the pins over to 69, but its `clkbuf_1` wire buffers on long APB and register-file nets, and the diodes that its three antenna rounds added after the repair, raised the worst transition to 2.858 ns and left 15 pins over at the fast corner and 5 outputs over their load limit (record 023). A repair after the last antenna round, without the smallest buffers, is the next change (review row C4).
+- Setup and hold after routing are met at every corner and mode in run 023 (+0.108 ns setup at the slow corner, +0.020 ns hold at the fast corner), by sign-off's timing groups; the register read path of run 016's setup miss has +2.696 ns at global route (review row C5), so it is not pipelined. These figures rest on the parasitics of 174 nets that sign-off reads as partial: `apb_pclk` and clock local nets, where the extracted resistors leave a load joined only to a stub. Whether the wiring is open or the extraction misses a junction of the trunk rule's wide wires is not known (record 023).
+- The 4:1 outline and the SRAM pin cells (record 019) are routed in run 023: the longest net on an SRAM pin fell from 1,184 to 220 um at placement, and after routing no SRAM pin is over the transition or load limits.
+- Release 1.0 has not been made. The release run (`make signoff` from a clean checkout of the release commit, then `signoff run --release` on the same build) needs a `HEAD` that signs off; run 023 is routed but misses the clock skew, port clock spread, trunk wiring, data transition and parasitics checks, and its function, equivalence, layout, power and IR checks were not run. The hand-off views of run 017 come from run 016's database.
 - The cell count is 2.5 times the plan's estimate, because the flow maps adders for delay rather than as ripple chains (record 001).
 - CI takes 40 to 50 minutes against an aim of 20 minutes, although its parts now run side by side. The flow through placement alone is its critical path: `.ci/run` on a clean clone of commit `de250f0` passed in 40 min 22 s, 33.9 minutes of it the flow through placement; in the run of commit `83da698`, on a machine shared with other work, the flow took 44.8 minutes, and on a clean clone of `3f00a89`, beside a 12-thread flow run, `.ci/run` passed in 44 min 18 s (the flow 37.5 minutes).
 - The accumulator step check (review row R4) passes every bench run, but no run drives the net step near its clamp of 0.5 or 2.5 samples, or restarts a stream while its loop update is in flight.
