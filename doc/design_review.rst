@@ -149,17 +149,17 @@ and their placed and routed pictures.
      - SRAM pins were reached by long nets: ``u_coef_odd`` ``dout0[25]`` drove 86.2 fF against the SRAM Liberty's 27.56 fF, and 6,651 antenna diodes stood mostly on nets into SRAM inputs (up to 1,184 um long at placement).
      - Moderate
      - Every capture flip-flop, every single-use driver and a buffer for every shared input net are fixed next to their SRAM pin for global placement (``flow/sram_pins.tcl``).
-     - Placement (run record 019): the longest net on an SRAM port 0 pin fell from 1,184 um to 220 um, and nets over 50 um from 355 to 2. Diodes and routed loads: open until routed.
+     - Placement (run record 019): the longest net on an SRAM port 0 pin fell from 1,184 um to 220 um, and nets over 50 um from 355 to 2. After routing (run record 023), with the kit's extraction, no SRAM pin is over the transition or load limits at any corner. Fixed.
    * - C4
      - Data transition was repaired only on estimated parasitics: run 016 had 367 pins over 1.0 ns at the slow corner after detailed routing.
      - Moderate
      - The causes are sorted and an ECO stage on the routed database repairs with extracted parasitics, followed by incremental detailed routing.
-     - Open. Run record 018 sorted run 016's misses: 20 of the 22 nets carry antenna diodes that global routing adds after its repairs, beside nearly every load. ``make eco`` on run 016's routed database left no pin over the limits in its session before routing, and its antenna rounds left 10, 1 and 1 violations after three routes, so no routed result was measured.
+     - Open. Run record 018 sorted run 016's misses: 20 of the 22 nets carry antenna diodes that global routing adds after its repairs, beside nearly every load. In run record 023 the routed database had 209 pins over 1.0 ns at the slow corner, on 22 nets, 13 of them with diodes; ``make eco`` ran to the end (four routes, no router or antenna violation) and left 69 pins over, but its worst rose to 2.858 ns and 5 outputs went over their load limit: its repair put ``clkbuf_1`` wire buffers on long nets, and its antenna rounds added diodes after the repair. The next change is a repair after the last antenna round, without the smallest buffers.
    * - C5
      - Setup at the slow corner was -0.347 ns, from ``u_regs/addr_q`` through the register read multiplexer, launched 1.26 ns later than its capture register behind a gate copy.
      - Moderate
      - Judged again with the new clock distribution, whose launch and capture clocks differ far less. The read path is pipelined in the RTL only if it still has less than 0.3 ns of margin at global route.
-     - Global route of run record 023: the read path from ``u_regs/addr_q`` to ``u_regs/core_ack_rdata`` has +2.696 ns at the slow corner with global-route parasitics, so it is not pipelined in the RTL. Its routed figure is open until that run is signed off.
+     - Global route of run record 023: the read path from ``u_regs/addr_q`` to ``u_regs/core_ack_rdata`` has +2.696 ns at the slow corner with global-route parasitics, so it is not pipelined in the RTL. After routing, setup at the slow corner is +0.108 ns in sign-off's timing groups (run record 023, the worst path elsewhere), against -0.347 ns in run 016. Fixed by the clock distribution; the parasitics of 174 clock and other nets are still read as partial there.
 
 Review of the clock distribution
 --------------------------------
