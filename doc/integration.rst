@@ -210,11 +210,43 @@ The clock figures that you can rely on are those of the timing model that
 comes with the views. Run 016, from which the present views come, measured
 4.886 ns of insertion delay and 2.081 ns of skew at the slow corner, both
 over the limits above. At ``HEAD`` the clock tree stage gives the registers
-of ``clk`` their clock between 3.675 and 4.033 ns after the pin at the slow
-corner with placement parasitics, 3.820 ns on average (run record 020,
-attempt 7c).
-These are estimates until the block is routed, and the typical and fast
-corners have not been measured for this tree.
+of ``clk`` their clock between 3.567 and 3.921 ns after the pin at the slow
+corner with placement parasitics, 3.701 ns on average (run record 023).
+
+The routed database of that run, not yet signed off, gives these figures
+for ``clk`` after its ECO stage, with the flow's extraction for the latest
+and earliest register (``flow/check_clock.tcl``) and sign-off's for the
+port registers:
+
+.. list-table:: ``clk`` after routing, run record 023
+   :header-rows: 1
+
+   * - Corner
+     - Latest register (ns)
+     - Earliest register (ns)
+     - Mean over the port registers (ns)
+     - Spread of the port registers (ns)
+   * - ss_100C_1v60
+     - 3.385
+     - 1.957
+     - 2.362
+     - 0.902
+   * - tt_025C_1v80
+     - 1.856
+     - 1.047
+     - 1.279
+     - 0.527
+   * - ff_n40C_1v95
+     - 1.290
+     - 0.715
+     - 0.862
+     - 0.342
+
+The skew at the slow and typical corners and the port registers' spread
+there are over the block's limits, and sign-off reads the parasitics of
+174 nets, clock nets among them, as partial in that run, so these figures
+will change before release. Use them to size the chip's clock only as a
+first estimate.
 
 The port budgets of the block count from the mean clock arrival over its
 registers, which is also the reference of sign-off's spread check of the
