@@ -266,3 +266,21 @@ The mean clock arrival of the port registers (sign-off's figure, from which
 the port budgets count) is 2.362 ns at ss_100C_1v60, 1.279 ns at
 tt_025C_1v80 and 0.862 ns at ff_n40C_1v95 in this run; they rest on the
 clock nets whose parasitics are partial.
+
+Sign-off, routing
+-----------------
+
+``signoff run --only routing,lvs -j 12`` on the same database, in a run of
+its own. The routing check answers the question of the partial
+parasitics: the 174 nets are open in the layout::
+
+    fail opens: 174 of 107224 signal nets open: apb_pclk (clkbuf_0_apb_pclk/A on li1 at 2706.883 60.885 um does not reach port apb_pclk), clk_local_13_out (clk_leaf_15/A on li1 at 32.903 766.020 um does not reach clk_leaf_3/A), ...
+    fail rules/Min_Area/met3: 260 ..., apb_pclk at 2783.460 58.820 um, clk_local_103_out at 2929.510 844.900 um and 257 more
+    fail rules/Min_Area/met4: 177 ..., clk_local_112_out at 3683.220 288.660 um and 174 more
+
+All of them are nets with the trunk rule (``apb_pclk``'s root and clock
+local nets), and the met3 and met4 pieces under the minimum area lie on
+the same nets, although the router counted no violation. Whether the
+routes were already open in ``5_route.odb`` or the ECO stage's incremental
+routes opened them was not checked. The LVS check of that run had not
+ended when this record was written.
