@@ -159,7 +159,7 @@ and their placed and routed pictures.
      - Setup at the slow corner was -0.347 ns, from ``u_regs/addr_q`` through the register read multiplexer, launched 1.26 ns later than its capture register behind a gate copy.
      - Moderate
      - Judged again with the new clock distribution, whose launch and capture clocks differ far less. The read path is pipelined in the RTL only if it still has less than 0.3 ns of margin at global route.
-     - Global route of run record 023: the read path from ``u_regs/addr_q`` to ``u_regs/core_ack_rdata`` has +2.696 ns at the slow corner with global-route parasitics, so it is not pipelined in the RTL. After routing, setup at the slow corner is +0.108 ns in sign-off's timing groups (run record 023, the worst path elsewhere), against -0.347 ns in run 016. Fixed by the clock distribution; the parasitics of 174 clock and other nets are still read as partial there.
+     - Global route of run record 023: the read path from ``u_regs/addr_q`` to ``u_regs/core_ack_rdata`` has +2.696 ns at the slow corner with global-route parasitics, so it is not pipelined in the RTL. After routing, setup at the slow corner is +0.108 ns in sign-off's timing groups (run record 023, the worst path elsewhere), against -0.347 ns in run 016. Fixed by the clock distribution, subject to 174 clock nets that are open in that layout.
 
 Review of the clock distribution
 --------------------------------
