@@ -280,7 +280,10 @@ parasitics: the 174 nets are open in the layout::
 
 All of them are nets with the trunk rule (``apb_pclk``'s root and clock
 local nets), and the met3 and met4 pieces under the minimum area lie on
-the same nets, although the router counted no violation. Whether the
-routes were already open in ``5_route.odb`` or the ECO stage's incremental
-routes opened them was not checked. The LVS check of that run had not
+the same nets, although the router counted no violation. The wiring of
+five of them (``apb_pclk`` and four clock local nets) differs between
+``5_route.odb`` and ``6_final.odb`` in its length and shape count (for
+``clk_local_13_out`` 233 and 258 wire lengths, 88 and 95 shapes, from
+``dbWire``), so the ECO stage's routes rewired them; whether they were
+already open in ``5_route.odb`` was not checked. The LVS check of that run had not
 ended when this record was written.
