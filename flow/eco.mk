@@ -11,7 +11,7 @@
 
 ECO_WORK := build/eco
 ECO_ODB := $(RESULTS)/5_4_eco.odb
-ECO_HOOKS := flow/eco_route.tcl flow/eco_extract.tcl flow/eco_report.tcl flow/slew_causes.tcl flow/eco_gate.py flow/padding.tcl
+ECO_HOOKS := flow/eco_route.tcl flow/eco_hold.tcl flow/eco_extract.tcl flow/eco_report.tcl flow/slew_causes.tcl flow/eco_gate.py flow/padding.tcl
 RCX_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 ECO_CORNERS := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 
@@ -61,6 +61,7 @@ eco-bad:
 	! python3 flow/eco_gate.py --log tests/cases/eco_bad/stage_messages.txt --drc tests/cases/eco_bad/drc.rpt \
 		--antennas tests/cases/eco_bad/antennas.rpt > $(ECO_WORK)/eco_bad.log
 	grep "eco_gate: FAIL: 2 router violations (stage count)" $(ECO_WORK)/eco_bad.log
+	grep "eco_gate: FAIL: 3 trunk-rule nets with a one-point segment (stage count)" $(ECO_WORK)/eco_bad.log
 	grep "eco_gate: FAIL: 2 router violations in tests/cases/eco_bad/drc.rpt" $(ECO_WORK)/eco_bad.log
 	grep "eco_gate: FAIL: 1 nets with antenna violations .*, first u_regs/net16428" $(ECO_WORK)/eco_bad.log
 	@echo "eco-bad: the gate failed on the violations left, as it must"

@@ -26,15 +26,17 @@ def main():
     # Read the stage's own count
     if "log" in texts:
         summary = re.findall(r"FLW-0718\] ECO: (\d+) router violations, (\d+) antenna violations, "
-                             r"(\d+) changed nets without wiring, after (\d+) routes", texts["log"])
+                             r"(\d+) changed nets without wiring, (\d+) trunk-rule nets with a one-point segment, "
+                             r"after (\d+) routes", texts["log"])
         if not summary:
             faults.append("the log has no FLW-0718 count: the stage did not reach its end")
         else:
-            router, antenna, unrouted, routes = (int(value) for value in summary[-1])
+            router, antenna, unrouted, broken, routes = (int(value) for value in summary[-1])
             print(f"eco_gate: stage count after {routes} routes: {router} router, {antenna} antenna, "
-                  f"{unrouted} unrouted")
+                  f"{unrouted} unrouted, {broken} trunk-rule nets with a one-point segment")
             for count, what in ((router, "router violations"), (antenna, "antenna violations"),
-                                (unrouted, "changed nets without wiring")):
+                                (unrouted, "changed nets without wiring"),
+                                (broken, "trunk-rule nets with a one-point segment")):
                 if count:
                     faults.append(f"{count} {what} (stage count)")
 

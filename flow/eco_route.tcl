@@ -5,6 +5,7 @@ set reports $::env(REPORTS_DIR)
 set kit $::env(KIT_DIR)
 set started [clock seconds]
 source $::env(PROJECT_FLOW)/eco_report.tcl
+source $::env(PROJECT_FLOW)/eco_hold.tcl
 
 # Read the three corners and the routed block
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
@@ -26,6 +27,14 @@ source $::env(PROJECT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# No buffers of drive 1 or 2 in the repair
+# The repair's wire buffers drive routed wires of several hundred um, which
+# its estimate sees shorter than they come out: in run record 023 eleven of
+# the 15 nets over the transition limit after the stage were driven by the
+# clkbuf_1 that it had added (up to 2.858 ns). Without the drive-1 cells it
+# took clkbuf_2 for the same wires.
+set_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__buf_2}
+
 # Read the extracted parasitics of each corner
 # Nets that the repair changes keep no parasitics until they are routed
 # and extracted again (EST-0027), so the repair aims 20% inside the limits.
@@ -44,19 +53,23 @@ foreach corner $corners {
 # Take out the filler cells and record every net's pins
 remove_fillers
 
+proc net_terms {net} {
+    set terms {}
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        lassign [$inst getLocation] x y
+        lappend terms "[$inst getName]/[[$term getMTerm] getName] [[$inst getMaster] getName] $x $y [$inst getOrient]"
+    }
+    return [lsort $terms]
+}
+
 proc net_pins {block} {
     set pins [dict create]
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} {
             continue
         }
-        set terms {}
-        foreach term [$net getITerms] {
-            set inst [$term getInst]
-            lassign [$inst getLocation] x y
-            lappend terms "[$inst getName]/[[$term getMTerm] getName] [[$inst getMaster] getName] $x $y [$inst getOrient]"
-        }
-        dict set pins [$net getName] [lsort $terms]
+        dict set pins [$net getName] [net_terms $net]
     }
     return $pins
 }
@@ -208,13 +221,84 @@ global_route -end_incremental
 set_propagated_clock [all_clocks]
 set route_round 0
 
+# Trunk-rule nets are held while the router runs (flow/eco_hold.tcl)
+# A trunk-rule net whose pins changed since the last route, such as one that
+# the antenna repair gave a diode, loses its wiring and is routed anew
+# instead. routed_pins holds each trunk-rule net's pins as last routed.
+set routed_pins [dict create]
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        dict set routed_pins [$net getName] [net_terms $net]
+    }
+}
+
+# A held net can sit where a rerouted net must pass: the route then ends
+# with a violation between the two that it cannot mend. Such a trunk-rule
+# net, read from the router's violation report (trunks_anew), is routed anew
+# in the next route.
+set trunks_anew {}
+
+proc trunks_in_violations {report} {
+    global block trunks_anew
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set found {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL" && $name ni $found} {
+            lappend found $name
+        }
+    }
+    set trunks_anew [lsort -unique [concat $trunks_anew $found]]
+    return $found
+}
+
+proc hold_trunks {} {
+    global block routed_pins trunks_anew
+    set nets {}
+    set anew {}
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] eq "NULL"} {
+            continue
+        }
+        set name [$net getName]
+        if {$name in $trunks_anew || ![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne [net_terms $net]} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            lappend anew $name
+        } elseif {[$net getWire] ne "NULL"} {
+            lappend nets $net
+        }
+    }
+    utl::info FLW 735 "[llength $anew] trunk-rule nets routed anew: [join $anew {, }]"
+    set trunks_anew {}
+    eco_hold::hold $nets
+}
+
+proc release_trunks {} {
+    global block routed_pins
+    eco_hold::release
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            dict set routed_pins [$net getName] [net_terms $net]
+        }
+    }
+}
+
 proc route_eco {} {
     global results reports route_round access_file block
     incr route_round
     set log $reports/5_4_eco_route_$route_round.log
+    # Each route needed 7 to 8 iterations in run records 018 and 023; one
+    # that is stuck at a held net stops after 24, and the next route takes
+    # that net up again.
     set route [list detailed_route -output_drc $reports/5_4_eco_drc.rpt -output_maze $results/eco_maze.log \
-        -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
+        -droute_end_iter 24 -verbose 1 -drc_report_iter_step 5]
+    hold_trunks
     set failed [catch {tee -file $log $route} message]
+    release_trunks
     if {!$failed} {
         return
     }
@@ -249,13 +333,25 @@ write_db $results/5_4_eco_route_$route_round.odb
 # lays again nets near the repaired ones, break the rule elsewhere: on run
 # 016's database the rounds went 10, 1 and 1 (record 018). The 30% margin
 # is the one of the global-route stage's repair (flow/route_post.tcl).
+# A route that ends with router violations is followed by one more, which
+# routes anew the trunk-rule nets named in them.
 set antennas [check_antennas -report_file $reports/5_4_eco_antennas_$route_round.log]
-while {$antennas > 0 && $route_round < 4} {
-    utl::info FLW 717 "route $route_round: $antennas antenna violations, repair and route again"
-    repair_antennas -ratio_margin 30
+set violations [detailed_route_num_drvs]
+while {($antennas > 0 || $violations > 0) && $route_round < 5} {
+    if {$violations > 0} {
+        set trunks [trunks_in_violations $reports/5_4_eco_drc.rpt]
+        utl::info FLW 736 "route $route_round: $violations router violations, [llength $trunks] trunk-rule nets in them\
+            to route anew: [join $trunks {, }]"
+    }
+    if {$antennas > 0} {
+        utl::info FLW 717 "route $route_round: $antennas antenna violations, repair and route again"
+        repair_antennas -ratio_margin 30
+    }
     route_eco
+    utl::info FLW 716 "route $route_round: [detailed_route_num_drvs] router violations"
     write_db $results/5_4_eco_route_$route_round.odb
     set antennas [check_antennas -report_file $reports/5_4_eco_antennas_$route_round.log]
+    set violations [detailed_route_num_drvs]
 }
 
 # Put the filler cells back
@@ -272,12 +368,16 @@ foreach name $changed {
         incr unrouted
     }
 }
+set broken [eco_hold::point_segments $block]
+if {[llength $broken]} {
+    utl::warn FLW 734 "[llength $broken] trunk-rule nets with a wide segment written as one point: [join [lrange $broken 0 9] {, }]"
+}
 set minutes [expr {([clock seconds] - $started) / 60.0}]
-utl::info FLW 718 [format "ECO: %d router violations, %d antenna violations, %d changed nets without wiring, after %d routes and %.1f min" \
-    $violations $antennas $unrouted $route_round $minutes]
-if {$violations > 0 || $antennas > 0 || $unrouted > 0} {
+utl::info FLW 718 [format "ECO: %d router violations, %d antenna violations, %d changed nets without wiring, %d trunk-rule nets with a one-point segment, after %d routes and %.1f min" \
+    $violations $antennas $unrouted [llength $broken] $route_round $minutes]
+if {$violations > 0 || $antennas > 0 || $unrouted > 0 || [llength $broken] > 0} {
     write_db $results/5_4_eco-failed.odb
-    utl::error FLW 719 "ECO left $violations router violations, $antennas antenna violations and $unrouted unrouted nets; see 5_4_eco-failed.odb"
+    utl::error FLW 719 "ECO left $violations router violations, $antennas antenna violations, $unrouted unrouted nets and [llength $broken] trunk-rule nets with a one-point segment; see 5_4_eco-failed.odb"
 }
 write_db $results/5_4_eco.odb
 utl::info FLW 720 "5_4_eco.odb written: $added cells added, $resized resized, $removed removed"
