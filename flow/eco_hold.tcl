@@ -144,6 +144,13 @@ proc eco_hold::hold {nets} {
                 [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
             odb::dbGuide_destroy $guide
         }
+        # The router's pin access replaces the access points of every pin
+        # but leaves a special net's pins pointing at the old ones, on which
+        # the next global-route step (repair_antennas) crashed. The held
+        # pins give theirs up.
+        foreach iterm [$net getITerms] {
+            $iterm clearPrefAccessPoints
+        }
         $wire detach
         $net setSpecial
         lappend held [list $net $wire $swire $guides]

@@ -232,27 +232,9 @@ foreach net [$block getNets] {
     }
 }
 
-# A held net can sit where a rerouted net must pass: the route then ends
-# with a violation between the two that it cannot mend. Such a trunk-rule
-# net, read from the router's violation report (trunks_anew), is routed anew
-# in the next route.
+# Trunk-rule nets to route anew in the next route that holds the others
 set trunks_anew {}
-
-proc trunks_in_violations {report} {
-    global block trunks_anew
-    set stream [open $report]
-    set text [read $stream]
-    close $stream
-    set found {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL" && $name ni $found} {
-            lappend found $name
-        }
-    }
-    set trunks_anew [lsort -unique [concat $trunks_anew $found]]
-    return $found
-}
+set trunks_last_anew {}
 
 proc hold_trunks {} {
     global block routed_pins trunks_anew
@@ -270,11 +252,37 @@ proc hold_trunks {} {
             lappend anew $name
         } elseif {[$net getWire] ne "NULL"} {
             lappend nets $net
+        } else {
+            lappend anew $name
         }
     }
     utl::info FLW 735 "[llength $anew] trunk-rule nets routed anew: [join $anew {, }]"
     set trunks_anew {}
+    set ::trunks_last_anew $anew
     eco_hold::hold $nets
+}
+
+# The antenna repair holds the trunk-rule nets too, but for those routed
+# anew in the last route: the others have not changed since the detailed
+# route, whose antenna check they passed. In the stage's first run without
+# this, the repair gave diodes to three held trunk nets that only came
+# within its 30% margin, and one more trunk net reached the next route
+# without wiring and with guides that the router refused (DRT-0218).
+proc repair_antennas_held {} {
+    global block
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"
+                && [$net getName] ni $::trunks_last_anew} {
+            lappend nets $net
+        }
+    }
+    eco_hold::hold $nets
+    set failed [catch {repair_antennas -ratio_margin 30} message]
+    eco_hold::release
+    if {$failed} {
+        utl::error FLW 737 "antenna repair failed: $message"
+    }
 }
 
 proc release_trunks {} {
@@ -287,16 +295,23 @@ proc release_trunks {} {
     }
 }
 
-proc route_eco {} {
+# A route holds the trunk-rule nets (mode hold) or leaves them free (mode
+# free); release_trunks records the pins of every trunk-rule net after it.
+proc route_eco {{mode hold}} {
     global results reports route_round access_file block
     incr route_round
     set log $reports/5_4_eco_route_$route_round.log
     # Each route needed 7 to 8 iterations in run records 018 and 023; one
-    # that is stuck at a held net stops after 24, and the next route takes
+    # that is stuck at a held net stops after 16, and the next route takes
     # that net up again.
     set route [list detailed_route -output_drc $reports/5_4_eco_drc.rpt -output_maze $results/eco_maze.log \
-        -droute_end_iter 24 -verbose 1 -drc_report_iter_step 5]
-    hold_trunks
+        -droute_end_iter 16 -verbose 1 -drc_report_iter_step 5]
+    if {$mode eq "hold"} {
+        hold_trunks
+    } else {
+        utl::info FLW 738 "route $route_round with the trunk-rule nets free"
+        set ::trunks_last_anew {}
+    }
     set failed [catch {tee -file $log $route} message]
     release_trunks
     if {!$failed} {
@@ -333,25 +348,38 @@ write_db $results/5_4_eco_route_$route_round.odb
 # lays again nets near the repaired ones, break the rule elsewhere: on run
 # 016's database the rounds went 10, 1 and 1 (record 018). The 30% margin
 # is the one of the global-route stage's repair (flow/route_post.tcl).
-# A route that ends with router violations is followed by one more, which
-# routes anew the trunk-rule nets named in them.
+# A route that ends with router violations is followed by one with the
+# trunk-rule nets free, as the router cannot mend a violation with a held
+# net. A route with held nets that starts from a violation with one of them
+# stopped at once (DRT-0053, "updateGCWorker cannot find frNet"), so only a
+# route without violations left is followed by a route with held nets. A
+# route with the trunk-rule nets free can write a trunk-rule net with a
+# one-point path again: such nets lose their wiring and are routed anew in
+# a route that holds the others.
 set antennas [check_antennas -report_file $reports/5_4_eco_antennas_$route_round.log]
 set violations [detailed_route_num_drvs]
-while {($antennas > 0 || $violations > 0) && $route_round < 5} {
-    if {$violations > 0} {
-        set trunks [trunks_in_violations $reports/5_4_eco_drc.rpt]
-        utl::info FLW 736 "route $route_round: $violations router violations, [llength $trunks] trunk-rule nets in them\
-            to route anew: [join $trunks {, }]"
+set broken [eco_hold::point_segments $block]
+while {($antennas > 0 || $violations > 0 || [llength $broken] > 0) && $route_round < 6} {
+    if {[llength $broken] > 0 && $violations == 0} {
+        utl::info FLW 739 "route $route_round: [llength $broken] trunk-rule nets with a one-point path,\
+            routed anew with the others held: [join $broken {, }]"
+        set trunks_anew $broken
+        route_eco hold
+    } else {
+        if {$violations > 0} {
+            utl::info FLW 736 "route $route_round: $violations router violations, next route with the trunk-rule nets free"
+        }
+        if {$antennas > 0} {
+            utl::info FLW 717 "route $route_round: $antennas antenna violations, repair and route again"
+            repair_antennas_held
+        }
+        route_eco free
     }
-    if {$antennas > 0} {
-        utl::info FLW 717 "route $route_round: $antennas antenna violations, repair and route again"
-        repair_antennas -ratio_margin 30
-    }
-    route_eco
     utl::info FLW 716 "route $route_round: [detailed_route_num_drvs] router violations"
     write_db $results/5_4_eco_route_$route_round.odb
     set antennas [check_antennas -report_file $reports/5_4_eco_antennas_$route_round.log]
     set violations [detailed_route_num_drvs]
+    set broken [eco_hold::point_segments $block]
 }
 
 # Put the filler cells back
