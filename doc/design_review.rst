@@ -154,12 +154,12 @@ and their placed and routed pictures.
      - Data transition was repaired only on estimated parasitics: run 016 had 367 pins over 1.0 ns at the slow corner after detailed routing.
      - Moderate
      - The causes are sorted and an ECO stage on the routed database repairs with extracted parasitics, followed by incremental detailed routing.
-     - Open. Run record 018 sorted run 016's misses: 20 of the 22 nets carry antenna diodes that global routing adds after its repairs, beside nearly every load. In run record 023 the routed database had 209 pins over 1.0 ns at the slow corner, on 22 nets, 13 of them with diodes; ``make eco`` ran to the end (four routes, no router or antenna violation) and left 69 pins over, but its worst rose to 2.858 ns and 5 outputs went over their load limit: its repair put ``clkbuf_1`` wire buffers on long nets, and its antenna rounds added diodes after the repair. The next change is a repair after the last antenna round, without the smallest buffers.
+     - Open. Run record 018 sorted run 016's misses: 20 of the 22 nets carry antenna diodes that global routing adds after its repairs, beside nearly every load. In run record 023 the routed database had 209 pins over 1.0 ns at the slow corner, on 22 nets, 13 of them with diodes; ``make eco`` ran to the end (four routes, no router or antenna violation) and left 69 pins over, but its worst rose to 2.858 ns and 5 outputs went over their load limit: its repair put ``clkbuf_1`` wire buffers on long nets, and its antenna rounds added diodes after the repair. The ECO stage now bars buffers of drive 1 and 2 (its repair then took ``clkbuf_4`` and ``buf_6``) and holds the trunk-rule nets while it routes (run record 024), but it has not yet run to its end; a repair after the last antenna round is still to come.
    * - C5
      - Setup at the slow corner was -0.347 ns, from ``u_regs/addr_q`` through the register read multiplexer, launched 1.26 ns later than its capture register behind a gate copy.
      - Moderate
      - Judged again with the new clock distribution, whose launch and capture clocks differ far less. The read path is pipelined in the RTL only if it still has less than 0.3 ns of margin at global route.
-     - Global route of run record 023: the read path from ``u_regs/addr_q`` to ``u_regs/core_ack_rdata`` has +2.696 ns at the slow corner with global-route parasitics, so it is not pipelined in the RTL. After routing, setup at the slow corner is +0.108 ns in sign-off's timing groups (run record 023, the worst path elsewhere), against -0.347 ns in run 016. Fixed by the clock distribution, subject to 174 clock nets that are open in that layout.
+     - Global route of run record 023: the read path from ``u_regs/addr_q`` to ``u_regs/core_ack_rdata`` has +2.696 ns at the slow corner with global-route parasitics, so it is not pipelined in the RTL. After routing, setup at the slow corner is +0.108 ns in sign-off's timing groups (run record 023, the worst path elsewhere), against -0.347 ns in run 016. Fixed by the clock distribution, subject to 174 clock nets that are open in that layout; the ECO stage's routes opened them (run record 024), and the stage that holds them has not yet run to its end.
 
 Review of the clock distribution
 --------------------------------

@@ -250,6 +250,16 @@ the core area in brackets.
      - -
      - -
      - The input queue cut, the south SRAM edge on the grid and the channel grid
+   * - 024
+     - ``af3ca85``
+     - run 023's detailed route through the ECO stage's first route (trunk-rule nets held, none left open); the stage stopped at its second route (DRT-0218)
+     - -
+     - -
+     - -
+     - -
+     - 2 router violations after the first ECO route
+     - -
+     - The ECO stage with the trunk-rule nets held
 
 The records are the files ``NNN_*.rst`` in this folder. ``placed.png`` is the
 picture of run 023's placement, written by ``make report-place`` (``flow/place_image.py``);

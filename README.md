@@ -8,7 +8,7 @@ The routed block of `HEAD` (run 023, after its ECO stage): 5,346.6 x 1,338.2 um,
 
 ## Status
 
-The block is not signed off. The last whole sign-off is run 016 (`make signoff` from a clean checkout of commit `2aa9c31`), which ended `SIGNOFF FAIL` with its misses in `signoff/pending`. Since then `HEAD` has changed the floorplan, the placement of the cells on SRAM pins, the whole core clock distribution and the power grid in the channel, and registered one RTL signal (records 019 to 023). Run 023 took `HEAD` through detailed routing, its ECO stage and the final stage, and `signoff run` judged its timing groups and structure only (record 023); the checks that were not run on it (function, equivalence, layout decks, power and IR) still give run 016's figures below, with the old outline and clock tree. The RTL was frozen at commit `5a1e4f9`; one change has been made since, at `7c9835b`, with run 022's placed worst path as its reason (specification, RTL freeze). Figures come from the runs named; `runs/README.rst` has the table of runs and a record of each.
+The block is not signed off. The last whole sign-off is run 016 (`make signoff` from a clean checkout of commit `2aa9c31`), which ended `SIGNOFF FAIL` with its misses in `signoff/pending`. Since then `HEAD` has changed the floorplan, the placement of the cells on SRAM pins, the whole core clock distribution and the power grid in the channel, and registered one RTL signal (records 019 to 023). Run 023 took `HEAD`'s placement and routing through detailed routing, its ECO stage and the final stage, and `signoff run` judged its timing groups and structure only (record 023); run 024 found that the ECO stage's routes opened 174 trunk-rule nets, and changed the stage, which at `HEAD` does not yet run to its end (record 024); the checks that were not run on it (function, equivalence, layout decks, power and IR) still give run 016's figures below, with the old outline and clock tree. The RTL was frozen at commit `5a1e4f9`; one change has been made since, at `7c9835b`, with run 022's placed worst path as its reason (specification, RTL freeze). Figures come from the runs named; `runs/README.rst` has the table of runs and a record of each.
 
 | Target | Limit | Measured | Run that gives it |
 |---|---|---|---|
@@ -51,6 +51,7 @@ Open:
 - Global routing. At 0.8 um above a grid line the south SRAM row's pins overflowed (record 020), since the router takes every vertical track of a routing cell that a macro enters as blocked; on a grid line they routed, and 17 overflows were left in the channel at the coefficient SRAMs' east edge, beside a strap's via stacks (run 022), whose placement missed the placed limit on the path from the input queue counts. `HEAD` registers that path's start in the RTL, puts the south row on the grid line and takes the via stacks off the straps within 10 um of SRAM edges in the channel (record 023): placed +0.864 ns, and the global route ends without overflow after 41 iterations, with 2 overflowing cells left in that column after 30 and the trunk rule off one half net.
 - Data transition and load. Run 023's routed database had 209 pins over 1.0 ns at the slow corner before its ECO stage (367 in run 016), none on SRAM nets. The ECO stage's repair brought setup from -0.195 to +0.108 ns and the pins over to 69, but its `clkbuf_1` wire buffers on long APB and register-file nets, and the diodes that its three antenna rounds added after the repair, raised the worst transition to 2.858 ns and left 15 pins over at the fast corner and 5 outputs over their load limit (record 023). A repair after the last antenna round, without the smallest buffers, is the next change (review row C4).
 - Setup and hold after routing are met at every corner and mode in run 023 (+0.108 ns setup at the slow corner, +0.020 ns hold at the fast corner), by sign-off's timing groups; the register read path of run 016's setup miss has +2.696 ns at global route (review row C5), so it is not pipelined. These figures rest on the parasitics of 174 nets that sign-off reads as partial: `apb_pclk`'s root and clock local nets with the trunk rule, which sign-off's routing check finds open in the layout, with 437 met3 and met4 pieces under the minimum area on them, though the router counted no violation (record 023). They must be routed closed before the timing figures count.
+- The ECO stage (record 024). Run 023's `5_route.odb` has no open net; the ECO stage's routes, started on that routed database, wrote the trunk-rule nets that they ripped up with one-point paths (188 nets after its first route, 176 in the final database), and so opened them. `flow/eco_hold.tcl` now holds every trunk-rule net as fixed shapes of its own wiring while the stage routes, and puts the unchanged wiring back after: the stage's first route then leaves no such net, but ends with 2 met1 spacing violations against held nets. The route after it, with the trunk-rule nets free, stops at once: the router refuses the guides of 264 trunk-rule nets (DRT-0218), likely because the hold took their pins' access points away, which was not shown. So `make eco` stops at its second route at `HEAD`, and `make` cannot build the final database until this is solved; run 023's final database is the last one.
 - The 4:1 outline and the SRAM pin cells (record 019) are routed in run 023: the longest net on an SRAM pin fell from 1,184 to 220 um at placement, and after routing no SRAM pin is over the transition or load limits.
 - Release 1.0 has not been made. The release run (`make signoff` from a clean checkout of the release commit, then `signoff run --release` on the same build) needs a `HEAD` that signs off; run 023 is routed but misses the clock skew, port clock spread, trunk wiring, data transition and parasitics checks, and its function, equivalence, layout, power and IR checks were not run. The hand-off views of run 017 come from run 016's database.
 - The cell count is 2.5 times the plan's estimate, because the flow maps adders for delay rather than as ripple chains (record 001).
@@ -69,7 +70,7 @@ The specification is in `doc/`, starting from its Specification chapter. The Int
 | `make bench` | Runs the testbench on the RTL under `signoff` |
 | `make place` | Runs the flow through global and detailed placement |
 | `make cts`, `make grt`, `make route`, `make final` | The later stages: clock tree, global routing, detailed routing, and the final stage: the ECO that connects clock pins the tree left open (`flow/eco_clock_pins.tcl`), fill, final report and GDS |
-| `make eco` | The ECO between detailed routing and the final stage: transition, capacitance and setup repair on `5_route.odb` with parasitics extracted at each corner, legalization of the new and resized cells only, and an incremental route of the changed nets; writes `5_4_eco.odb`, which `make final` takes (`flow/eco_route.tcl`, record 018) |
+| `make eco` | The ECO between detailed routing and the final stage: transition, capacitance and setup repair on `5_route.odb` with parasitics extracted at each corner, legalization of the new and resized cells only, and an incremental route of the changed nets, with the trunk-rule nets held as fixed shapes so that the router does not rewrite them; writes `5_4_eco.odb`, which `make final` takes (`flow/eco_route.tcl`, `flow/eco_hold.tcl`, records 018 and 024) |
 | `make report-route` | The routed picture and the congestion map of the global route |
 | `make handoff` | The hand-off views in `build/handoff/`: GDS, abstract LEF, netlist, SDC, pin order, and the SPEF and derated timing model of each corner (`flow/handoff.tcl`; Integration chapter). `HANDOFF_ODB` names the routed database, by default the flow's `6_final.odb` |
 | `make handoff-check` | Checks the views: each model's arcs against the block's own timing at its corner, the LEF's pins against the RTL and the pin plan, its obstructions, and the pin count and size of LEF and models read into OpenROAD (`flow/handoff_check.tcl`); `make handoff-check-bad` runs it on a model without the grade, which must fail |
