@@ -81,15 +81,11 @@ proc eco_hold::wire_shapes {wire} {
                 }
                 set last [list $x $y $ext]
             } \
-            $odb::dbWireDecoder_TECH_VIA {
-                lassign [$decoder getPoint] x y
-                lappend shapes [list via [$decoder getTechVia] $x $y]
-                set width [via_width [$decoder getLayer] $rule $ndr]
-                set last [list $x $y [expr {$width / 2}]]
-            } \
+            $odb::dbWireDecoder_TECH_VIA - \
             $odb::dbWireDecoder_VIA {
                 lassign [$decoder getPoint] x y
-                lappend shapes [list via [$decoder getVia] $x $y]
+                set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+                lappend shapes [list via $via $x $y]
                 set width [via_width [$decoder getLayer] $rule $ndr]
                 set last [list $x $y [expr {$width / 2}]]
             } \
