@@ -167,9 +167,8 @@ once: the router found the guides of 264 trunk-rule nets not connected to
 their pins (DRT-0218), as in the first attempt, where those nets were
 special. Their guides are the ones put back after the first route, equal
 to the originals on every net (above), but their pins had no access points
-after the first route, since the hold took them away. Whether the second
-route's pin access gave them new ones, and whether their lack is why the
-router reads the guides as unconnected, was not shown. The stage's script
+after the first route, since the hold took them away, and the second trial
+below shows that this is why the router refused the guides. The stage's script
 at this commit therefore stops at its second route.
 
 One trial in a session of its own, on the first route's
@@ -181,15 +180,30 @@ a reset pin without an access point (DRT-1231,
 ``u_input/g_stream[2].delay_valid[1]``, net ``net13733``, as in run 023's
 ECO stage). It was not taken further.
 
+A second trial on the same database, with ``net13733``'s wiring removed:
+OpenROAD's ``pin_access`` gave every pin of the trunk-rule nets access
+points again (none left without), and a route with the trunk-rule nets
+free and their guides kept then did not stop on DRT-0218 either. So the
+held pins' missing access points are why the router refused those guides.
+But its first iteration, too, left 1,540 violations from a database with 2.
+In both trials the router, reading the trunk-rule nets' wiring from disk,
+found some 1,540 violations that the detailed-route stage's own session
+did not have; that these are the nets that run 023's ECO routes rewrote
+with one-point paths is likely, and was not shown.
+
 What was not done
 -----------------
 
 No attempt reached the final stage, so there is no routed database of
 this run, no sign-off, no picture and no path excerpt. Run 023's records
 of those stand, with its 176 open trunk-rule nets. Two ways forward were
-not tried: giving the held pins their access points back after each route
-(OpenROAD's ``pin_access``; the router's own pin access took about 9
-minutes at this size), and keeping the
-trunk-rule nets held in every route while routing anew, whole, those that
-stand in a violation, which the attempts with DRT-0218 and DRT-0053 tried
-only from a database that still held a violation.
+not tried in the stage: giving the held pins their access points back with
+``pin_access`` after each held route (the second trial shows that it
+mends DRT-0218; it takes about 9 minutes at this size), and keeping the
+trunk-rule nets held in every route while routing anew, whole, both nets
+of each violation that a held route leaves, so that the next held route
+starts from a database without violations (the attempt with DRT-0053 routed
+anew only the trunk-rule net of each and started from the violations
+still there). Both trials suggest that a route with the trunk-rule nets
+free is no way out, as each began with some 1,540 violations; neither was
+run to its end.
