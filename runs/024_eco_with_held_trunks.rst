@@ -185,11 +185,22 @@ OpenROAD's ``pin_access`` gave every pin of the trunk-rule nets access
 points again (none left without), and a route with the trunk-rule nets
 free and their guides kept then did not stop on DRT-0218 either. So the
 held pins' missing access points are why the router refused those guides.
-But its first iteration, too, left 1,540 violations from a database with 2.
+But its first two iterations, too, left 1,540 and 1,535 violations from a
+database with 2, and it was stopped there.
 In both trials the router, reading the trunk-rule nets' wiring from disk,
 found some 1,540 violations that the detailed-route stage's own session
-did not have; that these are the nets that run 023's ECO routes rewrote
-with one-point paths is likely, and was not shown.
+did not have.
+
+A third trial on the same database kept the trunk-rule nets held, as the
+stage's routes do: the wiring of both nets of each of the 2 violations
+(``u_steer/_07775_`` and ``clk_local_400_out``, ``net18290`` and
+``clk_tap_106_out``) removed, ``pin_access`` run, the other 778 trunk-rule
+nets held. Its first two iterations left 1,643 and 1,537 violations, and
+its third stopped on the same reset pin (DRT-1231, ``net13733``, whose
+wiring this trial kept). So the 1,540 or so violations come with reading
+the first route's database in a session of its own, whether the trunk-rule
+nets are free or held; within the stage's session the second route
+started from 2. Where they lie was not read.
 
 What was not done
 -----------------
@@ -197,13 +208,13 @@ What was not done
 No attempt reached the final stage, so there is no routed database of
 this run, no sign-off, no picture and no path excerpt. Run 023's records
 of those stand, with its 176 open trunk-rule nets. Two ways forward were
-not tried in the stage: giving the held pins their access points back with
-``pin_access`` after each held route (the second trial shows that it
-mends DRT-0218; it takes about 9 minutes at this size), and keeping the
-trunk-rule nets held in every route while routing anew, whole, both nets
-of each violation that a held route leaves, so that the next held route
-starts from a database without violations (the attempt with DRT-0053 routed
-anew only the trunk-rule net of each and started from the violations
-still there). Both trials suggest that a route with the trunk-rule nets
-free is no way out, as each began with some 1,540 violations; neither was
-run to its end.
+not tried in the stage's own session: giving the held pins their access
+points back with ``pin_access`` after each held route (the second trial
+shows that it mends DRT-0218; it takes about 9 minutes at this size), and
+keeping the trunk-rule nets held in every route while routing anew, whole,
+both nets of each violation that a held route leaves, so that the next
+held route starts from a database without those violations (the attempt
+with DRT-0053 routed anew only the trunk-rule net of each and started from
+the violations still there; the third trial did both, but in a session of
+its own, where the database read back brought some 1,600 violations of its
+own). None of the three trials was run to its end.
