@@ -51,7 +51,7 @@ Open:
 - Global routing. At 0.8 um above a grid line the south SRAM row's pins overflowed (record 020), since the router takes every vertical track of a routing cell that a macro enters as blocked; on a grid line they routed, and 17 overflows were left in the channel at the coefficient SRAMs' east edge, beside a strap's via stacks (run 022), whose placement missed the placed limit on the path from the input queue counts. `HEAD` registers that path's start in the RTL, puts the south row on the grid line and takes the via stacks off the straps within 10 um of SRAM edges in the channel (record 023): placed +0.864 ns, and the global route ends without overflow after 41 iterations, with 2 overflowing cells left in that column after 30 and the trunk rule off one half net.
 - Data transition and load. Run 023's routed database had 209 pins over 1.0 ns at the slow corner before its ECO stage (367 in run 016), none on SRAM nets. The ECO stage's repair brought setup from -0.195 to +0.108 ns and the pins over to 69, but its `clkbuf_1` wire buffers on long APB and register-file nets, and the diodes that its three antenna rounds added after the repair, raised the worst transition to 2.858 ns and left 15 pins over at the fast corner and 5 outputs over their load limit (record 023). The stage now bars buffers of drive 1 and 2, and its repair then took `clkbuf_4` and `buf_6` for those wires, but it has not yet run to its end (record 024); a repair after the last antenna round is still to come (review row C4).
 - Setup and hold after routing are met at every corner and mode in run 023 (+0.108 ns setup at the slow corner, +0.020 ns hold at the fast corner), by sign-off's timing groups; the register read path of run 016's setup miss has +2.696 ns at global route (review row C5), so it is not pipelined. These figures rest on the parasitics of 174 nets that sign-off reads as partial: `apb_pclk`'s root and clock local nets with the trunk rule, which sign-off's routing check finds open in the layout, with 437 met3 and met4 pieces under the minimum area on them, though the router counted no violation (record 023). They must be routed closed before the timing figures count.
-- The ECO stage (record 024). Run 023's `5_route.odb` has no open net; the ECO stage's routes, started on that routed database, wrote the trunk-rule nets that they ripped up with one-point paths (188 nets after its first route, 176 in the final database), and so opened them. `flow/eco_hold.tcl` now holds every trunk-rule net as fixed shapes of its own wiring while the stage routes, and puts the unchanged wiring back after: the stage's first route then leaves no such net, but ends with 2 met1 spacing violations against held nets. The route after it, with the trunk-rule nets free, stops at once: the router refuses the guides of 264 trunk-rule nets (DRT-0218), because the hold took their pins' access points away (a trial with `pin_access` mends it). So `make eco` stops at its second route at `HEAD`, and `make` cannot build the final database until this is solved; run 023's final database is the last one. Three trials on the first route's database in sessions of their own, with the trunk-rule nets free or held, each began with some 1,540 to 1,640 violations from a database with 2, which the stage's own second routes did not have; so the next step stays within the stage's session: keep the trunk-rule nets held in every route, route anew both nets of any violation that a held route leaves, and give the held pins access points back with `pin_access` after each held route.
+- The ECO stage (record 024). Run 023's `5_route.odb` has no trunk-rule net with a one-point path; the ECO stage's routes, started on that routed database, wrote the trunk-rule nets that they ripped up with one-point paths (188 nets after its first route, 176 in the final database), and so opened them. `flow/eco_hold.tcl` now holds every trunk-rule net as fixed shapes of its own wiring while the stage routes, and puts the unchanged wiring back after: the stage's first route then leaves no such net, but ends with 2 met1 spacing violations against held nets. The route after it, with the trunk-rule nets free, stops at once: the router refuses the guides of 264 trunk-rule nets (DRT-0218), because the hold took their pins' access points away (a trial with `pin_access` mends it). So `make eco` stops at its second route at `HEAD`, and `make` cannot build the final database until this is solved; run 023's final database is the last one. Three trials on the first route's database in sessions of their own, with the trunk-rule nets free or held, each began with some 1,540 to 1,640 violations from a database with 2, which the stage's own second routes did not have; so the next step stays within the stage's session: keep the trunk-rule nets held in every route, route anew both nets of any violation that a held route leaves, and give the held pins access points back with `pin_access` after each held route.
 - The 4:1 outline and the SRAM pin cells (record 019) are routed in run 023: the longest net on an SRAM pin fell from 1,184 to 220 um at placement, and after routing no SRAM pin is over the transition or load limits.
 - Release 1.0 has not been made. The release run (`make signoff` from a clean checkout of the release commit, then `signoff run --release` on the same build) needs a `HEAD` that signs off; run 023 is routed but misses the clock skew, port clock spread, trunk wiring, data transition and parasitics checks, and its function, equivalence, layout, power and IR checks were not run. The hand-off views of run 017 come from run 016's database.
 - The cell count is 2.5 times the plan's estimate, because the flow maps adders for delay rather than as ripple chains (record 001).
