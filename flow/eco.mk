@@ -1,8 +1,10 @@
 # ECO on the routed database
 #
 # flow/eco_route.tcl repairs transition, capacitance and setup on
-# 5_route.odb with parasitics extracted at each corner, routes the changed
-# nets incrementally and writes 5_4_eco.odb, which the final stage takes.
+# 5_route.odb with parasitics extracted at each corner, routes the whole
+# block anew on its guides, extracts the routed result in the same session
+# and repairs and routes once more, and writes 5_4_eco.odb, which the final
+# stage takes.
 # Each corner is extracted by OpenRCX with the kit's rules for it (max at
 # ss_100C_1v60, nominal at tt_025C_1v80, min at ff_n40C_1v95), which are the
 # rules that sign-off extracts with; the platform's own rules give one
@@ -11,7 +13,7 @@
 
 ECO_WORK := build/eco
 ECO_ODB := $(RESULTS)/5_4_eco.odb
-ECO_HOOKS := flow/eco_route.tcl flow/eco_hold.tcl flow/eco_extract.tcl flow/eco_report.tcl flow/slew_causes.tcl flow/eco_gate.py flow/padding.tcl
+ECO_HOOKS := flow/eco_route.tcl flow/trunk_segments.tcl flow/eco_extract.tcl flow/eco_report.tcl flow/slew_causes.tcl flow/eco_gate.py flow/padding.tcl
 RCX_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 ECO_CORNERS := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 
@@ -29,7 +31,8 @@ define eco_extract
 endef
 
 ECO_RUN := $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	ECO_SPEF_DIR=$(CURDIR)/$(ECO_WORK)/before
+	ECO_SPEF_DIR=$(CURDIR)/$(ECO_WORK)/before ECO_ROUTED_DIR=$(CURDIR)/$(ECO_WORK)/routed \
+	ECO_RULES_DIR=$(RCX_RULES_DIR)
 
 # Metal fill of the final stage, on the ECO's database
 ECO_FILL := $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=6_1_fill
@@ -39,14 +42,9 @@ $(STAMPS)/eco.sum: FORCE
 
 eco: $(ECO_ODB)
 
-# A route that stops on a pin without an access point (DRT-1231) lists
-# its net in eco_access_nets.txt; the stage then runs once more and routes
-# that net again too.
 $(ECO_ODB): $(RESULTS)/5_route.odb $(STAMPS)/eco.sum
-	rm -f $(RESULTS)/eco_access_nets.txt
 	$(call eco_extract,$(RESULTS)/5_route.odb,$(ECO_WORK)/before)
-	$(ECO_RUN) || { test -s $(RESULTS)/eco_access_nets.txt && \
-		echo "eco: routing again with the nets of eco_access_nets.txt" && $(ECO_RUN); }
+	$(ECO_RUN)
 	python3 flow/eco_gate.py --log $(FLOW_WORK)/logs/sky130hd/biebrza_src/base/5_4_eco.log \
 		--drc $(FLOW_WORK)/reports/sky130hd/biebrza_src/base/5_4_eco_drc.rpt \
 		--antennas $(FLOW_WORK)/reports/sky130hd/biebrza_src/base/5_4_eco_antennas.log
