@@ -213,12 +213,12 @@ over the limits above. At ``HEAD`` the clock tree stage gives the registers
 of ``clk`` their clock between 3.567 and 3.921 ns after the pin at the slow
 corner with placement parasitics, 3.701 ns on average (run record 023).
 
-The routed database of that run, not yet signed off, gives these figures
-for ``clk`` after its ECO stage, with the flow's extraction for the latest
-and earliest register (``flow/check_clock.tcl``) and sign-off's for the
-port registers:
+The routed database of run record 025, the same placement and clock tree
+with every net closed, gives these figures for ``clk``, with the flow's
+extraction for the latest and earliest register (``flow/check_clock.tcl``)
+and sign-off's for the port registers:
 
-.. list-table:: ``clk`` after routing, run record 023
+.. list-table:: ``clk`` after routing, run record 025
    :header-rows: 1
 
    * - Corner
@@ -227,26 +227,27 @@ port registers:
      - Mean over the port registers (ns)
      - Spread of the port registers (ns)
    * - ss_100C_1v60
-     - 3.385
-     - 1.957
-     - 2.362
-     - 0.902
+     - 4.310
+     - 3.043
+     - 3.407
+     - 0.870
    * - tt_025C_1v80
-     - 1.856
-     - 1.047
-     - 1.279
-     - 0.527
+     - 2.410
+     - 1.683
+     - 1.861
+     - 0.502
    * - ff_n40C_1v95
-     - 1.290
-     - 0.715
-     - 0.862
-     - 0.342
+     - 1.682
+     - 1.165
+     - 1.240
+     - 0.323
 
-The skew at the slow and typical corners and the port registers' spread
-there are over the block's limits, and sign-off reads the parasitics of
-174 nets, clock nets among them, as partial in that run, so these figures
-will change before release. Use them to size the chip's clock only as a
-first estimate.
+The insertion delay at the slow corner, the skew at the slow and typical
+corners and the port registers' spread there are over the block's limits
+in that run, and its hold misses at every corner, so these figures will
+change before release. Use them to size the chip's clock only as a first
+estimate. Run record 023's figures were read with 174 clock nets open and
+are lower.
 
 The port budgets of the block count from the mean clock arrival over its
 registers, which is also the reference of sign-off's spread check of the

@@ -260,9 +260,19 @@ the core area in brackets.
      - 2 router violations after the first ECO route
      - -
      - The ECO stage with the trunk-rule nets held
+   * - 025
+     - ``89c15ed``
+     - run 023's detailed route through the ECO stage that routes the block anew (0 router and antenna violations, no trunk-rule net open), the final stage and ``make signoff`` to its end: SIGNOFF FAIL on stale pending rows, hold, 9 transition pins and the port registers' clock spread
+     - +0.134 (sign-off)
+     - 0
+     - -0.166 (slow); -0.103 fast
+     - 0 (run 023's global route)
+     - 0 router violations; deck and LVS clean, 0 opens
+     - 3.37 (7.01), sign-off's cell and SRAM area
+     - The ECO stage routes the block anew
 
 The records are the files ``NNN_*.rst`` in this folder. ``placed.png`` is the
 picture of run 023's placement, written by ``make report-place`` (``flow/place_image.py``);
-``congestion.png`` the congestion map of run 023's global route and ``routed.png`` the routed
-layout of run 023, written by ``make report-route``
+``congestion.png`` the congestion map of run 023's global route, which run 025 shares, and
+``routed.png`` the routed layout of run 025, written by ``make report-route``
 (``flow/congestion_map.tcl``, ``flow/congestion_image.py``, ``flow/route_image.py``).
