@@ -319,6 +319,16 @@ the stage-budget clock distribution and the fix of the twice-driven
        exceptions, goals, lock, design
      - pass.
 
+A hold repair was tried in a scratch session of its own on the ECO
+stage's final database, with the three corners, the stage's constraints
+(slow-corner derates at every corner) and its extraction of that database
+(``build/eco/after``), without legalizing or routing: worst hold -0.178 ns
+before, 93 endpoints; ``repair_timing -hold -hold_margin 0.05`` inserted 6
+hold buffers (RSZ-0032), and left hold at +0.051 ns and setup at
++0.134 ns. So a hold repair in the stage's second pass looks cheap. It was
+not run in the stage, so sign-off's view of it, with the fast corner's own
+derates, is not known.
+
 The project's own checks on the final database:
 
 - ``flow/check_clock.tcl`` (the flow's ``6_final.spef``) fails in all six
