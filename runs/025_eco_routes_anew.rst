@@ -244,12 +244,17 @@ about 950 um away at x = 2,580 to 2,624 um, with 0.306 pF of wire
 (1.354 ns at its loads), and ``u_scale/net10761`` (``clkbuf_8`` at
 x = 3,035 um) its one load at x = 3,512 um with 0.294 pF of wire
 (1.143 ns); both drivers were placed by the flow's earlier repairs far
-from their loads. That the repair leaves these nets because its own
-estimate of a new wire buffer's net, from the wires' Steiner length, sees
-no need for one is likely, but was not shown. Review row C4 stays open
-with these 9 pins; a wire buffer on each net still over the limit after
-``repair_design``, placed half way between driver and loads, is the next
-change.
+from their loads. In a scratch session of its own on the stage's final
+database with the stage's extraction of it (``build/eco/after``), the
+stage's constraints and the same barred buffers, without legalizing or
+routing: ``repair_design`` with the stage's margins found 31 slew
+violations (within its 20 % margin), resized 1 cell, inserted no buffer
+and left the 9 pins over; ``repair_design -max_wire_length 400`` after it
+inserted 1,357 buffers on 1,208 nets and left 6 pins over, by the
+session's count. Why ``repair_design`` inserts no buffer on these nets
+was not found. Review row C4 stays open with these 9 pins; a wire
+buffer on each net still over the limit after ``repair_design``, placed
+half way between driver and loads, is the next change.
 
 Final stage and sign-off
 ------------------------
