@@ -39,7 +39,10 @@ set block [ord::get_db_block]
 
 # Time func mode as sign-off does
 # The test controls are held at 0 and every corner takes the slow corner's
-# derate. The ECO repairs no hold, so the flow's free scan_en is not needed.
+# derate. The hold repair of the last pass therefore sees the capture clock
+# 6% later at the typical and fast corners than sign-off does, which errs
+# to more repair, and it does not see the shift mode's scan paths, whose
+# hold sign-off times in the shift mode.
 set ::SIGNOFF_MODE func
 set ::SIGNOFF_ROLE slow
 set ::clock_tree_built 1
@@ -158,10 +161,86 @@ proc buffer_sram_outputs {label} {
     utl::info FLW 722 "$label: SRAM read data buffered on [llength $sram_buffers] nets: [join $sram_buffers {, }]"
 }
 
+# Put a buffer half way along each data net still over the transition
+# limit at the slow corner after repair_design
+# repair_design buffers a net by its own estimate of the wire, which can
+# see a routed net shorter than extraction does: in run record 025 it left
+# u_scale/net10761 (a clkbuf_8 about 540 um from its one load) and
+# u_steer/net10590 (a buf_12 about 950 um from its 14 loads, 7 of them
+# antenna diodes) over the limit. The buffer goes at the mid point between
+# the driver and the centre of the loads, and drives every load, diodes
+# included. Clock nets are left alone, since a buffer on one would move
+# its taps' arrival.
+proc wire_buffers {label} {
+    global block
+    set clock_nets {}
+    foreach net [sta::find_all_clk_nets] {
+        dict set clock_nets [$net getName] 1
+    }
+    set nets [dict create]
+    dict for {name figures} [eco_violators max_slew ss_100C_1v60] {
+        set pin [eco_iterm $block $name]
+        if {$pin eq "NULL" || [set net [$pin getNet]] eq "NULL"} {
+            continue
+        }
+        if {![dict exists $clock_nets [$net getName]]} {
+            dict set nets [$net getName] $net
+        }
+    }
+    set buffered {}
+    dict for {name net} $nets {
+        set driver ""
+        set loads {}
+        set sx 0
+        set sy 0
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+                continue
+            }
+            lassign [$term getAvgXY] found x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+            lappend loads $term
+        }
+        if {$driver eq "" || [llength $loads] == 0 || [llength [$net getBTerms]] > 0} {
+            utl::warn FLW 724 "$label: $name is over the transition limit but has no cell driver or no load; left alone"
+            continue
+        }
+        lassign [$driver getAvgXY] found dx dy
+        set x [expr {($dx + $sx / [llength $loads]) / 2}]
+        set y [expr {($dy + $sy / [llength $loads]) / 2}]
+        set pins {}
+        foreach term $loads {
+            lappend pins [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+        }
+        set tag [regsub -all {[][/\\]} $name _]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets $name] -load_pins $pins \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name eco_wire_buffer_$tag -net_name eco_wire_net_$tag
+        lappend buffered [format "%s (%d loads, buffer at %.1f %.1f um)" $name [llength $loads] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    }
+    utl::info FLW 723 "$label: wire buffers on [llength $buffered] nets: [join $buffered {, }]"
+}
+
+# Hold figures at each corner
+proc hold_report {label corners} {
+    foreach corner $corners {
+        set worst [sta::worst_slack -min -corner $corner]
+        set failing 0
+        foreach end [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 -slack_max 0] {
+            incr failing
+        }
+        utl::info FLW 725 [format "%s: %s: hold worst slack %.3f ns, %d endpoints below zero" \
+            $label $corner $worst $failing]
+    }
+}
+
 # One repair pass: repair, legalize the new and resized cells, and update
 # the global routes of the nets whose pins changed or moved. Returns those
-# nets.
-proc repair_pass {label} {
+# nets. The last pass also buffers the data nets still over the transition
+# limit and repairs hold.
+proc repair_pass {label {last 0}} {
     global block corners
     set pins_before [net_pins $block]
     set masters_before [inst_masters $block]
@@ -171,6 +250,12 @@ proc repair_pass {label} {
     buffer_sram_outputs $label
     repair_design -slew_margin 20 -cap_margin 20 -verbose
     repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+    if {$last} {
+        wire_buffers $label
+        hold_report $label $corners
+        repair_timing -hold -hold_margin 0.05 -verbose
+        hold_report $label $corners
+    }
     eco_report $label $corners
 
     # Legalize only new and resized cells
@@ -306,7 +391,7 @@ eco_report routed $corners
 foreach corner $corners {
     eco_causes routed $corner
 }
-set changed [concat $changed [repair_pass rerepair]]
+set changed [concat $changed [repair_pass rerepair 1]]
 route_block
 antenna_rounds
 
