@@ -71,7 +71,11 @@ export IO_PLACER_V = met2
 # Placement
 # Place timing-driven without the routability loop, which spent most of the
 # run around the SRAM pins without lowering congestion.
-export PLACE_DENSITY = 0.50
+# Target density 0.30: the movable cells are about 0.92 mm2 of the 4.41 mm2
+# free, so at 0.50 they took some 42 % of it, packed the channel between the
+# SRAM columns and left the global router no room for the trunk, which it
+# detoured (run record 027). At 0.30 they take about 70 %.
+export PLACE_DENSITY = 0.30
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 # Fix the cells on SRAM pins next to their pins for global placement, then

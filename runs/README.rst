@@ -270,9 +270,29 @@ the core area in brackets.
      - 0 router violations; deck and LVS clean, 0 opens
      - 3.37 (7.01), sign-off's cell and SRAM area
      - The ECO stage routes the block anew
+   * - 026
+     - ``8271e4d``
+     - run 023's detailed route through the ECO stage with wire buffers and hold repair in its second pass (0 router and antenna violations), the final stage and ``make signoff``: SIGNOFF FAIL only on the stale hold row; hold met at every corner; open: 6 transition pins on one trunk net and the port registers' clock spread
+     - +0.138 (sign-off)
+     - 0
+     - +0.110
+     - 0 (run 023's global route)
+     - 0 router violations; deck and LVS clean, 0 opens
+     - 3.37 (7.01), sign-off's cell and SRAM area
+     - Wire buffers and hold repair in the ECO stage
+   * - 027
+     - ``8271e4d``, ``PLACE_DENSITY=0.30``
+     - run 023's floorplan placed at density 0.30, clock tree and global route; not routed
+     - +0.623 placed; +0.205 at the end of repair at global route
+     - 0
+     - -
+     - 0 after 10 iterations, trunk rule on every net
+     - -
+     - 3.23 (7.01)
+     - Placement density and the trunk's detour
 
 The records are the files ``NNN_*.rst`` in this folder. ``placed.png`` is the
-picture of run 023's placement, written by ``make report-place`` (``flow/place_image.py``);
-``congestion.png`` the congestion map of run 023's global route, which run 025 shares, and
-``routed.png`` the routed layout of run 025, written by ``make report-route``
+picture of run 027's placement, written by ``make report-place`` (``flow/place_image.py``);
+``congestion.png`` the congestion map of run 023's global route, which runs 025 and 026 share, and
+``routed.png`` the routed layout of run 026, written by ``make report-route``
 (``flow/congestion_map.tcl``, ``flow/congestion_image.py``, ``flow/route_image.py``).
