@@ -209,16 +209,17 @@ Clocks and resets
 The clock figures that you can rely on are those of the timing model that
 comes with the views. Run 016, from which the present views come, measured
 4.886 ns of insertion delay and 2.081 ns of skew at the slow corner, both
-over the limits above. At ``HEAD`` the clock tree stage gives the registers
-of ``clk`` their clock between 3.567 and 3.921 ns after the pin at the slow
-corner with placement parasitics, 3.701 ns on average (run record 023).
+over the limits above. With ``HEAD``'s placement the clock tree stage gives
+the registers of ``clk`` their clock between 3.601 and 3.954 ns after the
+pin at the slow corner with placement parasitics (run record 027); on run
+record 023's placement it gave 3.567 to 3.921 ns, 3.701 ns on average.
 
-The routed database of run record 025, the same placement and clock tree
+The routed database of run record 026, run record 023's placement and clock tree
 with every net closed, gives these figures for ``clk``, with the flow's
 extraction for the latest and earliest register (``flow/check_clock.tcl``)
 and sign-off's for the port registers:
 
-.. list-table:: ``clk`` after routing, run record 025
+.. list-table:: ``clk`` after routing, run record 026
    :header-rows: 1
 
    * - Corner
@@ -227,25 +228,25 @@ and sign-off's for the port registers:
      - Mean over the port registers (ns)
      - Spread of the port registers (ns)
    * - ss_100C_1v60
-     - 4.310
+     - 4.312
      - 3.043
-     - 3.407
-     - 0.870
+     - 3.408
+     - 0.878
    * - tt_025C_1v80
-     - 2.410
+     - 2.411
      - 1.683
-     - 1.861
-     - 0.502
+     - 1.862
+     - 0.508
    * - ff_n40C_1v95
-     - 1.682
+     - 1.683
      - 1.165
      - 1.240
-     - 0.323
+     - 0.327
 
 The insertion delay at the slow corner, the skew at the slow and typical
 corners and the port registers' spread there are over the block's limits
-in that run, and its hold misses at every corner, so these figures will
-change before release. Use them to size the chip's clock only as a first
+in that run, and ``HEAD`` places the cells differently (run record 027), so
+these figures will change before release. Use them to size the chip's clock only as a first
 estimate. Run record 023's figures were read with 174 clock nets open and
 are lower.
 
