@@ -82,7 +82,14 @@ The one failure is the pending row for hold, under which nothing fails
 any more (``pending/hold/*/*: nothing fails under the pending row``);
 the row is now removed. A run of the slack, electrical and clocks groups
 alone with the new pending file (``signoff run --only
-slack,electrical,clocks --out build/signoff_pend026``) is given below.
+slack,electrical,clocks --out build/signoff_pend026``) then ended::
+
+    PASS  slack        45 of 45 items passed, 839 s
+    SIGNOFF PARTIAL biebrza_src (not signed off): 1 passed; open: clocks, electrical; not run: lock, design, ...
+
+with only the 6 transition pins and the port registers' spread left, both
+under their pending rows. No whole sign-off run with the new pending file
+was made.
 
 .. list-table::
    :header-rows: 1
