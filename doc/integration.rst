@@ -1,18 +1,19 @@
 Integration
 ===========
 
-``biebrza_src`` is delivered as one hard block of 5,627.6 x 1,273.0 um (run 016) for
+``biebrza_src`` is delivered as one hard block of 5,346.6 x 1,338.2 um (run record 026) for
 the strip between the isolated-receiver row and the processor subsystem. It
 takes samples from the decimator at its west edge, PTP time from the MAC and
 frames to the MAC at its east edge, and APB, clocks, resets, interrupt and scan
 at mid-south. This chapter lists what you receive with the block and what the
 chip must provide.
 
-The views described here were built from run 016's routed database. The
-design at ``HEAD`` has a 4:1 outline of 5,349.3 x 1,338.2 um (run record 019)
-and a new clock distribution, and is not yet routed, so the size, the pin
-coordinates and the clock figures below change with the next routed run. The
-pin order and the edges do not.
+The views described here were built from run 026's routed database (run
+record 026), which has the 4:1 outline and the stage-budget clock
+distribution. ``HEAD`` places the cells at a lower density (run record 027)
+and is not yet routed in that form, so the clock figures and the timing
+models below change with the next routed run. The outline, the pin order
+and the edges do not.
 
 The SRAM macro has only a typical Liberty view, so the timing of every path
 into or out of an SRAM (read data after the falling edge, setup and hold at
@@ -28,9 +29,9 @@ Hand-off views
 database into ``build/handoff/``. ``HANDOFF_ODB`` names the database, by
 default the flow's ``6_final.odb``, and the GDS and netlist are taken from
 beside it. ``make handoff-check`` then checks the views against the block
-(see Checks of the views below). The views have been built from the final
-database of run 016 only, which misses several sign-off targets (see the
-README): they show what you will receive, not the release.
+(see Checks of the views below). The present views were built from the final
+database of run 026, which misses the clock targets (see the README): they
+show what you will receive, not the release.
 
 .. list-table::
    :header-rows: 1
@@ -135,12 +136,12 @@ small wrapper netlist. Both sessions load the outputs with the constraints' 10 f
 leave out clock uncertainty. For the arcs ``clk`` to ``frm_valid`` (late and
 early), the setup and hold of ``smp0_data[0]`` and ``apb_pwdata[0]``, and
 ``apb_pclk`` to ``apb_prdata[0]`` (late and early), rising and falling, model
-and block must agree within 10 ps. On run 016's database they agree within
-2.6 ps at every corner. The setup and hold figures of the model are the
+and block must agree within 10 ps. On run 026's database the 48 figures
+agree within 0.6 ps at every corner (2.6 ps on run 016's). The setup and hold figures of the model are the
 block's own, and the output tables are scaled at zero load and checked at
 10 fF, so the check tests the scaling and the tables' slope. A slow model
-without the grade's 6 % misses by 0.34 ns on ``clk`` to ``frm_valid``, which
-``make handoff-check-bad`` shows.
+without the grade's 6 % misses by 0.28 ns on ``clk`` to ``frm_valid`` (0.34 ns
+on run 016's database), which ``make handoff-check-bad`` shows.
 
 The check also reads the abstract and the three models into OpenROAD. It
 compares the abstract's pins with the ports of ``rtl/biebrza_src.sv`` by name
@@ -207,7 +208,7 @@ Clocks and resets
      - None beyond the APB budgets
 
 The clock figures that you can rely on are those of the timing model that
-comes with the views. Run 016, from which the present views come, measured
+comes with the views. Run 016, from which the views came before run 026, measured
 4.886 ns of insertion delay and 2.081 ns of skew at the slow corner, both
 over the limits above. With ``HEAD``'s placement the clock tree stage gives
 the registers of ``clk`` their clock between 3.601 and 3.954 ns after the

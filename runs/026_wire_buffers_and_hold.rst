@@ -160,6 +160,33 @@ only (``-bottom_routing_layer``, ``-top_routing_layer``; ``help
 detailed_route``), so the trunk rule's nets cannot be barred from met1 and
 met2 by the router's options.
 
+Hand-off views
+--------------
+
+The views were built again from this run's ``6_final.odb`` with the
+commands of ``make handoff``, ``make handoff-check`` and ``make
+handoff-check-bad`` (the first two run by their recipe lines, so that the
+stage stamps, which the placement change of record 027 alters, did not
+start a rebuild). ``flow/handoff.tcl`` wrote the views in 14 minutes,
+4.1 to 4.5 minutes a corner. The check passed::
+
+    handoff_check: LEF macro biebrza_src, 5346.58 x 1338.24 um, 300 signal pins
+    handoff_check: ok: 300 LEF pins match the RTL's ports by name and direction
+    handoff_check: ok: pins on their edges and layers: 84 west on met3, 106 east on met3, 110 south on met2, 0 north
+    handoff_check: ok: south pins from x 2499.4 to 2800.2 um on a 5346.6 um edge, within its middle third
+    handoff_check: ok: obstruction on met1 covers 99.20 % of the outline
+    handoff_check: ok: no obstruction on met5
+    handoff_check: PASSED
+
+The 48 arcs of the three models agree with the block's own timing within
+0.6 ps (10 ps allowed; 2.6 ps on run 016's database, record 017). The slow
+model written without the grade's derate fails, as it must::
+
+    handoff_check: FAIL: ss_100C_1v60: clk to frm_valid late rise: model 4.8515 ns, block 5.1347 ns, -0.2832 ns apart, 0.0100 allowed
+    handoff_check: FAIL: ss_100C_1v60: setup of smp0_data[0] rise: model -0.8027 ns, block -0.7157 ns, -0.0870 ns apart, 0.0100 allowed
+
+These views are of run 026, which is not signed off.
+
 What is left
 ------------
 

@@ -38,7 +38,7 @@ The block is not signed off. The last whole sign-off is run 026 (`make signoff` 
 | Utilization | 45 % at the floorplan | 45.06 % at the floorplan, 49.10 % routed (fill and decap not counted) | run 025, `flow/check_utilization.tcl` |
 | Outline goals | core at most 7,015,980 um2, die at most 7,163,800 um2, 4:1 | sign-off: core 7,012,020 and die 7,155,007 um2 (`goals` passed, run 025); `flow/check_floorplan.tcl`: 7,015,653 and 7,158,694 um2, aspect 3.997 (run 019) | run 025 `goals`; run 019 |
 | Scan | 9 chains, shift at 20 MHz | 8 chains of 1,900 or 1,901 (`clk`) and one of 124 (`apb_pclk`); the final netlist passes all 9 chains in the shift simulation (runs 025 and 026); run 016's did not compile (`scan_out[2]` driven twice) | run 025, `make scan-sim` on the final database |
-| Hand-off views | GDS, LEF, derated Liberty for each corner, netlist, SPEF, SDC, pin order; each model within 10 ps of the block's own timing on the checked arcs | all views built from run 016's database; 48 arcs at three corners within 2.6 ps; 300 LEF pins equal to the RTL's ports, on their edges; 5,627.64 x 1,272.96 um in LEF and models; met5 free of obstructions | run 017, `make handoff-check` |
+| Hand-off views | GDS, LEF, derated Liberty for each corner, netlist, SPEF, SDC, pin order; each model within 10 ps of the block's own timing on the checked arcs | all views built from run 026's database: 48 arcs at three corners within 0.6 ps; 300 LEF pins equal to the RTL's ports, on their edges; 5,346.58 x 1,338.24 um in LEF and models; met5 free of obstructions; a slow model without the grade misses by 0.28 ns (run 026); 2.6 ps on run 016's database (run 017) | runs 017 and 026, `make handoff`, `make handoff-check` |
 
 The outline comes from 45 % utilization over the cells of the frozen RTL, with 2.28 mm2 of SRAMs (8 x 683.1 x 416.54 um), shaped so that the die is 4:1: core 5,329.1 x 1,316.5 um (7.02 mm2), die 5,349.3 x 1,338.2 um (7.16 mm2). The locked limits hold the die area as a goal, and `signoff/biebrza_src.toml` the core area (specification, Floorplan, RTL freeze).
 
@@ -53,7 +53,7 @@ Open:
 - Setup and hold after routing are met at every corner and mode in run 026: setup +0.138 ns at the slow corner (func), hold +0.110 ns at the fast corner, after the ECO stage's second pass repaired hold with 88 delay cells (record 026; run 025 missed hold by -0.166 ns at the slow corner). The register read path of run 016's setup miss has +2.696 ns at global route (review row C5), so it is not pipelined.
 - The ECO stage (records 024 and 025). Routes that the stage started on a routed database read from disk broke trunk-rule nets: one-point paths that left 174 nets open in run 023, and, with the nets held as fixed shapes, violations that the later routes could not mend. The stage now removes all signal wiring after its first repair and routes the block anew on its guides, as the route stage does, then extracts the result, repairs again and routes the changes in the same session (`flow/eco_route.tcl`). In run 025 it ran to its end in 106 minutes with 0 router and antenna violations and no trunk-rule net with a one-point path, and sign-off found no open net. Its route from guides repeated the route stage's clock wiring: the clock figures of its second route are within 0.012 ns of `5_route.odb`'s. In run 026 its second pass also placed 3 wire buffers and 88 hold delay cells, and the stage took 118.8 minutes, again with 0 router and antenna violations.
 - The 4:1 outline and the SRAM pin cells (record 019) are routed and checked by sign-off in runs 025 and 026: the longest net on an SRAM pin fell from 1,184 to 220 um at placement, and after routing no SRAM pin is over the transition or load limits.
-- Release 1.0 has not been made. The release run (`make signoff` from a clean checkout of the release commit, then `signoff run --release` on the same build) needs a `HEAD` that signs off; run 026 misses 6 transition pins on one trunk net and the port registers' clock spread in sign-off, and the project's clock insertion, skew, transition and trunk wiring checks. `HEAD`'s placement (record 027) has not been routed. The hand-off views of run 017 come from run 016's database.
+- Release 1.0 has not been made. The release run (`make signoff` from a clean checkout of the release commit, then `signoff run --release` on the same build) needs a `HEAD` that signs off; run 026 misses 6 transition pins on one trunk net and the port registers' clock spread in sign-off, and the project's clock insertion, skew, transition and trunk wiring checks. `HEAD`'s placement (record 027) has not been routed. The hand-off views now come from run 026's database (record 026).
 - The cell count is 2.5 times the plan's estimate, because the flow maps adders for delay rather than as ripple chains (record 001).
 - CI takes 35 to 50 minutes against an aim of 20 minutes, although its parts now run side by side. The flow through placement alone is its critical path: `.ci/run` on a clean clone of commit `de250f0` passed in 40 min 22 s, 33.9 minutes of it the flow through placement; in the run of commit `83da698`, on a machine shared with other work, the flow took 44.8 minutes, and on a clean clone of `3f00a89`, beside a 12-thread flow run, `.ci/run` passed in 44 min 18 s (the flow 37.5 minutes). On a clean clone of `bc3e600`, beside a sign-off check and a scratch repair session of 3 threads each, `.ci/run` passed in 37 min 5 s.
 - The accumulator step check (review row R4) passes every bench run, but no run drives the net step near its clamp of 0.5 or 2.5 samples, or restarts a stream while its loop update is in flight.
