@@ -82,7 +82,9 @@ The change
 ----------
 
 ``PLACE_DENSITY`` 0.30 in ``flow/config.mk``, so that the cells take
-about 70 % of the free area. ``runs/placed.png`` is now this run's
+about 70 % of the free area. CI's flow through placement on a clean clone
+of commit ``3746b25``, which carries the change, gave the same placed
+setup, +0.623 ns. ``runs/placed.png`` is now this run's
 placement (``make report-place`` in the run's folder).
 
 .. list-table::

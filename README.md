@@ -55,7 +55,7 @@ Open:
 - The 4:1 outline and the SRAM pin cells (record 019) are routed and checked by sign-off in runs 025 and 026: the longest net on an SRAM pin fell from 1,184 to 220 um at placement, and after routing no SRAM pin is over the transition or load limits.
 - Release 1.0 has not been made. The release run (`make signoff` from a clean checkout of the release commit, then `signoff run --release` on the same build) needs a `HEAD` that signs off; run 026 misses 6 transition pins on one trunk net and the port registers' clock spread in sign-off, and the project's clock insertion, skew, transition and trunk wiring checks. `HEAD`'s placement (record 027) has not been routed. The hand-off views now come from run 026's database (record 026).
 - The cell count is 2.5 times the plan's estimate, because the flow maps adders for delay rather than as ripple chains (record 001).
-- CI takes 35 to 50 minutes against an aim of 20 minutes, although its parts now run side by side. The flow through placement alone is its critical path: `.ci/run` on a clean clone of commit `de250f0` passed in 40 min 22 s, 33.9 minutes of it the flow through placement; in the run of commit `83da698`, on a machine shared with other work, the flow took 44.8 minutes, and on a clean clone of `3f00a89`, beside a 12-thread flow run, `.ci/run` passed in 44 min 18 s (the flow 37.5 minutes). On a clean clone of `bc3e600`, beside a sign-off check and a scratch repair session of 3 threads each, `.ci/run` passed in 37 min 5 s.
+- CI takes 35 to 50 minutes against an aim of 20 minutes, although its parts now run side by side. The flow through placement alone is its critical path: `.ci/run` on a clean clone of commit `de250f0` passed in 40 min 22 s, 33.9 minutes of it the flow through placement; in the run of commit `83da698`, on a machine shared with other work, the flow took 44.8 minutes, and on a clean clone of `3f00a89`, beside a 12-thread flow run, `.ci/run` passed in 44 min 18 s (the flow 37.5 minutes). On a clean clone of `bc3e600`, beside a sign-off check and a scratch repair session of 3 threads each, `.ci/run` passed in 37 min 5 s. On a clean clone of `3746b25`, with placement at density 0.30 and beside a hand-off check of 4 threads, `.ci/run` passed in 43 min 24 s, 37.4 minutes of it the flow through placement, whose placed setup was +0.623 ns, as in run 027.
 - The accumulator step check (review row R4) passes every bench run, but no run drives the net step near its clamp of 0.5 or 2.5 samples, or restarts a stream while its loop update is in flight.
 
 ## Documents
