@@ -293,6 +293,7 @@ the core area in brackets.
 
 The records are the files ``NNN_*.rst`` in this folder. ``placed.png`` is the
 picture of run 027's placement, written by ``make report-place`` (``flow/place_image.py``);
-``congestion.png`` the congestion map of run 023's global route, which runs 025 and 026 share, and
+``congestion.png`` the congestion map of run 027's global route (its table written by
+``flow/congestion_map.tcl`` in run 027's build folder, drawn by ``flow/congestion_image.py``), and
 ``routed.png`` the routed layout of run 026, written by ``make report-route``
 (``flow/congestion_map.tcl``, ``flow/congestion_image.py``, ``flow/route_image.py``).

@@ -4,7 +4,7 @@ Biebrza-SRC is the sample-rate converter and sampled-value publisher of an instr
 
 ![Routed layout: eight SRAMs in two rows, met1 to met4 wiring in the channel and the gaps, met5 straps](runs/routed.png)
 
-The routed block of run 026 (run 023's detailed route through the ECO stage of commit `8271e4d`, record 026): 5,346.6 x 1,338.2 um, SRAMs in dark grey, met1 blue, met2 red, met3 green, met4 ochre, met5 straps grey. The congestion map of its global route is run 023's `runs/congestion.png`. `runs/placed.png` is the placement of `HEAD`'s flow at target density 0.30 (run 027, record 027), which is not yet routed. Run 026 was signed off in full and ended `SIGNOFF FAIL` on one stale pending row (below).
+The routed block of run 026 (run 023's detailed route through the ECO stage of commit `8271e4d`, record 026): 5,346.6 x 1,338.2 um, SRAMs in dark grey, met1 blue, met2 red, met3 green, met4 ochre, met5 straps grey. `runs/congestion.png` is now the congestion map of run 027's global route at target density 0.30 (0 overflow, 538 tiles at 90 % or more), which `HEAD` routes next; run 023's map, at 0.50, is in the history of that file. `runs/placed.png` is the placement of `HEAD`'s flow at target density 0.30 (run 027, record 027), which is not yet routed. Run 026 was signed off in full and ended `SIGNOFF FAIL` on one stale pending row (below).
 
 ## Status
 
