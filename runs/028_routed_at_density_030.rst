@@ -61,3 +61,146 @@ The ECO stage's extraction of ``5_route.odb`` (``FLW-0701``, ``FLW-0703``)
 has one data pin over 1.0 ns at the slow corner (``u_steer/s4_raw[24]$_DFF_P_/D``,
 1.073 ns), none at the typical and fast corners, and setup +0.171 ns at the
 slow corner.
+
+ECO stage
+---------
+
+``make eco`` (within ``make signoff``) took 101.5 minutes at 12 threads
+(118.8 in run 026) and passed its gate::
+
+    [INFO FLW-0703] before: setup worst slack 0.171 ns, total 0.000 ns, 0 endpoints below zero
+    [INFO FLW-0712] repair: 12 cells added, 101 resized, 0 removed, 114792 locked while legalizing
+    [INFO FLW-0744] wiring removed from all 108912 routed signal nets; the block is routed anew on its guides
+    [INFO FLW-0717] route 1: 36 antenna violations, repair and route again
+    [INFO FLW-0716] route 2: 0 router violations
+    [INFO FLW-0701] routed: ss_100C_1v60: 0 pins over the transition limit, worst  0.000 ns
+    [INFO FLW-0703] routed: setup worst slack 0.125 ns, total 0.000 ns, 0 endpoints below zero
+    [INFO FLW-0723] rerepair: wire buffers on 0 nets:
+    [INFO FLW-0725] rerepair: ss_100C_1v60: hold worst slack 0.488 ns, 0 endpoints below zero
+    [INFO FLW-0725] rerepair: tt_025C_1v80: hold worst slack 0.228 ns, 0 endpoints below zero
+    [INFO FLW-0725] rerepair: ff_n40C_1v95: hold worst slack 0.120 ns, 0 endpoints below zero
+    [INFO RSZ-0033] No hold violations found.
+    [INFO FLW-0712] rerepair: 1 cells added, 33 resized, 0 removed, 114916 locked while legalizing
+    [INFO FLW-0718] ECO: 0 router violations, 0 antenna violations, 0 changed nets without wiring, 0 trunk-rule nets with a one-point segment, after 4 routes and 101.5 min
+    [INFO FLW-0720] 5_4_eco.odb written: 13 cells added, 134 resized, 0 removed
+
+Hold needed no delay cell this time (88 in run 026), since the routed clock
+no longer puts some capture registers 0.5 ns behind their launch. The kit's
+extraction of ``5_4_eco.odb`` (``build/eco/after.log``) has no pin over
+1.0 ns at any corner and setup +0.130 ns at the slow corner.
+
+``flow/check_clock.tcl`` on ``5_4_eco.odb`` with that extraction, func
+mode, in a scratch folder: insertion 3.681 ns, skew 0.605 ns (over by 5 ps)
+and clock transition 0.475 ns at the slow corner; 1.943, 0.286 and 0.304 ns
+at the typical corner. The ECO stage's route from guides moved the skew by
+6 ps.
+
+Final stage and the project's checks
+------------------------------------
+
+The final stage (fill, final report, GDS) took about 17 minutes. The
+project's checks on ``6_final.odb`` with the flow's extraction
+(``build/signoff_own_checks.log``)::
+
+    check_clock: ok: ss_100C_1v60 func: insertion delay 3.532 ns at u_regs/g_stream[0].dst_mac_hi_word[9]$_DFF_PN0_/CLK over 15207 register and 8 SRAM clock pins, limit 4.0 ns
+    check_clock: FAIL: ss_100C_1v60 func: skew 0.615 ns, latency 2.917 ns at u_input/g_stream[0].delay_data[0][7]$_DFF_P_/CLK to 3.532 ns at u_regs/g_stream[0].dst_mac_hi_word[9]$_DFF_PN0_/CLK, limit 0.6 ns
+    check_clock: ok: ss_100C_1v60 func: slew at most 0.428 ns at clk_tap_8/A over 34182 pins on 9342 clock nets, limit 0.5 ns
+    check_clock: ok: tt_025C_1v80 func: skew 0.291 ns, latency 1.621 ns at u_input/g_stream[0].delay_data[0][7]$_DFF_P_/CLK to 1.911 ns at u_regs/irq_status[9]$_DFF_PN0_/CLK, limit 0.6 ns
+    check_clock: ok: ff_n40C_1v95 func: skew 0.196 ns, latency 1.129 ns at u_input/g_stream[0].delay_data[0][7]$_DFF_P_/CLK to 1.325 ns at u_regs/irq_status[9]$_DFF_PN0_/CLK, limit 0.6 ns
+    check_clock: FAILED in 1 of 6 sessions
+    clock_wiring: 2877 trunk segments off met3 and met4 at double width, 11233.9 um, on 675 nets; by layer: met2 1709, met1 1168
+    clock_wiring: 1584 of these segments lie near a pin but are longer than a stub of 3 tracks
+    check_utilization: final 49.62% of the core's 7012020 um2: cells 1126515 um2 (114962), taps 76597 um2 (61219), macros 2276308 um2 (8); fill and decap 3337202 um2 (473784) not counted, +4.56 points since the floorplan
+    check_utilization: PASSED
+    xcheck: PASSED
+
+The scan shift simulation of the final netlist passed all 9 chains
+(``build/signoff_scan.log``).
+
+The skew at the slow corner misses by 15 ps. The earliest sinks are under
+tap 2 (x 273 um, near the west end) from 2.917 ns, the latest under taps
+125 to 131 (x 3,737 um) up to 3.532 ns, and the sinks under one tap spread
+by about 0.25 ns. Insertion delay and clock transition are met at every
+corner and mode (run 026: 4.312 ns and 0.917 ns at the slow corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 026 (density 0.50)
+     - Run 028 (density 0.30)
+   * - Insertion delay, slow / typical / fast (limit 4.0 ns)
+     - 4.312 / 2.411 / 1.683 ns
+     - 3.532 / 1.911 / 1.325 ns
+   * - Skew, slow / typical / fast (limit 0.6 ns)
+     - 1.268 / 0.728 / 0.518 ns
+     - 0.615 / 0.291 / 0.196 ns
+   * - Clock transition, slow (limit 0.5 ns)
+     - 0.917 ns at ``clk_tap_97/A``
+     - 0.428 ns at ``clk_tap_8/A``
+   * - Trunk segments off met3 and met4 at double width
+     - 3,221, 11,956.7 um on 607 nets
+     - 2,877, 11,233.9 um on 675 nets
+   * - Utilization (floorplan / final)
+     - 45.06 / 49.10 %
+     - 45.06 / 49.62 %
+
+Hand-off views
+--------------
+
+``make handoff``, ``make handoff-check`` and ``make handoff-check-bad`` in
+the run's folder, on its ``6_final.odb``. The views took 15 minutes (293,
+243 and 318 s for the three corners' models). The check passed: 300 LEF
+pins equal to the RTL's ports and on their edges, 5,346.58 x 1,338.24 um,
+met1 to met4 obstructed over 99.20 % of the outline and met5 free, and the
+48 arcs of the three models within 1.4 ps of the block's own timing (10 ps
+allowed). The slow model written without the grade fails, as it must::
+
+    handoff_check: FAIL: ss_100C_1v60: clk to frm_valid late rise: model 4.6894 ns, block 4.9642 ns, -0.2747 ns apart, 0.0100 allowed
+    handoff_check: FAIL: ss_100C_1v60: setup of smp0_data[0] rise: model -0.7198 ns, block -0.6225 ns, -0.0973 ns apart, 0.0100 allowed
+
+Sign-off's figures
+------------------
+
+A release run compares its figures with ``runs/signoff.csv`` and cannot
+write it. The figures were recorded by a run of the checks that give them,
+in a clean clone of ``b559a8a`` (``0a8440f`` with the pending rows for
+transition and the port registers' spread removed) with ``build/`` linked
+to this run's: ``signoff run --only
+bench,size,placement,routing,power,slack,constrained,exceptions --record
+-j 6``, 40 minutes, every check passed::
+
+    figures: bench_instant_cycles=192 synth_cells=90956 die_area_um2=7.155e+06 core_area_um2=7.012e+06 cell_area_um2=1.1265e+06 wire_length_um=5.4389e+06 power_mw=169.27 period_ns=13.333 setup_slack_ns=0.12981 hold_slack_ns=0.15221 timed_endpoints=88672 exceptions=9 excepted_endpoints=11488 max_delays_ns=10
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 026
+     - Run 028
+   * - Setup, func: slow / typical / fast
+     - +0.138 / +4.120 / +5.232 ns
+     - +0.130 / +4.159 / +5.189 ns
+   * - Setup, shift, slow
+     - +0.182 ns
+     - +0.717 ns
+   * - Hold, both modes: slow / typical / fast
+     - +0.372 / +0.209 / +0.110 ns
+     - +0.474 / +0.274 / +0.152 ns
+   * - Wire, sign-off's count
+     - 4,735,737 um, 826,517 vias
+     - 5,438,946 um, 834,253 vias
+   * - Power, workload at tt_025C_1v80 (SRAMs an estimate at 8 mW each)
+     - 164.2 mW, clock 55.9 mW
+     - 169.3 mW, clock 60.8 mW
+   * - Cells placed, cell area
+     - 111,257, 1,091,055 um2
+     - 114,962, 1,126,515 um2
+
+The worst setup and hold path of each mode and corner are in
+``runs/028_worst_paths.txt`` (``flow/path_excerpts.py`` on that run's
+timing reports). The worst setup path at the slow corner runs from
+``u_regs/addr_q[1]`` to a clock gate's enable, as in run 026.
+``runs/routed.png`` is this run's final layout (``flow/route_image.py`` on
+``6_final.def``); the congestion map ``runs/congestion.png`` is run 027's
+global route, which this run routed.
