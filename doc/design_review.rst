@@ -139,12 +139,12 @@ and their placed and routed pictures.
      - The die was 5,627.6 x 1,273.0 um, aspect 4.42, because the floorplan script fixed the height by the macro rows, the channel and the bands and put all the growth from 36,000 to 91,565 cells into the width. The requirements give a 4:1 strip. The 547 um east of the frame banks and the 240 um west of the history banks held almost no cells, while the middle third was dense.
      - Moderate
      - The floorplan script solves for the core height that makes the die 4:1 at the frozen core area: 5,349.34 x 1,338.24 um, aspect 3.997, channel 425 um. The frame pair stands 200 um from the core's east edge and the history pair 150 um from its west edge, and the coefficient column splits the space between them. The floorplan check fails on an aspect more than 0.02 from 4:1.
-     - ``make check-floorplan`` and ``check-floorplan-bad`` (fails on the old outline with aspect 4.421). Fixed at placement (run record 019); not yet routed.
+     - ``make check-floorplan`` and ``check-floorplan-bad`` (fails on the old outline with aspect 4.421). Fixed at placement (run record 019); routed in run records 025, 026 and 028, where sign-off's placement check and outline goals pass.
    * - C2
      - The clock insertion delay was set by the number of stages. The worst launch clock of run 016 passed nine cells, 4.84 ns at the slow corner, two of them (a tap buffer at 36 fF and the tree builder's root at 55 fF) only passing the clock on, and the densest of eight equally spaced taps needed five tree-builder levels. With balancing the latest register was at 5.37 ns.
      - Serious
      - The flow builds the whole distribution from a stage budget: roots, half and quarter trunk stages, tap buffers in the channel near four tap points, local buffers and leaf drivers, the same six cells to every register, each stage sized from the measured stage delays (specification, section Clock tree). Quarter buffers are shared by estimated load, and balancing pads local buffers before leaves (run record 020).
-     - Clock tree stage: latest register 3.921 ns and skew 0.354 ns at the slow corner with placement parasitics (run record 023), 3.880 to 4.053 ns on the placements of run records 020 to 022, against 5.370 ns before. Open: the 0.3 ns to spare is not reached in ten attempts (run records 019 to 023). The global routes of the first six attempts overflowed at the tap patches and took the trunk rule off 38 to 172 nets; with the taps spread, the flow's global route kept the rule on all 1,202 trunk nets (attempt 7c, run record 020), and in run record 023 it took the rule off one half net, ``clk_trunk_half_4_out``, to end without overflow. After routing, with the trunk-rule nets closed and the kit's extraction, the slow corner's insertion delay is 4.632 ns and the skew 1.418 ns, and eight trunk nets are over the clock transition limit (run record 025): taps 94 to 98 arrive 0.22 to 0.48 ns after any other, behind ``clk_trunk_half_4_out`` and ``clk_trunk_quarter_18_out``, which the global router detoured to 2.32 and 3.11 times their pins' half-perimeter, and the other taps spread 0.951 ns against the 0.354 ns balanced on placement parasitics. One change to the trunk, quarter buffers among their taps, was judged at the clock tree stage and dropped (run record 025). Run record 027 traces the detour to the placement, which at a target density of 0.50 packed the cells into the channel: placed at 0.30, the worst trunk net is at 1.40 times its pins' half-perimeter at global route, which keeps the trunk rule on every net after 10 extra iterations (41 before); not yet routed. Open.
+     - Clock tree stage: latest register 3.921 ns and skew 0.354 ns at the slow corner with placement parasitics (run record 023), 3.880 to 4.053 ns on the placements of run records 020 to 022, against 5.370 ns before. Open: the 0.3 ns to spare is not reached in ten attempts (run records 019 to 023). The global routes of the first six attempts overflowed at the tap patches and took the trunk rule off 38 to 172 nets; with the taps spread, the flow's global route kept the rule on all 1,202 trunk nets (attempt 7c, run record 020), and in run record 023 it took the rule off one half net, ``clk_trunk_half_4_out``, to end without overflow. After routing, with the trunk-rule nets closed and the kit's extraction, the slow corner's insertion delay is 4.632 ns and the skew 1.418 ns, and eight trunk nets are over the clock transition limit (run record 025): taps 94 to 98 arrive 0.22 to 0.48 ns after any other, behind ``clk_trunk_half_4_out`` and ``clk_trunk_quarter_18_out``, which the global router detoured to 2.32 and 3.11 times their pins' half-perimeter, and the other taps spread 0.951 ns against the 0.354 ns balanced on placement parasitics. One change to the trunk, quarter buffers among their taps, was judged at the clock tree stage and dropped (run record 025). Run record 027 traces the detour to the placement, which at a target density of 0.50 packed the cells into the channel: placed at 0.30, the worst trunk net is at 1.40 times its pins' half-perimeter at global route, which keeps the trunk rule on every net after 10 extra iterations (41 before). Routed (run record 028), with the flow's extraction of the final database, the slow corner's insertion delay is 3.532 ns, the clock transition at most 0.428 ns, and the skew 0.615 ns (0.291 ns typical, 0.196 ns fast); sign-off's spread of the port registers passes. Open: the skew at the slow corner misses its 0.6 ns by 15 ps, the 0.3 ns to spare before routing is not reached (3.954 ns at the clock tree stage of run record 027), and 2,877 trunk segments lie on met1 and met2, which the detailed router is free to take.
    * - C3
      - SRAM pins were reached by long nets: ``u_coef_odd`` ``dout0[25]`` drove 86.2 fF against the SRAM Liberty's 27.56 fF, and 6,651 antenna diodes stood mostly on nets into SRAM inputs (up to 1,184 um long at placement).
      - Moderate
@@ -154,12 +154,12 @@ and their placed and routed pictures.
      - Data transition was repaired only on estimated parasitics: run 016 had 367 pins over 1.0 ns at the slow corner after detailed routing.
      - Moderate
      - The causes are sorted and an ECO stage on the routed database repairs with extracted parasitics, followed by incremental detailed routing.
-     - Open. Run record 018 sorted run 016's misses: 20 of the 22 nets carry antenna diodes that global routing adds after its repairs, beside nearly every load. In run record 023 the routed database had 209 pins over 1.0 ns at the slow corner, on 22 nets, 13 of them with diodes, and the ECO stage of that run left 69, with a worst of 2.858 ns and 5 outputs over their load limit, from ``clkbuf_1`` wire buffers of its repair and diodes added after it. The ECO stage now bars buffers of drive 1 and 2, routes the block anew after its first repair, and repairs a second time with the routed result's extraction, antenna diodes included (run record 025): 9 pins over 1.0 ns at the slow corner (worst 1.145 ns), none at the typical and fast corners, and no output over its load limit. The 9 lay on three long nets that the repair did not buffer. Its second repair now puts a wire buffer half way along each data net still over the limit (run record 026): no data net is over, and the 6 pins left at the slow corner are on the detoured trunk net of row C2. Open until that net is routed without its detour.
+     - Open. Run record 018 sorted run 016's misses: 20 of the 22 nets carry antenna diodes that global routing adds after its repairs, beside nearly every load. In run record 023 the routed database had 209 pins over 1.0 ns at the slow corner, on 22 nets, 13 of them with diodes, and the ECO stage of that run left 69, with a worst of 2.858 ns and 5 outputs over their load limit, from ``clkbuf_1`` wire buffers of its repair and diodes added after it. The ECO stage now bars buffers of drive 1 and 2, routes the block anew after its first repair, and repairs a second time with the routed result's extraction, antenna diodes included (run record 025): 9 pins over 1.0 ns at the slow corner (worst 1.145 ns), none at the typical and fast corners, and no output over its load limit. The 9 lay on three long nets that the repair did not buffer. Its second repair now puts a wire buffer half way along each data net still over the limit (run record 026): no data net is over, and the 6 pins left at the slow corner are on the detoured trunk net of row C2. Placed at target density 0.30, that net is not detoured (run record 027), and in run record 028 no pin is over 1.0 ns at any corner after the ECO stage, which needed no wire buffer, and sign-off's electrical group passes. Fixed.
    * - C5
      - Setup at the slow corner was -0.347 ns, from ``u_regs/addr_q`` through the register read multiplexer, launched 1.26 ns later than its capture register behind a gate copy.
      - Moderate
      - Judged again with the new clock distribution, whose launch and capture clocks differ far less. The read path is pipelined in the RTL only if it still has less than 0.3 ns of margin at global route.
-     - Global route of run record 023: the read path from ``u_regs/addr_q`` to ``u_regs/core_ack_rdata`` has +2.696 ns at the slow corner with global-route parasitics, so it is not pipelined in the RTL. After routing, with every net closed, setup at the slow corner is +0.134 ns in sign-off (run record 025), against -0.347 ns in run 016. Fixed by the clock distribution. Hold missed at every corner in run record 025, by the clock skew of row C2; the ECO stage now repairs hold, and in run record 026 setup (+0.138 ns slow) and hold (+0.110 ns fast) are met at every corner and mode.
+     - Global route of run record 023: the read path from ``u_regs/addr_q`` to ``u_regs/core_ack_rdata`` has +2.696 ns at the slow corner with global-route parasitics, so it is not pipelined in the RTL. After routing, with every net closed, setup at the slow corner is +0.134 ns in sign-off (run record 025), against -0.347 ns in run 016. Fixed by the clock distribution. Hold missed at every corner in run record 025, by the clock skew of row C2; the ECO stage now repairs hold, and in run record 026 setup (+0.138 ns slow) and hold (+0.110 ns fast) are met at every corner and mode; in run record 028 setup is +0.130 ns slow and hold +0.152 ns fast, with no hold delay cell added.
 
 Review of the clock distribution
 --------------------------------
