@@ -1,19 +1,17 @@
 Integration
 ===========
 
-``biebrza_src`` is delivered as one hard block of 5,346.6 x 1,338.2 um (run record 026) for
+``biebrza_src`` is delivered as one hard block of 5,346.6 x 1,338.2 um (run record 028) for
 the strip between the isolated-receiver row and the processor subsystem. It
 takes samples from the decimator at its west edge, PTP time from the MAC and
 frames to the MAC at its east edge, and APB, clocks, resets, interrupt and scan
 at mid-south. This chapter lists what you receive with the block and what the
 chip must provide.
 
-The views described here were built from run 026's routed database (run
-record 026), which has the 4:1 outline and the stage-budget clock
-distribution. ``HEAD`` places the cells at a lower density (run record 027)
-and is not yet routed in that form, so the clock figures and the timing
-models below change with the next routed run. The outline, the pin order
-and the edges do not.
+The views described here were built from run 028's routed database (run
+record 028), the release run of the block: the 4:1 outline, the stage-budget
+clock distribution and the placement at target density 0.30. The README
+states its sign-off verdict and what is open.
 
 The SRAM macro has only a typical Liberty view, so the timing of every path
 into or out of an SRAM (read data after the falling edge, setup and hold at
@@ -30,8 +28,7 @@ database into ``build/handoff/``. ``HANDOFF_ODB`` names the database, by
 default the flow's ``6_final.odb``, and the GDS and netlist are taken from
 beside it. ``make handoff-check`` then checks the views against the block
 (see Checks of the views below). The present views were built from the final
-database of run 026, which misses the clock targets (see the README): they
-show what you will receive, not the release.
+database of run 028, the release run.
 
 .. list-table::
    :header-rows: 1
@@ -136,12 +133,12 @@ small wrapper netlist. Both sessions load the outputs with the constraints' 10 f
 leave out clock uncertainty. For the arcs ``clk`` to ``frm_valid`` (late and
 early), the setup and hold of ``smp0_data[0]`` and ``apb_pwdata[0]``, and
 ``apb_pclk`` to ``apb_prdata[0]`` (late and early), rising and falling, model
-and block must agree within 10 ps. On run 026's database the 48 figures
-agree within 0.6 ps at every corner (2.6 ps on run 016's). The setup and hold figures of the model are the
+and block must agree within 10 ps. On run 028's database the 48 figures
+agree within 1.4 ps at every corner (0.6 ps on run 026's, 2.6 ps on run 016's). The setup and hold figures of the model are the
 block's own, and the output tables are scaled at zero load and checked at
 10 fF, so the check tests the scaling and the tables' slope. A slow model
-without the grade's 6 % misses by 0.28 ns on ``clk`` to ``frm_valid`` (0.34 ns
-on run 016's database), which ``make handoff-check-bad`` shows.
+without the grade's 6 % misses by 0.27 ns on ``clk`` to ``frm_valid`` on run 028's database (0.34 ns
+on run 016's), which ``make handoff-check-bad`` shows.
 
 The check also reads the abstract and the three models into OpenROAD. It
 compares the abstract's pins with the ports of ``rtl/biebrza_src.sv`` by name
@@ -189,7 +186,10 @@ as the abstract shows them.
 The static IR drop limit of the block is 3 % of each rail, with the rails fed
 at the west and east ends of each met5 strap. The chip's own drop along its
 straps comes on top of that. The hand estimate of the block's met5 drop is
-0.75 % at 100 mW (see the power grid section of the specification).
+0.75 % at 100 mW (see the power grid section of the specification). Sign-off's
+static analysis of the release database, from the workload's activity with
+8 mW for each SRAM (an estimate), gives 1.412 % on ``VDD`` (25.4 mV) and
+1.256 % on ``VSS`` (22.6 mV) at 169.3 mW in all (run record 028).
 
 Clocks and resets
 -----------------
@@ -208,19 +208,11 @@ Clocks and resets
      - None beyond the APB budgets
 
 The clock figures that you can rely on are those of the timing model that
-comes with the views. Run 016, from which the views came before run 026, measured
-4.886 ns of insertion delay and 2.081 ns of skew at the slow corner, both
-over the limits above. With ``HEAD``'s placement the clock tree stage gives
-the registers of ``clk`` their clock between 3.601 and 3.954 ns after the
-pin at the slow corner with placement parasitics (run record 027); on run
-record 023's placement it gave 3.567 to 3.921 ns, 3.701 ns on average.
-
-The routed database of run record 026, run record 023's placement and clock tree
-with every net closed, gives these figures for ``clk``, with the flow's
-extraction for the latest and earliest register (``flow/check_clock.tcl``)
+comes with the views. The routed database of run record 028 gives these figures for ``clk``, with the
+flow's extraction for the latest and earliest register (``flow/check_clock.tcl``)
 and sign-off's for the port registers:
 
-.. list-table:: ``clk`` after routing, run record 026
+.. list-table:: ``clk`` after routing, run record 028
    :header-rows: 1
 
    * - Corner
@@ -229,27 +221,27 @@ and sign-off's for the port registers:
      - Mean over the port registers (ns)
      - Spread of the port registers (ns)
    * - ss_100C_1v60
-     - 4.312
-     - 3.043
-     - 3.408
-     - 0.878
+     - 3.532
+     - 2.917
+     - 3.170
+     - 0.311
    * - tt_025C_1v80
-     - 2.411
-     - 1.683
-     - 1.862
-     - 0.508
+     - 1.911
+     - 1.621
+     - 1.732
+     - 0.154
    * - ff_n40C_1v95
-     - 1.683
-     - 1.165
-     - 1.240
-     - 0.327
+     - 1.325
+     - 1.129
+     - 1.156
+     - 0.097
 
-The insertion delay at the slow corner, the skew at the slow and typical
-corners and the port registers' spread there are over the block's limits
-in that run, and ``HEAD`` places the cells differently (run record 027), so
-these figures will change before release. Use them to size the chip's clock only as a first
-estimate. Run record 023's figures were read with 174 clock nets open and
-are lower.
+The insertion delay is within the block's 4.0 ns at every corner, and the
+port registers' spread within sign-off's 0.5 ns. The skew between the earliest
+and the latest register at the slow corner, 0.615 ns, is 15 ps over the
+block's 0.6 ns; the typical and fast corners are within it. Run 016's
+database, from which the first views came, had 4.886 ns of insertion delay
+and 2.081 ns of skew at the slow corner, and run 026's 4.312 ns and 1.268 ns.
 
 The port budgets of the block count from the mean clock arrival over its
 registers, which is also the reference of sign-off's spread check of the
