@@ -204,3 +204,42 @@ timing reports). The worst setup path at the slow corner runs from
 ``runs/routed.png`` is this run's final layout (``flow/route_image.py`` on
 ``6_final.def``); the congestion map ``runs/congestion.png`` is run 027's
 global route, which this run routed.
+
+Sign-off in ``make signoff``
+----------------------------
+
+``make signoff``'s own sign-off run (``signoff run -j 12 --record --out
+build/signoff_full``, in the clone of ``0a8440f``, whose pending file still
+had the rows for data transition and the port registers' spread) took 87
+minutes, 12:23 to 13:50, beside the figure run above and the release run
+below, and ended::
+
+    FAIL  electrical   19 of 20 items passed, 1672 s
+            fail pending/slew/*/ss_100C_1v60: nothing fails under the pending row biebrza_src:electrical:slew/*/ss_100C_1v60: remove the row
+    FAIL  clocks       16 of 17 items passed, 2169 s
+            fail pending/port_skew/*: nothing fails under the pending row biebrza_src:clocks:port_skew/*: remove the row
+    SIGNOFF FAIL biebrza_src (not signed off): 26 passed; failed: clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every check passed apart from those two rows, which ``b559a8a`` had
+removed. ``lock`` was not applicable in that folder, which has no locked
+limits beside it; the release run below compared them. Its recorded figures
+equal the figure run's (``runs/signoff.csv`` the same to the last digit).
+From its items:
+
+- clocks: port registers' spread 0.311 ns at the slow corner (mean 3.170 ns,
+  earliest ``u_input/g_stream[0].delay_data[0][7]`` at 2.859 ns), 0.154 ns
+  typical, 0.097 ns fast, 0 of 401 port registers over 0.5 ns; register clock
+  pins' transition 121.6 ps at the typical corner against 150 ps;
+- electrical: no pin over a transition or capacitance limit at any corner or
+  mode, worst data transition ``u_steer/s4_raw[31]$_DFF_P_/D`` 0.883 ns slow;
+- IR drop 1.412 % on VDD (25.4 mV) and 1.256 % on VSS (22.6 mV); power
+  169.3 mW; both estimates with 8 mW per SRAM;
+- LVS: 649,973 instances, 116,810 nets and 302 ports compared, no opens or
+  shorts; DRC deck (236 rules) clean and the GDS holds the database's shapes;
+  routing check and antennas pass;
+- equivalence, RTL comparison, all 24 gate-level runs, bench (16 of 16),
+  coverage (99.07 % lines, 98.13 % branches), mutants (30 of 30, control 20
+  of 20), crossings, structure, SDC and outline goals pass.
+
+The grade check read every timing run of ``build/signoff_full`` and passed
+(6 timing runs).
