@@ -243,3 +243,42 @@ From its items:
 
 The grade check read every timing run of ``build/signoff_full`` and passed
 (6 timing runs).
+
+A fix for the skew, judged in a scratch session
+-----------------------------------------------
+
+The skew at the slow corner is set by a few early sinks: seven sinks lie
+within 50 ps of the earliest, against 119 within 50 ps of the latest. Six
+flip-flops ``u_input/g_stream[0].delay_data[0][...]`` at 2.917 ns are
+driven by ``clk_leaf_29`` (``clkbuf_8``, 6 loads, under tap 2), and the
+clock pin of ``u_hist2/u_macro`` at 2.920 ns by ``clk_leaf_1`` (``clkbuf_8``,
+one load, under tap 1); the next sink is at 2.992 ns. The latest sinks are
+behind clock gate copies under taps 125 to 131.
+
+On a scratch copy of the final database, with the routed SPEF kept for every
+net, ``flow/check_clock.tcl`` at the slow corner (func) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Skew, slow
+     - Insertion, slow
+   * - none (run 028)
+     - 0.615 ns
+     - 3.532 ns
+   * - ``clk_leaf_29`` and ``clk_leaf_1`` from ``clkbuf_8`` to ``clkbuf_4``
+     - 0.559 ns
+     - 3.532 ns
+   * - ``clk_leaf_29`` to ``clkbuf_4`` and ``clk_tap_1`` from ``clkbuf_16`` to ``clkbuf_8``
+     - 0.565 ns
+     - 3.532 ns
+
+With the first change the SRAM clock pin's transition rises from 0.206 to
+0.328 ns (0.475 ns when the touched nets are estimated from placement
+instead), and the typical and fast skews fall to 0.262 and 0.182 ns; the
+worst setup and hold slacks of the block did not move in that session.
+The changed cells were not legalized, their pins were not routed again and
+nothing was extracted again, so this is no result of the flow. Put as a
+scripted step of the ECO stage, with its route and extraction, it is the
+next change to try for the skew.
