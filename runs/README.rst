@@ -291,15 +291,15 @@ the core area in brackets.
      - 3.23 (7.01)
      - Placement density and the trunk's detour
    * - 028
-     - ``0a8440f``
-     - run 027's global route, detailed route, ECO, final and sign-off (``make signoff``)
-     - +0.171 at the slow corner on the routed database before the ECO stage
+     - ``0a8440f``; release run on ``b0f183e``
+     - run 027's global route, detailed route, ECO, final, ``make signoff`` and ``signoff run --release``
+     - +0.130
      - 0
-     - -
+     - +0.152
      - 0
-     - 0 after the route stage
-     - -
-     - The placement at density 0.30 routed
+     - 0 router violations; deck and LVS clean
+     - 3.40 (7.01), sign-off's cell and SRAM area
+     - The placement at density 0.30 routed; release 1.0
 
 The records are the files ``NNN_*.rst`` in this folder. ``placed.png`` is the
 picture of run 027's placement, written by ``make report-place`` (``flow/place_image.py``);
