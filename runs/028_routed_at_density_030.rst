@@ -282,3 +282,29 @@ The changed cells were not legalized, their pins were not routed again and
 nothing was extracted again, so this is no result of the flow. Put as a
 scripted step of the ECO stage, with its route and extraction, it is the
 next change to try for the skew.
+
+The release run
+---------------
+
+``signoff run signoff/biebrza_src.toml --release -j 8 --out
+build/signoff_release`` in a clean clone of ``b0f183e`` at ``/work/rel``,
+whose ``build/`` links to this run's, 13:01 to 14:25 (a first start at
+13:00 in a folder without the locked limits beside it was stopped after 34
+seconds, since ``lock`` would not have been compared there)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  electrical   19 of 19 items passed, 1686 s
+    PASS  clocks       16 of 16 items passed, 2251 s
+    PASS  drc          3 of 3 items passed, 4972 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS biebrza_src: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every check passed with the release bars applied, and its figures equal
+the recorded ones. ``flow/check_grade_runs.py`` on its timing runs passed
+(6 timing runs); its table is ``runs/028_grade_runs.rst``. The clock wiring
+report of the release database is ``runs/028_clock_wiring.rpt``.
+
+The block is still not signed off in full, since two of the project's own
+checks miss: the clock skew at the slow corner (0.615 ns against 0.6 ns) and
+the trunk wiring (2,877 segments on met1 and met2). Both stay in
+``signoff/pending``.

@@ -8,7 +8,7 @@ The routed block of run 028 (`make signoff` in a clean clone of `0a8440f`, place
 
 ## Status
 
-The block is not signed off in full: sign-off's checks pass on run 028, the release run, but two of the project's own checks miss. Run 028 is `make signoff` in a clean clone of commit `0a8440f`, whose `build/` held run 027's placement, clock tree and global route, built from the same inputs; detailed routing, the ECO stage, the final stage, the project's checks and sign-off ran in it (record 028). Its sign-off run ended `SIGNOFF FAIL` only on the two pending rows for data transition and the port registers' clock spread, under which nothing failed any more; those rows were removed at `b559a8a`, and the release run on the same build (Release 1.0, below) RELSTATUS Placed at target density 0.30 (record 027), the routed clock meets its insertion delay (3.532 ns at the slow corner against 4.0 ns) and transition limits, no data pin is over 1.0 ns, setup is +0.130 ns and hold +0.152 ns at their worst corners, and the ECO stage needed no hold delay cell. The two misses, both listed in `signoff/pending`, are the clock skew, 0.615 ns at the slow corner against 0.6 ns (typical 0.291 ns and fast 0.196 ns pass), and 2,877 clock trunk segments on met1 and met2. The RTL was frozen at commit `5a1e4f9`; one change has been made since, at `7c9835b`, with run 022's placed worst path as its reason (specification, RTL freeze). Figures come from the runs named; `runs/README.rst` has the table of runs and a record of each.
+Sign-off passes on run 028, the release run (`SIGNOFF PASS` with the release bars), but the block is not signed off in full: two of the project's own checks miss. Run 028 is `make signoff` in a clean clone of commit `0a8440f`, whose `build/` held run 027's placement, clock tree and global route, built from the same inputs; detailed routing, the ECO stage, the final stage, the project's checks and sign-off ran in it (record 028). Its sign-off run ended `SIGNOFF FAIL` only on the two pending rows for data transition and the port registers' clock spread, under which nothing failed any more; those rows were removed at `b559a8a`, and the release run on the same build, `signoff run --release` from a clean clone of `b0f183e`, ended `SIGNOFF PASS` with every release bar applied (Release 1.0, below). Placed at target density 0.30 (record 027), the routed clock meets its insertion delay (3.532 ns at the slow corner against 4.0 ns) and transition limits, no data pin is over 1.0 ns, setup is +0.130 ns and hold +0.152 ns at their worst corners, and the ECO stage needed no hold delay cell. The two misses, both listed in `signoff/pending`, are the clock skew, 0.615 ns at the slow corner against 0.6 ns (typical 0.291 ns and fast 0.196 ns pass), and 2,877 clock trunk segments on met1 and met2. The RTL was frozen at commit `5a1e4f9`; one change has been made since, at `7c9835b`, with run 022's placed worst path as its reason (specification, RTL freeze). Figures come from the runs named; `runs/README.rst` has the table of runs and a record of each.
 
 | Target | Limit | Measured | Run that gives it |
 |---|---|---|---|
@@ -59,7 +59,7 @@ Open:
 
 - Commit: the flow's inputs are those of `0a8440f`; the release commit is `b0f183e`, which differs from it only in `signoff/pending`, documents, run records and `runs/signoff.csv`.
 - Run: run 028 (record 028). `make signoff NUM_CORES=12 SIGNOFF_CORES=12` in a clean clone of `0a8440f`, with run 027's placement, clock tree and global route in `build/` (built from the same inputs; the stages before detailed routing were not run again), then, on the same build, `signoff run --only bench,size,placement,routing,power,slack,constrained,exceptions --record` and `signoff run --release` from clean clones of `b559a8a` and `b0f183e`. Detailed routing and fill took 1 h 16 min, the ECO stage 112 min with its extractions (101.5 min in its OpenROAD session), the final stage 14 min, the project's checks and the scan simulation 18 min, and the sign-off run 87 min: 5 h 7 min from 08:43 to 13:50, at 12 threads, beside the other sign-off runs.
-- Verdict: RELVERDICT
+- Verdict: `signoff run --release -j 8` from a clean clone of `b0f183e` ended `SIGNOFF PASS biebrza_src: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with `lock` and `record` compared, in 1 h 23 min (13:01 to 14:25). `make signoff`'s own run, on `0a8440f`'s pending file, ended `SIGNOFF FAIL` only on the two rows that `b559a8a` removed (record 028).
 - Project checks: clock insertion delay, clock transition, utilization, four-state reset, the scan shift of all 9 chains and the grade in every timing run pass; the clock skew (0.615 ns slow against 0.6 ns) and the clock trunk wiring (2,877 segments on met1 and met2) miss, and are listed in `signoff/pending`. The block is therefore not signed off in full.
 - Grade: `runs/028_grade_runs.rst` (`flow/check_grade_runs.py`) tabulates the derates and transition limits of each mode and corner as the release run applied them, and `runs/028_clock_wiring.rpt` (`flow/clock_wiring.tcl`) is the clock wiring report by layer and width of the release database.
 - Hand-off views: `make handoff` then `make handoff-check` on run 028's `6_final.odb` (record 028; Integration chapter): GDS, abstract LEF, netlist, SPEF and a derated timing model for each corner, the SDC of each mode and the pin order; 48 model arcs within 1.4 ps of the block's own timing, 300 pins equal to the RTL's ports on their edges.
