@@ -125,6 +125,11 @@ was made.
      - pass
      - pass
 
+Correction: sign-off's own figure for setup in shift mode at the slow
+corner in this run is +0.182 ns (its report, and ``runs/026_worst_paths.txt``);
+the +1.726 ns in the table above does not match it. The figure of run 025
+was not read again.
+
 The worst setup and hold path of each mode and corner are in
 ``runs/026_worst_paths.txt`` (``flow/path_excerpts.py``), and the routed
 picture ``runs/routed.png`` is this run's (``make report-route``). The
