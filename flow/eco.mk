@@ -13,7 +13,7 @@
 
 ECO_WORK := build/eco
 ECO_ODB := $(RESULTS)/5_4_eco.odb
-ECO_HOOKS := flow/eco_route.tcl flow/trunk_segments.tcl flow/eco_extract.tcl flow/eco_report.tcl flow/slew_causes.tcl flow/eco_gate.py flow/padding.tcl
+ECO_HOOKS := flow/eco_route.tcl flow/clock_trim.tcl flow/trunk_segments.tcl flow/eco_extract.tcl flow/eco_report.tcl flow/slew_causes.tcl flow/eco_gate.py flow/padding.tcl
 RCX_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 ECO_CORNERS := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 

@@ -1,7 +1,9 @@
 # ECO on the routed database
 #
 # Two repair passes, both in this one session:
-#  1. Transition, capacitance and setup are repaired with the parasitics
+#  1. The clock tree's skew is trimmed by sizing down the buffers above its
+#     earliest sinks (flow/clock_trim.tcl), transition, capacitance and
+#     setup are repaired with the parasitics
 #     extracted from 5_route.odb, the new and resized cells are legalized,
 #     and the whole block is routed anew on its global-route guides, with
 #     the antenna rounds of the route stage after it.
@@ -26,6 +28,20 @@ set kit $::env(KIT_DIR)
 set started [clock seconds]
 source $::env(PROJECT_FLOW)/eco_report.tcl
 source $::env(PROJECT_FLOW)/trunk_segments.tcl
+source $::env(PROJECT_FLOW)/clock_trim.tcl
+
+# Skew trim of the first pass (flow/clock_trim.tcl)
+# The first pass trims the tree on 5_route.odb's parasitics, before the
+# block is routed anew, so that the trimmed buffers' nets are routed with
+# all the others; the second pass does not trim, since its routes are
+# incremental and a resized clock buffer would reroute trunk-rule nets.
+# The target leaves 0.07 ns of the 0.6 ns skew limit for the new route and
+# for flow/check_clock.tcl's extraction: in run record 028 the skew was
+# 0.599 ns on the kit's extraction of 5_route.odb and 0.615 ns in that
+# check on the final database. The transition cap leaves 0.1 ns of the
+# 0.5 ns clock transition limit.
+set clock_trim_target 0.53
+set clock_trim_slew 0.40
 
 # Read the three corners and the routed block
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
@@ -247,6 +263,9 @@ proc repair_pass {label {last 0}} {
     utl::info FLW 711 "$label: [dict size $pins_before] signal nets and [dict size $masters_before] cells before the repair"
 
     global_route -start_incremental
+    if {$label eq "repair"} {
+        clock_trim::run clk $::clock_trim_target $::clock_trim_slew
+    }
     buffer_sram_outputs $label
     repair_design -slew_margin 20 -cap_margin 20 -verbose
     repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
