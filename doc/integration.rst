@@ -1,16 +1,17 @@
 Integration
 ===========
 
-``biebrza_src`` is delivered as one hard block of 5,346.6 x 1,338.2 um (run record 028) for
+``biebrza_src`` is delivered as one hard block of 5,346.6 x 1,338.2 um (run record 029) for
 the strip between the isolated-receiver row and the processor subsystem. It
 takes samples from the decimator at its west edge, PTP time from the MAC and
 frames to the MAC at its east edge, and APB, clocks, resets, interrupt and scan
 at mid-south. This chapter lists what you receive with the block and what the
 chip must provide.
 
-The views described here were built from run 028's routed database (run
-record 028), the release run of the block: the 4:1 outline, the stage-budget
-clock distribution and the placement at target density 0.30. The README
+The views described here were built from run 029's routed database (run
+record 029), the release run of the block: the 4:1 outline, the stage-budget
+clock distribution, the placement at target density 0.30 and the ECO stage's
+skew trim. The README
 states its sign-off verdict and what is open.
 
 The SRAM macro has only a typical Liberty view, so the timing of every path
@@ -28,7 +29,7 @@ database into ``build/handoff/``. ``HANDOFF_ODB`` names the database, by
 default the flow's ``6_final.odb``, and the GDS and netlist are taken from
 beside it. ``make handoff-check`` then checks the views against the block
 (see Checks of the views below). The present views were built from the final
-database of run 028, the release run.
+database of run 029, the release run.
 
 .. list-table::
    :header-rows: 1
@@ -133,11 +134,11 @@ small wrapper netlist. Both sessions load the outputs with the constraints' 10 f
 leave out clock uncertainty. For the arcs ``clk`` to ``frm_valid`` (late and
 early), the setup and hold of ``smp0_data[0]`` and ``apb_pwdata[0]``, and
 ``apb_pclk`` to ``apb_prdata[0]`` (late and early), rising and falling, model
-and block must agree within 10 ps. On run 028's database the 48 figures
-agree within 1.4 ps at every corner (0.6 ps on run 026's, 2.6 ps on run 016's). The setup and hold figures of the model are the
+and block must agree within 10 ps. On run 029's database the 48 figures
+agree within 1.4 ps at every corner (1.4 ps on run 028's, 0.6 ps on run 026's, 2.6 ps on run 016's). The setup and hold figures of the model are the
 block's own, and the output tables are scaled at zero load and checked at
 10 fF, so the check tests the scaling and the tables' slope. A slow model
-without the grade's 6 % misses by 0.27 ns on ``clk`` to ``frm_valid`` on run 028's database (0.34 ns
+without the grade's 6 % misses by 0.27 ns on ``clk`` to ``frm_valid`` on run 029's database (0.34 ns
 on run 016's), which ``make handoff-check-bad`` shows.
 
 The check also reads the abstract and the three models into OpenROAD. It
@@ -189,7 +190,7 @@ straps comes on top of that. The hand estimate of the block's met5 drop is
 0.75 % at 100 mW (see the power grid section of the specification). Sign-off's
 static analysis of the release database, from the workload's activity with
 8 mW for each SRAM (an estimate), gives 1.412 % on ``VDD`` (25.4 mV) and
-1.256 % on ``VSS`` (22.6 mV) at 169.3 mW in all (run record 028).
+1.256 % on ``VSS`` (22.6 mV) at 169.3 mW in all (run record 029).
 
 Clocks and resets
 -----------------
@@ -208,11 +209,11 @@ Clocks and resets
      - None beyond the APB budgets
 
 The clock figures that you can rely on are those of the timing model that
-comes with the views. The routed database of run record 028 gives these figures for ``clk``, with the
+comes with the views. The routed database of run record 029 gives these figures for ``clk``, with the
 flow's extraction for the latest and earliest register (``flow/check_clock.tcl``)
 and sign-off's for the port registers:
 
-.. list-table:: ``clk`` after routing, run record 028
+.. list-table:: ``clk`` after routing, run record 029
    :header-rows: 1
 
    * - Corner
@@ -221,27 +222,27 @@ and sign-off's for the port registers:
      - Mean over the port registers (ns)
      - Spread of the port registers (ns)
    * - ss_100C_1v60
-     - 3.532
-     - 2.917
+     - 3.534
+     - 2.992
      - 3.170
-     - 0.311
+     - 0.238
    * - tt_025C_1v80
-     - 1.911
-     - 1.621
+     - 1.913
+     - 1.652
      - 1.732
-     - 0.154
+     - 0.120
    * - ff_n40C_1v95
-     - 1.325
-     - 1.129
+     - 1.326
+     - 1.143
      - 1.156
-     - 0.097
+     - 0.085
 
-The insertion delay is within the block's 4.0 ns at every corner, and the
-port registers' spread within sign-off's 0.5 ns. The skew between the earliest
-and the latest register at the slow corner, 0.615 ns, is 15 ps over the
-block's 0.6 ns; the typical and fast corners are within it. Run 016's
-database, from which the first views came, had 4.886 ns of insertion delay
-and 2.081 ns of skew at the slow corner, and run 026's 4.312 ns and 1.268 ns.
+The insertion delay is within the block's 4.0 ns at every corner, the skew
+between the earliest and the latest register within its 0.6 ns (0.543 ns at
+the slow corner, 0.261 ns typical, 0.183 ns fast), and the port registers'
+spread within sign-off's 0.5 ns. Run 016's database, from which the first
+views came, had 4.886 ns of insertion delay and 2.081 ns of skew at the slow
+corner, run 026's 4.312 ns and 1.268 ns, and run 028's 3.532 ns and 0.615 ns.
 
 The port budgets of the block count from the mean clock arrival over its
 registers, which is also the reference of sign-off's spread check of the

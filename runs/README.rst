@@ -300,10 +300,20 @@ the core area in brackets.
      - 0 router violations; deck and LVS clean
      - 3.40 (7.01), sign-off's cell and SRAM area
      - The placement at density 0.30 routed; release 1.0
+   * - 029
+     - ``86dff13``; release run on ``9c43498``
+     - run 028's detailed route, ECO with the skew trim, final, ``make signoff`` and ``signoff run --release``
+     - +0.106
+     - 0
+     - +0.153
+     - 0
+     - 0 router violations; deck and LVS clean
+     - 3.40 (7.01), sign-off's cell and SRAM area
+     - Skew trim in the ECO stage; release 1.0
 
 The records are the files ``NNN_*.rst`` in this folder. ``placed.png`` is the
 picture of run 027's placement, written by ``make report-place`` (``flow/place_image.py``);
 ``congestion.png`` the congestion map of run 027's global route (its table written by
 ``flow/congestion_map.tcl`` in run 027's build folder, drawn by ``flow/congestion_image.py``), and
-``routed.png`` the routed layout of run 026, written by ``make report-route``
+``routed.png`` the routed layout of run 029, written by ``flow/route_image.py`` as ``make report-route`` does
 (``flow/congestion_map.tcl``, ``flow/congestion_image.py``, ``flow/route_image.py``).

@@ -4,52 +4,52 @@ Biebrza-SRC is the sample-rate converter and sampled-value publisher of an instr
 
 ![Routed layout: eight SRAMs in two rows, met1 to met4 wiring in the channel and the gaps, met5 straps](runs/routed.png)
 
-The routed block of run 028 (`make signoff` in a clean clone of `0a8440f`, placed at target density 0.30, record 028): 5,346.6 x 1,338.2 um, SRAMs in dark grey, met1 blue, met2 red, met3 green, met4 ochre, met5 straps grey. `runs/congestion.png` is the congestion map of its global route (run 027: 0 overflow, 538 tiles at 90 % or more) and `runs/placed.png` its placement (run 027, record 027).
+The routed block of run 029 (`make signoff` in a clean clone of `86dff13`, placed at target density 0.30, record 029): 5,346.6 x 1,338.2 um, SRAMs in dark grey, met1 blue, met2 red, met3 green, met4 ochre, met5 straps grey. `runs/congestion.png` is the congestion map of its global route (run 027: 0 overflow, 538 tiles at 90 % or more) and `runs/placed.png` its placement (run 027, record 027); runs 028 and 029 routed that global route.
 
 ## Status
 
-Sign-off passes on run 028, the release run (`SIGNOFF PASS` with the release bars), but the block is not signed off in full: two of the project's own checks miss. Run 028 is `make signoff` in a clean clone of commit `0a8440f`, whose `build/` held run 027's placement, clock tree and global route, built from the same inputs; detailed routing, the ECO stage, the final stage, the project's checks and sign-off ran in it (record 028). Its sign-off run ended `SIGNOFF FAIL` only on the two pending rows for data transition and the port registers' clock spread, under which nothing failed any more; those rows were removed at `b559a8a`, and the release run on the same build, `signoff run --release` from a clean clone of `b0f183e`, ended `SIGNOFF PASS` with every release bar applied (Release 1.0, below). Placed at target density 0.30 (record 027), the routed clock meets its insertion delay (3.532 ns at the slow corner against 4.0 ns) and transition limits, no data pin is over 1.0 ns, setup is +0.130 ns and hold +0.152 ns at their worst corners, and the ECO stage needed no hold delay cell. The two misses, both listed in `signoff/pending`, are the clock skew, 0.615 ns at the slow corner against 0.6 ns (typical 0.291 ns and fast 0.196 ns pass), and 2,877 clock trunk segments on met1 and met2. The RTL was frozen at commit `5a1e4f9`; one change has been made since, at `7c9835b`, with run 022's placed worst path as its reason (specification, RTL freeze). Figures come from the runs named; `runs/README.rst` has the table of runs and a record of each.
+Sign-off passes on run 029, the release run (`SIGNOFF PASS`, with the release bars too), and every project check passes but one: the clock trunk wiring, so the block is not signed off in full. Run 029 is `make signoff NUM_CORES=12 SIGNOFF_CORES=12` in a clean clone of commit `86dff13`, whose `build/` held run 028's results through detailed routing, built from the same inputs; the ECO stage, the final stage, the project's checks and sign-off ran in it, 3 h 44 min (record 029). `86dff13` adds a skew trim to the ECO stage (`flow/clock_trim.tcl`): on the routed parasitics, before the stage routes the block anew, it sizes down the clock buffers above the earliest sinks. Its sign-off run ended `SIGNOFF PASS biebrza_src: 28 passed` (the locked limits are not beside that clone; the release run compared them), and the project's checks pass apart from the trunk wiring: the clock's insertion delay is 3.534 ns and its skew 0.543 ns at the slow corner (limits 4.0 and 0.6 ns; run 028: 3.532 and 0.615 ns), the clock transition at most 0.428 ns, no data pin over 1.0 ns, setup +0.106 ns and hold +0.153 ns at their worst corners, with no hold delay cell. The one miss, listed in `signoff/pending`, is 2,888 clock trunk segments on met1 and met2. The RTL was frozen at commit `5a1e4f9`; one change has been made since, at `7c9835b`, with run 022's placed worst path as its reason (specification, RTL freeze). Figures come from the runs named; `runs/README.rst` has the table of runs and a record of each.
 
 | Target | Limit | Measured | Run that gives it |
 |---|---|---|---|
 | Core clock at ss_100C_1v60, placed, ideal clock, with scan flip-flops, clock gates, OCV, the long-life derate and 0.4 ns uncertainty | worst slack at least -0.667 ns (5 % of 13.333 ns) | +0.623 ns, TNS 0, at target density 0.30 (run 027); +0.864 ns at 0.50 (run 023); -1.167 ns in run 022 before the RTL change of `7c9835b` | runs 023 and 027, `make report-place` (the same in CI) |
 | Core clock at ss_100C_1v60 at global route, propagated clock, global-route parasitics | 13.333 ns (75 MHz) | no negative slack; repair with its 0.3 ns margin ended at +0.205 ns at density 0.30 (run 027, which run 028 routed), +0.016 ns at 0.50 (run 023), +0.060 ns in run 016 | runs 016, 023 and 027 |
-| Setup after routing, sign-off's extraction | slack at least 0 at every corner and mode | +0.130 ns at ss_100C_1v60 func, +4.159 ns typical, +5.189 ns fast; shift mode +0.717 ns slow (run 028); +0.138 ns slow in run 026; -0.347 ns in run 016 | run 028, sign-off's `slack`; `runs/028_worst_paths.txt` |
-| Hold after routing | slack at least 0, uncertainty 0.05 ns | met at every corner of both modes: +0.474 ns slow, +0.274 ns typical, +0.152 ns fast, with no hold delay cell added (run 028); +0.110 ns fast in run 026 after 88 delay cells; -0.166 ns slow in run 025 | runs 025, 026 and 028 |
+| Setup after routing, sign-off's extraction | slack at least 0 at every corner and mode | +0.106 ns at ss_100C_1v60 func, +4.157 ns typical, +5.188 ns fast; shift mode +0.737 ns slow (run 029); +0.130 ns slow in run 028; -0.347 ns in run 016 | run 029, sign-off's `slack`; `runs/029_worst_paths.txt` |
+| Hold after routing | slack at least 0, uncertainty 0.05 ns | met at every corner of both modes: +0.476 ns slow, +0.274 ns typical, +0.153 ns fast, with no hold delay cell added (run 029); +0.152 ns fast in run 028; +0.110 ns fast in run 026 after 88 delay cells; -0.166 ns slow in run 025 | runs 025, 026, 028 and 029 |
 | Output ports (frame outputs, `irq`, APB read data) | port budgets of the specification | +1.729 ns at ss_100C_1v60 (worst `irq`) | run 012 |
 | Global routing overflow | none | 0 on every layer after 10 extra iterations, 25.77 % of resources, trunk rule kept on every net, at density 0.30 (run 027, routed in run 028); 0 and 22.31 % after 41 iterations at 0.50 (run 023); 0 and 21.66 % in run 016 | runs 016, 023 and 027 |
-| Detailed routing | no violations | 0 router and 0 antenna violations: the route stage in 1 h 15 min at 12 threads, 5,439,379 um (run 028; 1 h 46 min in run 023), and the ECO stage's route of the whole block anew with its later routes in 101.5 minutes with its repairs (run 028); sign-off's routing check passed on run 028 | runs 023, 026 and 028 |
-| Core clock skew | 0.6 ns at every corner | 0.615 ns slow (missed by 15 ps), 0.291 ns typical, 0.196 ns fast on the final database with the flow's extraction (run 028); 0.599 ns slow with the kit's extraction before the ECO stage and 0.605 ns after it (record 028); 1.268 ns slow in run 026 at density 0.50, where the global router had detoured two trunk nets (record 025); 2.081 ns slow in run 016 | runs 016, 026 and 028, `flow/check_clock.tcl` |
-| Core clock insertion delay | 4.0 ns at every corner, with 0.3 ns to spare before routing (review row C2) | after routing 3.532 ns slow, 1.911 ns typical, 1.325 ns fast on the final database with the flow's extraction (run 028); 4.312 ns slow in run 026 at density 0.50; 4.886 ns slow in run 016; before routing 3.954 ns at the clock tree stage (run 027), so the 0.3 ns to spare before routing is not reached | runs 016, 026, 027 and 028 |
-| Clock transition | 0.5 ns at every pin of the tree (own check); sign-off's clock slew bars | own check met: at most 0.428 ns slow, 0.296 ns typical, 0.236 ns fast, at `clk_tap_8/A` (run 028); 0.917 ns slow on the detoured trunk net in run 026; sign-off: 121.6 ps at register clock pins at tt_025C_1v80 against 150 ps (run 028) | runs 016, 026 and 028 |
-| Port registers' clock spread | sign-off's 0.5 ns | 0.311 ns slow, 0.154 ns typical, 0.097 ns fast, worst `u_input/g_stream[0].delay_data[0][7]`, 0 of 401 port registers over (run 028); 0.878 ns slow in run 026 (missed) | runs 016, 026 and 028 |
-| Clock trunks on met3 and met4 at double width | every trunk segment, pin access aside (the via stack and a stub of three tracks) | 2,877 segments off (missed), 11,234 um on met1 and met2 on 675 nets, most on local clock nets that the check counts as trunk by their loads (run 028); 3,221 in run 026; 1,382 in run 016 | runs 016, 026 and 028, `flow/clock_wiring.tcl` |
-| Data transition and load | 1.0 ns; Liberty's capacitance limits | sign-off: no pin over 1.0 ns or a capacitance limit at any corner or mode, worst `u_steer/s4_raw[31]` 0.883 ns slow (run 028); 6 pins over on the detoured trunk net in run 026, 367 in run 016 | runs 016, 026 and 028 |
-| Static IR drop, 8 mW per SRAM | 3 % per rail | 1.412 % VDD (25.4 mV), 1.256 % VSS (22.6 mV), fed at both ends of each met5 strap, estimates with 8 mW per SRAM (run 028); 1.40 % and 1.23 % in run 026 | runs 012, 026 and 028 |
-| Power | reported | 169.3 mW, `workload` run at tt_025C_1v80: 80.8 mW SRAMs (an estimate with 8 mW per SRAM), 60.8 mW clock (run 028); 164.2 mW in run 026; 141.6 mW in run 012 | runs 012, 026 and 028 |
-| DRC | clean | the KLayout deck (236 rules) passes and the GDS holds the database's shapes, fill included; density was not checked (run 028) | runs 016, 026 and 028 |
-| LVS | clean | the extracted GDS matches the database, fill included: 649,973 instances, 116,810 nets and 302 ports compared, no opens or shorts (run 028) | runs 016, 025, 026 and 028 |
-| Throughput | at most 192 cycles per instant | 192 | run 028, `bench` |
-| Testbench, twelve runs | all pass, under 40 s | 16 of 16 items | run 028, and `make signoff-ci` in CI |
-| Gate-level simulation | every run from random starts and all ones | all 12 runs on the synthesized and on the final netlist, each from three random starts and all ones (runs 025, 026 and 028); 17 of 24 in run 016, for the twice-driven `scan_out[2]` (fixed at `5b3714f`) | runs 016 and 028 |
-| Mutants | at least 85 %, control 70 % | 30 of 30 caught (3 proved equivalent), control 20 of 20 (run 028) | run 028, and `make signoff-ci` in CI |
-| Coverage | 90 % of lines and branches | 99.07 % of lines, 98.13 % of branches (run 028) | run 028, and `make signoff-ci` in CI |
-| Cells | 36,000 planned; locked setting 72,000; sign-off bar 1.5 x 72,000 | 90,956 synthesized; sign-off counts 86,910 without buffers and ties (`size` passed); 114,962 cells and 61,219 taps after routing (run 028) | run 028 |
-| Utilization | 45 % at the floorplan | 45.06 % at the floorplan, 49.62 % routed (fill and decap not counted; run 028) | run 028, `flow/check_utilization.tcl` |
-| Outline goals | core at most 7,015,980 um2, die at most 7,163,800 um2, 4:1 | sign-off: core 7,012,020 and die 7,155,007 um2 (`goals` passed, run 028); `flow/check_floorplan.tcl`: 7,015,653 and 7,158,694 um2, aspect 3.997 (run 019) | run 028 `goals`; run 019 |
-| Scan | 9 chains, shift at 20 MHz | 8 chains of 1,900 or 1,901 (`clk`) and one of 124 (`apb_pclk`); the final netlist passes all 9 chains in the shift simulation (runs 025, 026 and 028); run 016's did not compile (`scan_out[2]` driven twice) | run 028, `make scan-sim` on the final database |
-| Hand-off views | GDS, LEF, derated Liberty for each corner, netlist, SPEF, SDC, pin order; each model within 10 ps of the block's own timing on the checked arcs | all views built from run 028's database: 48 arcs at three corners within 1.4 ps; 300 LEF pins equal to the RTL's ports, on their edges; 5,346.58 x 1,338.24 um in LEF and models; met5 free of obstructions; a slow model without the grade misses by 0.27 ns (run 028) | runs 017, 026 and 028, `make handoff`, `make handoff-check` |
+| Detailed routing | no violations | 0 router and 0 antenna violations: the route stage in 1 h 15 min at 12 threads, 5,439,379 um (run 028; 1 h 46 min in run 023), and the ECO stage's route of the whole block anew with its later routes in 98.3 minutes with its repairs (run 029; 101.5 in run 028); sign-off's routing check passed on runs 028 and 029 (5,439,070 um in run 029) | runs 023, 026, 028 and 029 |
+| Core clock skew | 0.6 ns at every corner | 0.543 ns slow, 0.261 ns typical, 0.183 ns fast on the final database (run 029, with the ECO stage's skew trim; 0.530 ns slow with the kit's extraction after the ECO stage); 0.615 ns slow in run 028 (missed by 15 ps); 1.268 ns slow in run 026 at density 0.50, where the global router had detoured two trunk nets (record 025); 2.081 ns slow in run 016 | runs 016, 026, 028 and 029, `flow/check_clock.tcl` |
+| Core clock insertion delay | 4.0 ns at every corner, with 0.3 ns to spare before routing (review row C2) | after routing 3.534 ns slow, 1.913 ns typical, 1.326 ns fast on the final database (run 029); 3.532 ns slow in run 028; 4.312 ns slow in run 026 at density 0.50; 4.886 ns slow in run 016; before routing 3.954 ns at the clock tree stage (run 027), so the 0.3 ns to spare before routing is not reached | runs 016, 026, 027, 028 and 029 |
+| Clock transition | 0.5 ns at every pin of the tree (own check); sign-off's clock slew bars | own check met: at most 0.428 ns slow, 0.296 ns typical, 0.236 ns fast, at `clk_tap_8/A` (runs 028 and 029); 0.917 ns slow on the detoured trunk net in run 026; sign-off: 121.6 ps at register clock pins at tt_025C_1v80 against 150 ps (run 029) | runs 016, 026, 028 and 029 |
+| Port registers' clock spread | sign-off's 0.5 ns | 0.238 ns slow, 0.120 ns typical, 0.085 ns fast, worst `u_input/g_stream[0].delay_data[0][17]` at the slow corner, 0 of 401 port registers over (run 029); 0.311 ns slow in run 028; 0.878 ns slow in run 026 (missed) | runs 016, 026, 028 and 029 |
+| Clock trunks on met3 and met4 at double width | every trunk segment, pin access aside (the via stack and a stub of three tracks) | 2,888 segments off (missed), 11,273 um on met1 and met2 on 675 nets, most on local clock nets that the check counts as trunk by their loads (run 029; `runs/029_clock_wiring.rpt`); 2,877 in run 028; 3,221 in run 026; 1,382 in run 016 | runs 016, 026, 028 and 029, `flow/clock_wiring.tcl` |
+| Data transition and load | 1.0 ns; Liberty's capacitance limits | sign-off: no pin over 1.0 ns or a capacitance limit at any corner or mode, worst `u_steer/s4_raw[31]` 0.883 ns slow (runs 028 and 029); 6 pins over on the detoured trunk net in run 026, 367 in run 016 | runs 016, 026, 028 and 029 |
+| Static IR drop, 8 mW per SRAM | 3 % per rail | 1.412 % VDD (25.4 mV), 1.256 % VSS (22.6 mV), fed at both ends of each met5 strap, estimates with 8 mW per SRAM (runs 028 and 029); 1.40 % and 1.23 % in run 026 | runs 012, 026, 028 and 029 |
+| Power | reported | 169.3 mW, `workload` run at tt_025C_1v80: 80.8 mW SRAMs (an estimate with 8 mW per SRAM), 60.8 mW clock (run 029, as in run 028); 164.2 mW in run 026; 141.6 mW in run 012 | runs 012, 026, 028 and 029 |
+| DRC | clean | the KLayout deck (236 rules) passes and the GDS holds the database's shapes, fill included; density was not checked (run 029) | runs 016, 026, 028 and 029 |
+| LVS | clean | the extracted GDS matches the database, fill included: 649,981 instances, 116,810 nets and 302 ports compared, no opens or shorts (run 029) | runs 016, 025, 026, 028 and 029 |
+| Throughput | at most 192 cycles per instant | 192 | run 029, `bench` |
+| Testbench, twelve runs | all pass, under 40 s | 16 of 16 items | run 029, and `make signoff-ci` in CI |
+| Gate-level simulation | every run from random starts and all ones | all 12 runs on the synthesized and on the final netlist, each from three random starts and all ones (runs 025, 026, 028 and 029); 17 of 24 in run 016, for the twice-driven `scan_out[2]` (fixed at `5b3714f`) | runs 016 and 029 |
+| Mutants | at least 85 %, control 70 % | 30 of 30 caught (3 proved equivalent), control 20 of 20 (run 029) | run 029, and `make signoff-ci` in CI |
+| Coverage | 90 % of lines and branches | 99.07 % of lines, 98.13 % of branches (run 029) | run 029, and `make signoff-ci` in CI |
+| Cells | 36,000 planned; locked setting 72,000; sign-off bar 1.5 x 72,000 | 90,956 synthesized; sign-off counts 86,910 without buffers and ties (`size` passed); 114,964 cells and 61,219 taps after routing (run 029) | run 029 |
+| Utilization | 45 % at the floorplan | 45.06 % at the floorplan, 49.62 % routed (fill and decap not counted; run 029) | run 029, `flow/check_utilization.tcl` |
+| Outline goals | core at most 7,015,980 um2, die at most 7,163,800 um2, 4:1 | sign-off: core 7,012,020 and die 7,155,007 um2 (`goals` passed, run 029); `flow/check_floorplan.tcl`: 7,015,653 and 7,158,694 um2, aspect 3.997 (run 019) | run 029 `goals`; run 019 |
+| Scan | 9 chains, shift at 20 MHz | 8 chains of 1,900 or 1,901 (`clk`) and one of 124 (`apb_pclk`); the final netlist passes all 9 chains in the shift simulation (runs 025, 026, 028 and 029); run 016's did not compile (`scan_out[2]` driven twice) | run 029, `make scan-sim` on the final database |
+| Hand-off views | GDS, LEF, derated Liberty for each corner, netlist, SPEF, SDC, pin order; each model within 10 ps of the block's own timing on the checked arcs | all views built from run 029's database: 48 arcs at three corners within 1.4 ps; 300 LEF pins equal to the RTL's ports, on their edges; 5,346.58 x 1,338.24 um in LEF and models; met5 free of obstructions; a slow model without the grade misses by 0.27 ns (run 029; the same figures on run 028's) | runs 017, 026, 028 and 029, `make handoff`, `make handoff-check` |
 
 The outline comes from 45 % utilization over the cells of the frozen RTL, with 2.28 mm2 of SRAMs (8 x 683.1 x 416.54 um), shaped so that the die is 4:1: core 5,329.1 x 1,316.5 um (7.02 mm2), die 5,349.3 x 1,338.2 um (7.16 mm2). The locked limits hold the die area as a goal, and `signoff/biebrza_src.toml` the core area (specification, Floorplan, RTL freeze).
 
-Closed: the specification, the review table, the reference model, the RTL with `LANES` = 3 (record 001) and its freeze with the outline above, the testbench with coverage and mutants in CI, the constraints for both modes, the long-life grade, scan chains and their shift simulation on the final netlist, the 4:1 outline, global and detailed routing without violations and without open nets, the ECO stage, fill and GDS, LVS and the DRC deck, equivalence and gate-level simulation of the final netlist, power and IR drop, setup and hold after routing, data transition and load (review row C4), the clock's insertion delay and transition, sign-off's port spread (run 028), the twice-driven `scan_out[2]` of run 016 (fixed at `5b3714f`), the hand-off views from the release database, and `make signoff` from a clean checkout to its end (runs 016 and 028).
+Closed: the specification, the review table, the reference model, the RTL with `LANES` = 3 (record 001) and its freeze with the outline above, the testbench with coverage and mutants in CI, the constraints for both modes, the long-life grade, scan chains and their shift simulation on the final netlist, the 4:1 outline, global and detailed routing without violations and without open nets, the ECO stage, fill and GDS, LVS and the DRC deck, equivalence and gate-level simulation of the final netlist, power and IR drop, setup and hold after routing, data transition and load (review row C4), the clock's insertion delay, skew and transition (run 029), sign-off's port spread (runs 028 and 029), the twice-driven `scan_out[2]` of run 016 (fixed at `5b3714f`), the hand-off views from the release database, and `make signoff` from a clean checkout to its end (runs 016, 028 and 029).
 
 Open:
 
-- The clock skew (review row C2). `HEAD` builds the whole core clock from a stage budget (specification, Clock tree): six cells to every register, with the taps spread along the channel, quarter buffers shared by load and pads at local buffers before leaves (record 020). Placed at target density 0.50, the global router detoured two trunk nets out of the packed channel, and the routed clock missed insertion, skew, transition and the port registers' spread (records 025 and 026). Record 027 traced the detour to the placement, and `HEAD` places at 0.30. Routed so (run 028), the insertion delay is 3.532 ns at the slow corner, the clock transition at most 0.428 ns and sign-off's port spread passes, but the skew at the slow corner is 0.615 ns against 0.6 ns: the earliest sinks under tap 2 near the west end from 2.917 ns, the latest under taps 125 to 131 at x 3,737 um up to 3.532 ns, and some 0.25 ns of spread under each tap. The 0.3 ns to spare before routing is not reached either (3.954 ns at the clock tree stage of run 027). Both are listed in `signoff/pending`.
-- Clock trunk wiring. 2,877 trunk segments, 11,234 um, lie on met1 and met2 at minimum width in run 028 (3,221 in run 026), most of them on the local clock nets that `flow/clock_wiring.tcl` counts as trunk by their loads. The trunk rule sets width and spacing on met3 and met4 only, and the detailed router on this machine takes layer limits for the whole block only, so nothing in the flow keeps it off met1 and met2 (records 023, 026 and 028). Listed in `signoff/pending`.
+- The clock's spare before routing (review row C2). `HEAD` builds the whole core clock from a stage budget (specification, Clock tree): six cells to every register, with the taps spread along the channel, quarter buffers shared by load and pads at local buffers before leaves (record 020). Placed at target density 0.30 (record 027) and routed, the clock meets its insertion delay, transition and, since the ECO stage's skew trim (record 029), its skew: 3.534 ns and 0.543 ns at the slow corner in run 029. The 0.3 ns to spare before routing is not reached (3.954 ns at the clock tree stage of run 027). The trim sized three buffers on routed parasitics; the tree builder's balance on placement parasitics is what leaves a few leaf drivers early.
+- Clock trunk wiring. 2,888 trunk segments, 11,273 um, lie on met1 and met2 at minimum width in run 029 (2,877 in run 028, 3,221 in run 026), most of them on the local clock nets that `flow/clock_wiring.tcl` counts as trunk by their loads; 1,585 of them lie near a pin but are longer than a stub of three tracks. The trunk rule sets width and spacing on met3 and met4 only. The database carries the clock nets' layer range, met3 to met4, from global route into detailed routing, yet the detailed router takes met1 and met2 for them, and it takes no layer limits for single nets (`-bottom_routing_layer` is refused as deprecated in favour of `set_routing_layers`). A scratch route of the trunk-rule nets alone on run 028's routed database stopped at pin access (`DRT-1231`), so no route of those nets apart from the rest has been judged (records 023, 026, 028 and 029). Listed in `signoff/pending`; this is the one project check that misses.
 - Global routing. At 0.8 um above a grid line the south SRAM row's pins overflowed (record 020), since the router takes every vertical track of a routing cell that a macro enters as blocked; on a grid line they routed. `HEAD` puts the south row on the grid line and takes the via stacks off the straps within 10 um of SRAM edges in the channel (record 023). At target density 0.30 the global route ends without overflow after 10 extra iterations and keeps the trunk rule on every net (run 027).
-- The ECO stage (records 024 to 026 and 028) removes all signal wiring after its first repair and routes the block anew on its guides, as the route stage does, then extracts the result, repairs again (wire buffers on data nets still over the transition limit, then hold with 0.05 ns to spare) and routes the changes in the same session (`flow/eco_route.tcl`). In run 028 it took 101.5 minutes at 12 threads with 0 router and antenna violations, added 13 cells, and needed no wire buffer and no hold delay cell.
+- The ECO stage (records 024 to 026 and 028) removes all signal wiring after its first repair and routes the block anew on its guides, as the route stage does, then extracts the result, repairs again (wire buffers on data nets still over the transition limit, then hold with 0.05 ns to spare) and routes the changes in the same session (`flow/eco_route.tcl`). Before its first repair it trims the clock skew on the routed parasitics (`flow/clock_trim.tcl`, record 029). In run 029 it took 98.3 minutes at 12 threads with 0 router and antenna violations, added 13 cells, sized 3 clock buffers down, and needed no wire buffer and no hold delay cell.
 - The cell count is 2.5 times the plan's estimate, because the flow maps adders for delay rather than as ripple chains (record 001).
 - CI takes 35 to 50 minutes against an aim of 20 minutes, although its parts now run side by side. The flow through placement alone is its critical path: `.ci/run` on a clean clone of commit `de250f0` passed in 40 min 22 s, 33.9 minutes of it the flow through placement; in the run of commit `83da698`, on a machine shared with other work, the flow took 44.8 minutes, and on a clean clone of `3f00a89`, beside a 12-thread flow run, `.ci/run` passed in 44 min 18 s (the flow 37.5 minutes). On a clean clone of `bc3e600`, beside a sign-off check and a scratch repair session of 3 threads each, `.ci/run` passed in 37 min 5 s. On a clean clone of `3746b25`, with placement at density 0.30 and beside a hand-off check of 4 threads, `.ci/run` passed in 43 min 24 s, 37.4 minutes of it the flow through placement, whose placed setup was +0.623 ns, as in run 027. On a clean clone of `9adaef4`, the release's documents on run 028's flow inputs, on an otherwise idle machine, `.ci/run` passed in 40 min 29 s, 34.3 minutes of it the flow through placement, placed setup again +0.623 ns.
 - The accumulator step check (review row R4) passes every bench run, but no run drives the net step near its clamp of 0.5 or 2.5 samples, or restarts a stream while its loop update is in flight.
@@ -77,14 +77,14 @@ The specification is in `doc/`, starting from its Specification chapter. The Int
 | `make bench` | Runs the testbench on the RTL under `signoff` |
 | `make place` | Runs the flow through global and detailed placement |
 | `make cts`, `make grt`, `make route`, `make final` | The later stages: clock tree, global routing, detailed routing, and the final stage: the ECO that connects clock pins the tree left open (`flow/eco_clock_pins.tcl`), fill, final report and GDS |
-| `make eco` | The ECO between detailed routing and the final stage: transition, capacitance and setup repair on `5_route.odb` with parasitics extracted at each corner, legalization of the new and resized cells only, a route of the whole block anew on its guides with the route stage's antenna rounds, then, in the same session, extraction of that result at each corner, a second repair with wire buffers on data nets still over the transition limit and a hold repair, and a route of its changes; fails on any router or antenna violation left or any trunk-rule net with a one-point path; writes `5_4_eco.odb`, which `make final` takes (`flow/eco_route.tcl`, records 018, 024, 025 and 026). 106 minutes at 12 threads in run 025, 118.8 minutes in run 026 and 101.5 minutes in run 028, both beside other work |
+| `make eco` | The ECO between detailed routing and the final stage: a skew trim of the clock tree (`flow/clock_trim.tcl`: clock buffers above the earliest sinks sized down while the slow corner's skew falls to 0.53 ns), transition, capacitance and setup repair on `5_route.odb` with parasitics extracted at each corner, legalization of the new and resized cells only, a route of the whole block anew on its guides with the route stage's antenna rounds, then, in the same session, extraction of that result at each corner, a second repair with wire buffers on data nets still over the transition limit and a hold repair, and a route of its changes; fails on any router or antenna violation left or any trunk-rule net with a one-point path; writes `5_4_eco.odb`, which `make final` takes (`flow/eco_route.tcl`, records 018, 024, 025, 026 and 029). 106 minutes at 12 threads in run 025, 118.8 minutes in run 026, 101.5 minutes in run 028 and 98.3 minutes in run 029, each beside other work |
 | `make report-route` | The routed picture and the congestion map of the global route |
 | `make handoff` | The hand-off views in `build/handoff/`: GDS, abstract LEF, netlist, SDC, pin order, and the SPEF and derated timing model of each corner (`flow/handoff.tcl`; Integration chapter). `HANDOFF_ODB` names the routed database, by default the flow's `6_final.odb` |
 | `make handoff-check` | Checks the views: each model's arcs against the block's own timing at its corner, the LEF's pins against the RTL and the pin plan, its obstructions, and the pin count and size of LEF and models read into OpenROAD (`flow/handoff_check.tcl`); `make handoff-check-bad` runs it on a model without the grade, which must fail |
 | `make acc-range` | The bench with the accumulator range checker bound in (review row R4) |
 | `make acc-step` | The bench with the accumulator step checker bound in: every update is the step or the reload of the Data path chapter (review row R4) |
 | `make ci` | The checks that CI runs: the model, bench, coverage and mutants, the flow through placement, the placed checks and their bad-input cases, the accumulator range and step checks, and `signoff run --early`. Independent parts run side by side within 15 threads, and each part's log and time go to `build/ci/` |
-| `make signoff` | Rebuilds every stage to GDS and runs `signoff` in full, then the project's own checks of the routed design: clock insertion, skew and slew (`flow/check_clock.tcl`), clock wiring by layer and width (`flow/clock_wiring.tcl`), utilization, the four-state reset simulation, the scan shift simulation of the final netlist, and the grade in every timing run (`flow/check_grade_runs.py`). From a clean checkout at 12 threads it reached the GDS in 3 h 45 min and ended after 5 h 19 min, 82 minutes of it `signoff run` (record 016); most of the sign-off run is the KLayout deck. In run 025, with the stages through the ECO already built, the final stage, the checks and the sign-off run took 1 h 34 min (record 025), and 1 h 53 min in run 026 beside other work (record 026). In run 028, from detailed routing on, it took 5 h 7 min at 12 threads (record 028). |
+| `make signoff` | Rebuilds every stage to GDS and runs `signoff` in full, then the project's own checks of the routed design: clock insertion, skew and slew (`flow/check_clock.tcl`), clock wiring by layer and width (`flow/clock_wiring.tcl`), utilization, the four-state reset simulation, the scan shift simulation of the final netlist, and the grade in every timing run (`flow/check_grade_runs.py`). From a clean checkout at 12 threads it reached the GDS in 3 h 45 min and ended after 5 h 19 min, 82 minutes of it `signoff run` (record 016); most of the sign-off run is the KLayout deck. In run 025, with the stages through the ECO already built, the final stage, the checks and the sign-off run took 1 h 34 min (record 025), and 1 h 53 min in run 026 beside other work (record 026). In run 028, from detailed routing on, it took 5 h 7 min at 12 threads (record 028), and in run 029, from the ECO stage on, 3 h 44 min (record 029). |
 | `bash .ci/run` | What CI calls: it installs the packages and runs the test command, `make ci` |
 
 Generated files go to `build/`, which is not committed. Each stage reruns when the content of its inputs changes (`flow/stamp.py`). `make ci NUM_CORES=8` took 50 min 22 s from a fresh clone of commit `83da698`; `make signoff` takes hours, so it runs outside CI.
