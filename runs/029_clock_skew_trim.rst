@@ -247,3 +247,28 @@ grade fails, as it must::
 
     handoff_check: FAIL: ss_100C_1v60: clk to frm_valid late rise: model 4.6857 ns, block 4.9603 ns, -0.2745 ns apart, 0.0100 allowed
     handoff_check: FAIL: ss_100C_1v60: setup of smp0_data[0] rise: model -0.7111 ns, block -0.6139 ns, -0.0973 ns apart, 0.0100 allowed
+
+The release run
+---------------
+
+``signoff run signoff/biebrza_src.toml --release -j 6 --out
+build/signoff_release`` in a clean clone of ``9c43498`` at ``/work/rel029``
+(``86dff13`` with this run's recorded figures and pending rows), whose
+``build/`` links to this run's, 19:24 to 20:38, beside ``make signoff``'s
+own sign-off run, the hand-off views and a CI run::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  electrical   19 of 19 items passed, 1971 s
+    PASS  clocks       16 of 16 items passed, 2456 s
+    PASS  drc          3 of 3 items passed, 4438 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS biebrza_src: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every check passed with the release bars applied, and its figures equal
+the recorded ones. ``flow/check_grade_runs.py`` on its timing runs passed
+(6 timing runs); its table is ``runs/029_grade_runs.rst``. The clock wiring
+report of the release database is ``runs/029_clock_wiring.rpt``.
+
+The block is not signed off in full, since one of the project's own checks
+misses: the trunk wiring (2,888 segments on met1 and met2). It stays in
+``signoff/pending``.

@@ -57,13 +57,14 @@ Open:
 
 ## Release 1.0
 
-- Commit: the flow's inputs are those of `0a8440f`; the release commit is `b0f183e`, which differs from it only in `signoff/pending`, documents, run records and `runs/signoff.csv`.
-- Run: run 028 (record 028). `make signoff NUM_CORES=12 SIGNOFF_CORES=12` in a clean clone of `0a8440f`, with run 027's placement, clock tree and global route in `build/` (built from the same inputs; the stages before detailed routing were not run again), then, on the same build, `signoff run --only bench,size,placement,routing,power,slack,constrained,exceptions --record` and `signoff run --release` from clean clones of `b559a8a` and `b0f183e`. Detailed routing and fill took 1 h 16 min, the ECO stage 112 min with its extractions (101.5 min in its OpenROAD session), the final stage 14 min, the project's checks and the scan simulation 18 min, and the sign-off run 87 min: 5 h 7 min from 08:43 to 13:50, at 12 threads, beside the other sign-off runs.
-- Verdict: `signoff run --release -j 8` from a clean clone of `b0f183e` ended `SIGNOFF PASS biebrza_src: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with `lock` and `record` compared, in 1 h 23 min (13:01 to 14:25). `make signoff`'s own run, on `0a8440f`'s pending file, ended `SIGNOFF FAIL` only on the two rows that `b559a8a` removed (record 028).
-- Project checks: clock insertion delay, clock transition, utilization, four-state reset, the scan shift of all 9 chains and the grade in every timing run pass; the clock skew (0.615 ns slow against 0.6 ns) and the clock trunk wiring (2,877 segments on met1 and met2) miss, and are listed in `signoff/pending`. The block is therefore not signed off in full.
-- Grade: `runs/028_grade_runs.rst` (`flow/check_grade_runs.py`) tabulates the derates and transition limits of each mode and corner as the release run applied them, and `runs/028_clock_wiring.rpt` (`flow/clock_wiring.tcl`) is the clock wiring report by layer and width of the release database.
-- Hand-off views: `make handoff` then `make handoff-check` on run 028's `6_final.odb` (record 028; Integration chapter): GDS, abstract LEF, netlist, SPEF and a derated timing model for each corner, the SDC of each mode and the pin order; 48 model arcs within 1.4 ps of the block's own timing, 300 pins equal to the RTL's ports on their edges.
-- Open: the clock skew at the slow corner and the trunk wiring above; the items under Open.
+- Commit: the flow's inputs are those of `86dff13`; the release commit is `9c43498`, which differs from it only in `signoff/pending`, `doc/design_review.rst` and `runs/signoff.csv`.
+- Run: run 029 (record 029). `make signoff NUM_CORES=12 SIGNOFF_CORES=12` in a clean clone of `86dff13`, with run 028's placement, clock tree, global and detailed route in `build/` (built from the same inputs; the stages before the ECO stage were not run again), then, on the same build, `signoff run --only bench,size,placement,routing,power,slack,constrained,exceptions --record` from a clean clone of `86dff13` and `signoff run --release` from a clean clone of `9c43498`. The ECO stage took 109 min with its extractions (98.3 min in its OpenROAD session), the final stage 14 min, the project's checks and the scan simulation 19 min, and the sign-off run 81 min: 3 h 44 min from 16:24 to 20:08, at 12 threads, beside the other sign-off runs.
+- Verdict: `signoff run --release -j 6` from a clean clone of `9c43498` ended `SIGNOFF PASS biebrza_src: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with `lock` and `record` compared, in 1 h 14 min (19:24 to 20:38). `make signoff`'s own run ended `SIGNOFF PASS biebrza_src: 28 passed`, with `lock` not applicable in its folder (record 029).
+- Project checks: clock insertion delay, skew and transition, utilization, four-state reset, the scan shift of all 9 chains and the grade in every timing run pass; the clock trunk wiring (2,888 segments on met1 and met2) misses, and is listed in `signoff/pending`. The block is therefore not signed off in full.
+- Grade: `runs/029_grade_runs.rst` (`flow/check_grade_runs.py`) tabulates the derates and transition limits of each mode and corner as the release run applied them, and `runs/029_clock_wiring.rpt` (`flow/clock_wiring.tcl`) is the clock wiring report by layer and width of the release database.
+- Hand-off views: `flow/handoff.tcl` then `flow/handoff_check.tcl` and `make handoff-check-bad` on run 029's `6_final.odb`, as `make handoff` and `make handoff-check` run them (record 029; Integration chapter): GDS, abstract LEF, netlist, SPEF and a derated timing model for each corner, the SDC of each mode and the pin order; 48 model arcs within 1.4 ps of the block's own timing, 300 pins equal to the RTL's ports on their edges.
+- Earlier: run 028 (flow inputs `0a8440f`, release commit `b0f183e`, record 028) passed `signoff run --release` too, with the clock skew at the slow corner (0.615 ns) a miss of the project's check.
+- Open: the clock trunk wiring above; the items under Open.
 
 ## Documents
 
