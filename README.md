@@ -49,16 +49,16 @@ Open:
 - The clock's spare before routing (review row C2). `HEAD` builds the whole core clock from a stage budget (specification, Clock tree): six cells to every register, with the taps spread along the channel, quarter buffers shared by load and pads at local buffers before leaves (record 020). Placed at target density 0.30 (record 027) and routed, the clock meets its insertion delay, transition and, since the ECO stage's skew trim (record 029), its skew: 3.534 ns and 0.543 ns at the slow corner in run 029. The 0.3 ns to spare before routing is not reached (3.954 ns at the clock tree stage of run 027). The trim sized three buffers on routed parasitics; the tree builder's balance on placement parasitics is what leaves a few leaf drivers early.
 - Clock trunk wiring. 2,888 trunk segments, 11,273 um, lie on met1 and met2 at minimum width in run 029 (2,877 in run 028, 3,221 in run 026), most of them on the local clock nets that `flow/clock_wiring.tcl` counts as trunk by their loads; 1,585 of them lie near a pin but are longer than a stub of three tracks. The trunk rule sets width and spacing on met3 and met4 only. The database carries the clock nets' layer range, met3 to met4, from global route into detailed routing, yet the detailed router takes met1 and met2 for them, and it takes no layer limits for single nets (`-bottom_routing_layer` is refused as deprecated in favour of `set_routing_layers`). A scratch route of the trunk-rule nets alone on run 028's routed database stopped at pin access (`DRT-1231`), so no route of those nets apart from the rest has been judged (records 023, 026, 028 and 029). Listed in `signoff/pending`; this is the one project check that misses.
 - Global routing. At 0.8 um above a grid line the south SRAM row's pins overflowed (record 020), since the router takes every vertical track of a routing cell that a macro enters as blocked; on a grid line they routed. `HEAD` puts the south row on the grid line and takes the via stacks off the straps within 10 um of SRAM edges in the channel (record 023). At target density 0.30 the global route ends without overflow after 10 extra iterations and keeps the trunk rule on every net (run 027).
-- The ECO stage (records 024 to 026 and 028) removes all signal wiring after its first repair and routes the block anew on its guides, as the route stage does, then extracts the result, repairs again (wire buffers on data nets still over the transition limit, then hold with 0.05 ns to spare) and routes the changes in the same session (`flow/eco_route.tcl`). Before its first repair it trims the clock skew on the routed parasitics (`flow/clock_trim.tcl`, record 029). In run 029 it took 98.3 minutes at 12 threads with 0 router and antenna violations, added 13 cells, sized 3 clock buffers down, and needed no wire buffer and no hold delay cell.
+- The ECO stage (records 024 to 026, 028 and 029) removes all signal wiring after its first repair and routes the block anew on its guides, as the route stage does, then extracts the result, repairs again (wire buffers on data nets still over the transition limit, then hold with 0.05 ns to spare) and routes the changes in the same session (`flow/eco_route.tcl`). Before its first repair it trims the clock skew on the routed parasitics (`flow/clock_trim.tcl`, record 029). In run 029 it took 98.3 minutes at 12 threads with 0 router and antenna violations, added 13 cells, sized 3 clock buffers down, and needed no wire buffer and no hold delay cell.
 - The cell count is 2.5 times the plan's estimate, because the flow maps adders for delay rather than as ripple chains (record 001).
-- CI takes 35 to 50 minutes against an aim of 20 minutes, although its parts now run side by side. The flow through placement alone is its critical path: `.ci/run` on a clean clone of commit `de250f0` passed in 40 min 22 s, 33.9 minutes of it the flow through placement; in the run of commit `83da698`, on a machine shared with other work, the flow took 44.8 minutes, and on a clean clone of `3f00a89`, beside a 12-thread flow run, `.ci/run` passed in 44 min 18 s (the flow 37.5 minutes). On a clean clone of `bc3e600`, beside a sign-off check and a scratch repair session of 3 threads each, `.ci/run` passed in 37 min 5 s. On a clean clone of `3746b25`, with placement at density 0.30 and beside a hand-off check of 4 threads, `.ci/run` passed in 43 min 24 s, 37.4 minutes of it the flow through placement, whose placed setup was +0.623 ns, as in run 027. On a clean clone of `9adaef4`, the release's documents on run 028's flow inputs, on an otherwise idle machine, `.ci/run` passed in 40 min 29 s, 34.3 minutes of it the flow through placement, placed setup again +0.623 ns.
+- CI takes 35 to 50 minutes against an aim of 20 minutes, although its parts now run side by side. The flow through placement alone is its critical path: `.ci/run` on a clean clone of commit `de250f0` passed in 40 min 22 s, 33.9 minutes of it the flow through placement; in the run of commit `83da698`, on a machine shared with other work, the flow took 44.8 minutes, and on a clean clone of `3f00a89`, beside a 12-thread flow run, `.ci/run` passed in 44 min 18 s (the flow 37.5 minutes). On a clean clone of `bc3e600`, beside a sign-off check and a scratch repair session of 3 threads each, `.ci/run` passed in 37 min 5 s. On a clean clone of `3746b25`, with placement at density 0.30 and beside a hand-off check of 4 threads, `.ci/run` passed in 43 min 24 s, 37.4 minutes of it the flow through placement, whose placed setup was +0.623 ns, as in run 027. On a clean clone of `9adaef4`, the release's documents on run 028's flow inputs, on an otherwise idle machine, `.ci/run` passed in 40 min 29 s, 34.3 minutes of it the flow through placement, placed setup again +0.623 ns. On a clean clone of `9c43498`, the release commit, beside the release sign-off run and the hand-off checks, `.ci/run` passed in 39 min 12 s, 34.7 minutes of it the flow through placement, placed setup +0.623 ns.
 - The accumulator step check (review row R4) passes every bench run, but no run drives the net step near its clamp of 0.5 or 2.5 samples, or restarts a stream while its loop update is in flight.
 - The SRAM macro has a typical Liberty view only, so every path into or out of an SRAM and the SRAMs' 80.8 mW of the power figure (8 mW each) are estimates, at every corner.
 
 ## Release 1.0
 
 - Commit: the flow's inputs are those of `86dff13`; the release commit is `9c43498`, which differs from it only in `signoff/pending`, `doc/design_review.rst` and `runs/signoff.csv`.
-- Run: run 029 (record 029). `make signoff NUM_CORES=12 SIGNOFF_CORES=12` in a clean clone of `86dff13`, with run 028's placement, clock tree, global and detailed route in `build/` (built from the same inputs; the stages before the ECO stage were not run again), then, on the same build, `signoff run --only bench,size,placement,routing,power,slack,constrained,exceptions --record` from a clean clone of `86dff13` and `signoff run --release` from a clean clone of `9c43498`. The ECO stage took 109 min with its extractions (98.3 min in its OpenROAD session), the final stage 14 min, the project's checks and the scan simulation 19 min, and the sign-off run 81 min: 3 h 44 min from 16:24 to 20:08, at 12 threads, beside the other sign-off runs.
+- Run: run 029 (record 029). `make signoff NUM_CORES=12 SIGNOFF_CORES=12` in a clean clone of `86dff13`, with run 028's results through detailed routing in `build/` (its placement, clock tree and global route from run 027; all built from the same inputs, so the stages before the ECO stage were not run again), then, on the same build, `signoff run --only bench,size,placement,routing,power,slack,constrained,exceptions --record` from a clean clone of `86dff13` and `signoff run --release` from a clean clone of `9c43498`. The ECO stage took 109 min with its extractions (98.3 min in its OpenROAD session), the final stage 14 min, the project's checks and the scan simulation 19 min, and the sign-off run 81 min: 3 h 44 min from 16:24 to 20:08, at 12 threads, beside the other sign-off runs.
 - Verdict: `signoff run --release -j 6` from a clean clone of `9c43498` ended `SIGNOFF PASS biebrza_src: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with `lock` and `record` compared, in 1 h 14 min (19:24 to 20:38). `make signoff`'s own run ended `SIGNOFF PASS biebrza_src: 28 passed`, with `lock` not applicable in its folder (record 029).
 - Project checks: clock insertion delay, skew and transition, utilization, four-state reset, the scan shift of all 9 chains and the grade in every timing run pass; the clock trunk wiring (2,888 segments on met1 and met2) misses, and is listed in `signoff/pending`. The block is therefore not signed off in full.
 - Grade: `runs/029_grade_runs.rst` (`flow/check_grade_runs.py`) tabulates the derates and transition limits of each mode and corner as the release run applied them, and `runs/029_clock_wiring.rpt` (`flow/clock_wiring.tcl`) is the clock wiring report by layer and width of the release database.
