@@ -828,7 +828,19 @@ record 020). Nothing is made faster, so the insertion delay does not grow.
 A pad drives only the input of the tap, local buffer or leaf driver behind
 it, since a ``clkbuf_4`` reaches the 0.5 ns transition limit at 0.107 pF.
 The skew target is 0.6 ns at every corner, with the slow corner binding.
-The README gives the current figures.
+
+Balancing works on placement parasitics, and after routing a few leaf
+drivers on short, light nets come out early. The ECO stage therefore trims
+the routed tree before it routes the block anew (``flow/clock_trim.tcl``):
+with the parasitics extracted from the routed block, it sizes down the clock
+buffers above the sinks that lie more than 0.53 ns before the latest, one
+drive step at a time (``clkbuf_16`` to ``clkbuf_8``, ``clkbuf_8`` to
+``clkbuf_4``), the nearest first, and keeps a step only where the slow
+corner's skew falls, the latest arrival does not rise and the buffer's
+loads stay within 0.40 ns of transition. Like balancing it makes nothing
+faster. In run record 029 it sized three buffers and took the skew at the
+slow corner from 0.599 to 0.515 ns on the routed parasitics. The README
+gives the current figures.
 
 Power grid
 ----------
