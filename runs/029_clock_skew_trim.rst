@@ -272,3 +272,14 @@ report of the release database is ``runs/029_clock_wiring.rpt``.
 The block is not signed off in full, since one of the project's own checks
 misses: the trunk wiring (2,888 segments on met1 and met2). It stays in
 ``signoff/pending``.
+
+Next for the trunk wiring
+-------------------------
+
+Not tried: the trunk rule could name met1 and met2 too, with a width that
+makes a run on them dear to the router (the rule's width applies to every
+segment of the net on that layer), so that only the via stacks at the pins
+stay below met3. Whether the router's pin access then still finds an access
+point at the buffers' pins, and what it does to the route's convergence,
+would be judged by a route of the whole block, as the ECO stage does (some
+100 minutes at 12 threads), before the rule is put into the flow.
