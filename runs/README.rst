@@ -310,6 +310,16 @@ the core area in brackets.
      - 0 router violations; deck and LVS clean
      - 3.40 (7.01), sign-off's cell and SRAM area
      - Skew trim in the ECO stage; release 1.0
+   * - 030
+     - ``ba9fc8c`` (taken back at ``7839092``)
+     - run 029's global route, the trunk routed alone on met3 and met4, detailed route; stopped at the ECO stage
+     - -
+     - -
+     - -
+     - 0
+     - 0 router violations after routing; 3,935 trunk segments on met1 and met2
+     - -
+     - The clock trunk routed alone on met3 and met4
 
 The records are the files ``NNN_*.rst`` in this folder. ``placed.png`` is the
 picture of run 027's placement, written by ``make report-place`` (``flow/place_image.py``);
