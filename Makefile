@@ -147,8 +147,11 @@ $(STAMPS)/cts.sum: FORCE
 $(STAMPS)/grt.sum: FORCE
 	@$(STAMP) $@ $(GRT_HOOKS) flow/config.mk flow/repair.mk
 
+$(STAMPS)/trunk.sum: FORCE
+	@$(STAMP) $@ $(TRUNK_HOOKS)
+
 $(STAMPS)/route.sum: FORCE
-	@$(STAMP) $@ flow/config.mk
+	@$(STAMP) $@ flow/config.mk flow/route_detail.tcl flow/route_release.tcl flow/trunk_hold.tcl flow/trunk_segments.tcl
 
 $(STAMPS)/final.sum: FORCE
 	@$(STAMP) $@ flow/eco_clock_pins.tcl flow/eco_fill.tcl flow/gds_tech.py
@@ -200,11 +203,21 @@ grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sum
 	$(ORFS) do-grt $(REPAIR_VARS)
 
-# Detailed routing and filler cells
+# Detailed routing of the clock trunk alone on met3 and met4
+# (flow/trunk_route.tcl), in a session of its own
+TRUNK_HOOKS := flow/trunk_route.tcl flow/trunk_segments.tcl
+
+$(RESULTS)/5_1_trunk.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/trunk.sum
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_1_trunk \
+		TRUNK_IN=5_1_grt.odb TRUNK_OUT=5_1_trunk.odb
+
+# Detailed routing of the other nets around the trunk (flow/route_detail.tcl
+# runs the flow's detailed route stage on 5_1_trunk.odb), and filler cells
 route: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sum
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_trunk.odb $(STAMPS)/route.sum
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_detail.tcl RUN_LOG_NAME_STEM=5_2_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Transition, capacitance and setup repair on the routed database, with
 # extracted parasitics and incremental routing (5_4_eco.odb)

@@ -697,6 +697,18 @@ drives registers, SRAM clock pins or clock gates is a leaf net and uses the
 default rule. Gate copies and leaf buffers are therefore given local
 buffers of their own.
 
+The detailed router takes a layer range for the whole block only, not for
+single nets, and global routing's clock layer range does not hold it: with
+all nets routed together it left 2,888 trunk segments on met1 and met2
+(run record 029), most of them on short nets between neighbouring buffers.
+So the trunk-rule nets are routed first and alone, in a session of their
+own, with met3 and met4 as the only signal layers: each pin is reached by a
+via stack, every trunk wire lies on met3 or met4, and antenna violations
+of that wiring are repaired in the same session (``flow/trunk_route.tcl``,
+``5_1_trunk.odb``). The detailed route stage then routes every other net
+around that wiring (``flow/route_detail.tcl``), and the ECO stage does the
+same after its repair.
+
 Stage budget
 ~~~~~~~~~~~~
 

@@ -1,10 +1,12 @@
 # ECO on the routed database
 #
 # flow/eco_route.tcl repairs transition, capacitance and setup on
-# 5_route.odb with parasitics extracted at each corner, routes the whole
-# block anew on its guides, extracts the routed result in the same session
-# and repairs and routes once more, and writes 5_4_eco.odb, which the final
-# stage takes.
+# 5_route.odb with parasitics extracted at each corner and removes the
+# wiring (repair phase); flow/trunk_route.tcl routes the clock trunk alone
+# on met3 and met4; flow/eco_route.tcl then routes the whole block around
+# it on its guides, extracts the routed result in the same session, repairs
+# and routes once more, and writes 5_4_eco.odb, which the final stage takes
+# (route phase).
 # Each corner is extracted by OpenRCX with the kit's rules for it (max at
 # ss_100C_1v60, nominal at tt_025C_1v80, min at ff_n40C_1v95), which are the
 # rules that sign-off extracts with; the platform's own rules give one
@@ -13,7 +15,7 @@
 
 ECO_WORK := build/eco
 ECO_ODB := $(RESULTS)/5_4_eco.odb
-ECO_HOOKS := flow/eco_route.tcl flow/clock_trim.tcl flow/trunk_segments.tcl flow/eco_extract.tcl flow/eco_report.tcl flow/slew_causes.tcl flow/eco_gate.py flow/padding.tcl
+ECO_HOOKS := flow/eco_route.tcl flow/clock_trim.tcl flow/trunk_segments.tcl flow/trunk_route.tcl flow/trunk_hold.tcl flow/eco_extract.tcl flow/eco_report.tcl flow/slew_causes.tcl flow/eco_gate.py flow/padding.tcl
 RCX_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 ECO_CORNERS := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 
@@ -30,7 +32,7 @@ define eco_extract
 	done
 endef
 
-ECO_RUN := $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
+ECO_RUN := $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
 	ECO_SPEF_DIR=$(CURDIR)/$(ECO_WORK)/before ECO_ROUTED_DIR=$(CURDIR)/$(ECO_WORK)/routed \
 	ECO_RULES_DIR=$(RCX_RULES_DIR)
 
@@ -44,7 +46,10 @@ eco: $(ECO_ODB)
 
 $(ECO_ODB): $(RESULTS)/5_route.odb $(STAMPS)/eco.sum
 	$(call eco_extract,$(RESULTS)/5_route.odb,$(ECO_WORK)/before)
-	$(ECO_RUN)
+	$(ECO_RUN) ECO_PHASE=repair RUN_LOG_NAME_STEM=5_4_eco_repair
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_4_eco_trunk \
+		TRUNK_IN=5_4_eco_repaired.odb TRUNK_OUT=5_4_eco_trunk.odb
+	$(ECO_RUN) ECO_PHASE=route RUN_LOG_NAME_STEM=5_4_eco
 	python3 flow/eco_gate.py --log $(FLOW_WORK)/logs/sky130hd/biebrza_src/base/5_4_eco.log \
 		--drc $(FLOW_WORK)/reports/sky130hd/biebrza_src/base/5_4_eco_drc.rpt \
 		--antennas $(FLOW_WORK)/reports/sky130hd/biebrza_src/base/5_4_eco_antennas.log

@@ -1,15 +1,21 @@
 # ECO on the routed database
 #
-# Two repair passes, both in this one session:
-#  1. The clock tree's skew is trimmed by sizing down the buffers above its
-#     earliest sinks (flow/clock_trim.tcl), transition, capacitance and
-#     setup are repaired with the parasitics
-#     extracted from 5_route.odb, the new and resized cells are legalized,
-#     and the whole block is routed anew on its global-route guides, with
-#     the antenna rounds of the route stage after it.
-#  2. The routed result is extracted at each corner, repaired again with
-#     those parasitics, so that the diodes of the antenna rounds are in the
-#     repair's view, and the changes are routed in the same session.
+# Two repair passes, in two sessions of this script (ECO_PHASE), with the
+# clock trunk routed between them in a session of its own:
+#  1. ECO_PHASE=repair: the clock tree's skew is trimmed by sizing down the
+#     buffers above its earliest sinks (flow/clock_trim.tcl), transition,
+#     capacitance and setup are repaired with the parasitics extracted
+#     from 5_route.odb, and the new and resized cells are legalized. The
+#     wiring of every signal net is removed, and the session writes
+#     5_4_eco_repaired.odb and its counts (5_4_eco_state.tcl).
+#  Between the two, flow/trunk_route.tcl routes the trunk-rule nets alone
+#  on met3 and met4 (5_4_eco_trunk.odb), as before the route stage.
+#  2. ECO_PHASE=route: the whole block is routed around the trunk wiring on
+#     its global-route guides, with the antenna rounds of the route stage
+#     after it. The routed result is extracted at each corner, repaired
+#     again with those parasitics, so that the diodes of the antenna rounds
+#     are in the repair's view, and the changes are routed in the same
+#     session.
 #
 # Why the whole block is routed anew: routes started in a new session on a
 # routed database rewrote trunk-rule nets that they ripped up with one-point
@@ -19,15 +25,20 @@
 # to 1,640 violations and did not converge (record 024). The route stage's
 # own antenna rounds, routes in the session of the first route, left no
 # trunk-rule net with a one-point path. So this stage routes as the route
-# stage does: a first route without any signal wiring, then routes of the
-# changes in the same session.
+# stage does: the trunk alone, then a route of the other nets without
+# their wiring, then routes of the changes in the same session.
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set kit $::env(KIT_DIR)
 set started [clock seconds]
+set phase $::env(ECO_PHASE)
+if {$phase ni {repair route}} {
+    utl::error FLW 746 "ECO_PHASE is $phase; repair or route expected"
+}
 source $::env(PROJECT_FLOW)/eco_report.tcl
 source $::env(PROJECT_FLOW)/trunk_segments.tcl
+source $::env(PROJECT_FLOW)/trunk_hold.tcl
 source $::env(PROJECT_FLOW)/clock_trim.tcl
 
 # Skew trim of the first pass (flow/clock_trim.tcl)
@@ -50,7 +61,7 @@ foreach corner $corners {
     read_liberty -corner $corner $kit/lib/sky130_fd_sc_hd__$corner.lib
     read_liberty -corner $corner $kit/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 }
-read_db $results/5_route.odb
+read_db $results/[expr {$phase eq "repair" ? "5_route.odb" : "5_4_eco_trunk.odb"}]
 set block [ord::get_db_block]
 
 # Time func mode as sign-off does
@@ -90,14 +101,18 @@ proc read_corner_spefs {dir} {
     report_parasitic_annotation
 }
 
-read_corner_spefs $::env(ECO_SPEF_DIR)
-eco_report before $corners
-foreach corner $corners {
-    eco_causes before $corner
+# The repair phase reads 5_route.odb's parasitics and takes out the
+# filler cells, which the route phase puts back
+if {$phase eq "repair"} {
+    read_corner_spefs $::env(ECO_SPEF_DIR)
+    eco_report before $corners
+    foreach corner $corners {
+        eco_causes before $corner
+    }
+    remove_fillers
 }
 
-# Take out the filler cells and record every net's pins
-remove_fillers
+# Every net's pins
 
 proc net_terms {net} {
     set terms {}
@@ -345,9 +360,13 @@ proc route_block {} {
     set log $reports/5_4_eco_route_$route_round.log
     set route [list detailed_route -output_drc $reports/5_4_eco_drc.rpt -output_maze $results/eco_maze.log \
         -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
+    # The trunk-rule nets' wiring is held while the router runs
+    # (flow/trunk_hold.tcl)
+    trunk_hold::hold [trunk_hold::trunk_nets [ord::get_db_block]]
     if {[catch {tee -file $log $route} message]} {
         utl::error FLW 715 "ECO route $route_round failed: $message"
     }
+    trunk_hold::release
     utl::info FLW 716 "route $route_round: [detailed_route_num_drvs] router violations"
     write_db $results/5_4_eco_route_$route_round.odb
 }
@@ -359,7 +378,9 @@ proc antenna_rounds {} {
     set rounds 0
     while {[set antennas [check_antennas -report_file $reports/5_4_eco_antennas_$route_round.log]] > 0 && $rounds < 3} {
         utl::info FLW 717 "route $route_round: $antennas antenna violations, repair and route again"
+        trunk_hold::hold [trunk_hold::trunk_nets [ord::get_db_block]]
         repair_antennas
+        trunk_hold::release
         route_block
         incr rounds
     }
@@ -386,58 +407,72 @@ proc extract_block {odb dir} {
 
 set cell_counts [dict create added 0 resized 0 removed 0]
 set_propagated_clock [all_clocks]
+set state $results/5_4_eco_state.tcl
 
-# Pass 1: repair with 5_route.odb's parasitics and route the block anew
-set changed [repair_pass repair]
-set unwired 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
+# Pass 1: repair with 5_route.odb's parasitics and remove the wiring
+if {$phase eq "repair"} {
+    set changed [repair_pass repair]
+    set unwired 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[set wire [$net getWire]] ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr unwired
+        }
     }
-    if {[set wire [$net getWire]] ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr unwired
+    utl::info FLW 744 "wiring removed from all $unwired routed signal nets; the trunk and then the block are routed anew on their guides"
+    set file [open $state w]
+    puts $file [list set started $started]
+    puts $file [list set cell_counts $cell_counts]
+    puts $file [list set changed $changed]
+    close $file
+    write_db $results/5_4_eco_repaired.odb
+    utl::info FLW 745 "5_4_eco_repaired.odb and [file tail $state] written"
+} else {
+
+    # Route the block around the trunk wiring
+    source $state
+    route_block
+    antenna_rounds
+
+    # Pass 2: repair with the routed result's parasitics, diodes included
+    extract_block $results/5_4_eco_route_$route_round.odb $::env(ECO_ROUTED_DIR)
+    read_corner_spefs $::env(ECO_ROUTED_DIR)
+    eco_report routed $corners
+    foreach corner $corners {
+        eco_causes routed $corner
     }
-}
-utl::info FLW 744 "wiring removed from all $unwired routed signal nets; the block is routed anew on its guides"
-route_block
-antenna_rounds
+    set changed [concat $changed [repair_pass rerepair 1]]
+    route_block
+    antenna_rounds
 
-# Pass 2: repair with the routed result's parasitics, diodes included
-extract_block $results/5_4_eco_route_$route_round.odb $::env(ECO_ROUTED_DIR)
-read_corner_spefs $::env(ECO_ROUTED_DIR)
-eco_report routed $corners
-foreach corner $corners {
-    eco_causes routed $corner
-}
-set changed [concat $changed [repair_pass rerepair 1]]
-route_block
-antenna_rounds
+    # Put the filler cells back
+    filler_placement $::env(FILL_CELLS)
+    check_placement
 
-# Put the filler cells back
-filler_placement $::env(FILL_CELLS)
-check_placement
-
-# Count what is left
-set violations [detailed_route_num_drvs]
-set antennas [check_antennas -report_file $reports/5_4_eco_antennas.log]
-set unrouted 0
-foreach name [lsort -unique $changed] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr unrouted
+    # Count what is left
+    set violations [detailed_route_num_drvs]
+    set antennas [check_antennas -report_file $reports/5_4_eco_antennas.log]
+    set unrouted 0
+    foreach name [lsort -unique $changed] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr unrouted
+        }
     }
+    set broken [trunk_segments::point_segments $block]
+    if {[llength $broken]} {
+        utl::warn FLW 734 "[llength $broken] trunk-rule nets with a wide segment written as one point: [join [lrange $broken 0 9] {, }]"
+    }
+    set minutes [expr {([clock seconds] - $started) / 60.0}]
+    utl::info FLW 718 [format "ECO: %d router violations, %d antenna violations, %d changed nets without wiring, %d trunk-rule nets with a one-point segment, after %d routes and %.1f min" \
+        $violations $antennas $unrouted [llength $broken] $route_round $minutes]
+    if {$violations > 0 || $antennas > 0 || $unrouted > 0 || [llength $broken] > 0} {
+        write_db $results/5_4_eco-failed.odb
+        utl::error FLW 719 "ECO left $violations router violations, $antennas antenna violations, $unrouted unrouted nets and [llength $broken] trunk-rule nets with a one-point segment; see 5_4_eco-failed.odb"
+    }
+    write_db $results/5_4_eco.odb
+    utl::info FLW 720 "5_4_eco.odb written: [dict get $cell_counts added] cells added, [dict get $cell_counts resized] resized, [dict get $cell_counts removed] removed"
 }
-set broken [trunk_segments::point_segments $block]
-if {[llength $broken]} {
-    utl::warn FLW 734 "[llength $broken] trunk-rule nets with a wide segment written as one point: [join [lrange $broken 0 9] {, }]"
-}
-set minutes [expr {([clock seconds] - $started) / 60.0}]
-utl::info FLW 718 [format "ECO: %d router violations, %d antenna violations, %d changed nets without wiring, %d trunk-rule nets with a one-point segment, after %d routes and %.1f min" \
-    $violations $antennas $unrouted [llength $broken] $route_round $minutes]
-if {$violations > 0 || $antennas > 0 || $unrouted > 0 || [llength $broken] > 0} {
-    write_db $results/5_4_eco-failed.odb
-    utl::error FLW 719 "ECO left $violations router violations, $antennas antenna violations, $unrouted unrouted nets and [llength $broken] trunk-rule nets with a one-point segment; see 5_4_eco-failed.odb"
-}
-write_db $results/5_4_eco.odb
-utl::info FLW 720 "5_4_eco.odb written: [dict get $cell_counts added] cells added, [dict get $cell_counts resized] resized, [dict get $cell_counts removed] removed"

@@ -1,0 +1,132 @@
+# Detailed route of the clock trunk alone, on met3 and met4
+#
+# The grade routes every clock trunk level above the final buffers on met3
+# and met4 at double width and spacing (flow/route_pre.tcl gives those nets
+# the clock_trunk rule). Global routing keeps clock nets on met3 and met4,
+# but the detailed router does not hold a net to its guides' layers: in run
+# record 029 it left 2,888 trunk segments, 11,273 um, on met1 and met2,
+# most of them on short nets between neighbouring buffers and at pins, and
+# the detailed router takes no layer range for single nets. Its layer range
+# for the whole block it does take, and it keeps the range of its first
+# route for the rest of the session. So this script routes the trunk-rule
+# nets in a session of their own:
+#  1. every other signal net gives up its pin connections and its guides
+#     for the time of the route (ports stay connected, since the router
+#     stops on a port without a net);
+#  2. the signal layers are set to met3 and met4, so that the router
+#     reaches each pin by a via stack and routes every trunk wire on them;
+#  3. trunk-rule nets without wiring are routed, with antenna rounds of
+#     the same session (a long met3 trunk wire can exceed the side-area
+#     ratio at a buffer input);
+#  4. the connections, guides and layer ranges are put back unchanged and
+#     the database is written.
+# The route stage (flow/route_detail.tcl) and the ECO stage then read this
+# wiring from disk and route the other nets around it.
+#
+# Inputs: TRUNK_IN, TRUNK_OUT (database names in RESULTS_DIR).
+
+source $::env(PROJECT_FLOW)/trunk_segments.tcl
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set started [clock seconds]
+read_db $results/$::env(TRUNK_IN)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+proc trunk_rule {net} {
+    set rule [$net getNonDefaultRule]
+    return [expr {$rule ne "NULL" && [$rule getName] eq "clock_trunk"}]
+}
+
+# Trunk-rule nets and the nets set aside
+set trunks 0
+set unwired 0
+set aside {}
+set pins 0
+set guides 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[trunk_rule $net]} {
+        incr trunks
+        if {[$net getWire] eq "NULL"} {
+            incr unwired
+        }
+        continue
+    }
+    set shapes {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend shapes [list [$guide getLayer] [$guide getViaLayer] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+        odb::dbGuide_destroy $guide
+        incr guides
+    }
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+        $iterm disconnect
+        incr pins
+    }
+    lappend aside $net $iterms $shapes
+}
+if {$trunks == 0} {
+    utl::error FLW 750 "no clock_trunk nets in $::env(TRUNK_IN)"
+}
+utl::info FLW 751 "$trunks trunk-rule nets, $unwired of them without wiring; [expr {[llength $aside] / 3}] other signal nets set aside ($pins pins, $guides guides)"
+
+# Layer ranges of the block, put back after the route
+set min_signal [$block getMinRoutingLayer]
+set max_signal [$block getMaxRoutingLayer]
+set min_clock [$block getMinLayerForClock]
+set max_clock [$block getMaxLayerForClock]
+proc routing_layer {level} {
+    return [[[ord::get_db_tech] findRoutingLayer $level] getName]
+}
+set signal_range "[routing_layer $min_signal]-[routing_layer $max_signal]"
+set clock_range "[routing_layer $min_clock]-[routing_layer $max_clock]"
+set_routing_layers -signal met3-met4
+
+# Route, and repair antennas in the same session
+set stem [file rootname $::env(TRUNK_OUT)]
+set route [list detailed_route -output_drc $reports/${stem}_drc.rpt -via_access_layer met3 \
+    -droute_end_iter 30 -verbose 1]
+{*}$route
+set rounds 0
+while {[set antennas [check_antennas -report_file $reports/${stem}_antennas.log]] > 0 && $rounds < 3} {
+    utl::info FLW 752 "$antennas trunk-rule nets with antenna violations, repair and route again"
+    repair_antennas
+    {*}$route
+    incr rounds
+}
+set violations [detailed_route_num_drvs]
+
+# Count the trunk-rule nets that the route left without wiring
+set off 0
+foreach net [$block getNets] {
+    if {[trunk_rule $net] && [$net getWire] eq "NULL"} {
+        incr off
+    }
+}
+set broken [trunk_segments::point_segments $block]
+
+# Put the other nets back as they were
+foreach {net iterms shapes} $aside {
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    foreach shape $shapes {
+        lassign $shape layer via_layer x1 y1 x2 y2 congested
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+    }
+}
+set_routing_layers -signal $signal_range -clock $clock_range
+
+utl::info FLW 753 [format "trunk route: %d router violations, %d antenna violations, %d trunk-rule nets without wiring, %d with a one-point segment; layers put back to %s, clock %s; %.1f min" \
+    $violations $antennas $off [llength $broken] $signal_range $clock_range \
+    [expr {([clock seconds] - $started) / 60.0}]]
+if {$off > 0 || [llength $broken] > 0} {
+    utl::error FLW 754 "trunk route left $off trunk-rule nets without wiring and [llength $broken] with a one-point segment"
+}
+write_db $results/$::env(TRUNK_OUT)
