@@ -149,3 +149,41 @@ lower placement density of records 027 and 028).
 ``7839092`` takes the change back, so the flow is run 029's again and the
 release stands on it; ``ba9fc8c`` keeps ``flow/trunk_route.tcl``,
 ``flow/route_detail.tcl`` and the two-phase ECO stage for a later attempt.
+
+The trunk held: a whole-block route in a scratch session
+--------------------------------------------------------
+
+After the stop, a scratch session in ``/var/cache/wire2`` read run 030's
+``5_1_trunk.odb`` and held the wiring of the 964 trunk-rule nets as fixed
+shapes, with the procedures of record 024's ECO hold (``flow/eco_hold.tcl``
+of commit ``fec208d``: each net made special with its wiring as special
+shapes, its wiring and guides set aside and its pins' access points
+cleared), then ran the route stage's ``detailed_route`` at 14 threads,
+released the nets and checked::
+
+    [INFO FLW-0731] held the wiring of 964 trunk-rule nets as 31980 fixed shapes
+    route done at 1960 s, violations 0
+    [INFO FLW-0733] released the wiring of 964 trunk-rule nets
+    one-point: 0
+    [INFO ANT-0002] Found 93 net violations.
+
+The router's violations by iteration were 50,510, 21,725, and 0 at
+iteration 8, in 32.7 minutes (run 029's route: 51,862, 20,450, and 0 at
+iteration 5, in 75 minutes at 12 threads with its antenna rounds).
+``flow/clock_wiring.tcl`` on the released database, the whole block
+routed::
+
+    clock_wiring:   trunk  met3       0.600      78367.9       4188.6
+    clock_wiring:   trunk  met4       0.600      59288.2        314.1
+    clock_wiring:   leaf   met1       0.140     123436.6       3937.1
+    clock_wiring:   leaf   met2       0.140     118797.1       2349.3
+    clock_wiring:   leaf   met3       0.300      24970.5        485.5
+    clock_wiring:   leaf   met4       0.300      10221.2         36.8
+    clock_wiring: ok: every trunk segment outside pin access is on met3 or met4 at twice the default width
+    clock_wiring: PASSED
+
+So the trunk can be routed on met3 and met4 with the rest of the block
+around it. None of the 93 nets with antenna violations (no antenna round
+ran in this session) carries the trunk rule; one is a clock leaf net,
+``clk_local_262_out``, which drives two clock gates besides four leaf
+buffers and so keeps the default rule.
