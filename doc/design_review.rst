@@ -144,7 +144,7 @@ and their placed and routed pictures.
      - The clock insertion delay was set by the number of stages. The worst launch clock of run 016 passed nine cells, 4.84 ns at the slow corner, two of them (a tap buffer at 36 fF and the tree builder's root at 55 fF) only passing the clock on, and the densest of eight equally spaced taps needed five tree-builder levels. With balancing the latest register was at 5.37 ns.
      - Serious
      - The flow builds the whole distribution from a stage budget: roots, half and quarter trunk stages, tap buffers in the channel near four tap points, local buffers and leaf drivers, the same six cells to every register, each stage sized from the measured stage delays (specification, section Clock tree). Quarter buffers are shared by estimated load, and balancing pads local buffers before leaves (run record 020).
-     - Clock tree stage: latest register 3.921 ns and skew 0.354 ns at the slow corner with placement parasitics (run record 023), 3.880 to 4.053 ns on the placements of run records 020 to 022, against 5.370 ns before. Open: the 0.3 ns to spare is not reached in ten attempts (run records 019 to 023). The global routes of the first six attempts overflowed at the tap patches and took the trunk rule off 38 to 172 nets; with the taps spread, the flow's global route kept the rule on all 1,202 trunk nets (attempt 7c, run record 020), and in run record 023 it took the rule off one half net, ``clk_trunk_half_4_out``, to end without overflow. After routing, with the trunk-rule nets closed and the kit's extraction, the slow corner's insertion delay is 4.632 ns and the skew 1.418 ns, and eight trunk nets are over the clock transition limit (run record 025): taps 94 to 98 arrive 0.22 to 0.48 ns after any other, behind ``clk_trunk_half_4_out`` and ``clk_trunk_quarter_18_out``, which the global router detoured to 2.32 and 3.11 times their pins' half-perimeter, and the other taps spread 0.951 ns against the 0.354 ns balanced on placement parasitics. One change to the trunk, quarter buffers among their taps, was judged at the clock tree stage and dropped (run record 025). Run record 027 traces the detour to the placement, which at a target density of 0.50 packed the cells into the channel: placed at 0.30, the worst trunk net is at 1.40 times its pins' half-perimeter at global route, which keeps the trunk rule on every net after 10 extra iterations (41 before). Routed (run record 028), with the flow's extraction of the final database, the slow corner's insertion delay is 3.532 ns, the clock transition at most 0.428 ns, and the skew 0.615 ns (0.291 ns typical, 0.196 ns fast); sign-off's spread of the port registers passes. The ECO stage now trims the skew on the routed parasitics before it routes the block anew, by sizing down the clock buffers above the earliest sinks (run record 029: ``clk_leaf_29`` and ``clk_leaf_1`` to ``clkbuf_4``, ``clk_local_13`` to ``clkbuf_8``); on the final database the skew is 0.543 ns slow, 0.261 ns typical and 0.183 ns fast, and the insertion delay 3.534 ns slow, so the skew and insertion limits are met at every corner. Open: the 0.3 ns to spare before routing is not reached (3.954 ns at the clock tree stage of run record 027), and 2,888 trunk segments lie on met1 and met2, which the detailed router is free to take (run record 029).
+     - Clock tree stage: latest register 3.921 ns and skew 0.354 ns at the slow corner with placement parasitics (run record 023), 3.880 to 4.053 ns on the placements of run records 020 to 022, against 5.370 ns before. Open: the 0.3 ns to spare is not reached in ten attempts (run records 019 to 023). The global routes of the first six attempts overflowed at the tap patches and took the trunk rule off 38 to 172 nets; with the taps spread, the flow's global route kept the rule on all 1,202 trunk nets (attempt 7c, run record 020), and in run record 023 it took the rule off one half net, ``clk_trunk_half_4_out``, to end without overflow. After routing, with the trunk-rule nets closed and the kit's extraction, the slow corner's insertion delay is 4.632 ns and the skew 1.418 ns, and eight trunk nets are over the clock transition limit (run record 025): taps 94 to 98 arrive 0.22 to 0.48 ns after any other, behind ``clk_trunk_half_4_out`` and ``clk_trunk_quarter_18_out``, which the global router detoured to 2.32 and 3.11 times their pins' half-perimeter, and the other taps spread 0.951 ns against the 0.354 ns balanced on placement parasitics. One change to the trunk, quarter buffers among their taps, was judged at the clock tree stage and dropped (run record 025). Run record 027 traces the detour to the placement, which at a target density of 0.50 packed the cells into the channel: placed at 0.30, the worst trunk net is at 1.40 times its pins' half-perimeter at global route, which keeps the trunk rule on every net after 10 extra iterations (41 before). Routed (run record 028), with the flow's extraction of the final database, the slow corner's insertion delay is 3.532 ns, the clock transition at most 0.428 ns, and the skew 0.615 ns (0.291 ns typical, 0.196 ns fast); sign-off's spread of the port registers passes. The ECO stage now trims the skew on the routed parasitics before it routes the block anew, by sizing down the clock buffers above the earliest sinks (run record 029: ``clk_leaf_29`` and ``clk_leaf_1`` to ``clkbuf_4``, ``clk_local_13`` to ``clkbuf_8``); on the final database the skew is 0.543 ns slow, 0.261 ns typical and 0.183 ns fast, and the insertion delay 3.534 ns slow, so the skew and insertion limits are met at every corner. Open: the 0.3 ns to spare before routing is not reached (3.954 ns at the clock tree stage of run record 027), and 2,888 trunk segments lie on met1 and met2, which the detailed router is free to take (run record 029). Routed alone on met3 and met4, the trunk keeps all its wire there, but a route of the other nets that reads it as net wiring rewires it: 3,935 segments off (run record 030). Held as fixed shapes while the other nets are routed, it stays on met3 and met4: the wiring check passes after detailed routing with 0 router and antenna violations (run record 031); the ECO stage and sign-off of that flow have not been run yet.
    * - C3
      - SRAM pins were reached by long nets: ``u_coef_odd`` ``dout0[25]`` drove 86.2 fF against the SRAM Liberty's 27.56 fF, and 6,651 antenna diodes stood mostly on nets into SRAM inputs (up to 1,184 um long at placement).
      - Moderate

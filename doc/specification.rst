@@ -705,9 +705,13 @@ So the trunk-rule nets are routed first and alone, in a session of their
 own, with met3 and met4 as the only signal layers: each pin is reached by a
 via stack, every trunk wire lies on met3 or met4, and antenna violations
 of that wiring are repaired in the same session (``flow/trunk_route.tcl``,
-``5_1_trunk.odb``). The detailed route stage then routes every other net
-around that wiring (``flow/route_detail.tcl``), and the ECO stage does the
-same after its repair.
+``5_1_trunk.odb``). A route that reads this wiring as ordinary net wiring
+rewires it with the whole block's layer range (run record 030), so the
+detailed route stage holds it as fixed shapes while it routes every other
+net and repairs their antennas, and gives it back to the trunk-rule nets
+afterwards (``flow/trunk_hold.tcl``, ``flow/route_detail.tcl``,
+``flow/route_release.tcl``). The ECO stage routes the trunk alone again
+after its repair and holds it in each of its own routes.
 
 Stage budget
 ~~~~~~~~~~~~

@@ -320,6 +320,16 @@ the core area in brackets.
      - 0 router violations after routing; 3,935 trunk segments on met1 and met2
      - -
      - The clock trunk routed alone on met3 and met4
+   * - 031
+     - ``7c177d9``
+     - run 030's trunk stage, detailed route with the trunk held; ECO and later stages started, not ended in this record
+     - -
+     - -
+     - -
+     - 0
+     - 0 router violations after routing; clock wiring check passed
+     - -
+     - The trunk held while the rest is routed
 
 The records are the files ``NNN_*.rst`` in this folder. ``placed.png`` is the
 picture of run 027's placement, written by ``make report-place`` (``flow/place_image.py``);

@@ -1,0 +1,72 @@
+031 The trunk held while the rest is routed
+==========================================
+
+``make route NUM_CORES=14`` and then ``make signoff NUM_CORES=10
+SIGNOFF_CORES=12`` in run 030's clone at ``/var/cache/biebrza_r030``,
+checked out at commit ``7c177d9``, with run 030's results through the trunk
+stage in ``build/`` (its detailed route and every later result removed).
+``7c177d9`` puts back ``ba9fc8c``'s trunk stage, route script and two-phase
+ECO stage, and adds the hold (``flow/trunk_hold.tcl``, from record 024's ECO
+hold, ``flow/route_detail.tcl`` holding the trunk-rule nets before the
+flow's detailed-route script, ``flow/route_release.tcl`` giving their wiring
+back as that script's post-route step, and the ECO stage holding the trunk
+in each of its routes and antenna repairs). The trunk stage's files and
+stamp are those of run 030, so its ``5_1_trunk.odb`` was used as it was;
+``make`` started at the detailed route stage.
+
+This record has the detailed route stage. The ECO stage, the final stage,
+the project's checks and the sign-off were started at 01:46 and had not
+ended when this session's work was landed; their results are for the next
+record.
+
+Detailed route stage
+--------------------
+
+00:49 to 01:42 at 14 threads, 53 minutes (run 029: 75 minutes at 12
+threads)::
+
+    [INFO FLW-0731] held the wiring of 964 trunk-rule nets as 31980 fixed shapes
+    ... router violations by iteration: 50510 21725 18529 1729 92 10 8 8 0
+    [INFO GRT-0012] Found 93 antenna violations.
+    [INFO GRT-0015] Inserted 137 diodes.
+    ... 2830 431 311 13 1 1 0
+    [INFO GRT-0015] Inserted 6 diodes.
+    ... 222 20 6 0
+    [INFO ANT-0002] Found 0 net violations.
+    [INFO FLW-0733] released the wiring of 964 trunk-rule nets
+    [INFO FLW-0735] route: 0 trunk-rule nets without wiring, 0 with a one-point segment
+    [INFO ANT-0002] Found 0 net violations.
+
+The antenna repair ran with the trunk held, as record 024's ECO did after
+the held pins' access points were cleared; it put no diode on a trunk-rule
+net. The router's own total, 5,301,531 um, leaves out the held trunk's
+142,159 um (routing and pin access in the report below), which it counts
+as fixed shapes.
+
+``flow/clock_wiring.tcl`` on ``5_route.odb`` (filler cells in place), as
+``make clock-wiring`` runs it::
+
+    clock_wiring: 9342 clock nets: 964 trunk (964 by loads), 8378 leaf
+    clock_wiring:   trunk  met3       0.600      78367.9       4188.6
+    clock_wiring:   trunk  met4       0.600      59288.2        314.1
+    clock_wiring:   leaf   met1       0.140     123522.6       3950.9
+    clock_wiring:   leaf   met2       0.140     118858.0       2350.4
+    clock_wiring:   leaf   met3       0.300      24873.3        485.8
+    clock_wiring:   leaf   met4       0.300      10186.5         36.8
+    clock_wiring: vias on trunk nets: L1M1_PR_MR 3821, M1M2_PR 3821, M2M3_PR 3823, M3M4_PR 3073
+    clock_wiring: ok: every trunk segment outside pin access is on met3 or met4 at twice the default width
+    clock_wiring: PASSED
+
+Against run 029 (``runs/029_clock_wiring.rpt``): 2,888 trunk segments,
+11,273 um, on met1 and met2 there; none here. Each trunk pin is reached by
+a via stack from li1 to met3 (3,821 to 3,823 vias of each cut up to met3).
+
+What is not known yet
+---------------------
+
+- Whether the ECO stage's routes, which hold the trunk in a session that
+  also releases it for each extraction, converge and keep the trunk: record
+  024's held ECO routes met an internal router error (``DRT-0053``) once, in
+  a route that started from violations on a held net.
+- The clock's insertion delay, skew and transition with the trunk on via
+  stacks and met3 and met4 only, and the timing and sign-off of the block.

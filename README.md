@@ -8,7 +8,7 @@ The routed block of run 029 (`make signoff` in a clean clone of `86dff13`, place
 
 ## Status
 
-Sign-off passes on run 029, the release run (`SIGNOFF PASS`, with the release bars too), and every project check passes but one: the clock trunk wiring, so the block is not signed off in full. Run 029 is `make signoff NUM_CORES=12 SIGNOFF_CORES=12` in a clean clone of commit `86dff13`, whose `build/` held run 028's results through detailed routing, built from the same inputs; the ECO stage, the final stage, the project's checks and sign-off ran in it, 3 h 44 min (record 029). `86dff13` adds a skew trim to the ECO stage (`flow/clock_trim.tcl`): on the routed parasitics, before the stage routes the block anew, it sizes down the clock buffers above the earliest sinks. Its sign-off run ended `SIGNOFF PASS biebrza_src: 28 passed` (the locked limits are not beside that clone; the release run compared them), and the project's checks pass apart from the trunk wiring: the clock's insertion delay is 3.534 ns and its skew 0.543 ns at the slow corner (limits 4.0 and 0.6 ns; run 028: 3.532 and 0.615 ns), the clock transition at most 0.428 ns, no data pin over 1.0 ns, setup +0.106 ns and hold +0.153 ns at their worst corners, with no hold delay cell. The one miss, listed in `signoff/pending`, is 2,888 clock trunk segments on met1 and met2. The RTL was frozen at commit `5a1e4f9`; one change has been made since, at `7c9835b`, with run 022's placed worst path as its reason (specification, RTL freeze). Figures come from the runs named; `runs/README.rst` has the table of runs and a record of each.
+Sign-off passes on run 029, the release run (`SIGNOFF PASS`, with the release bars too), and every project check passes but one: the clock trunk wiring, so the block is not signed off in full. Run 029 is `make signoff NUM_CORES=12 SIGNOFF_CORES=12` in a clean clone of commit `86dff13`, whose `build/` held run 028's results through detailed routing, built from the same inputs; the ECO stage, the final stage, the project's checks and sign-off ran in it, 3 h 44 min (record 029). `86dff13` adds a skew trim to the ECO stage (`flow/clock_trim.tcl`): on the routed parasitics, before the stage routes the block anew, it sizes down the clock buffers above the earliest sinks. Its sign-off run ended `SIGNOFF PASS biebrza_src: 28 passed` (the locked limits are not beside that clone; the release run compared them), and the project's checks pass apart from the trunk wiring: the clock's insertion delay is 3.534 ns and its skew 0.543 ns at the slow corner (limits 4.0 and 0.6 ns; run 028: 3.532 and 0.615 ns), the clock transition at most 0.428 ns, no data pin over 1.0 ns, setup +0.106 ns and hold +0.153 ns at their worst corners, with no hold delay cell. The one miss, listed in `signoff/pending`, is 2,888 clock trunk segments on met1 and met2. The RTL was frozen at commit `5a1e4f9`; one change has been made since, at `7c9835b`, with run 022's placed worst path as its reason (specification, RTL freeze). Figures come from the runs named; `runs/README.rst` has the table of runs and a record of each. `HEAD`'s flow differs from the release's: since `7c177d9` it routes the clock trunk alone on met3 and met4 and holds that wiring while the rest of the block is routed (records 030 and 031); run 031 took it through detailed routing, where the trunk wiring check passes, and its ECO stage, final stage and sign-off have not been run yet.
 
 | Target | Limit | Measured | Run that gives it |
 |---|---|---|---|
@@ -23,7 +23,7 @@ Sign-off passes on run 029, the release run (`SIGNOFF PASS`, with the release ba
 | Core clock insertion delay | 4.0 ns at every corner, with 0.3 ns to spare before routing (review row C2) | after routing 3.534 ns slow, 1.913 ns typical, 1.326 ns fast on the final database (run 029); 3.532 ns slow in run 028; 4.312 ns slow in run 026 at density 0.50; 4.886 ns slow in run 016; before routing 3.954 ns at the clock tree stage (run 027), so the 0.3 ns to spare before routing is not reached | runs 016, 026, 027, 028 and 029 |
 | Clock transition | 0.5 ns at every pin of the tree (own check); sign-off's clock slew bars | own check met: at most 0.428 ns slow, 0.296 ns typical, 0.236 ns fast, at `clk_tap_8/A` (runs 028 and 029); 0.917 ns slow on the detoured trunk net in run 026; sign-off: 121.6 ps at register clock pins at tt_025C_1v80 against 150 ps (run 029) | runs 016, 026, 028 and 029 |
 | Port registers' clock spread | sign-off's 0.5 ns | 0.238 ns slow, 0.120 ns typical, 0.085 ns fast, worst `u_input/g_stream[0].delay_data[0][17]` at the slow corner, 0 of 401 port registers over (run 029); 0.311 ns slow in run 028; 0.878 ns slow in run 026 (missed) | runs 016, 026, 028 and 029 |
-| Clock trunks on met3 and met4 at double width | every trunk segment, pin access aside (the via stack and a stub of three tracks) | 2,888 segments off (missed), 11,273 um on met1 and met2 on 675 nets, most on local clock nets that the check counts as trunk by their loads (run 029; `runs/029_clock_wiring.rpt`); 2,877 in run 028; 3,221 in run 026; 1,382 in run 016 | runs 016, 026, 028 and 029, `flow/clock_wiring.tcl` |
+| Clock trunks on met3 and met4 at double width | every trunk segment, pin access aside (the via stack and a stub of three tracks) | 2,888 segments off (missed), 11,273 um on met1 and met2 on 675 nets, most on local clock nets that the check counts as trunk by their loads (run 029, the release run; `runs/029_clock_wiring.rpt`); 2,877 in run 028; 3,221 in run 026; 1,382 in run 016. With `HEAD`'s flow (trunk routed alone, then held while the rest is routed): none off after detailed routing, the check passed on `5_route.odb` (run 031, record 031); not yet through the ECO stage. The trunk routed alone without the hold: 3,935 off after routing (run 030) | runs 016, 026, 028, 029, 030 and 031, `flow/clock_wiring.tcl` |
 | Data transition and load | 1.0 ns; Liberty's capacitance limits | sign-off: no pin over 1.0 ns or a capacitance limit at any corner or mode, worst `u_steer/s4_raw[31]` 0.883 ns slow (runs 028 and 029); 6 pins over on the detoured trunk net in run 026, 367 in run 016 | runs 016, 026, 028 and 029 |
 | Static IR drop, 8 mW per SRAM | 3 % per rail | 1.412 % VDD (25.4 mV), 1.256 % VSS (22.6 mV), fed at both ends of each met5 strap, estimates with 8 mW per SRAM (runs 028 and 029); 1.40 % and 1.23 % in run 026 | runs 012, 026, 028 and 029 |
 | Power | reported | 169.3 mW, `workload` run at tt_025C_1v80: 80.8 mW SRAMs (an estimate with 8 mW per SRAM), 60.8 mW clock (run 029, as in run 028); 164.2 mW in run 026; 141.6 mW in run 012 | runs 012, 026, 028 and 029 |
@@ -47,7 +47,7 @@ Closed: the specification, the review table, the reference model, the RTL with `
 Open:
 
 - The clock's spare before routing (review row C2). `HEAD` builds the whole core clock from a stage budget (specification, Clock tree): six cells to every register, with the taps spread along the channel, quarter buffers shared by load and pads at local buffers before leaves (record 020). Placed at target density 0.30 (record 027) and routed, the clock meets its insertion delay, transition and, since the ECO stage's skew trim (record 029), its skew: 3.534 ns and 0.543 ns at the slow corner in run 029. The 0.3 ns to spare before routing is not reached (3.954 ns at the clock tree stage of run 027). The trim sized three buffers on routed parasitics; the tree builder's balance on placement parasitics is what leaves a few leaf drivers early.
-- Clock trunk wiring. 2,888 trunk segments, 11,273 um, lie on met1 and met2 at minimum width in run 029 (2,877 in run 028, 3,221 in run 026), most of them on the local clock nets that `flow/clock_wiring.tcl` counts as trunk by their loads; 1,585 of them lie near a pin but are longer than a stub of three tracks. The trunk rule sets width and spacing on met3 and met4 only. The database carries the clock nets' layer range, met3 to met4, from global route into detailed routing, yet the detailed router takes met1 and met2 for them, and it takes no layer limits for single nets (`-bottom_routing_layer` is refused as deprecated in favour of `set_routing_layers`). A scratch route of the trunk-rule nets alone on run 028's routed database stopped at pin access (`DRT-1231`), so no route of those nets apart from the rest has been judged (records 023, 026, 028 and 029). Listed in `signoff/pending`; this is the one project check that misses.
+- Clock trunk wiring. In run 029, the release run, 2,888 trunk segments, 11,273 um, lie on met1 and met2 at minimum width (2,877 in run 028, 3,221 in run 026). The detailed router takes a layer range for the whole block only and keeps the range of its first route for the rest of a session; with all nets routed together it takes met1 and met2 for trunk nets where the guides give the pin layers and off its guides (record 030). Tried: the trunk rule with the clock layer range at global route, the lower placement density (records 027, 028), and the trunk routed alone on met3 and met4 before the rest (run 030), whose route then rewired it: 3,935 segments off. `HEAD` (`7c177d9`) routes the trunk alone in a session of its own (`flow/trunk_route.tcl`) and holds its wiring as fixed shapes while every other net is routed and its antennas repaired (`flow/trunk_hold.tcl`, `flow/route_detail.tcl`); run 031 took it through detailed routing with 0 router and 0 antenna violations, and the wiring check passed (record 031). The ECO stage holds the trunk the same way, but `HEAD`'s ECO stage, final stage and sign-off have not been run yet, so the release and every figure of the targets table still come from run 029's flow (`86dff13`). Listed in `signoff/pending`; this is the one project check that misses on the release run.
 - Global routing. At 0.8 um above a grid line the south SRAM row's pins overflowed (record 020), since the router takes every vertical track of a routing cell that a macro enters as blocked; on a grid line they routed. `HEAD` puts the south row on the grid line and takes the via stacks off the straps within 10 um of SRAM edges in the channel (record 023). At target density 0.30 the global route ends without overflow after 10 extra iterations and keeps the trunk rule on every net (run 027).
 - The ECO stage (records 024 to 026, 028 and 029) removes all signal wiring after its first repair and routes the block anew on its guides, as the route stage does, then extracts the result, repairs again (wire buffers on data nets still over the transition limit, then hold with 0.05 ns to spare) and routes the changes in the same session (`flow/eco_route.tcl`). Before its first repair it trims the clock skew on the routed parasitics (`flow/clock_trim.tcl`, record 029). In run 029 it took 98.3 minutes at 12 threads with 0 router and antenna violations, added 13 cells, sized 3 clock buffers down, and needed no wire buffer and no hold delay cell.
 - The cell count is 2.5 times the plan's estimate, because the flow maps adders for delay rather than as ripple chains (record 001).
@@ -64,7 +64,7 @@ Open:
 - Grade: `runs/029_grade_runs.rst` (`flow/check_grade_runs.py`) tabulates the derates and transition limits of each mode and corner as the release run applied them, and `runs/029_clock_wiring.rpt` (`flow/clock_wiring.tcl`) is the clock wiring report by layer and width of the release database.
 - Hand-off views: `flow/handoff.tcl` then `flow/handoff_check.tcl` and `make handoff-check-bad` on run 029's `6_final.odb`, as `make handoff` and `make handoff-check` run them (record 029; Integration chapter): GDS, abstract LEF, netlist, SPEF and a derated timing model for each corner, the SDC of each mode and the pin order; 48 model arcs within 1.4 ps of the block's own timing, 300 pins equal to the RTL's ports on their edges.
 - Earlier: run 028 (flow inputs `0a8440f`, release commit `b0f183e`, record 028) passed `signoff run --release` too, with the clock skew at the slow corner (0.615 ns) a miss of the project's check.
-- Open: the clock trunk wiring above; the items under Open.
+- Open: the clock trunk wiring above (`HEAD`'s flow, run through detailed routing in run 031, is the fix under way); the items under Open.
 
 ## Documents
 
@@ -77,8 +77,8 @@ The specification is in `doc/`, starting from its Specification chapter. The Int
 | `make` | Builds the block through placement and writes the placed timing report and picture |
 | `make bench` | Runs the testbench on the RTL under `signoff` |
 | `make place` | Runs the flow through global and detailed placement |
-| `make cts`, `make grt`, `make route`, `make final` | The later stages: clock tree, global routing, detailed routing, and the final stage: the ECO that connects clock pins the tree left open (`flow/eco_clock_pins.tcl`), fill, final report and GDS |
-| `make eco` | The ECO between detailed routing and the final stage: a skew trim of the clock tree (`flow/clock_trim.tcl`: clock buffers above the earliest sinks sized down while the slow corner's skew falls to 0.53 ns), transition, capacitance and setup repair on `5_route.odb` with parasitics extracted at each corner, legalization of the new and resized cells only, a route of the whole block anew on its guides with the route stage's antenna rounds, then, in the same session, extraction of that result at each corner, a second repair with wire buffers on data nets still over the transition limit and a hold repair, and a route of its changes; fails on any router or antenna violation left or any trunk-rule net with a one-point path; writes `5_4_eco.odb`, which `make final` takes (`flow/eco_route.tcl`, records 018, 024, 025, 026 and 029). 106 minutes at 12 threads in run 025, 118.8 minutes in run 026, 101.5 minutes in run 028 and 98.3 minutes in run 029, each beside other work |
+| `make cts`, `make grt`, `make route`, `make final` | The later stages: clock tree, global routing, detailed routing (first the clock trunk alone on met3 and met4, `flow/trunk_route.tcl`, then every other net with the trunk wiring held as fixed shapes, `flow/route_detail.tcl` with `flow/trunk_hold.tcl`; record 030), and the final stage: the ECO that connects clock pins the tree left open (`flow/eco_clock_pins.tcl`), fill, final report and GDS |
+| `make eco` | The ECO between detailed routing and the final stage: a skew trim of the clock tree (`flow/clock_trim.tcl`: clock buffers above the earliest sinks sized down while the slow corner's skew falls to 0.53 ns), transition, capacitance and setup repair on `5_route.odb` with parasitics extracted at each corner, legalization of the new and resized cells only and removal of all signal wiring (repair phase); the clock trunk routed alone on met3 and met4 (`flow/trunk_route.tcl`); then a route of the whole block anew on its guides with the trunk held and the route stage's antenna rounds, and, in the same session, extraction of that result at each corner, a second repair with wire buffers on data nets still over the transition limit and a hold repair, and a route of its changes (route phase); fails on any router or antenna violation left or any trunk-rule net with a one-point path; writes `5_4_eco.odb`, which `make final` takes (`flow/eco_route.tcl`, records 018, 024, 025, 026, 029 and 030). 106 minutes at 12 threads in run 025, 118.8 minutes in run 026, 101.5 minutes in run 028 and 98.3 minutes in run 029, each beside other work, all in the stage's earlier form of one session without the trunk route and hold; the present form has not been run yet |
 | `make report-route` | The routed picture and the congestion map of the global route |
 | `make handoff` | The hand-off views in `build/handoff/`: GDS, abstract LEF, netlist, SDC, pin order, and the SPEF and derated timing model of each corner (`flow/handoff.tcl`; Integration chapter). `HANDOFF_ODB` names the routed database, by default the flow's `6_final.odb` |
 | `make handoff-check` | Checks the views: each model's arcs against the block's own timing at its corner, the LEF's pins against the RTL and the pin plan, its obstructions, and the pin count and size of LEF and models read into OpenROAD (`flow/handoff_check.tcl`); `make handoff-check-bad` runs it on a model without the grade, which must fail |
