@@ -61,6 +61,23 @@ Against run 029 (``runs/029_clock_wiring.rpt``): 2,888 trunk segments,
 11,273 um, on met1 and met2 there; none here. Each trunk pin is reached by
 a via stack from li1 to met3 (3,821 to 3,823 vias of each cut up to met3).
 
+A spacing fault the route does not see
+--------------------------------------
+
+The trunk stage ended with one router violation, reported three times
+(``5_1_trunk_drc.rpt``): met3 spacing between ``clk_local_pad_84_out`` and
+``clk_local_pad_353_out`` at (3960.21, 1027.27) to (3960.53, 1027.35). The
+held route ends with 0 violations, but it does not route either net, and it
+did not show whether it checks two held nets against each other. In
+``5_route.odb`` the two met3 rectangles are still there: the corner of
+``clk_local_pad_84_out``'s vertical piece at (3960.21, 1027.35) and that of
+``clk_local_pad_353_out``'s horizontal piece at (3960.53, 1027.27), 0.32 um
+apart in x and 0.08 um in y, 0.33 um corner to corner. That clears met3's
+0.3 um minimum spacing, but not the trunk rule's 0.6 um. So the trunk stage
+can leave spacing faults between trunk nets that no later route mends, and
+``flow/clock_wiring.tcl`` checks width and layer only, not the spacing
+between trunk wires. Not mended in this session.
+
 What is not known yet
 ---------------------
 
