@@ -78,6 +78,35 @@ can leave spacing faults between trunk nets that no later route mends, and
 ``flow/clock_wiring.tcl`` checks width and layer only, not the spacing
 between trunk wires. Not mended in this session.
 
+The ECO stage, as far as it ran
+-------------------------------
+
+``make signoff NUM_CORES=10 SIGNOFF_CORES=12`` from 01:46, beside a CI run.
+The repair phase (``5_4_eco_repair.log``), on the kit's extraction of this
+run's ``5_route.odb``::
+
+    [INFO FLW-0703] before: setup worst slack 0.087 ns, total 0.000 ns, 0 endpoints below zero
+    [INFO FLW-0753] clock trim: 15215 sinks, latency 3.124 to 3.748 ns, skew 0.623 ns, target 0.530 ns
+    [INFO FLW-0754] clock trim: round 1: clk_leaf_29 sky130_fd_sc_hd__clkbuf_8 to sky130_fd_sc_hd__clkbuf_4, skew 0.623 to 0.613 ns, load transition 0.150 ns
+    [INFO FLW-0754] clock trim: round 1: clk_leaf_1 sky130_fd_sc_hd__clkbuf_8 to sky130_fd_sc_hd__clkbuf_4, skew 0.613 to 0.568 ns, load transition 0.352 ns
+    [INFO FLW-0754] clock trim: round 1: clk_local_13 sky130_fd_sc_hd__clkbuf_16 to sky130_fd_sc_hd__clkbuf_8, skew 0.568 to 0.538 ns, load transition 0.103 ns
+    [INFO FLW-0754] clock trim: round 2: clk_local_13 sky130_fd_sc_hd__clkbuf_8 to sky130_fd_sc_hd__clkbuf_4, skew 0.538 to 0.524 ns, load transition 0.153 ns
+    [INFO FLW-0756] clock trim: 4 buffers sized down, skew 0.623 to 0.524 ns, latency 3.223 to 3.748 ns
+    [INFO FLW-0703] repair: setup worst slack 0.107 ns, total 0.000 ns, 0 endpoints below zero
+    [INFO FLW-0712] repair: 8 cells added, 104 resized, 0 removed, 114824 locked while legalizing
+    [INFO FLW-0744] wiring removed from all 108916 routed signal nets; the trunk and then the block are routed anew on their guides
+
+With the trunk on via stacks and met3 and met4 only, the routed clock before
+the trim spans 3.124 to 3.748 ns at the slow corner on the kit's extraction
+(run 029's 5_route.odb: 3.077 to 3.675 ns, skew 0.599 ns), 0.07 ns later at
+the latest sink; the trim took four steps instead of three. The trunk
+route of the stage (``5_4_eco_trunk.log``)::
+
+    [INFO FLW-0753] trunk route: 1 router violations, 0 antenna violations, 0 trunk-rule nets without wiring, 0 with a one-point segment; layers put back to met1-met4, clock met3-met4; 5.8 min
+
+and the route phase began with ``held the wiring of 964 trunk-rule nets as
+32017 fixed shapes``.
+
 What is not known yet
 ---------------------
 
