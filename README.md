@@ -51,7 +51,7 @@ Open:
 - Global routing. At 0.8 um above a grid line the south SRAM row's pins overflowed (record 020), since the router takes every vertical track of a routing cell that a macro enters as blocked; on a grid line they routed. `HEAD` puts the south row on the grid line and takes the via stacks off the straps within 10 um of SRAM edges in the channel (record 023). At target density 0.30 the global route ends without overflow after 10 extra iterations and keeps the trunk rule on every net (run 027).
 - The ECO stage (records 024 to 026, 028 and 029) removes all signal wiring after its first repair and routes the block anew on its guides, as the route stage does, then extracts the result, repairs again (wire buffers on data nets still over the transition limit, then hold with 0.05 ns to spare) and routes the changes in the same session (`flow/eco_route.tcl`). Before its first repair it trims the clock skew on the routed parasitics (`flow/clock_trim.tcl`, record 029). In run 029 it took 98.3 minutes at 12 threads with 0 router and antenna violations, added 13 cells, sized 3 clock buffers down, and needed no wire buffer and no hold delay cell.
 - The cell count is 2.5 times the plan's estimate, because the flow maps adders for delay rather than as ripple chains (record 001).
-- CI takes 35 to 50 minutes against an aim of 20 minutes, although its parts now run side by side. The flow through placement alone is its critical path: `.ci/run` on a clean clone of commit `de250f0` passed in 40 min 22 s, 33.9 minutes of it the flow through placement; in the run of commit `83da698`, on a machine shared with other work, the flow took 44.8 minutes, and on a clean clone of `3f00a89`, beside a 12-thread flow run, `.ci/run` passed in 44 min 18 s (the flow 37.5 minutes). On a clean clone of `bc3e600`, beside a sign-off check and a scratch repair session of 3 threads each, `.ci/run` passed in 37 min 5 s. On a clean clone of `3746b25`, with placement at density 0.30 and beside a hand-off check of 4 threads, `.ci/run` passed in 43 min 24 s, 37.4 minutes of it the flow through placement, whose placed setup was +0.623 ns, as in run 027. On a clean clone of `9adaef4`, the release's documents on run 028's flow inputs, on an otherwise idle machine, `.ci/run` passed in 40 min 29 s, 34.3 minutes of it the flow through placement, placed setup again +0.623 ns. On a clean clone of `9c43498`, the release commit, beside the release sign-off run and the hand-off checks, `.ci/run` passed in 39 min 12 s, 34.7 minutes of it the flow through placement, placed setup +0.623 ns.
+- CI takes 35 to 50 minutes against an aim of 20 minutes, although its parts now run side by side. The flow through placement alone is its critical path: `.ci/run` on a clean clone of commit `de250f0` passed in 40 min 22 s, 33.9 minutes of it the flow through placement; in the run of commit `83da698`, on a machine shared with other work, the flow took 44.8 minutes, and on a clean clone of `3f00a89`, beside a 12-thread flow run, `.ci/run` passed in 44 min 18 s (the flow 37.5 minutes). On a clean clone of `bc3e600`, beside a sign-off check and a scratch repair session of 3 threads each, `.ci/run` passed in 37 min 5 s. On a clean clone of `3746b25`, with placement at density 0.30 and beside a hand-off check of 4 threads, `.ci/run` passed in 43 min 24 s, 37.4 minutes of it the flow through placement, whose placed setup was +0.623 ns, as in run 027. On a clean clone of `9adaef4`, the release's documents on run 028's flow inputs, on an otherwise idle machine, `.ci/run` passed in 40 min 29 s, 34.3 minutes of it the flow through placement, placed setup again +0.623 ns. On a clean clone of `9c43498`, the release commit, beside the release sign-off run and the hand-off checks, `.ci/run` passed in 39 min 12 s, 34.7 minutes of it the flow through placement, placed setup +0.623 ns. On a clean clone of `e1cd49c`, the held-trunk flow, beside an ECO stage of 10 threads, `.ci/run` passed in 40 min 25 s, 35.4 minutes of it the flow through placement, placed setup +0.623 ns.
 - The accumulator step check (review row R4) passes every bench run, but no run drives the net step near its clamp of 0.5 or 2.5 samples, or restarts a stream while its loop update is in flight.
 - The SRAM macro has a typical Liberty view only, so every path into or out of an SRAM and the SRAMs' 80.8 mW of the power figure (8 mW each) are estimates, at every corner.
 
