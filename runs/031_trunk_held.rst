@@ -14,10 +14,10 @@ in each of its routes and antenna repairs). The trunk stage's files and
 stamp are those of run 030, so its ``5_1_trunk.odb`` was used as it was;
 ``make`` started at the detailed route stage.
 
-This record has the detailed route stage. The ECO stage, the final stage,
-the project's checks and the sign-off were started at 01:46 and had not
-ended when this session's work was landed; their results are for the next
-record.
+This record has the detailed route stage and the part of the ECO stage
+that ran before this session's work was landed. The ECO stage, the final
+stage, the project's checks and the sign-off were started at 01:46 and had
+not ended; their results are for the next record.
 
 Detailed route stage
 --------------------
@@ -104,15 +104,31 @@ route of the stage (``5_4_eco_trunk.log``)::
 
     [INFO FLW-0753] trunk route: 1 router violations, 0 antenna violations, 0 trunk-rule nets without wiring, 0 with a one-point segment; layers put back to met1-met4, clock met3-met4; 5.8 min
 
-and the route phase began with ``held the wiring of 964 trunk-rule nets as
-32017 fixed shapes``.
+The route phase (``5_4_eco.log``) held the trunk, routed the block anew
+(router violations by iteration 50,945, 21,001, 19,124, 1,608, 111, 16, 2,
+2, 0), released the trunk, and then, for its first antenna round, held it
+again in the same session for the repair and the next route::
+
+    [INFO FLW-0731] held the wiring of 964 trunk-rule nets as 32017 fixed shapes
+    [INFO FLW-0733] released the wiring of 964 trunk-rule nets
+    [INFO FLW-0716] route 1: 0 router violations
+    [INFO FLW-0717] route 1: 44 antenna violations, repair and route again
+    [INFO FLW-0731] held the wiring of 964 trunk-rule nets as 32017 fixed shapes
+    [INFO GRT-0015] Inserted 60 diodes.
+    [INFO FLW-0733] released the wiring of 964 trunk-rule nets
+    [INFO FLW-0731] held the wiring of 964 trunk-rule nets as 32017 fixed shapes
+
+At 02:53 that second route, with the trunk held again after a release in
+the same session, was in its first iteration without error. The work of
+this session was landed there; the run ends with the session.
 
 What is not known yet
 ---------------------
 
-- Whether the ECO stage's routes, which hold the trunk in a session that
-  also releases it for each extraction, converge and keep the trunk: record
-  024's held ECO routes met an internal router error (``DRT-0053``) once, in
-  a route that started from violations on a held net.
+- Whether the ECO stage's later routes, which hold the trunk again in a
+  session that released it for each extraction, converge and keep the
+  trunk: record 024's held ECO routes met an internal router error
+  (``DRT-0053``) once, in a route that started from violations on a held
+  net. The first held route of the stage ended clean (above).
 - The clock's insertion delay, skew and transition with the trunk on via
   stacks and met3 and met4 only, and the timing and sign-off of the block.
