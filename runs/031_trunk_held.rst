@@ -15,7 +15,7 @@ stamp are those of run 030, so its ``5_1_trunk.odb`` was used as it was;
 ``make`` started at the detailed route stage.
 
 This record has the detailed route stage and the part of the ECO stage
-that ran before this session's work was landed. The ECO stage, the final
+that ran before this record was written. The ECO stage, the final
 stage, the project's checks and the sign-off were started at 01:46 and had
 not ended; their results are for the next record.
 
@@ -119,8 +119,8 @@ again in the same session for the repair and the next route::
     [INFO FLW-0731] held the wiring of 964 trunk-rule nets as 32017 fixed shapes
 
 At 02:53 that second route, with the trunk held again after a release in
-the same session, was in its first iteration without error. The work of
-this session was landed there; the run ends with the session.
+the same session, was in its first iteration without error; this record
+was written there, and the run was not followed further.
 
 What is not known yet
 ---------------------
