@@ -52,20 +52,31 @@ Grid instants
 
 Grid instant k of second S lies at S + k x 31250/3 ns, for k = 0 to 95,999.
 Times of the grid are kept in thirds of a nanosecond, so instant k of a second
-lies at ``T3 = 31250 k`` within it. The grid fires instant k in the first cycle
-in which ``ptp_time`` has reached it, that is seconds equal to S and
-3 x nanoseconds at least ``31250 k``, or seconds above S. Every enabled stream
-evaluates instant k in that cycle. The smpCnt of instant k is ``k mod 48000``,
-so it is 0 at every PPS edge and every half second.
+lies at ``T3 = 31250 k`` within it. ``ptp_time`` reaches instant k when its
+seconds equal S and 3 x nanoseconds is at least ``31250 k``, or its seconds are
+above S. The grid fires instant k five ``clk`` cycles after the cycle in which
+``ptp_time`` at the port reached it. Every stream that is enabled when instant
+k fires evaluates it. The smpCnt of instant k is ``k mod 48000``, so it is 0 at
+every PPS edge and every half second.
 
 A step of PTP time restarts the grid. The grid is restarted when, in some
 cycle, the time of the next instant is more than one grid period ahead of
 ``ptp_time`` (a step back) or ``ptp_time`` has passed it by more than one grid
 period (a step forward). The next instant is then the first at or after the
-new time. Every stream's waiting instants and partly assembled frame are
-discarded, every enabled stream reloads at its next instant, and
-``IRQ_STATUS.TIME_STEP`` is set. Also after enable and after a core reset, the
-grid starts at the first instant at or after the present time.
+time at which the step was found. Every stream's waiting instants and partly
+assembled frame are discarded, every enabled stream reloads at its next
+instant, and ``IRQ_STATUS.TIME_STEP`` is set. An instant that the engine is
+computing is discarded too.
+
+A restart takes 23 cycles. An instant due in that time fires at its end, and a
+step in that time is acted on at its end, from the time then. After a core
+reset the grid starts in the same way at the first instant at or after the
+present time, without setting ``TIME_STEP``.
+
+The grid runs whether or not a stream is enabled, so a step sets
+``IRQ_STATUS.TIME_STEP`` also when every stream is disabled. Across the wrap of
+the seconds field from 2^32 - 1 to 0 the grid runs on, and the first instant
+after it is published without computation.
 
 Samples and positions
 ---------------------
@@ -75,18 +86,19 @@ sample n occupies place ``n mod 80`` of each channel's ring. Sample n has the
 timestamp ``t_n``, in nanoseconds of ``ptp_time``. A position is a sample
 number with a fraction, and the accumulator holds positions modulo 80.
 
-When instant k fires, the steering of stream s takes the newest sample a whose
-timestamp lies strictly before the instant, and computes the instant's target
-position::
+When instant k fires, the steering of stream s takes as sample a the newer of
+the stream's two newest samples whose timestamp lies strictly before the
+instant, and computes the instant's target position::
 
     dt3     = min(T3_k - 3 t_a, 2^20 - 1)      (thirds of a ns, across seconds)
     target  = (a x 2^40 + dt3 x RATE + GROUP_DELAY + LATENCY x 2^30) mod (80 x 2^40)
 
-A stream has no target when it has no such sample since its enable, or when
-``T3_k - 3 t_a`` is ``2^16`` or more (the newest sample is 21.8 us or more
-before the instant). Its input is then taken as lost. Without this limit the
-target of a stopped stream would run on until n0 aliased to a written place of
-the ring and stale samples were sent as good.
+If neither of the two newest samples since the stream's enable lies before
+the instant, the stream has no target. It has none either when
+``T3_k - 3 t_a`` is ``2^16`` or more (sample a is 21.8 us or more before the
+instant), and its input is then taken as lost. Without this limit the target
+of a stopped stream would run on until n0 aliased to a written place of the
+ring and stale samples were sent as good.
 
 Steering
 --------
@@ -114,9 +126,9 @@ instant k fires for an enabled stream:
 
 6. The loop is settled when the settle count is 64 (``STATUS.SETTLED``).
 
-An instant with no target is published at once without computation. Every
-other instant waits with its position ``pos``, its smpCnt and its flags until
-it can be computed.
+An instant with no target is published without computation as soon as the
+stream's older instants are published. Every other instant waits with its
+position ``pos``, its smpCnt and its flags until it can be computed.
 
 Because the clamp acts on ``trim``, the one-cycle sum in step 2 always lies
 between A + 0.5 and A + 2.5 samples, and one conditional subtraction of 80
@@ -166,7 +178,8 @@ For channel ch with ``GAIN[ch]`` (signed, 24 bits) and ``OFFSET[ch]`` (signed,
     v = (((y >>> 14) x GAIN) >>> 16) + OFFSET
 
 The value sent is ``v`` saturated to [-2^31, 2^31 - 1]. If it saturates, the
-channel's quality has overflow set and ``IRQ_STATUS.OVERFLOW[s]`` is set.
+channel's quality has overflow set and ``IRQ_STATUS.OVERFLOW[s]`` is set. An
+invalid instant sets neither overflow nor ``IRQ_STATUS.OVERFLOW``.
 
 Quality of an instant
 ---------------------
@@ -177,10 +190,10 @@ Quality of an instant
    * - Condition at the instant
      - Quality
    * - published without computation (no target, or the deadline passed)
-     - invalid, failure; every value 0
-   * - the run at sample n0 held fewer than 64 complete samples, counting n0
+     - invalid and failure, and inaccurate where it applies, never oldData or overflow; every value 0
+   * - the run at sample n0 held fewer than 64 complete samples, counting n0, or sample n0 is incomplete
      - invalid, oldData; every value 0
-   * - the instant reloaded, or the loop was not settled when it fired
+   * - the instant reloaded, or the loop was not settled before the instant's own loop update
      - questionable, inaccurate
    * - the channel saturated
      - questionable, overflow
