@@ -170,7 +170,8 @@ The input stage treats the words of one stream as follows:
   in the same cycle.
 - A word whose channel is the one after the previous accepted word of the
   sample is written to the ring. Any other word is dropped and makes the
-  current sample incomplete.
+  current sample incomplete. A word after channel 7, other than channel 0, is
+  dropped and leaves the sample complete.
 - A sample is complete when channels 0 to 7 have been accepted in order.
   It counts as written once its eight words are in the history banks.
 - A sample breaks the stream's run when the sample before it was incomplete,
@@ -184,7 +185,9 @@ PTP time
 ``ptp_time`` must advance monotonically by about 13.3 ns per cycle, except for
 a step. A step larger than one grid period (10,416.667 ns), forwards or back,
 restarts the grid (see grid instants in the data path chapter).
-``ptp_sync`` is sampled together with ``ptp_time`` and may change at any time.
+``ptp_sync`` is sampled in the cycle in which an instant fires, and the
+instant carries its port value of five ``clk`` cycles before the firing. It may
+change at any time.
 
 Frame output
 ~~~~~~~~~~~~
@@ -334,12 +337,16 @@ register.
   12,000 ns of PTP time ago.
 - ``COEF_VALID``: ``COEF_COUNT`` is 1024.
 
+``SETTLED``, ``PRIMED`` and ``INPUT_OK`` read 0 while the stream is disabled.
+
 ``IRQ_STATUS`` bits are set by events and cleared by writing 1. A bit that is
 set again in the same cycle as it is cleared stays set.
 
 - ``DROP[s]``: a frame of stream s was dropped because no frame slot was free.
 - ``RELOAD[s]``: the accumulator of stream s was reloaded.
 - ``MISSING[s]``: an instant of stream s was published without computation.
+  ``MISSING[s]`` is set when such an instant is published, whether or not its
+  frame is sent. An instant discarded before it is published sets nothing.
 - ``OVERFLOW[s]``: a value of stream s saturated.
 - ``TIME_STEP``: a step of PTP time restarted the grid.
 
@@ -412,17 +419,23 @@ written. Coefficient reads are allowed at any time.
 
 A static register can be written only while its stream is disabled. Values
 written to ``NOASDU`` outside 1 to 4 read back as written and act as 4 when
-above 4 and as 1 when 0. ``SVID_LEN`` outside 1 to 34 acts as 34 when above
-34 and as 1 when 0. ``GAIN`` and ``OFFSET`` can be written at any time. A
-channel's value in an ASDU computed while such a write completes uses either
-the old or the new setting, and every later instant the new one. ``LOOP`` and
-``LATENCY`` act from the next instant that the steering evaluates.
+above 4 and as 1 when 0. Values written to ``SVID_LEN`` outside 1 to 34 read
+back as written and act as 34 when above 34 and as 1 when 0. ``GAIN`` and
+``OFFSET`` can be written at any time. A channel's value in an ASDU computed
+while such a write completes uses either the old or the new setting, and every
+later instant the new one. ``LOOP`` and ``LATENCY`` act from the next instant
+that the steering evaluates. A write to ``LOOP`` or ``LATENCY`` can act on an
+instant that ``ptp_time`` reached at the port up to 14 ``clk`` cycles before
+the write took effect in the core. A disable of stream s, or a grid restart,
+discards the loop update and the ``RELOAD`` of an instant that fired up to
+9 + s cycles before it, that is one that ``ptp_time`` reached up to 14 + s
+cycles before.
 
 Enabling a stream (``CTRL.EN[s]`` from 0 to 1) starts it afresh: its run, loop
 and frame assembly start again, and its first frame starts at the first instant
 whose smpCnt is a multiple of ``NOASDU``. Disabling it discards its waiting
 instants and the frame being assembled, and sends the frames that are already
-complete.
+complete. An instant that the engine is computing is discarded too.
 
 Frame format
 ------------
@@ -514,16 +527,16 @@ frame has 505 octets, or 127 words.
      - 00 good, 01 invalid, 11 questionable; invalid wins over questionable
    * - 2
      - overflow
-     - the channel's value saturated (questionable)
+     - the channel's value saturated (questionable), never in an invalid instant
    * - 6
      - failure
      - the instant was published without computation (invalid)
    * - 7
      - oldData
-     - the stream's run was shorter than 64 samples at the instant (invalid)
+     - the run at the instant's sample n0 was shorter than 64 complete samples, or n0 is incomplete (invalid)
    * - 9
      - inaccurate
-     - the stream's loop was not settled at the instant (questionable)
+     - the instant reloaded, or the loop was not settled before the instant's own loop update (questionable)
    * - 11
      - test
      - ``TEST`` is 1
