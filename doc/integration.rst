@@ -249,10 +249,17 @@ registers, which is also the reference of sign-off's spread check of the
 port registers. Balance the ``clk`` pin with the insertion delay in the
 block's timing model, so that the block's registers and the neighbours'
 registers see the same edge. The port budgets of the block are met on that
-assumption, and its input hold depends on it. The frame outputs are designed to meet their budget even if the
-chip does not absorb the insertion delay, which is checked after the clock
-tree stage. The input and output delays that the block is
-built for are listed in the timing budget section of the specification.
+assumption, and its input hold depends on it.
+
+The frame outputs are designed to meet their budget also when the chip does not
+absorb the insertion delay, which leaves 13.333 - 6.0 - 0.4 = 6.93 ns from the
+``clk`` port's edge. The one figure measured from the port is the hand-off
+check's 4.96 ns from ``clk`` to ``frm_valid`` rising at ``ss_100C_1v60``, on
+the database of run record 029 with the 10 fF load and without clock
+uncertainty. The other frame outputs were not measured from the port on the
+routed design, as row S6 of the design review chapter says. The input and
+output delays that the block is built for are listed in the timing budget
+section of the specification.
 
 Both resets are active low and may be asserted at any time, together or alone.
 Hold each one low for at least its minimum time, with both clocks running. The
