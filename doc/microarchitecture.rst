@@ -25,10 +25,10 @@ Input stage
 ``src_input`` applies the sample rules of the interface chapter to each stream
 in the cycle in which the aligned word arrives. While a stream is disabled its
 state is held cleared, so enabling it starts at sample 0 in ring place 0. A word
-that arrives after channel 7 of a complete sample is dropped and leaves that
-sample complete. The 12,000 ns gap to the previous sample is compared one cycle
-ahead, with the time of the next cycle taken from the middle stage of the time
-pipeline.
+other than channel 0 that arrives after channel 7 of a complete sample is
+dropped and leaves that sample complete. The 12,000 ns gap to the previous
+sample is compared one cycle ahead, with the time of the next cycle taken from
+the middle stage of the time pipeline.
 
 Every accepted word goes into a write queue of its own stream and bank
 (channel c to bank c mod 4). There are 12 queues of 4 entries, each entry
@@ -135,12 +135,13 @@ in cycle F + 9 + s and all three are done 11 cycles after the firing F.
 
 Only the two newest samples are candidates for the target. A sample that
 starts after the firing has a timestamp at or after the instant, so the
-previous sample is taken then. ``KP``, ``KI`` and ``LATENCY`` are read in
-stages 7 and 3, within 11 cycles of the firing.
+previous sample is taken then. ``LATENCY`` is read as stage 3 is loaded, in
+cycle F + 3 + s, and ``KP`` and ``KI`` as stage 7 is loaded, in cycle
+F + 7 + s, so at most nine cycles after the firing.
 
-A stream's state is written back only if the stream is still enabled and has
-not been restarted since the firing. Otherwise the result is discarded, and the
-stream reloads at its next instant.
+A stream's state is written back only if the stream was enabled at the firing,
+is still enabled and has not been restarted since. Otherwise the result is
+discarded without ``ev_reload``, and the stream reloads at its next instant.
 
 Waiting instants
 ----------------
@@ -160,7 +161,7 @@ smpCnt of its head, and reads its slice of the head row.
    * - 26 s + 25
      - Missing: the instant had no target
    * - 26 s + 24
-     - Inaccurate: the instant reloaded, or the loop was not settled when it fired
+     - Inaccurate: the instant reloaded, or the loop was not settled before the instant's own loop update
    * - 26 s + 23 : 26 s + 17
      - n0, bits 46:40 of the position
    * - 26 s + 16 : 26 s + 12
@@ -183,7 +184,9 @@ cycle anyway.
 An instant without a target enters the store like any other, marked missing,
 and is published as soon as it is the head. This keeps a stream's results in
 smpCnt order. Enabling or disabling a stream, and a grid restart, empty the
-stream's store and expired register and toggle its ``stream_epoch``.
+stream's store and expired register and toggle its ``stream_epoch``. The
+assembler drops results of an older epoch, so an instant that the engine is
+computing then is discarded too.
 
 Engine
 ------
@@ -196,11 +199,13 @@ first stream in the order 0, 1, 2 that has one of the following:
 - a head whose sample n0 is written, that is ``(w - n0) mod 80 < 16``, while
   every write queue is empty.
 
-An expired or missing instant is passed to ``src_scale`` at once and takes no
-engine cycles. Any other instant is marked old when
+An expired or missing instant is passed to ``src_scale`` at once, pulses
+``ev_missing`` when it is taken and takes no engine cycles. Any other instant
+is marked old when
 ``run length < 64 + ((w - n0) mod 80) + ((newest - w) mod 80)``, which is the
-run at n0 from the start of the present run. It is computed in full, and its
-values are set to zero in ``src_scale``.
+run at n0 from the start of the present run. An incomplete n0 breaks the run at
+the next sample, so this test always marks its instant old. An old instant is
+computed in full, and its values are set to zero in ``src_scale``.
 
 A computed instant issues one tap every cycle for ceil(8 / ``LANES``) passes of
 64 taps. Each tap reads both coefficient banks in cycle I and every history
@@ -329,7 +334,7 @@ next instant (``scale_free``) as soon as channel 7 has entered the multiplier.
      - 0x000
 
 ``TEST`` adds 0x800 to every quality word of the stream. ``ev_overflow`` pulses
-for every saturated channel of a computed instant.
+for every saturated channel of a computed instant that is not old.
 
 Latencies
 ---------
