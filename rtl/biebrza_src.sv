@@ -308,7 +308,7 @@ module biebrza_src #(
   logic [2:0][1:0]  expired_sync;
   logic [2:0][15:0] expired_smpcnt;
   logic [2:0]       take_expired;
-  logic [2:0]       stream_epoch;
+  logic [2:0]       stream_flush;
 
   src_steer u_steer (
     .clk                (clk),
@@ -340,7 +340,7 @@ module biebrza_src #(
     .expired_sync       (expired_sync),
     .expired_smpcnt     (expired_smpcnt),
     .take_expired       (take_expired),
-    .stream_epoch       (stream_epoch),
+    .stream_flush       (stream_flush),
     .st_settled         (st_settled),
     .ev_reload          (ev_reload),
     .ev_time_step       (ev_time_step)
@@ -352,7 +352,6 @@ module biebrza_src #(
   logic [1:0]  desc_stream;
   logic [15:0] desc_smpcnt;
   logic [1:0]  desc_sync;
-  logic        desc_epoch;
   logic        desc_missing;
   logic        desc_old;
   logic        desc_inaccurate;
@@ -384,7 +383,6 @@ module biebrza_src #(
     .expired_sync       (expired_sync),
     .expired_smpcnt     (expired_smpcnt),
     .take_expired       (take_expired),
-    .stream_epoch       (stream_epoch),
     .newest_valid       (newest_valid),
     .newest_place       (newest_place),
     .written_valid      (written_valid),
@@ -396,7 +394,6 @@ module biebrza_src #(
     .desc_stream        (desc_stream),
     .desc_smpcnt        (desc_smpcnt),
     .desc_sync          (desc_sync),
-    .desc_epoch         (desc_epoch),
     .desc_missing       (desc_missing),
     .desc_old           (desc_old),
     .desc_inaccurate    (desc_inaccurate),
@@ -513,7 +510,7 @@ module biebrza_src #(
   logic [31:0] res_quality;
   logic [15:0] res_smpcnt;
   logic [1:0]  res_smpsynch;
-  logic        res_epoch;
+  logic        res_stale;
 
   src_scale #(
     .LANES (LANES)
@@ -525,7 +522,7 @@ module biebrza_src #(
     .desc_stream     (desc_stream),
     .desc_smpcnt     (desc_smpcnt),
     .desc_sync       (desc_sync),
-    .desc_epoch      (desc_epoch),
+    .stream_flush    (stream_flush),
     .desc_missing    (desc_missing),
     .desc_old        (desc_old),
     .desc_inaccurate (desc_inaccurate),
@@ -544,7 +541,7 @@ module biebrza_src #(
     .res_quality     (res_quality),
     .res_smpcnt      (res_smpcnt),
     .res_smpsynch    (res_smpsynch),
-    .res_epoch       (res_epoch),
+    .res_stale       (res_stale),
     .ev_overflow     (ev_overflow)
   );
 
@@ -579,8 +576,8 @@ module biebrza_src #(
     .res_quality     (res_quality),
     .res_smpcnt      (res_smpcnt),
     .res_smpsynch    (res_smpsynch),
-    .res_epoch       (res_epoch),
-    .stream_epoch    (stream_epoch),
+    .res_stale       (res_stale),
+    .stream_flush    (stream_flush),
     .cfg_en          (cfg_en),
     .cfg_noasdu      (cfg_noasdu),
     .cfg_test        (cfg_test),

@@ -11,8 +11,8 @@ module src_assemble (
   input  logic [31:0]  res_quality,
   input  logic [15:0]  res_smpcnt,
   input  logic [1:0]   res_smpsynch,
-  input  logic         res_epoch,
-  input  logic [2:0]   stream_epoch,
+  input  logic         res_stale,
+  input  logic [2:0]   stream_flush,
   input  logic [2:0]   cfg_en,
   input  logic [8:0]   cfg_noasdu,
   input  logic [2:0]   cfg_test,
@@ -153,7 +153,7 @@ module src_assemble (
   logic [1:0]  meta_stream [2];
   logic [15:0] meta_smpcnt [2];
   logic [1:0]  meta_smpsynch [2];
-  logic        meta_epoch [2];
+  logic        meta_stale [2];
   logic [1:0]  meta_phase [2];
 
   assign res_ready     = !buffer_full[write_buffer];
@@ -170,12 +170,24 @@ module src_assemble (
     endcase
   end
 
+  // Register the flushes. A result taken in the cycle of stream_flush is not
+  // marked yet, so flush_seen marks it in its buffer one cycle later.
+  logic [2:0] flush_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_seen <= '0;
+    end else begin
+      flush_seen <= stream_flush;
+    end
+  end
+
   // Store the results of an instant
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     logic [1:0]  stored_stream;
     logic [15:0] stored_smpcnt;
     logic [1:0]  stored_smpsynch;
-    logic        stored_epoch;
+    logic        stored_stale;
     logic [1:0]  stored_phase;
 
     always_ff @(posedge clk) begin
@@ -183,15 +195,23 @@ module src_assemble (
         stored_stream   <= res_stream;
         stored_smpcnt   <= res_smpcnt;
         stored_smpsynch <= res_smpsynch;
-        stored_epoch    <= res_epoch;
         stored_phase    <= result_phase;
+      end
+    end
+
+    // Mark the instant stale when its stream is flushed
+    always_ff @(posedge clk) begin
+      if (result_take && write_buffer == 1'(b) && res_chan == 3'd0) begin
+        stored_stale <= res_stale;
+      end else if (flush_seen[stored_stream]) begin
+        stored_stale <= 1'b1;
       end
     end
 
     assign meta_stream[b]   = stored_stream;
     assign meta_smpcnt[b]   = stored_smpcnt;
     assign meta_smpsynch[b] = stored_smpsynch;
-    assign meta_epoch[b]    = stored_epoch;
+    assign meta_stale[b]    = stored_stale;
     assign meta_phase[b]    = stored_phase;
 
     for (genvar c = 0; c < 8; c++) begin : g_channel
@@ -224,23 +244,6 @@ module src_assemble (
     end
   end
 
-  // Watch the stream epochs
-  logic [2:0] epoch_now;
-  logic [2:0] epoch_last;
-  logic [2:0] epoch_toggle;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      epoch_now  <= '0;
-      epoch_last <= '0;
-    end else begin
-      epoch_now  <= stream_epoch;
-      epoch_last <= epoch_now;
-    end
-  end
-
-  assign epoch_toggle = epoch_now ^ epoch_last;
-
   // Sequencer and frame state
   logic        seq_busy;
   logic [5:0]  seq_step;
@@ -263,7 +266,7 @@ module src_assemble (
   logic [1:0]  start_phase;
   logic [2:0]  start_noasdu;
   logic        start_ready;
-  logic        epoch_ok;
+  logic        result_ok;
   logic        frame_open;
   logic        continue_frame;
   logic        start_frame;
@@ -280,11 +283,11 @@ module src_assemble (
   assign start_phase    = meta_phase[read_buffer];
   assign start_noasdu   = noasdu[start_stream];
   assign start_ready    = !seq_busy && buffer_full[read_buffer];
-  assign epoch_ok       = (start_stream != 2'd3) && (meta_epoch[read_buffer] == epoch_now[start_stream]) && cfg_en[start_stream];
-  assign frame_open     = active[start_stream] && !epoch_toggle[start_stream];
-  assign continue_frame = epoch_ok && frame_open && (start_phase != 2'd0) && (start_phase == next_phase[start_stream]);
-  assign start_frame    = epoch_ok && (start_phase == 2'd0);
-  assign abandon        = start_ready && epoch_ok && frame_open && !continue_frame;
+  assign result_ok      = (start_stream != 2'd3) && !meta_stale[read_buffer] && !flush_seen[start_stream] && cfg_en[start_stream];
+  assign frame_open     = active[start_stream] && !flush_seen[start_stream];
+  assign continue_frame = result_ok && frame_open && (start_phase != 2'd0) && (start_phase == next_phase[start_stream]);
+  assign start_frame    = result_ok && (start_phase == 2'd0);
+  assign abandon        = start_ready && result_ok && frame_open && !continue_frame;
 
   // Choose a free slot, alternating banks
   assign slot_free      = ~(held | slot_busy);
@@ -297,7 +300,7 @@ module src_assemble (
 
   // Step through the frame
   assign advance        = !wr_req || wr_gnt;
-  assign abort          = seq_busy && epoch_toggle[seq_stream];
+  assign abort          = seq_busy && flush_seen[seq_stream];
   assign svid_last_step = STEP_ASDU + 6'((svid_len[seq_stream] + 6'd3) >> 2);
 
   always_comb begin
@@ -326,7 +329,7 @@ module src_assemble (
   always_comb begin
     release_mask = '0;
     for (int s = 0; s < STREAMS; s++) begin
-      release_stream[s]  = active[s] && (epoch_toggle[s] || (abandon && start_stream == 2'(s)));
+      release_stream[s]  = active[s] && (flush_seen[s] || (abandon && start_stream == 2'(s)));
       complete_stream[s] = seq_busy && !abort && advance && seq_step == STEP_FLUSH && seq_stream == 2'(s);
       if (release_stream[s]) begin
         release_mask[stream_slot[s]] = 1'b1;

@@ -19,7 +19,6 @@ module src_engine #(
   input  logic [2:0][1:0]  expired_sync,
   input  logic [2:0][15:0] expired_smpcnt,
   output logic [2:0]       take_expired,
-  input  logic [2:0]       stream_epoch,
   input  logic [2:0]       newest_valid,
   input  logic [2:0][6:0]  newest_place,
   input  logic [2:0]       written_valid,
@@ -31,7 +30,6 @@ module src_engine #(
   output logic [1:0]       desc_stream,
   output logic [15:0]      desc_smpcnt,
   output logic [1:0]       desc_sync,
-  output logic             desc_epoch,
   output logic             desc_missing,
   output logic             desc_old,
   output logic             desc_inaccurate,
@@ -127,7 +125,6 @@ module src_engine #(
   // Describe the instant to the scaling stage
   assign desc_load       = take;
   assign desc_stream     = pick;
-  assign desc_epoch      = stream_epoch[pick];
   assign desc_missing    = take_missing;
   assign desc_old        = !take_missing && old_data[pick];
   assign desc_smpcnt     = expired_valid[pick] ? expired_smpcnt[pick] : head_smpcnt[pick];

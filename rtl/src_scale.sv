@@ -10,7 +10,7 @@ module src_scale #(
   input  logic [1:0]             desc_stream,
   input  logic [15:0]            desc_smpcnt,
   input  logic [1:0]             desc_sync,
-  input  logic                   desc_epoch,
+  input  logic [2:0]             stream_flush,
   input  logic                   desc_missing,
   input  logic                   desc_old,
   input  logic                   desc_inaccurate,
@@ -29,7 +29,7 @@ module src_scale #(
   output logic [31:0]            res_quality,
   output logic [15:0]            res_smpcnt,
   output logic [1:0]             res_smpsynch,
-  output logic                   res_epoch,
+  output logic                   res_stale,
   output logic [2:0]             ev_overflow
 );
 
@@ -62,7 +62,7 @@ module src_scale #(
   logic [1:0] in_stream;
   logic [15:0] in_smpcnt;
   logic [1:0] in_sync;
-  logic       in_epoch;
+  logic       in_stale;
   logic       in_missing;
   logic       in_old;
   logic       in_inaccurate;
@@ -119,7 +119,6 @@ module src_scale #(
       in_stream     <= '0;
       in_smpcnt     <= '0;
       in_sync       <= '0;
-      in_epoch      <= 1'b0;
       in_missing    <= 1'b0;
       in_old        <= 1'b0;
       in_inaccurate <= 1'b0;
@@ -132,7 +131,6 @@ module src_scale #(
         in_stream     <= desc_stream;
         in_smpcnt     <= desc_smpcnt;
         in_sync       <= desc_sync;
-        in_epoch      <= desc_epoch;
         in_missing    <= desc_missing;
         in_old        <= desc_old;
         in_inaccurate <= desc_inaccurate;
@@ -145,12 +143,23 @@ module src_scale #(
     end
   end
 
+  // Mark the instant stale when its stream is flushed
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_stale <= 1'b0;
+    end else if (desc_load) begin
+      in_stale <= 1'b0;
+    end else if (stream_flush[in_stream]) begin
+      in_stale <= 1'b1;
+    end
+  end
+
   // Channel in the multiplier
   logic [1:0]  mul_stream;
   logic [2:0]  mul_chan;
   logic [15:0] mul_smpcnt;
   logic [1:0]  mul_sync;
-  logic        mul_epoch;
+  logic        mul_stale;
   logic        mul_missing;
   logic        mul_old;
   logic        mul_inaccurate;
@@ -186,6 +195,14 @@ module src_scale #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (multiply_start) begin
+      mul_stale <= in_stale || stream_flush[in_stream];
+    end else if (stream_flush[mul_stream]) begin
+      mul_stale <= 1'b1;
+    end
+  end
+
   // One radix-4 Booth digit of the gain a cycle, most significant first
   logic [57:0] product_next;
 
@@ -210,7 +227,6 @@ module src_scale #(
       mul_chan       <= next_chan[2:0];
       mul_smpcnt     <= in_smpcnt;
       mul_sync       <= in_sync;
-      mul_epoch      <= in_epoch;
       mul_missing    <= in_missing;
       mul_old        <= in_old;
       mul_inaccurate <= in_inaccurate;
@@ -272,7 +288,6 @@ module src_scale #(
       res_quality  <= '0;
       res_smpcnt   <= '0;
       res_smpsynch <= '0;
-      res_epoch    <= 1'b0;
       ev_overflow  <= '0;
     end else begin
       ev_overflow <= '0;
@@ -284,13 +299,22 @@ module src_scale #(
         res_quality  <= {20'd0, quality};
         res_smpcnt   <= mul_smpcnt;
         res_smpsynch <= mul_sync;
-        res_epoch    <= mul_epoch;
         if (overflow && !mul_missing && !mul_old) begin
           ev_overflow[mul_stream] <= 1'b1;
         end
       end else if (res_ready) begin
         res_valid <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_stale <= 1'b0;
+    end else if (multiply_done && output_free) begin
+      res_stale <= mul_stale || stream_flush[mul_stream];
+    end else if (stream_flush[res_stream]) begin
+      res_stale <= 1'b1;
     end
   end
 

@@ -30,7 +30,7 @@ module src_steer (
   output logic [2:0][1:0]   expired_sync,
   output logic [2:0][15:0]  expired_smpcnt,
   input  logic [2:0]        take_expired,
-  output logic [2:0]        stream_epoch,
+  output logic [2:0]        stream_flush,
   output logic [2:0]        st_settled,
   output logic [2:0]        ev_reload,
   output logic              ev_time_step
@@ -82,7 +82,7 @@ module src_steer (
     return {carry, sum};
   endfunction
 
-  // Stream enables and epochs
+  // Stream enables and flushes
 
   logic [2:0] enable_q;
   logic [2:0] enable_change;
@@ -92,13 +92,15 @@ module src_steer (
   assign enable_change = cfg_en ^ enable_q;
   assign flush         = enable_change | {3{restart}};
 
+  // Send the flushes out one cycle late. An instant taken in the cycle of a
+  // flush is then already held by the scaling stage, and none is taken after.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_q     <= '0;
-      stream_epoch <= '0;
+      stream_flush <= '0;
     end else begin
       enable_q     <= cfg_en;
-      stream_epoch <= stream_epoch ^ flush;
+      stream_flush <= flush;
     end
   end
 
@@ -379,7 +381,7 @@ module src_steer (
   logic [2:0][46:0]  fire_acc;
   logic [2:0]        fire_settled;
   logic [2:0]        fire_enabled;
-  logic [2:0]        fire_epoch;
+  logic [2:0]        fire_stale;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -391,7 +393,6 @@ module src_steer (
       fire_acc     <= '0;
       fire_settled <= '0;
       fire_enabled <= '0;
-      fire_epoch   <= '0;
     end else if (fire) begin
       fire_t3     <= grid_t3;
       fire_t3_next_second <= {2'b00, grid_t3} + SECOND_T3;
@@ -400,10 +401,22 @@ module src_steer (
       fire_sync   <= compare_sync;
       fire_acc    <= acc;
       fire_enabled <= cfg_en;
-      fire_epoch  <= stream_epoch;
       for (int s = 0; s < 3; s++) begin
         fire_settled[s] <= settle[s] == SETTLE_COUNT;
       end
+    end
+  end
+
+  // Mark a stream of the fired instant stale at every flush until the next firing.
+  // Firings are held off until the loop has written back, so one flag a stream
+  // covers the whole loop pipeline and the row push.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fire_stale <= '0;
+    end else if (fire) begin
+      fire_stale <= flush;
+    end else begin
+      fire_stale <= fire_stale | flush;
     end
   end
 
@@ -761,7 +774,7 @@ module src_steer (
     end
 
     write_back       = s8_valid && fire_enabled[s8_stream] && cfg_en[s8_stream]
-                       && (stream_epoch[s8_stream] == fire_epoch[s8_stream]) && !flush[s8_stream];
+                       && !fire_stale[s8_stream] && !flush[s8_stream];
     fired_acc        = fire_acc[s8_stream];
     instant_position = s8_reload ? s8_position : fired_acc[46:23];
     slice = {!s8_target,
@@ -850,7 +863,7 @@ module src_steer (
     push[2] = row_push && write_back;
     for (int s = 0; s < 2; s++) begin
       push[s] = row_push && slice_hold_valid[s] && cfg_en[s]
-                && (stream_epoch[s] == fire_epoch[s]) && !flush[s];
+                && !fire_stale[s] && !flush[s];
     end
   end
   assign row_data = {fire_sync, slice, slice_hold[1], slice_hold[0]};
