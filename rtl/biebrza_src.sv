@@ -66,11 +66,14 @@ module biebrza_src #(
     .rst_n_out (apb_rst_n)
   );
 
-  reset_sync u_rst_core_apb (
-    .clk       (apb_pclk),
-    .rst_n_in  (rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (core_rst_n_apb)
+  // Core reset state for the APB slave
+  // The synchronizer has no reset of its own, so that an APB reset alone
+  // leaves the core's state as it is and an access right after it is served.
+  sync_2ff u_sync_core_rst (
+    .clk   (apb_pclk),
+    .rst_n (1'b1),
+    .d     (core_rst_n),
+    .q     (core_rst_n_apb)
   );
 
   // PTP time, captured at the east edge and carried west in two stages

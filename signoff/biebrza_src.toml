@@ -118,9 +118,15 @@ reason = "Request and acknowledge of the four-phase handshake between apb_pclk a
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_rst_core.stage", "u_rst_core_apb.stage"]
+to = ["u_rst_core.stage"]
 modes = ["func"]
-reason = "rst_n is asserted asynchronously and released through reset_sync in clk, and reaches the APB side through its own reset_sync in apb_pclk, so that the APB slave can refuse accesses while the core is in reset."
+reason = "rst_n is asserted asynchronously and released through reset_sync in clk."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_core.stage"]
+to = ["u_sync_core_rst.first"]
+reason = "The core reset state, the output of the core's reset_sync, reaches the APB slave through a two-flop synchronizer (sync_2ff) in apb_pclk, so that every flip-flop of src_apb sees one level and the slave can refuse accesses while the core is in reset (Specification, Clocks, resets and test, Crossings)."
 
 [[crossing]]
 scheme = "reset"
