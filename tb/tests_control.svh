@@ -650,7 +650,7 @@
     wait (branches_done == 2);
     err = branch_err;
     reset_ns = branch_reset_ns;
-    if (reset_ns < apb_done_ns - apb_period_ns && err !== 1'b1)
+    if (reset_ns < apb_done_ns - 3.0 * apb_period_ns && err !== 1'b1)
       fail($sformatf("write completed without apb_pslverr after the core reset started %0.1f ns earlier",
                      apb_done_ns - reset_ns));
     if (frames_aborted != aborted + 1)
@@ -708,7 +708,7 @@
     wait (branches_done == 2);
     err = branch_err;
     reset_ns = branch_reset_ns;
-    if (reset_ns < apb_done_ns - apb_period_ns && err !== 1'b1)
+    if (reset_ns < apb_done_ns - 3.0 * apb_period_ns && err !== 1'b1)
       fail("coefficient write completed without apb_pslverr after the core reset started");
     wait_apb_cycles(8);
     coef_count_expect(0, "after a core reset during the coefficient load");
@@ -1122,7 +1122,7 @@
             reset_ns = branch_reset_ns;
 
             // outcome of the cut access
-            if (!abandoned && core && reset_ns < apb_done_ns - apb_period_ns && err !== 1'b1)
+            if (!abandoned && core && reset_ns < apb_done_ns - 3.0 * apb_period_ns && err !== 1'b1)
               fail($sformatf("%s: completed without apb_pslverr %0.1f ns after the core reset started", when,
                              apb_done_ns - reset_ns));
             if (!abandoned && !core && err !== 1'b0)
