@@ -66,7 +66,8 @@ period (a step forward). The next instant is then the first at or after the
 time at which the step was found. Every stream's waiting instants and partly
 assembled frame are discarded, every enabled stream reloads at its next
 instant, and ``IRQ_STATUS.TIME_STEP`` is set. An instant that the engine is
-computing is discarded too.
+computing or scaling is discarded too. No instant fired before a restart is
+sent after it, however many restarts follow while it is in the block.
 
 A restart takes 23 cycles. An instant due in that time fires at its end, and a
 step in that time is acted on at its end, from the time then. After a core

@@ -234,7 +234,7 @@ any register or memory, and a read returns zero.
      - Error, no effect
    * - Write to ``CTRL`` that enables a stream while ``STATUS.COEF_VALID`` is 0
      - Error, no effect (the whole write, also for other bits)
-   * - The core is in reset when the access starts, or enters reset before the access completes
+   * - The core is in reset when the access starts, or enters reset before it acknowledges the access
      - Error, no effect
 
 Registers
@@ -434,14 +434,17 @@ cycles before.
 Enabling a stream (``CTRL.EN[s]`` from 0 to 1) starts it afresh: its run, loop
 and frame assembly start again, and its first frame starts at the first instant
 whose smpCnt is a multiple of ``NOASDU``. Disabling it discards its waiting
-instants and the frame being assembled, and sends the frames that are already
-complete. An instant that the engine is computing is discarded too.
+instants, the instant being computed or scaled and the frame being assembled,
+and sends the frames that are already complete. An instant fired before an
+enable or a disable is never sent after it, however often ``CTRL.EN[s]``
+changes while the instant is in the block.
 
 Frame format
 ------------
 
 Each frame carries ``NOASDU`` ASDUs of one stream, for consecutive instants
-whose first smpCnt is a multiple of ``NOASDU``. Octets are sent in this order.
+of one enable and one grid start, whose first smpCnt is a multiple of
+``NOASDU``. Octets are sent in this order.
 Lengths are BER definite lengths in the shortest form: one octet below 128,
 ``0x81`` and one octet below 256, else ``0x82`` and two octets.
 
@@ -572,8 +575,10 @@ Where requests meet
      - Each stream fires its own instant in that cycle. The engine first publishes instants whose deadline has passed, then takes waiting instants, each time in stream order 0, 1, 2. The order of frames of different streams on the output is free; within a stream frames follow smpCnt.
    * - APB access while the core is in reset
      - Completes with ``apb_pslverr``, no effect
-   * - Core reset while an APB access waits for the core
-     - The access completes with ``apb_pslverr`` and has no effect, even if the core had already acted on it, except that a register write may have taken effect before the reset, which clears the register in any case
+   * - Core reset before the core acknowledges an APB access
+     - Completes with ``apb_pslverr``, no effect
+   * - APB access that the core acknowledged before ``rst_n`` fell, completing within 3 ``apb_pclk`` cycles (60 ns) after the fall
+     - Either OKAY (a write took effect and the reset clears the register, a read returns the value from before the reset) or ``apb_pslverr`` with no effect. Later completions carry ``apb_pslverr``.
    * - APB access in the first 8 ``apb_pclk`` cycles after ``rst_n`` rises
      - Either served normally or completed with ``apb_pslverr`` and no effect; the order is free. Later accesses are served.
    * - APB reset during an access
@@ -603,7 +608,7 @@ synchronizer, two cycles of its clock after the reset port rises.
      - Effect
    * - ``rst_n``
      - 32 ``clk`` cycles and 8 ``apb_pclk`` cycles
-     - Clears every register of the core domain to its reset value, every stream and instant, every frame slot and the handshake's core side. ``COEF_COUNT`` becomes 0. ``frm_valid`` falls at once. The APB slave completes a waiting access with an error and refuses new ones until the core is out of reset.
+     - Clears every register of the core domain to its reset value, every stream and instant, every frame slot and the handshake's core side. ``COEF_COUNT`` becomes 0. ``frm_valid`` falls at once. The APB slave sees the reset within three ``apb_pclk`` cycles. From then on it completes a waiting access with an error and refuses new ones, until it sees the core out of reset at most two ``clk`` and three ``apb_pclk`` cycles (86.7 ns) after ``rst_n`` rises.
    * - ``apb_presetn``
      - 8 ``apb_pclk`` cycles and 32 ``clk`` cycles
      - Clears the APB slave and the handshake's APB side. ``apb_pready`` and ``apb_pslverr`` are low during the reset. The core drops an access that it has captured and not acknowledged. Streams, frames and registers carry on.

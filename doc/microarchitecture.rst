@@ -183,10 +183,40 @@ cycle anyway.
 
 An instant without a target enters the store like any other, marked missing,
 and is published as soon as it is the head. This keeps a stream's results in
-smpCnt order. Enabling or disabling a stream, and a grid restart, empty the
-stream's store and expired register and toggle its ``stream_epoch``. The
-assembler drops results of an older epoch, so an instant that the engine is
-computing then is discarded too.
+smpCnt order. Enabling or disabling a stream, and a grid restart, flush the
+stream. A flush empties the stream's store and expired register at once. Every
+later stage that holds an instant keeps a stale flag, which the flush of the
+instant's stream sets, which moves with the instant, and which only a new
+instant clears. So no number of flushes lets an old instant back in.
+
+.. list-table:: Stale flags
+   :header-rows: 1
+
+   * - Stage
+     - Flag
+     - A stale instant
+   * - Loop pipeline and row push (``src_steer``)
+     - ``fire_stale[s]``, cleared at the next firing
+     - Its state is not written back and its row is not pushed
+   * - Instant in ``src_scale``
+     - ``in_stale``, cleared at the take
+     - Carried to the multiplier
+   * - Channel in the multiplier
+     - ``mul_stale``
+     - Carried to the result register
+   * - Result register
+     - ``res_stale``
+     - Carried into the result buffer
+   * - Result buffers of ``src_assemble``
+     - One flag each
+     - Dropped, as for a disabled stream
+
+``src_steer`` sends the flushes out one cycle late (``stream_flush``), so an
+instant taken in the cycle of a flush is already in ``src_scale`` when the
+flush arrives, and none is taken after it. ``src_assemble`` registers
+``stream_flush`` once more, which covers a result taken in the cycle of
+``stream_flush``. The engine keeps no flag, because ``src_scale`` holds the
+description of the instant being computed from the cycle after the take.
 
 Engine
 ------

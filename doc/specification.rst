@@ -224,9 +224,9 @@ asynchronous to ``clk``.
    * - Address, write data, read data
      - Both ways
      - Held stable by the sender from before the request or acknowledge rises until it falls, so they need no synchronizer
-   * - Core reset state
+   * - Core reset state (output of the core's ``reset_sync``)
      - ``clk`` to ``apb_pclk``
-     - ``sync_2ff``, so that the APB slave can refuse accesses while the core is in reset
+     - ``sync_2ff`` without a reset (``u_sync_core_rst``), so that every flip-flop of the APB slave sees one level and the slave can refuse accesses while the core is in reset
    * - ``rst_n``, ``apb_presetn``
      - Into their own domains
      - Asserted asynchronously, released through ``reset_sync`` two cycles after the port rises
@@ -270,6 +270,9 @@ On release, the core's ``reset_sync`` lets go two ``clk`` cycles after
 ``rst_n`` rises, and the APB slave sees it up to three ``apb_pclk`` cycles
 later, 26.7 + 60 = 86.7 ns in all. That is within the 8 ``apb_pclk`` cycles
 (160 ns) after ``rst_n`` rises in which an access may be served or refused.
+An access that completes within the three ``apb_pclk`` cycles after ``rst_n``
+falls can still complete without ``apb_pslverr`` if the core acknowledged it
+before the reset.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
