@@ -519,10 +519,10 @@ def stop_restart(name="stop_restart", stall_start=106, end=128_000, toggles=9):
 
     # Stream 2 runs at the rate of stream 0 and ends each sample in the cycle of
     # its last word, so both queue a word for one bank together. Later it loses
-    # channel 6 of 20 samples while their timestamps go on, so its instants wait
-    # past the deadline and expire, one at each later instant. The first expires
-    # once the instants that stream 1 published without computation after its
-    # stop have left the engine.
+    # channel 6 of 20 samples while their timestamps go on. Its instants whose
+    # newest sample lies among them pass their window and are published without
+    # computation, and the instants after them are computed as old data until
+    # the new run holds 64 complete samples.
     stall = {(n, 6) for n in range(stall_start, stall_start + 20)}
     case.trail(2, 300, 19_000, case.end, rates[0], 8, signals[2], skip=stall)
 
@@ -538,9 +538,8 @@ def stop_restart(name="stop_restart", stall_start=106, end=128_000, toggles=9):
 
 
 def expiry_backlog():
-    # Start the stall of stream 2 while the engine still works through the
-    # instants that stream 1 published without computation, so that stream 2's
-    # expired instants wait behind a backlog longer than a grid period
+    # Start the stall of stream 2 earlier, while the instants that stream 1
+    # fired before its stop still wait for their deadline
     return stop_restart("expiry_backlog", stall_start=74, end=124_000, toggles=8)
 
 

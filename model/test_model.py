@@ -171,6 +171,42 @@ def test_sine_crosses_zero_at_pps():
     assert following.results[0][0][0] > 0
 
 
+def test_incomplete_samples_pass_their_window():
+    """Samples 100 to 119 lack channel 7; the stream recovers once its new run holds 64 samples."""
+    run = T.Run("incomplete", 7000, 0, 130_000)
+    cycle = 300
+    number = 0
+    while cycle < run.end:
+        for channel in range(8):
+            if channel < 7 or not 100 <= number < 120:
+                run.add_word(0, cycle + 75 * channel, channel, 1000 * (channel + 1))
+        cycle += 600
+        number += 1
+    run.enable(0, 290, T.INFINITY, T.StreamConfig(noasdu=1, svid=b"F", svid_len=1))
+    run.simulate(TAPS)
+    epoch = run.epochs[0][0]
+    instants = [i for i in epoch.instants if i.target is not None]
+    for index, record in enumerate(instants):
+        newest, closing = run.issue_window(epoch, record)
+        if not 80 <= newest < 200:
+            continue
+        quality = record.results[0][1][0]
+
+        # Passed its window: published when sample n0 + 16 starts, long before
+        # WAIT_LIMIT later instants have fired
+        if 100 <= newest <= 104:
+            assert record.outcomes == {"expired"} and quality & 0x0C3 == 0x041
+            assert record.resolve[0] == closing == epoch.samples[newest + 16].cycle
+            assert closing < instants[index + M.WAIT_LIMIT].cycle
+
+        # Computed as old data until the run from sample 120 holds 64 samples
+        elif 106 <= newest < 183:
+            assert record.outcomes == {"computed"} and quality & 0x0C3 == 0x081
+        elif newest >= 183:
+            assert record.outcomes == {"computed"} and quality == 0
+            assert 4000 - 4000 * 64 // (1 << 14) - 1 <= record.results[0][0][3] <= 4000
+
+
 if __name__ == "__main__":
     for name, function in sorted(globals().items()):
         if name.startswith("test_") and callable(function):

@@ -340,17 +340,43 @@ class Run:
         return times, numbers
 
     @staticmethod
-    def earliest_issue(written, start, place, stop):
+    def earliest_issue(written, start, newest, stop):
+        """First cycle from start, before stop, at which sample newest or a later one is written."""
         times, numbers = written
         index = bisect.bisect_right(times, start) - 1
-        if index >= 0 and (numbers[index] - place) % M.RING < M.ISSUE_WINDOW:
+        if index >= 0 and 0 <= numbers[index] - newest < M.ISSUE_WINDOW:
             return start, numbers[index]
         for j in range(index + 1, len(times)):
             if times[j] >= stop:
                 return None
-            if (numbers[j] - place) % M.RING < M.ISSUE_WINDOW:
+            if 0 <= numbers[j] - newest < M.ISSUE_WINDOW:
                 return times[j], numbers[j]
         return None
+
+    @staticmethod
+    def issue_window(epoch, record):
+        """Sample number of the instant's n0 and the cycle at which sample n0 + 16 starts.
+
+        n0 is placed against the newest sample v at the firing. With
+        d = (v - n0) mod 80 up to PASSED_LIMIT, n0 is v - d, else the window
+        is still ahead and n0 is v - d + 80.
+        """
+        place = record.position >> 40
+        starts = [s.cycle for s in epoch.samples]
+        count = bisect.bisect_left(starts, record.cycle)
+        if count == 0:
+            return place, INFINITY
+        newest = count - 1
+        distance = (newest - place) % M.RING
+        number = newest - distance
+        if distance > M.PASSED_LIMIT:
+            number += M.RING
+        closing = number + M.ISSUE_WINDOW
+        if closing <= newest:
+            return number, record.cycle
+        if closing < len(epoch.samples):
+            return number, epoch.samples[closing].cycle
+        return number, INFINITY
 
     def resolve(self, stream, epoch):
         early = self.written(epoch, False)
@@ -371,12 +397,16 @@ class Run:
             deadline = INFINITY
             if index + M.WAIT_LIMIT < len(instants):
                 deadline = instants[index + M.WAIT_LIMIT].cycle
-            limit = min(discard, deadline)
-            place = record.position >> 40
+            newest, closing = self.issue_window(epoch, record)
+            expiry = min(deadline, closing)
+            limit = min(discard, expiry)
 
-            # Earliest and latest cycles at which the engine can start the instant
-            first = self.earliest_issue(early, max(record.cycle, ready[0]), place, limit)
-            last = self.earliest_issue(late, max(record.cycle, ready[1]), place, limit)
+            # Earliest and latest cycles at which the engine can start the
+            # instant. The input stage sees sample n0 + 16 start up to
+            # PIPELINE cycles after its port cycle.
+            first = self.earliest_issue(early, max(record.cycle, ready[0]), newest,
+                                        min(discard, deadline, closing + PIPELINE))
+            last = self.earliest_issue(late, max(record.cycle, ready[1]), newest, limit)
             start = None
             if last is not None:
                 start = max(last[0] + ENGINE_WAIT, started + BACKLOG_STEP)
@@ -385,7 +415,7 @@ class Run:
             if first is not None:
                 outcomes.add("computed")
             if not sure:
-                if deadline < discard:
+                if expiry < discard:
                     outcomes.add("expired")
                 elif discard <= self.end:
                     outcomes.add("discarded")
@@ -403,8 +433,8 @@ class Run:
                 high.append(start_high + COMPUTE)
                 record.results = self.compute(stream, epoch, record, first[1])
             if "expired" in outcomes:
-                low.append(deadline)
-                high.append(deadline)
+                low.append(expiry)
+                high.append(max(expiry + PIPELINE, ready[1]))
                 record.results.append(self.failure(record, epoch))
             if "discarded" in outcomes:
                 low.append(discard)
@@ -628,18 +658,20 @@ class Run:
             deadline = INFINITY
             if index + M.WAIT_LIMIT < len(instants):
                 deadline = instants[index + M.WAIT_LIMIT].cycle
-            limit = min(discard, deadline)
-            issue = self.earliest_issue(written, max(record.cycle, ready), record.position >> 40,
-                                        limit)
+            newest, closing = self.issue_window(epoch, record)
+            expiry = min(deadline, closing)
+            limit = min(discard, expiry)
+            issue = self.earliest_issue(written, max(record.cycle, ready), newest, limit)
             begin = None if issue is None else max(issue[0] + engine, started + step)
             if begin is not None and begin < limit:
                 published[id(record)] = begin + compute
                 ready = issue[0]
                 started = begin
-            elif deadline < discard:
-                published[id(record)] = deadline
-                ready = deadline
-                started = deadline
+            elif expiry < discard:
+                expiry = max(expiry, ready)
+                published[id(record)] = expiry
+                ready = expiry
+                started = expiry
             else:
                 published[id(record)] = None
                 ready = discard
