@@ -767,6 +767,61 @@
     wait_apb_cycles(8);
     coef_count_expect(0, "after the second core reset");
     check_frames("end");
+    core_reset_on_waiting_write();
+  endtask
+
+  // Core reset 0.2 ns before an apb_pclk edge while a LOOP write waits
+  // for the core. The write must complete, with apb_pslverr unless it was
+  // already completing at that edge, before the reset's minimum APB time
+  // ends. LOOP then holds its reset value, and accesses from the ninth
+  // apb_pclk cycle after the release are served.
+  task automatic core_reset_on_waiting_write();
+    logic err;
+    logic [31:0] value;
+    real reset_ns;
+    real release_ns;
+    $display("core_reset: core reset 0.2 ns before an apb_pclk edge while a LOOP write waits");
+    reg_write(REG_LOOP, 32'h0000_0305);
+    branches_done = 0;
+    fork
+      begin
+        apb_write(REG_LOOP, 32'h0000_0A07, branch_err);
+        branches_done++;
+      end
+      begin
+        wait (apb_psel === 1'b1 && apb_penable === 1'b1);
+        @(posedge apb_pclk);
+        #(apb_period_ns * 1ns - 0.2ns);
+        branch_reset_ns = $realtime / 1ns;
+        branch_abandoned = apb_pready === 1'b1;
+        core_reset(64);
+        branches_done++;
+      end
+    join_none
+    wait (branches_done == 2);
+    err = branch_err;
+    reset_ns = branch_reset_ns;
+    release_ns = $realtime / 1ns;
+    $display("core_reset: rst_n fell at %0.3f ns, the write completed at %0.3f ns with apb_pslverr %b",
+             reset_ns, apb_done_ns, err);
+    if (branch_abandoned || apb_done_ns < reset_ns)
+      fail("the LOOP write was not waiting for the core when rst_n fell");
+    else if (apb_done_ns > reset_ns + apb_period_ns && err !== 1'b1)
+      fail($sformatf("LOOP write completed %0.1f ns after rst_n fell without apb_pslverr", apb_done_ns - reset_ns));
+    if (apb_done_ns > reset_ns + 8.0 * apb_period_ns)
+      fail($sformatf("LOOP write waiting at the core reset completed %0.1f ns after rst_n fell, beyond 8 apb_pclk cycles",
+                     apb_done_ns - reset_ns));
+
+    // access in the first cycle after the release may be refused
+    apb_write(REG_LATENCY, 32'h0000_0123, err);
+    $display("core_reset: write in the first apb_pclk cycle after the release %s",
+             choose(err, "refused", "served"));
+    while ($realtime / 1ns < release_ns + 8.0 * apb_period_ns)
+      @(posedge apb_pclk);
+    reg_expect(REG_LATENCY, err ? 32'h0 : 32'h0000_0123, "LATENCY after a write right after the core reset");
+    reg_expect(REG_LOOP, 32'h0000_0A04, "LOOP after a core reset that met a waiting write");
+    reg_write(REG_LOOP, 32'h0000_0A07);
+    reg_expect(REG_LOOP, 32'h0000_0A07, "LOOP written after the core reset");
   endtask
 
   // +test=apb_reset
