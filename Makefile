@@ -82,9 +82,11 @@ ci-signoff:
 	$(call ci_part,signoff,signoff run signoff/biebrza_src.toml -j $(CI_SIGNOFF_CORES) \
 		--only $(CI_SIGNOFF_CHECKS) --out build/signoff_ci)
 
-# Accumulator range and step checks with their bad cases
+# Accumulator range and step checks, and the core reset crossing check, with
+# their bad cases
 ci-acc:
-	$(call ci_part,acc,$(MAKE) --no-print-directory -j1 acc-range acc-range-bad acc-step acc-step-bad)
+	$(call ci_part,acc,$(MAKE) --no-print-directory -j1 acc-range acc-range-bad acc-step acc-step-bad \
+		apb-crossing apb-crossing-bad)
 
 # Synthesis, floorplan and placement
 ci-flow: ci-kit
@@ -495,6 +497,54 @@ acc-step-bad:
 	grep -x "BENCH FAIL" $(ACC_STEP_BAD_WORK)/run.log
 	! grep -q "BENCH PASS" $(ACC_STEP_BAD_WORK)/run.log
 	@echo "acc-step-bad: the check failed on the mutated wrap, as it must"
+
+# Core reset crossing check: the bench with apb_crossing_check
+# (tb/apb_crossing.svh) bound into src_apb by tb/apb_crossing_bind.sv. The
+# core reset state that the APB slave reads may change only at an apb_pclk
+# edge. The runs that reset the core alone must pass, and each must see that
+# state fall.
+APB_CROSSING_WORK ?= $(CHECKS)/apb_crossing
+APB_CROSSING_BAD_WORK ?= $(CHECKS)/apb_crossing_bad
+APB_CROSSING_BENCH := tb/biebrza_src_tb.sv tb/apb_crossing_bind.sv
+APB_CROSSING_RUNS := test=core_reset test=reset_sweep test=both_resets,seed=1
+
+.PHONY: apb-crossing apb-crossing-bad
+
+apb-crossing:
+	rm -rf $(APB_CROSSING_WORK) && mkdir -p $(APB_CROSSING_WORK)
+	@echo "apb-crossing: building the bench with the crossing checker"
+	$(ACC_RANGE_VERILATOR) --Mdir $(APB_CROSSING_WORK)/obj tb/sky130_fd_sc_hd__sdlclkp_2.sv $(RTL) \
+		tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv $(APB_CROSSING_BENCH) > $(APB_CROSSING_WORK)/build.log 2>&1 \
+		|| { tail -20 $(APB_CROSSING_WORK)/build.log; exit 1; }
+	for name in $(APB_CROSSING_RUNS); do \
+		args=$$(echo "+$$name" | sed 's/,/ +/g'); \
+		log=$(APB_CROSSING_WORK)/run.$$name.log; \
+		$(APB_CROSSING_WORK)/obj/bench +verilator+seed+1 $$args +period_ns=$(ACC_RANGE_PERIOD) > $$log 2>&1 \
+			|| { echo "apb-crossing: $$name exited with $$?, see $$log"; exit 1; }; \
+		grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log \
+			|| { grep "^ERROR" $$log | head -5; echo "apb-crossing: $$name did not pass, see $$log"; exit 1; }; \
+		line=$$(grep "^apb_crossing: [1-9][0-9]* falls" $$log) \
+			|| { echo "apb-crossing: $$name saw no fall of the core reset state"; exit 1; }; \
+		echo "$$name: $$line"; \
+	done
+	@echo "apb-crossing: every run passed with the core reset crossing checked"
+
+# The same bench on a copy of the top whose APB slave reads the core reset
+# state from a reset synchronizer, which falls with rst_n, and must fail
+apb-crossing-bad:
+	rm -rf $(APB_CROSSING_BAD_WORK) && mkdir -p $(APB_CROSSING_BAD_WORK)
+	python3 tests/cases/apb_crossing_bad/unsync.py $(APB_CROSSING_BAD_WORK)/biebrza_src.sv
+	$(ACC_RANGE_VERILATOR) --Mdir $(APB_CROSSING_BAD_WORK)/obj tb/sky130_fd_sc_hd__sdlclkp_2.sv \
+		$(filter-out rtl/biebrza_src.sv,$(RTL)) $(APB_CROSSING_BAD_WORK)/biebrza_src.sv \
+		tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv $(APB_CROSSING_BENCH) > $(APB_CROSSING_BAD_WORK)/build.log 2>&1 \
+		|| { tail -20 $(APB_CROSSING_BAD_WORK)/build.log; exit 1; }
+	$(APB_CROSSING_BAD_WORK)/obj/bench +verilator+seed+1 +test=core_reset +period_ns=$(ACC_RANGE_PERIOD) \
+		> $(APB_CROSSING_BAD_WORK)/run.log 2>&1
+	grep "^ERROR: apb_crossing: core reset state at the APB slave fell at [0-9.]* ns, [0-9.]* ns after the last apb_pclk edge" \
+		$(APB_CROSSING_BAD_WORK)/run.log
+	grep -x "BENCH FAIL" $(APB_CROSSING_BAD_WORK)/run.log
+	! grep -q "BENCH PASS" $(APB_CROSSING_BAD_WORK)/run.log
+	@echo "apb-crossing-bad: the check failed on the unsynchronized core reset state, as it must"
 
 # The grade in every timing run of the whole sign-off, read from its files,
 # and its table for the release record

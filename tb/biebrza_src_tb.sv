@@ -2,6 +2,7 @@
 
 `include "acc_range.svh"
 `include "acc_step.svh"
+`include "apb_crossing.svh"
 
 module biebrza_src_tb;
 
@@ -151,6 +152,7 @@ module biebrza_src_tb;
   task automatic finish_test();
     $display("%s", acc_range_pkg::summary());
     $display("%s", acc_step_pkg::summary());
+    $display("%s", apb_crossing_pkg::summary());
     $display("bench: %s finished at cycle %0d with %0d errors", test_name, cycle, errors);
     if (errors == 0)
       $display("BENCH PASS");
@@ -862,6 +864,16 @@ module biebrza_src_tb;
   initial begin
     wait (acc_step_pkg::failed);
     fail(acc_step_pkg::failure);
+    finish_test();
+  end
+
+  // Core reset crossing
+  // The checker in apb_crossing.svh records the first change of the core
+  // reset state at the APB slave away from an apb_pclk edge, and the run
+  // ends with it.
+  initial begin
+    wait (apb_crossing_pkg::failed);
+    fail(apb_crossing_pkg::failure);
     finish_test();
   end
 
