@@ -24,7 +24,8 @@ all: place report-place
 # The parts run side by side, each at a fixed number of threads, so that
 # together they use at most 15 cores: the flow through placement at
 # NUM_CORES (8 in CI), the bench with coverage and mutants at 4, the bench
-# builds with the accumulator checkers at 2, and the model with the checks
+# builds with the accumulator and crossing checkers and for the fault runs at
+# 2, and the model with the checks
 # that need no layout at 1. The checks of the placed database wait for the
 # placement, and also for the bench and accumulator parts, which end well
 # before it, so that the three of them can take 4 threads each. Each part
@@ -83,10 +84,10 @@ ci-signoff:
 		--only $(CI_SIGNOFF_CHECKS) --out build/signoff_ci)
 
 # Accumulator range and step checks, and the core reset crossing check, with
-# their bad cases
+# their bad cases, and the fault runs
 ci-acc:
 	$(call ci_part,acc,$(MAKE) --no-print-directory -j1 acc-range acc-range-bad acc-step acc-step-bad \
-		apb-crossing apb-crossing-bad)
+		apb-crossing apb-crossing-bad bench-faults)
 
 # Synthesis, floorplan and placement
 ci-flow: ci-kit
@@ -545,6 +546,39 @@ apb-crossing-bad:
 	grep -x "BENCH FAIL" $(APB_CROSSING_BAD_WORK)/run.log
 	! grep -q "BENCH PASS" $(APB_CROSSING_BAD_WORK)/run.log
 	@echo "apb-crossing-bad: the check failed on the unsynchronized core reset state, as it must"
+
+# Fault runs: three runs of the sign-off bench's top that sign-off's twelve
+# have no room for, built here with BENCH_FAULTS defined and run apart from
+# sign-off. Each must pass.
+BENCH_FAULTS_WORK ?= $(CHECKS)/bench_faults
+BENCH_FAULTS_RUNS := input_fault latency_cut flush_session
+
+.PHONY: bench-faults
+
+bench-faults:
+	rm -rf $(BENCH_FAULTS_WORK) && mkdir -p $(BENCH_FAULTS_WORK)
+	@echo "bench-faults: building the bench"
+	$(ACC_RANGE_VERILATOR) +define+BENCH_FAULTS --Mdir $(BENCH_FAULTS_WORK)/obj tb/sky130_fd_sc_hd__sdlclkp_2.sv \
+		$(RTL) tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv tb/biebrza_src_tb.sv > $(BENCH_FAULTS_WORK)/build.log 2>&1 \
+		|| { tail -20 $(BENCH_FAULTS_WORK)/build.log; exit 1; }
+	@failed=0; \
+	for name in $(BENCH_FAULTS_RUNS); do \
+		log=$(BENCH_FAULTS_WORK)/run.$$name.log; \
+		echo "bench-faults: running $$name"; \
+		start=$$(date +%s%N); \
+		$(BENCH_FAULTS_WORK)/obj/bench +verilator+seed+1 +test=$$name +period_ns=$(ACC_RANGE_PERIOD) > $$log 2>&1; \
+		status=$$?; \
+		tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+		if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+			echo "$$name: passed in $$((tenths / 10)).$$((tenths % 10)) s"; \
+		else \
+			grep "^ERROR" $$log | head -5; \
+			echo "$$name: FAILED with exit status $$status in $$((tenths / 10)).$$((tenths % 10)) s, see $$log"; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "bench-faults: $$failed of $(words $(BENCH_FAULTS_RUNS)) runs failed"; exit 1; fi; \
+	echo "bench-faults: every run passed"
 
 # The grade in every timing run of the whole sign-off, read from its files,
 # and its table for the release record

@@ -901,12 +901,19 @@ module biebrza_src_tb;
   `include "tests_datapath.svh"
   `include "tests_control.svh"
 
+  // The fault runs are built only by make bench-faults, since their code
+  // slows every run of sign-off's bench
+`ifdef BENCH_FAULTS
+  `include "tests_faults.svh"
+`endif
+
   // Test dispatch
   // Each run is its own process, which keeps the C++ that Verilator emits
   // for one process small enough to compile quickly.
   typedef enum int {
     RUN_NONE, RUN_WORKLOAD, RUN_PTP_STEP, RUN_SMPCNT_WRAP, RUN_STOP_RESTART, RUN_TIMING_SPREAD,
-    RUN_BACKPRESSURE, RUN_APB_CONFIG, RUN_CORE_RESET, RUN_APB_RESET, RUN_BOTH_RESETS, RUN_RESET_SWEEP, RUN_EXPIRY_BACKLOG
+    RUN_BACKPRESSURE, RUN_APB_CONFIG, RUN_CORE_RESET, RUN_APB_RESET, RUN_BOTH_RESETS, RUN_RESET_SWEEP, RUN_EXPIRY_BACKLOG,
+    RUN_INPUT_FAULT, RUN_LATENCY_CUT, RUN_FLUSH_SESSION
   } run_t;
 
   run_t run = RUN_NONE;
@@ -929,6 +936,11 @@ module biebrza_src_tb;
       "apb_reset":      run = RUN_APB_RESET;
       "both_resets":    run = RUN_BOTH_RESETS;
       "reset_sweep":    run = RUN_RESET_SWEEP;
+`ifdef BENCH_FAULTS
+      "input_fault":    run = RUN_INPUT_FAULT;
+      "latency_cut":    run = RUN_LATENCY_CUT;
+      "flush_session":  run = RUN_FLUSH_SESSION;
+`endif
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
         finish_test();
@@ -1007,5 +1019,25 @@ module biebrza_src_tb;
     test_reset_sweep();
     finish_test();
   end
+
+`ifdef BENCH_FAULTS
+  initial begin
+    wait (run == RUN_INPUT_FAULT);
+    test_input_fault();
+    finish_test();
+  end
+
+  initial begin
+    wait (run == RUN_LATENCY_CUT);
+    test_latency_cut();
+    finish_test();
+  end
+
+  initial begin
+    wait (run == RUN_FLUSH_SESSION);
+    test_flush_session();
+    finish_test();
+  end
+`endif
 
 endmodule
