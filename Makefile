@@ -84,9 +84,10 @@ ci-signoff:
 		--only $(CI_SIGNOFF_CHECKS) --out build/signoff_ci)
 
 # Accumulator range and step checks, and the core reset crossing check, with
-# their bad cases, and the fault runs
+# their bad cases, and the fault runs. Every target runs even after one
+# fails, so that each failure is reported.
 ci-acc:
-	$(call ci_part,acc,$(MAKE) --no-print-directory -j1 acc-range acc-range-bad acc-step acc-step-bad \
+	$(call ci_part,acc,$(MAKE) --no-print-directory -k -j1 acc-range acc-range-bad acc-step acc-step-bad \
 		apb-crossing apb-crossing-bad bench-faults)
 
 # Synthesis, floorplan and placement
