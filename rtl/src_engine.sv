@@ -64,26 +64,64 @@ module src_engine #(
   endfunction
 
   // Check every stream's oldest waiting instant
+  // An instant fires with n0 at most 52 samples ahead of the newest started
+  // sample, so it lies 28 or more places behind that sample in the ring until
+  // its window opens. Between 16 and 27 places behind, its window has passed.
+  // The flags are registered to keep the distances off the take decision, and
+  // are used only once the head has been visible for a cycle.
+  localparam logic [6:0] WINDOW     = 7'd16;
+  localparam logic [6:0] PASSED_END = 7'd28;
+
+  logic [2:0] ready_next;
+  logic [2:0] passed_next;
+  logic [2:0] old_next;
   logic [2:0] ready;
-  logic [2:0] candidate;
+  logic [2:0] passed;
   logic [2:0] old_data;
+  logic [2:0] head_seen;
+  logic [2:0] head_usable;
+  logic [2:0] candidate;
 
   always_comb begin
     for (int s = 0; s < 3; s++) begin
+      logic [6:0] started;
       logic [6:0] behind;
       logic [6:0] ahead;
       logic [8:0] limit;
 
-      behind   = ring_distance(written_place[s], head_place[s]);
-      ahead    = ring_distance(newest_place[s], written_place[s]);
-      ready[s] = written_valid[s] && (behind < 7'd16);
+      started = ring_distance(newest_place[s], head_place[s]);
+      behind  = ring_distance(written_place[s], head_place[s]);
+      ahead   = ring_distance(newest_place[s], written_place[s]);
+
+      ready_next[s]  = newest_valid[s] && written_valid[s] && (started < WINDOW) && (behind <= started);
+      passed_next[s] = newest_valid[s] && (started >= WINDOW) && (started < PASSED_END);
 
       // The run at sample n0 counts from the present run's start
       limit       = {1'b0, PRIME_COUNT} + {2'b00, behind} + {2'b00, ahead};
-      old_data[s] = !newest_valid[s] || ({1'b0, run_length[s]} < limit);
+      old_next[s] = !newest_valid[s] || ({1'b0, run_length[s]} < limit);
+    end
+  end
 
-      candidate[s] = expired_valid[s]
-                     || (head_valid[s] && (head_missing[s] || (ready[s] && queue_low)));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready     <= '0;
+      passed    <= '0;
+      old_data  <= '0;
+      head_seen <= '0;
+    end else begin
+      ready     <= ready_next;
+      passed    <= passed_next;
+      old_data  <= old_next;
+      head_seen <= head_valid;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      head_usable[s] = head_valid[s] && head_seen[s];
+      candidate[s]   = expired_valid[s]
+                       || (head_valid[s] && head_missing[s])
+                       || (head_usable[s] && (passed[s] || (ready[s] && queue_low)));
     end
   end
 
@@ -111,7 +149,7 @@ module src_engine #(
       pick = 2'd2;
     end
     take         = !running && scale_free && (candidate != 3'b000);
-    take_missing = expired_valid[pick] || head_missing[pick];
+    take_missing = expired_valid[pick] || head_missing[pick] || passed[pick];
 
     take_expired = '0;
     take_head    = '0;
