@@ -295,17 +295,27 @@ module src_engine #(
     end
   end
 
-  // Count the read cycles, and a write slot only where another instant follows at once
-  logic [1:0] read_history;
+  // Count the engine's cycles
+  // A cycle counts when it issues a tap, or when a computable instant waits
+  // right after such a cycle. The count is delayed to the history reads.
+  logic       computable;
+  logic       busy_issue;
+  logic       busy_last;
+  logic [2:0] busy_delay;
+
+  assign computable = |(head_usable & ready & ~head_missing);
+  assign busy_issue = running || (computable && busy_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_history      <= '0;
+      busy_last         <= 1'b0;
+      busy_delay        <= '0;
       ev_engine_busy    <= 1'b0;
       ev_engine_instant <= 1'b0;
     end else begin
-      read_history      <= {read_history[0], delay_valid[2]};
-      ev_engine_busy    <= read_history[0] || (read_history[1] && delay_valid[2]);
+      busy_last         <= busy_issue;
+      busy_delay        <= {busy_delay[1:0], busy_issue};
+      ev_engine_busy    <= busy_delay[2];
       ev_engine_instant <= delay_valid[2] && delay_end[2];
     end
   end
