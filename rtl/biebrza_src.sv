@@ -351,6 +351,7 @@ module biebrza_src #(
 
   // Engine
   logic        scale_free;
+  logic        scale_ready;
   logic        desc_load;
   logic [1:0]  desc_stream;
   logic [15:0] desc_smpcnt;
@@ -393,6 +394,8 @@ module biebrza_src #(
     .run_length         (run_length),
     .queue_low          (queue_low),
     .scale_free         (scale_free),
+    .scale_ready        (scale_ready),
+    .coef_wait          (coef_req),
     .desc_load          (desc_load),
     .desc_stream        (desc_stream),
     .desc_smpcnt        (desc_smpcnt),
@@ -530,6 +533,7 @@ module biebrza_src #(
     .desc_old        (desc_old),
     .desc_inaccurate (desc_inaccurate),
     .scale_free      (scale_free),
+    .scale_ready     (scale_ready),
     .tap_last        (tap_last),
     .tap_pass        (tap_pass),
     .lane_result     (lane_result),

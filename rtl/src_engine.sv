@@ -26,6 +26,8 @@ module src_engine #(
   input  logic [2:0][7:0]  run_length,
   input  logic             queue_low,
   input  logic             scale_free,
+  input  logic             scale_ready,
+  input  logic             coef_wait,
   output logic             desc_load,
   output logic [1:0]       desc_stream,
   output logic [15:0]      desc_smpcnt,
@@ -49,6 +51,7 @@ module src_engine #(
 );
 
   localparam int PASSES = (8 + LANES - 1) / LANES;
+  localparam bit BACK_TO_BACK = LANES < 4;
   localparam logic [1:0] LAST_PASS = 2'(PASSES - 1);
   localparam logic [7:0] PRIME_COUNT = 8'd64;
 
@@ -110,7 +113,7 @@ module src_engine #(
       ready     <= ready_next;
       passed    <= passed_next;
       old_data  <= old_next;
-      head_seen <= head_valid;
+      head_seen <= head_valid & ~take_head;
     end
   end
 
@@ -119,15 +122,22 @@ module src_engine #(
       head_usable[s] = head_valid[s] && head_seen[s];
       candidate[s]   = expired_valid[s]
                        || (head_valid[s] && head_missing[s])
-                       || (head_usable[s] && (passed[s] || (ready[s] && queue_low)));
+                       || (head_usable[s] && (passed[s] || (ready[s] && (BACK_TO_BACK || queue_low))));
     end
   end
 
-  // Take instants in stream order when the scaling stage is free
+  // Take instants in stream order
   logic       running;
+  logic       run_end;
+  logic       slot_open;
   logic [1:0] pick;
   logic       take;
   logic       take_missing;
+
+  // With fewer than four lanes every bank is idle in one pass of each
+  // instant, so the next instant can start right after the last tap. A
+  // waiting coefficient access gets one cycle without a tap first.
+  assign slot_open = !running || (BACK_TO_BACK && run_end && !coef_wait);
 
   // Expired instants go first. Each stream holds only one, and a backlog of
   // another stream's instants could otherwise outlast a grid period.
@@ -146,8 +156,14 @@ module src_engine #(
     end else begin
       pick = 2'd2;
     end
-    take         = !running && scale_free && (candidate != 3'b000);
     take_missing = expired_valid[pick] || head_missing[pick] || passed[pick];
+
+    // Instants published without computation need an empty scaling stage
+    if (take_missing) begin
+      take = !running && scale_free && (candidate != 3'b000);
+    end else begin
+      take = slot_open && scale_ready && (candidate != 3'b000);
+    end
 
     take_expired = '0;
     take_head    = '0;
@@ -185,7 +201,6 @@ module src_engine #(
   logic [6:0] run_place;
   logic [1:0] run_pass;
   logic [5:0] run_tap;
-  logic       run_end;
 
   assign run_end = (run_pass == LAST_PASS) && (run_tap == 6'd63);
 
@@ -198,14 +213,6 @@ module src_engine #(
       run_tap     <= '0;
       coef_phase  <= '0;
       coef_weight <= '0;
-    end else if (running) begin
-      run_tap <= run_tap + 6'd1;
-      if (run_tap == 6'd63) begin
-        run_pass <= run_pass + 2'd1;
-      end
-      if (run_end) begin
-        running <= 1'b0;
-      end
     end else if (take && !take_missing) begin
       running     <= 1'b1;
       run_stream  <= pick;
@@ -214,6 +221,14 @@ module src_engine #(
       run_tap     <= '0;
       coef_phase  <= head_phase[pick];
       coef_weight <= head_weight[pick];
+    end else if (running) begin
+      run_tap <= run_tap + 6'd1;
+      if (run_tap == 6'd63) begin
+        run_pass <= run_pass + 2'd1;
+      end
+      if (run_end) begin
+        running <= 1'b0;
+      end
     end
   end
 

@@ -15,6 +15,7 @@ module src_scale #(
   input  logic                   desc_old,
   input  logic                   desc_inaccurate,
   output logic                   scale_free,
+  output logic                   scale_ready,
   input  logic                   tap_last,
   input  logic [1:0]             tap_pass,
   input  logic [LANES-1:0][47:0] lane_result,
@@ -41,6 +42,10 @@ module src_scale #(
   localparam logic [11:0] Q_INACCURATE   = 12'h200;
   localparam logic [11:0] Q_TEST         = 12'h800;
 
+  localparam int         PASSES     = (8 + LANES - 1) / LANES;
+  localparam int         LAST_FIRST = (PASSES - 1) * LANES;
+  localparam logic [1:0] LAST_PASS  = 2'(PASSES - 1);
+
   // Delay the end of each pass to the cycle in which the lanes hold their sums
   logic [4:0]      pass_end;
   logic [4:0][1:0] pass_index;
@@ -55,10 +60,9 @@ module src_scale #(
     end
   end
 
-  // Instant being taken in
+  // Instant being taken in, and the next one while its sums are computed
   logic       occupied;
   logic [3:0] next_chan;
-  logic [7:0] sum_valid;
   logic [1:0] in_stream;
   logic [15:0] in_smpcnt;
   logic [1:0] in_sync;
@@ -66,8 +70,20 @@ module src_scale #(
   logic       in_missing;
   logic       in_old;
   logic       in_inaccurate;
+  logic       pending;
+  logic [1:0] pending_stream;
+  logic [15:0] pending_smpcnt;
+  logic [1:0] pending_sync;
+  logic       pending_stale;
+  logic       pending_missing;
+  logic       pending_old;
+  logic       pending_inaccurate;
   logic [47:0] sums [8];
+  logic [7:0] sum_ready;
   logic [7:0] sum_write;
+  logic [7:0] sum_taken;
+  logic       fill_set;
+  logic       drain_set;
 
   // Channel c ends in pass c / LANES. The mask is built bit by bit, because
   // Yosys's read_slang kept only the first of several indexed writes in a loop.
@@ -78,24 +94,68 @@ module src_scale #(
   end
 
   // Filter sums, each clocked only when its lane delivers it
+  // The channels of the last pass have two sets, used in turn by successive
+  // instants. The next instant's last pass can then end while the last
+  // channels of the one before still wait for the multiplier.
   for (genvar c = 0; c < 8; c++) begin : g_sum
     localparam int LANE = c % LANES;
-    logic sum_clk;
 
-    clock_gate u_sum_gate (
-      .clk     (clk),
-      .enable  (sum_write[c]),
-      .scan_en (scan_en),
-      .gclk    (sum_clk)
-    );
+    if (c < LAST_FIRST) begin : g_single
+      logic        sum_clk;
+      logic [47:0] sum_q;
+      logic        present;
 
-    logic [47:0] sum_q;
+      clock_gate u_sum_gate (
+        .clk     (clk),
+        .enable  (sum_write[c]),
+        .scan_en (scan_en),
+        .gclk    (sum_clk)
+      );
 
-    always_ff @(posedge sum_clk) begin
-      sum_q <= lane_result[LANE];
+      always_ff @(posedge sum_clk) begin
+        sum_q <= lane_result[LANE];
+      end
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          present <= 1'b0;
+        end else begin
+          present <= (present && !sum_taken[c]) || sum_write[c];
+        end
+      end
+
+      assign sums[c]      = sum_q;
+      assign sum_ready[c] = present;
+    end else begin : g_double
+      logic [1:0]       sum_clk;
+      logic [1:0][47:0] sum_q;
+      logic [1:0]       present;
+
+      for (genvar k = 0; k < 2; k++) begin : g_set
+        clock_gate u_sum_gate (
+          .clk     (clk),
+          .enable  (sum_write[c] && (fill_set == 1'(k))),
+          .scan_en (scan_en),
+          .gclk    (sum_clk[k])
+        );
+
+        always_ff @(posedge sum_clk[k]) begin
+          sum_q[k] <= lane_result[LANE];
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            present[k] <= 1'b0;
+          end else begin
+            present[k] <= (present[k] && !(sum_taken[c] && (drain_set == 1'(k))))
+                          || (sum_write[c] && (fill_set == 1'(k)));
+          end
+        end
+      end
+
+      assign sums[c]      = sum_q[drain_set];
+      assign sum_ready[c] = present[drain_set];
     end
-
-    assign sums[c] = sum_q;
   end
 
   // Multiplier control
@@ -104,18 +164,69 @@ module src_scale #(
   logic        multiply_done;
   logic [3:0]  multiply_count;
   logic        chan_invalid;
+  logic        leave;
+  logic        load_now;
+  logic        promote;
 
   assign chan_invalid   = in_missing || in_old;
   // Old-data instants are computed too, so wait for their sums before freeing the stage
   assign multiply_start = occupied && !next_chan[3] && !multiply_busy && !multiply_done
-                          && (in_missing || sum_valid[next_chan[2:0]]);
+                          && (in_missing || sum_ready[next_chan[2:0]]);
+  assign leave          = multiply_start && (next_chan == 4'd7);
+  assign load_now       = desc_load && (!occupied || leave);
+  assign promote        = leave && pending;
   assign scale_free     = !occupied;
+
+  // The next instant may start once every sum of the earlier passes has
+  // entered the multiplier, because its own sums overwrite them
+  assign scale_ready = !occupied
+                       || (!pending && (in_missing || (next_chan >= 4'(LAST_FIRST))));
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      sum_taken[c] = multiply_start && !in_missing && (next_chan == 4'(c));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_set  <= 1'b0;
+      drain_set <= 1'b0;
+    end else begin
+      if (pass_end[4] && (pass_index[4] == LAST_PASS)) begin
+        fill_set <= !fill_set;
+      end
+      if (sum_taken[7]) begin
+        drain_set <= !drain_set;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else if (desc_load && !load_now) begin
+      pending <= 1'b1;
+    end else if (promote) begin
+      pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_load) begin
+      pending_stream     <= desc_stream;
+      pending_smpcnt     <= desc_smpcnt;
+      pending_sync       <= desc_sync;
+      pending_missing    <= desc_missing;
+      pending_old        <= desc_old;
+      pending_inaccurate <= desc_inaccurate;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       occupied      <= 1'b0;
       next_chan     <= '0;
-      sum_valid     <= '0;
       in_stream     <= '0;
       in_smpcnt     <= '0;
       in_sync       <= '0;
@@ -123,17 +234,23 @@ module src_scale #(
       in_old        <= 1'b0;
       in_inaccurate <= 1'b0;
     end else begin
-      sum_valid <= sum_valid | sum_write;
-      if (desc_load) begin
+      if (load_now) begin
         occupied      <= 1'b1;
         next_chan     <= '0;
-        sum_valid     <= '0;
         in_stream     <= desc_stream;
         in_smpcnt     <= desc_smpcnt;
         in_sync       <= desc_sync;
         in_missing    <= desc_missing;
         in_old        <= desc_old;
         in_inaccurate <= desc_inaccurate;
+      end else if (promote) begin
+        next_chan     <= '0;
+        in_stream     <= pending_stream;
+        in_smpcnt     <= pending_smpcnt;
+        in_sync       <= pending_sync;
+        in_missing    <= pending_missing;
+        in_old        <= pending_old;
+        in_inaccurate <= pending_inaccurate;
       end else if (multiply_start) begin
         next_chan <= next_chan + 4'd1;
         if (next_chan == 4'd7) begin
@@ -143,14 +260,24 @@ module src_scale #(
     end
   end
 
-  // Mark the instant stale when its stream is flushed
+  // Mark the instant stale when its stream is flushed, and the waiting one too
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_stale <= 1'b0;
-    end else if (desc_load) begin
-      in_stale <= 1'b0;
-    end else if (stream_flush[in_stream]) begin
-      in_stale <= 1'b1;
+      in_stale      <= 1'b0;
+      pending_stale <= 1'b0;
+    end else begin
+      if (load_now) begin
+        in_stale <= 1'b0;
+      end else if (promote) begin
+        in_stale <= pending_stale || stream_flush[pending_stream];
+      end else if (stream_flush[in_stream]) begin
+        in_stale <= 1'b1;
+      end
+      if (desc_load && !load_now) begin
+        pending_stale <= 1'b0;
+      end else if (stream_flush[pending_stream]) begin
+        pending_stale <= 1'b1;
+      end
     end
   end
 
