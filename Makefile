@@ -329,12 +329,29 @@ FINAL_SPEF ?= $(RESULTS)/6_final.spef
 CTS_ODB ?= $(RESULTS)/4_cts.odb
 FLOORPLAN_ODB ?= $(RESULTS)/2_floorplan.odb
 
-# Clock insertion delay, skew and slew at every corner, in both modes
-check-clock: $(FINAL_ODB)
-	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(wildcard $(FINAL_SPEF)) CLOCK_LOG_DIR=$(CHECKS)/clock \
+# Parasitics of the final database for the clock check, one corner a
+# session, each with the kit's rules for its RC corner (ECO_CORNERS: max at
+# the slow corner, nominal at typical, min at fast)
+CLOCK_SPEF_DIR := $(CHECKS)/clock_spef
+CLOCK_SPEFS := $(foreach pair,$(ECO_CORNERS),$(CLOCK_SPEF_DIR)/$(firstword $(subst :, ,$(pair))).spef)
+
+$(CLOCK_SPEF_DIR)/%.spef: $(FINAL_ODB)
+	mkdir -p $(@D)
+	@echo "check-clock: extracting $* from $(FINAL_ODB)"
+	rc=$(word 2,$(subst :, ,$(filter $*:%,$(ECO_CORNERS)))); test -n "$$rc" || { echo "check-clock: no RC corner for $*"; exit 1; }; \
+	EXTRACT_ODB=$(FINAL_ODB) EXTRACT_SPEF=$@.part EXTRACT_RULES=$(RCX_RULES_DIR)/rules.openrcx.sky130A.$$rc.calibre \
+		$(OPENROAD_CHECK) flow/eco_extract.tcl > $(@D)/$*.log 2>&1 \
+		|| { echo "check-clock: extraction of $* failed, see $(@D)/$*.log"; exit 1; }
+	mv $@.part $@
+
+# Clock insertion delay, skew and slew at every corner, in both modes, each
+# corner on its own extraction
+check-clock: $(FINAL_ODB) $(CLOCK_SPEFS)
+	CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(CLOCK_SPEF_DIR)/%c.spef CLOCK_LOG_DIR=$(CHECKS)/clock \
 		$(OPENROAD_CHECK) flow/check_clock.tcl
 
-# Clock check on a tree with a weak leaf buffer and a delayed sink, which must fail
+# Clock check on a tree with a weak leaf buffer and a delayed sink, and on
+# one SPEF given for every corner, which must fail
 check-clock-bad: $(CTS_ODB)
 	mkdir -p $(CHECKS)/tests
 	CLOCK_ODB=$(CTS_ODB) BAD_ODB=$(CHECKS)/tests/clock_bad.odb $(OPENROAD_CHECK) tests/cases/clock_bad/corrupt.tcl \
@@ -347,7 +364,10 @@ check-clock-bad: $(CTS_ODB)
 	buffer=$$(sed -n 's/^corrupt: weak buffer //p' $(CHECKS)/tests/clock_bad_corrupt.log); \
 	grep -F "FAIL: ss_100C_1v60 func: skew" $(CHECKS)/tests/check_clock_bad.log | grep -F "ns at $$sink, limit" && \
 	grep -F "FAIL: ss_100C_1v60 func: slew" $(CHECKS)/tests/check_clock_bad.log | grep -F "driven by $$buffer ("
-	@echo "check-clock-bad: the check failed on skew and slew, as it must"
+	! CLOCK_ODB=$(CHECKS)/tests/clock_bad.odb CLOCK_SPEF=$(FINAL_SPEF) CLOCK_LOG_DIR=$(CHECKS)/tests/clock_bad \
+		$(OPENROAD_CHECK) flow/check_clock.tcl > $(CHECKS)/tests/check_clock_bad_spef.log 2>&1
+	grep -F "FAIL: CLOCK_SPEF $(FINAL_SPEF) names no corner" $(CHECKS)/tests/check_clock_bad_spef.log
+	@echo "check-clock-bad: the check failed on skew, slew and one SPEF for every corner, as it must"
 
 # Clock wiring by layer and width, and the trunk rule
 clock-wiring: $(FINAL_ODB)

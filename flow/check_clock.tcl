@@ -4,7 +4,7 @@ set insertion_limit 4.0
 set skew_limit 0.6
 set slew_limit 0.5
 set clock_name [expr {[info exists ::env(CLOCK_NAME)] ? $::env(CLOCK_NAME) : "clk"}]
-set corners {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast}
+set corners {ss_100C_1v60 {slow max} tt_025C_1v80 {typical nom} ff_n40C_1v95 {fast min}}
 set modes {func shift}
 set run_corners [expr {[info exists ::env(CLOCK_CORNERS)] ? $::env(CLOCK_CORNERS) : [dict keys $corners]}]
 set run_modes [expr {[info exists ::env(CLOCK_MODES)] ? $::env(CLOCK_MODES) : $modes}]
@@ -19,8 +19,8 @@ set sdc_pattern [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "con
 
 # Run one session for each corner and mode
 # A session holds one corner only, so that the SDC's derates follow the
-# corner's role. CLOCK_SPEF may hold %c for the corner's name, and CLOCK_SDC
-# %m for the mode's.
+# corner's role and the parasitics its RC corner. CLOCK_SPEF holds %c for the
+# corner's name, and CLOCK_SDC %m for the mode's.
 if {![info exists ::env(CLOCK_CORNER)]} {
     set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
     set log_dir [expr {[info exists ::env(CLOCK_LOG_DIR)] ? $::env(CLOCK_LOG_DIR) : "build/checks/clock"}]
@@ -29,6 +29,11 @@ if {![info exists ::env(CLOCK_CORNER)]} {
     set misses 0
     set sessions 0
     puts "check_clock: database $odb_path"
+    if {$spef_path ne "" && [string first %c $spef_path] < 0 && [llength $run_corners] > 1} {
+        puts "check_clock: FAIL: CLOCK_SPEF $spef_path names no corner (%c), so one extraction would serve [llength $run_corners] corners"
+        puts "check_clock: FAILED before any session"
+        exit 1
+    }
     foreach corner $run_corners {
         foreach mode $run_modes {
             incr sessions
@@ -100,7 +105,7 @@ proc stop {text} {
 if {![dict exists $corners $corner] || $mode ni $modes} {
     stop "unknown corner or mode"
 }
-set role [dict get $corners $corner]
+lassign [dict get $corners $corner] role rc
 set sdc_path [string map [list %m $mode] $sdc_pattern]
 
 # Read the libraries and the database
@@ -137,6 +142,10 @@ if {![get_property $clock is_propagated]} {
 }
 
 # Annotate parasitics
+# A routed database is timed only on the extraction of the corner's own RC
+# corner, which the Makefile writes in a session of its own for each corner.
+# The SPEF names its hierarchy divider in the header, and the timer splits
+# names at it while it reads.
 set block [ord::get_db_block]
 source $kit/sky130hd/setRC.tcl
 if {$spef_path ne ""} {
@@ -144,16 +153,19 @@ if {$spef_path ne ""} {
     if {![file readable $spef]} {
         stop "missing parasitics $spef"
     }
+    set channel [open $spef]
+    set header [read $channel 4096]
+    close $channel
+    if {[regexp -line {^\*DIVIDER\s+(\S)} $header -> divider]} {
+        sta::set_path_divider $divider
+    }
     if {[catch {read_spef $spef} message]} {
         stop "cannot read $spef: $message"
     }
-    note "parasitics read from $spef"
+    sta::set_path_divider /
+    note "parasitics of RC corner $rc read from $spef"
 } elseif {[grt::have_detailed_route $block]} {
-    set rules $kit/sky130hd/rcx_patterns.rules
-    if {[catch {extract_parasitics -ext_model_file $rules} message]} {
-        stop "extraction failed: $message"
-    }
-    note "parasitics extracted from the routed wires with $rules, one RC corner for all"
+    stop "the database is routed and CLOCK_SPEF gives no extraction of RC corner $rc"
 } elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing
     note "parasitics estimated from the global route, an estimate"
