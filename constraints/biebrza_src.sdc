@@ -77,7 +77,8 @@ set_output_delay {*}$apb -min 0.0 $apb_outputs
 
 # Scan ports
 # Chains 0 to 7 shift on clk and chain 8 on apb_pclk. The test controls are
-# timed against clk, which clocks nearly every register.
+# timed against clk, which clocks nearly every register, and scan_en also
+# against apb_pclk below.
 set scan_budget [expr {$mode eq "shift" ? 20.0 : 5.3}]
 set core_scan [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core -max $scan_budget $core_scan
@@ -89,6 +90,14 @@ set_output_delay {*}$core -max $scan_budget $core_scan_out
 set_output_delay {*}$core -min 0.0 $core_scan_out
 set_output_delay {*}$apb -max $scan_budget [get_ports {scan_out[8]}]
 set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[8]}]
+
+# Scan enable of the APB chain
+# scan_en also drives the scan enables and clock gate test enables of the
+# apb_pclk registers. Its paths to them cross from clk, and their setup is
+# bounded in the shift mode and their hold dropped with the other crossings.
+# A second launch at apb_pclk, for hold only, keeps their hold checked
+# against their own clock.
+set_input_delay {*}$apb -min 0.0 -add_delay [get_ports scan_en]
 
 # Asynchronous resets
 # Both resets are asserted asynchronously and released through their own

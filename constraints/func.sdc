@@ -15,12 +15,19 @@ source constraints/biebrza_src.sdc
 
 # Test controls in the flow
 # In functional operation scan_en and scan_mode are held at 0 (the
-# Integration chapter, section Scan), so their setup paths at 13.333 ns
-# are never exercised: sign-off's func mode holds them by case analysis and
-# the shift mode times them at 50 ns. Without this exception the flow times
-# scan_en to the scan enable of all 15,330 flip-flops at 13.333 ns, and the
-# placer and the repair work on a path that does not exist in use. Hold on
-# these paths stays checked, so that shift paths get hold repair.
+# Integration chapter, section Scan), and sign-off's func mode holds both by
+# case analysis. Sign-off's shift mode holds scan_mode at 1 and times scan_en
+# at 50 ns against its 20 ns budget. The flow times this mode only, so it
+# bounds both controls here instead. Hold on their paths stays checked, so
+# that shift paths get hold repair.
 if {!$signoff_mode} {
-    set_false_path -setup -from [get_ports {scan_en scan_mode}]
+    # scan_mode is static in every mode, so its setup paths are never
+    # exercised.
+    set_false_path -setup -from [get_ports scan_mode]
+
+    # scan_en switches only in shift mode. Bound its paths to the time that
+    # the shift mode leaves them after the 5.3 ns budget here, so that the
+    # flow sees the shift mode's setup slack on the scan_en tree and does not
+    # work on its 15,330 loads at 13.333 ns.
+    set_max_delay [expr {$scan_budget + 50.0 - 20.0}] -from [get_ports scan_en]
 }
