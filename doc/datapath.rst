@@ -138,16 +138,29 @@ wraps it.
 Issue and deadline
 ------------------
 
-The instant's newest sample is ``n0 = floor(pos)`` (a place in the ring). The
-engine computes a waiting instant only once sample n0 of its stream is
-written, that is when the place of the newest written sample ``w`` satisfies
-``(w - n0) mod 80 < 16``. At firing, n0 lies 31 to 50 samples ahead of ``w``
-(group delay, ``LATENCY`` and the write delay), so the window never takes a
-waiting instant for a written one. An instant started with ``w`` at most 15
-past n0 still finds its oldest tap n0 - 63 in the ring, since that place is
-overwritten only by sample n0 + 17. Instants of one stream are taken in order. When a
-stream's oldest waiting instant has waited while ``WAIT_LIMIT`` later instants
-of that stream fired, it is published without computation.
+The instant's newest sample is ``n0 = floor(pos)`` (a place in the ring). Let
+``v`` be the place of the stream's newest started sample, complete or not, and
+``w`` the place of its newest written sample. The engine measures::
+
+    started = (v - n0) mod 80
+    behind  = (w - n0) mod 80
+
+An instant is computable when ``started < 16`` and ``behind <= started``, that
+is once sample n0 is written. When ``16 <= started <= 27`` its window has
+passed. It is then published without computation as soon as it is the
+stream's head, without waiting for the deadline and without holding up the
+instants behind it. When ``started`` is 28 or more the window is still ahead.
+An instant fires with n0 at most 52 samples ahead of ``v``, which covers the
+group delay (31.98), ``LATENCY`` (up to 16.00), ``dt3`` (below 2^16 thirds of a
+nanosecond, or 2.73 samples) and 2 samples of loop error, so ``started`` stays
+at 80 - 52 = 28 or more until sample n0 starts. The reference model uses the
+same bound (``PASSED_LIMIT`` = 27).
+
+An instant started with ``w`` at most 15 past n0 still finds its oldest tap
+n0 - 63 in the ring, since that place is overwritten only by sample n0 + 17.
+Instants of one stream are taken in order. When a stream's oldest waiting
+instant has waited while ``WAIT_LIMIT`` later instants of that stream fired, it
+is published without computation.
 
 Filter
 ------
@@ -190,7 +203,7 @@ Quality of an instant
 
    * - Condition at the instant
      - Quality
-   * - published without computation (no target, or the deadline passed)
+   * - published without computation (no target, the window passed, or the deadline passed)
      - invalid and failure, and inaccurate where it applies, never oldData or overflow; every value 0
    * - the run at sample n0 held fewer than 64 complete samples, counting n0, or sample n0 is incomplete
      - invalid, oldData; every value 0
