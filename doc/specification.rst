@@ -149,40 +149,54 @@ Throughput
 
 Each lane retires one tap a cycle, and an instant needs 64 taps for each of
 its eight channels. A pass covers ``LANES`` channels, so an instant takes
-ceil(8 / ``LANES``) x 64 cycles of history reads. The engine leaves one cycle
-free on every bank between instants for input writes. All three streams share
-the grid, so the engine has three instants to compute in every grid period of
+ceil(8 / ``LANES``) x 64 cycles of history reads. All three streams share the
+grid, so the engine has three instants to compute in every grid period of
 75 MHz / 96 kHz = 781.25 cycles.
+
+With three lanes every history bank is idle in one pass of each instant, so
+the input writes need no free cycle between instants. The engine takes the
+next computable instant in the cycle of the last tap, or one cycle later when
+a coefficient access waits. An instant then takes 192 cycles, isolated or back
+to back, and 193 when a coefficient access takes the cycle between.
+
+With four lanes every bank is read in every pass, so the engine waits for a
+write slot (``queue_low``) between instants. An isolated instant takes 128
+cycles. Back to back, the next instant is taken in the cycle after the last tap
+if every write queue is empty then, which gives 129 cycles. Otherwise the
+queued words are written from the fourth cycle after the last tap, the first in
+which the banks are free, and ``queue_low`` rises in the cycle after the last
+of them. With k words queued for the fullest bank an instant then takes
+132 + k cycles (derived from the RTL).
 
 .. list-table:: Engine load
    :header-rows: 1
 
    * - ``LANES``
      - Read cycles an instant
-     - With the write slot
+     - Back to back
      - Cycles a grid period
      - Share of the period
    * - 4
      - 2 x 64 = 128
-     - 129
-     - 3 x 129 = 387
-     - 387 / 781.25 = 49.5 %
+     - 129, or 132 + k
+     - 3 x 133 = 399 with one word queued a bank
+     - 399 / 781.25 = 51.1 %
    * - 3
      - 3 x 64 = 192
-     - 193
-     - 3 x 193 = 579
-     - 579 / 781.25 = 74.1 %
+     - 192, or 193 after a coefficient access
+     - 3 x 192 = 576
+     - 576 / 781.25 = 73.7 %
+
+The scaling stage holds the next instant's descriptor while the one before
+still feeds the multiplier, and the channels of the last pass have two sets of
+sums that successive instants use in turn. Scaling therefore takes a computed
+instant in the cycle that the engine can start it (derived from the RTL).
 
 The goal is at most 192 cycles an instant, measured by the testbench's
 workload run as the change of ``ENGINE_CYCLES`` divided by the change of
-``ENGINE_INSTANTS`` and rounded up (figure ``bench_instant_cycles``). With
-four lanes you should read 128 or 129 cycles, depending on how often two
-instants run back to back with a write slot between them. With three lanes the
-same counting gives 192 for an isolated instant and up to 193 when instants run
-back to back, so the three-lane option meets the goal only if instants of
-different streams are rarely back to back. The block is built with
-``LANES`` = 3, and the workload run of the sign-off bench at commit
-``5a1e4f9`` printed ``FIGURE instant_cycles 192``. The run record First
+``ENGINE_INSTANTS`` and rounded up (figure ``bench_instant_cycles``). The block
+is built with ``LANES`` = 3, and the workload run of the sign-off bench at
+commit ``5a1e4f9`` printed ``FIGURE instant_cycles 192``. The run record First
 synthesis and the lane count gives the decision.
 
 The input side is light by comparison. Three streams at 125 kS/s write
