@@ -267,18 +267,36 @@ one cycle until the first stage samples it).
    * - The other domain sees the reset state or the request fall
      - 3 ``apb_pclk`` = 60 ns
      - 3 ``clk`` = 40 ns
+   * - A coefficient access that the core holds waits for a cycle without a tap, reaches its bank and returns ``coef_done``, and a write moves on to its acknowledge
+     - none, the core reset clears it
+     - 192 + 3 + 1 = 196 ``clk`` (132 with four lanes)
    * - It completes the waiting access with ``apb_pslverr``, or drops the captured access and lowers the acknowledge
      - 1 ``apb_pclk`` = 20 ns
      - 1 ``clk`` = 13.3 ns
    * - Total
      - 80 ns
-     - 53.3 ns
+     - 200 ``clk`` = 2,666.7 ns (136 ``clk`` with four lanes)
 
-The minimum low time of either reset is 32 ``clk`` cycles (426.7 ns) and
-8 ``apb_pclk`` cycles (160 ns). It is given in both clocks so that each side
-gets enough edges of its own clock whichever clock is slower. The 32 core
-cycles leave room for the core's access pipeline. After it sees a request
-fall, the core must finish or drop the access within 32 - 3 - 1 = 28 cycles.
+The minimum low time of ``rst_n`` is 32 ``clk`` cycles (426.7 ns) and
+8 ``apb_pclk`` cycles (160 ns). The minimum low time of ``apb_presetn`` is
+200 ``clk`` cycles (2,666.7 ns) and 8 ``apb_pclk`` cycles. Each is given in
+both clocks so that each side gets enough edges of its own clock whichever
+clock is slower. After it sees a request fall, the core finishes or drops a
+register access within 32 - 3 - 1 = 28 cycles.
+
+A coefficient access takes longer, because ``src_coef`` issues it only in a
+cycle without a tap. The engine leaves such a cycle at the end of the instant
+that it is computing, so the access can wait up to one instant (192 cycles
+with three lanes, 128 with four), and ``coef_done`` follows 3 cycles after the
+issue. A read whose request fell is dropped in the cycle after ``coef_done``.
+A write is acknowledged before it reaches the bank, and it can meet the engine
+only in the instant that the engine finishes after the last stream is
+disabled. It passes to the acknowledge state at ``coef_done`` and lowers the
+acknowledge one cycle later, which gives 3 + 192 + 3 + 1 + 1 = 200 cycles.
+Had the APB reset ended earlier, the next access would start while that
+acknowledge is still high and would complete with it without being performed.
+A read cut by a shorter reset only delays the next access, by up to the same
+wait plus the crossing.
 
 On release, the core's ``reset_sync`` lets go two ``clk`` cycles after
 ``rst_n`` rises, and the APB slave sees it up to three ``apb_pclk`` cycles
