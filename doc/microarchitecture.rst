@@ -37,11 +37,14 @@ written in every cycle in which the engine does not read it and one of its three
 queues holds a word, taking stream 0 first. The bank address is
 s x 160 + (c div 4) x 80 + place.
 
-Four entries are enough because the engine starts an instant only while every
-queue is empty (``queue_low``), and an instant occupies the banks for less than
-one input period. Within that time a stream can deliver at most the words of
-two samples, so at most four words for one bank. Should a queue still be full,
-the word is dropped and its sample becomes incomplete.
+Four entries are enough because no bank is read for as long as one input
+period (600 cycles at 125 kS/s). With four lanes the engine starts an instant
+only while every queue is empty (``queue_low``), and an instant reads the banks
+for 128 cycles. With three lanes every bank is idle in one pass of each
+instant, so no bank is read for more than 128 cycles in a row. Within that
+time a stream can deliver at most the words of two samples, so at most four
+words for one bank. Should a queue still be full, the word is dropped and its
+sample becomes incomplete.
 
 ``queue_low`` comes from a register that takes the empty test of the queues'
 next counts. Every count takes its next value in every cycle and all reset to
@@ -198,6 +201,9 @@ instant clears. So no number of flushes lets an old instant back in.
    * - Loop pipeline and row push (``src_steer``)
      - ``fire_stale[s]``, cleared at the next firing
      - Its state is not written back and its row is not pushed
+   * - Waiting descriptor in ``src_scale``
+     - ``pending_stale``, cleared when a descriptor enters the waiting place
+     - Carried to ``in_stale`` when the descriptor moves up
    * - Instant in ``src_scale``
      - ``in_stale``, cleared at the take
      - Carried to the multiplier
@@ -221,17 +227,40 @@ description of the instant being computed from the cycle after the take.
 Engine
 ------
 
-When the engine is idle and ``src_scale`` can take an instant, it takes the
-first stream in the order 0, 1, 2 that has one of the following:
+In every cycle the engine picks one stream: the first in the order 0, 1, 2
+with an expired instant, or else the first with a candidate at its head. A
+head is a candidate when it is marked missing, or when it has been visible for
+a cycle and one of the following holds:
 
-- an expired instant,
-- a head marked missing,
-- a head whose sample n0 is written, that is ``(w - n0) mod 80 < 16``, while
-  every write queue is empty.
+- its window has passed (``16 <= started <= 27``),
+- it is computable (``started < 16`` and ``behind <= started``), and with four
+  lanes every write queue is empty (``queue_low``).
 
-An expired or missing instant is passed to ``src_scale`` at once, pulses
-``ev_missing`` when it is taken and takes no engine cycles. Any other instant
-is marked old when
+``started`` and ``behind`` are measured as in the data path chapter and
+registered, so the take decision sees them one cycle old. An instant picked
+for publication without computation (expired, missing or passed) is taken only
+while the engine is not running and ``src_scale`` is empty (``scale_free``).
+It pulses ``ev_missing`` and takes no engine cycles. While it waits, the
+streams behind it in the order wait too. A computable instant is taken when
+``slot_open`` and ``scale_ready`` are both high:
+
+- ``slot_open`` is high while the engine is not running. With three lanes it
+  is high also in the cycle of the last tap, unless a coefficient access waits
+  (``coef_req``), which then gets the next cycle.
+- ``scale_ready`` is high while ``src_scale`` is empty, or while it holds no
+  waiting descriptor and its instant is either one published without
+  computation or has sent every channel of its earlier passes into the
+  multiplier.
+
+A descriptor that ``src_scale`` cannot start at once waits in its pending
+registers and moves up when the last channel of the instant before enters the
+multiplier. The channels of the last pass have two sets of sum registers,
+filled in turn at the end of each last pass and drained in turn as channel 7
+enters the multiplier, so the next instant's last pass can end while the one
+before still waits for the multiplier. A flush of the waiting descriptor's
+stream sets its stale flag (``pending_stale``).
+
+A computed instant is marked old when
 ``run length < 64 + ((w - n0) mod 80) + ((newest - w) mod 80)``, which is the
 run at n0 from the start of the present run. An incomplete n0 breaks the run at
 the next sample, so this test always marks its instant old. An old instant is
@@ -240,11 +269,10 @@ computed in full, and its values are set to zero in ``src_scale``.
 A computed instant issues one tap every cycle for ceil(8 / ``LANES``) passes of
 64 taps. Each tap reads both coefficient banks in cycle I and every history
 bank that a lane needs three cycles later, in cycle E = I + 3, so that the
-interpolated coefficient meets the samples at the lanes. The engine returns to
-idle after the last tap and can take the next instant one cycle later, so every
-bank has at least one free cycle between instants. In practice the next
-instant waits until ``src_scale`` has started the last channel of the previous
-one.
+interpolated coefficient meets the samples at the lanes. With three lanes the
+next instant's first tap can follow the last tap directly. With four lanes the
+engine is idle for at least one cycle between instants, which gives every bank
+a free cycle for the writes that ``queue_low`` waits for.
 
 .. list-table:: Banks read by each lane
    :header-rows: 1
@@ -268,12 +296,16 @@ one.
      - 2
      - 6 (2), 7 (3), idle
 
-``ev_engine_busy`` is high once for every history read cycle, and once for a
-free cycle that lies between the last read of one instant and the first read
-of the next. ``ENGINE_CYCLES`` therefore grows by 128 (four lanes) or 192
-(three lanes) for each instant, plus one for each pair of instants that run
-back to back. ``ev_engine_instant`` pulses at the last read of each computed
-instant.
+A cycle counts towards ``ev_engine_busy`` when it issues a tap, or when a
+computable instant waits right after such a cycle. Waiting for ``queue_low``,
+for ``scale_ready`` or behind a coefficient access therefore counts, and an
+idle engine does not. The count is delayed by four cycles, so that a tap issued
+in cycle I is counted in cycle E + 1 together with ``ev_engine_instant``, which
+pulses for the last tap of each computed instant. ``ENGINE_CYCLES`` grows by
+192 for each instant with three lanes, and by 193 for an instant that follows
+a coefficient access. With four lanes it grows by 128 for an isolated instant
+and by 129, or 132 + k with k words queued for the fullest bank, for one that
+follows another.
 
 Coefficient path
 ----------------
