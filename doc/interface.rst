@@ -350,11 +350,12 @@ set again in the same cycle as it is cleared stays set.
 - ``OVERFLOW[s]``: a value of stream s saturated.
 - ``TIME_STEP``: a step of PTP time restarted the grid.
 
-``ENGINE_CYCLES`` counts every cycle from the engine's first history read of
-an instant to its last, write slots between instants included.
+``ENGINE_CYCLES`` counts every cycle in which the engine issues a tap, and
+every cycle in which a computable instant waits right after such a cycle.
 ``ENGINE_CYCLES`` divided by ``ENGINE_INSTANTS`` over a window is the mean
 number of cycles that the engine spends on a grid instant. Instants published
-without computation are not counted.
+without computation are not counted, but a computable instant that waits
+behind one right after a tap counts its waiting cycles.
 
 ``COEF_COUNT`` counts coefficient writes in ascending order of address. A write
 to word ``COEF_COUNT`` increments it, and a write to any other word leaves it
@@ -566,13 +567,13 @@ Where requests meet
    * - Requests
      - Outcome
    * - Input write and engine read on one history bank in one cycle
-     - The engine reads. The write waits in its bank's queue. The engine leaves every bank free for at least one cycle between instants, and no sample is overwritten while an instant that reads it waits.
+     - The engine reads. The write waits in its bank's queue. With three lanes every bank is idle in one pass of each instant. With four lanes the engine starts an instant only while every queue is empty. No sample is overwritten while an instant that reads it waits.
    * - Engine read and APB access on a coefficient bank
-     - The engine reads. An APB read waits for a cycle that the engine leaves free. An APB write is refused while any stream is enabled, so it never meets the engine.
+     - The engine reads. An APB access waits for a cycle without a tap, at most until the end of the instant being computed. An APB write is refused while any stream is enabled, so it can meet only the instant that the engine finishes after the last stream is disabled.
    * - Assembler write and sender read on a frame bank
      - The sender reads. The assembler waits.
    * - Instants of two or three streams due in one cycle
-     - Each stream fires its own instant in that cycle. The engine first publishes instants whose deadline has passed, then takes waiting instants, each time in stream order 0, 1, 2. The order of frames of different streams on the output is free; within a stream frames follow smpCnt.
+     - Each stream fires its own instant in that cycle. The engine first publishes instants whose deadline has passed, then takes the heads of the waiting instants, each time in stream order 0, 1, 2. An instant published without computation is taken only while the engine is not running and the scaling stage is empty, and the streams after it wait meanwhile. It takes no engine cycles. Its eight channels pass through scaling and assembly in 16 cycles, 2 a channel, once the multiplier is free, where a computed channel takes 14 (a start cycle, 12 radix-4 Booth digits of the gain and a result cycle). A computed instant can be taken in the next cycle and waits in the scaling stage behind it. The next instant published without computation waits until the scaling stage is empty again. Between two computed instants it delays the first tap of the second to 26 cycles after the last tap of the first with three lanes, instead of 1, and to 54 with four, instead of 2 or more (derived from the RTL, with every result taken at once). The order of frames of different streams on the output is free; within a stream frames follow smpCnt.
    * - APB access while the core is in reset
      - Completes with ``apb_pslverr``, no effect
    * - Core reset before the core acknowledges an APB access
@@ -610,7 +611,7 @@ synchronizer, two cycles of its clock after the reset port rises.
      - 32 ``clk`` cycles and 8 ``apb_pclk`` cycles
      - Clears every register of the core domain to its reset value, every stream and instant, every frame slot and the handshake's core side. ``COEF_COUNT`` becomes 0. ``frm_valid`` falls at once. The APB slave sees the reset within three ``apb_pclk`` cycles. From then on it completes a waiting access with an error and refuses new ones, until it sees the core out of reset at most two ``clk`` and three ``apb_pclk`` cycles (86.7 ns) after ``rst_n`` rises.
    * - ``apb_presetn``
-     - 8 ``apb_pclk`` cycles and 32 ``clk`` cycles
+     - 8 ``apb_pclk`` cycles and 200 ``clk`` cycles
      - Clears the APB slave and the handshake's APB side. ``apb_pready`` and ``apb_pslverr`` are low during the reset. The core drops an access that it has captured and not acknowledged. Streams, frames and registers carry on.
    * - both
      - the longer of the two
