@@ -230,7 +230,7 @@ chapters after layout. These cases changed the frozen RTL.
    * - P1
      - One stream, ``NOASDU`` 1, ``LATENCY`` 0, settled and primed, then 20 input periods in which no sample has channel 7. Every ASDU from then on carried quality 0x041 and value 0. The issue window ``(w - n0) mod 80 < 16`` could not tell a closed window from one not yet open: an incomplete sample is never written, so w jumped past n0 + 15, the instant waited for its deadline, and each later instant of the stream closed its own window waiting behind it. Three streams at ``LATENCY`` 0x3FFF cut to 0x0E57 started the same chain on stream 2.
      - Serious
-     - The window is measured from the newest sample started, complete or not, which never jumps. An instant whose window has passed is published without computation as soon as it is the stream's oldest waiting instant (Data path, Issue and deadline).
+     - The window is measured from the newest sample started, complete or not, which never jumps: ``started = (v - n0) mod 80`` and ``behind = (w - n0) mod 80``. The instant is computed when ``started < 16`` and ``behind <= started``. With ``16 <= started <= 27`` its window has passed, and it is published without computation as soon as it is the stream's head, without holding up the instants behind it. From 28 up the window is still ahead, since n0 fires at most 52 samples ahead of the newest started sample (Data path, Issue and deadline).
      - ``stop_restart`` and ``expiry_backlog`` (stream 2 loses channel 6 of 20 samples, then old data and good values), ``input_fault`` and ``latency_cut`` in ``make bench-faults``.
    * - P2
      - An APB write to ``LOOP`` waited for the core when ``rst_n`` fell 0.2 ns before an ``apb_pclk`` edge. The APB slave's state flip-flops saw the core reset at that edge and its request flip-flop one edge later, since the core reset state reached them from a reset synchronizer that asserts asynchronously. The write completed with ``apb_pslverr``, the request stayed high, the core performed the write after its reset, and the next read got no ``apb_pready``.
@@ -240,5 +240,5 @@ chapters after layout. These cases changed the frozen RTL.
    * - P3
      - One stream, ``NOASDU`` 2, ``CTRL`` written 0 and then 1 while the engine computed the first instant of a frame: a frame held smpCnt 17226 of the old session and 17251 of the new one. Two PTP steps 4 cycles apart did the same across two grids. The one-bit epoch that each instant carried matched again after an even number of flushes.
      - Moderate
-     - A flush of a stream marks every instant of that stream in flight stale, in every stage that holds one, and only a new instant clears the mark (Microarchitecture, stale flags).
+     - A flush of a stream marks every instant of that stream in flight stale, in every stage that holds one, and only a new instant clears the mark. The stages are the loop pipeline, the descriptor waiting in the scaling stage, the instant being scaled, the multiplier, the result register and the assembler's result buffers (Microarchitecture, stale flags).
      - ``flush_session`` in ``make bench-faults``: re-enables while the engine computes, and twelve pairs of steps.
