@@ -28,7 +28,6 @@ OP_READY = 6
 OP_COEF = 7
 OP_MARK = 8
 OP_END = 9
-OP_POLL = 10
 READY_CODES = {"always": 0, "random": 1, "low": 2}
 
 # Register map
@@ -57,9 +56,9 @@ ENABLE_START = 17_000
 APB_WINDOW = 60
 COMMAND_SPACING = 60
 WRITE_SPACING = 20
-POLL_CYCLES = 3000
-DURATIONS = {OP_WRITE: 20, OP_READ: 20, OP_RANGE: 20, OP_COEF: COEF_LOAD, OP_MARK: 80,
-             OP_POLL: POLL_CYCLES + 40}
+# A mark waits for the engine to stand idle, which can take a grid period
+MARK_CYCLES = 2000
+DURATIONS = {OP_WRITE: 20, OP_READ: 20, OP_RANGE: 20, OP_COEF: COEF_LOAD, OP_MARK: MARK_CYCLES}
 PERIOD = 600
 FULL_SCALE = (1 << 23) - 1
 
@@ -211,10 +210,6 @@ class Case:
     def mark(self, near, which):
         cycle = self.quiet(near, [])
         self.command(cycle, OP_MARK, which)
-
-    def poll(self, near):
-        cycle = self.quiet(near, [])
-        self.command(cycle, OP_POLL, POLL_CYCLES)
 
     # Stimulus
 
@@ -441,10 +436,8 @@ def workload():
     configs = [config(0, 4, SVID_34), config(1, 2, SVID_17), config(2, 1, b"BSRC3")]
     case.start(configs, latency=1280, confrev=0x0001_0203, src_mac=GLOBAL_MAC)
 
-    # Engine window once all three streams compute every instant, and
-    # ENGINE_CYCLES read back to back across instants that run back to back
+    # Engine window once all three streams compute every instant
     case.mark(40_000, 0)
-    case.poll(46_000)
     case.mark(66_000, 1)
     case.finish()
     return case

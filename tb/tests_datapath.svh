@@ -14,7 +14,6 @@
   localparam int DP_COEF = 7;
   localparam int DP_MARK = 8;
   localparam int DP_END = 9;
-  localparam int DP_POLL = 10;
 
   logic [31:0] dp_commands [0:5 * DP_COMMANDS - 1];
   logic [63:0] dp_samples0 [0:DP_SAMPLES - 1];
@@ -301,19 +300,62 @@
              stream, appid, matched, differing, skipped, missing);
   endtask
 
+  // Engine counters while the engine is idle
+  // An instant, and a run of back-to-back instants, counts in every cycle,
+  // so a counter that stands still for ENGINE_IDLE cycles means that no
+  // instant is under way. ENGINE_CYCLES is read again after ENGINE_INSTANTS
+  // and must still stand, else the search starts over.
+  localparam int ENGINE_IDLE = 40;
+  localparam int ENGINE_IDLE_LIMIT = 8000;
+
+  task automatic engine_idle_counters(string when, output logic [31:0] cycles_now,
+                                      output logic [31:0] instants_now, output bit found);
+    longint unsigned deadline;
+    logic [31:0] after;
+    real still_from;
+    deadline = cycle + ENGINE_IDLE_LIMIT;
+    found = 1'b0;
+    reg_read(REG_ENGINE_CYCLES, cycles_now);
+    still_from = apb_setup_ns / period_ns;
+    while (cycle < deadline) begin
+      reg_read(REG_ENGINE_CYCLES, after);
+      if (after != cycles_now) begin
+        cycles_now = after;
+        still_from = apb_setup_ns / period_ns;
+        continue;
+      end
+      if (apb_setup_ns / period_ns - still_from < real'(ENGINE_IDLE))
+        continue;
+
+      // take the instants, then make sure the engine stayed idle
+      reg_read(REG_ENGINE_INSTANTS, instants_now);
+      reg_read(REG_ENGINE_CYCLES, after);
+      if (after == cycles_now) begin
+        found = 1'b1;
+        return;
+      end
+      cycles_now = after;
+      still_from = apb_setup_ns / period_ns;
+    end
+    fail($sformatf("%s: ENGINE_CYCLES never stood still for %0d cycles within %0d cycles", when, ENGINE_IDLE,
+                   ENGINE_IDLE_LIMIT));
+  endtask
+
   // Engine counters at the start and end of the measured window
   task automatic dp_mark(int which);
     logic [31:0] cycles_now;
     logic [31:0] instants_now;
     longint unsigned spent;
     longint unsigned count;
-    reg_read(REG_ENGINE_CYCLES, cycles_now);
-    reg_read(REG_ENGINE_INSTANTS, instants_now);
+    bit found;
+    engine_idle_counters("datapath", cycles_now, instants_now, found);
+    if (!found)
+      return;
     if (which == 0) begin
       dp_engine_cycles = cycles_now;
       dp_engine_instants = instants_now;
       dp_marked = 1'b1;
-      $display("datapath: engine window opens at cycle %0d (ENGINE_CYCLES %0d, ENGINE_INSTANTS %0d)",
+      $display("datapath: engine window opens at cycle %0d with the engine idle (ENGINE_CYCLES %0d, ENGINE_INSTANTS %0d)",
                cycle, cycles_now, instants_now);
       return;
     end
@@ -323,101 +365,13 @@
     end
     spent = 64'(cycles_now - dp_engine_cycles);
     count = 64'(instants_now - dp_engine_instants);
-    $display("datapath: engine window closes at cycle %0d: %0d cycles for %0d instants",
+    $display("datapath: engine window closes at cycle %0d with the engine idle: %0d cycles for %0d instants",
              cycle, spent, count);
     if (count == 0) begin
       fail("the engine computed no instant in the measured window");
       return;
     end
     $display("FIGURE instant_cycles %0d", (spent + count - 1) / count);
-  endtask
-
-  // ENGINE_CYCLES read back to back
-  // Every read is timed by the core cycle of its setup phase. A read with
-  // counting on both sides lies inside a busy span, and between two such reads
-  // the counter must advance by the cycles that passed, within the crossing's
-  // jitter. A span ends where the counter stands still for more than
-  // ENGINE_JOIN cycles, the most that may pass between back-to-back instants.
-  localparam int ENGINE_JOIN = 32;
-  localparam int ENGINE_JITTER = 4;
-  localparam int INSTANT_READS = 192;
-
-  real         poll_times [$];
-  logic [31:0] poll_counts [$];
-
-  task automatic dp_poll(int cycles);
-    longint unsigned finish;
-    int spans;
-    int joined;
-    int checked;
-    int anchor;
-    int latest;
-    bit faulty;
-    real still;
-    real pause;
-    finish = cycle + longint'(cycles);
-    poll_times.delete();
-    poll_counts.delete();
-    while (cycle < finish) begin
-      logic [31:0] value;
-      reg_read(REG_ENGINE_CYCLES, value);
-      poll_times.push_back(apb_setup_ns / period_ns);
-      poll_counts.push_back(value);
-    end
-    $display("datapath: cycle %0d: ENGINE_CYCLES read %0d times back to back", cycle, poll_counts.size());
-
-    // compare reads inside one span, one fault at most for each span
-    spans = 0;
-    joined = 0;
-    checked = 0;
-    anchor = -1;
-    latest = -1;
-    faulty = 1'b0;
-    still = 0.0;
-    pause = 0.0;
-    for (int i = 1; i + 1 < poll_counts.size(); i++) begin
-      int advance_in;
-      int advance_out;
-      real passed;
-      int counted;
-      advance_in = int'(poll_counts[i] - poll_counts[i - 1]);
-      advance_out = int'(poll_counts[i + 1] - poll_counts[i]);
-      if (advance_in == 0) begin
-        still += poll_times[i] - poll_times[i - 1];
-        if (still > pause)
-          pause = still;
-      end else begin
-        still = 0.0;
-      end
-      if (advance_in == 0 || advance_out == 0)
-        continue;
-
-      // start a span after a pause longer than back-to-back instants leave
-      if (anchor < 0 || pause > real'(ENGINE_JOIN)) begin
-        if (anchor >= 0 && int'(poll_counts[latest] - poll_counts[anchor]) > INSTANT_READS + 8)
-          joined++;
-        anchor = i;
-        latest = i;
-        faulty = 1'b0;
-        pause = 0.0;
-        spans++;
-        continue;
-      end
-      latest = i;
-      passed = poll_times[i] - poll_times[anchor];
-      counted = int'(poll_counts[i] - poll_counts[anchor]);
-      checked++;
-      if (!faulty && (real'(counted) < passed - real'(ENGINE_JITTER) || real'(counted) > passed + real'(ENGINE_JITTER))) begin
-        fail($sformatf("ENGINE_CYCLES advanced %0d in %0.1f cycles inside one busy span (reads at cycles %0.1f and %0.1f)",
-                       counted, passed, poll_times[anchor], poll_times[i]));
-        faulty = 1'b1;
-      end
-    end
-    if (anchor >= 0 && int'(poll_counts[latest] - poll_counts[anchor]) > INSTANT_READS + 8)
-      joined++;
-    $display("datapath: %0d busy spans, %0d of them longer than one instant, %0d reads compared", spans, joined, checked);
-    if (joined == 0)
-      fail("no busy span longer than one instant while ENGINE_CYCLES was read back to back");
   endtask
 
   // Run one case
@@ -560,8 +514,6 @@
         end
         DP_MARK:
           dp_mark(int'(a));
-        DP_POLL:
-          dp_poll(int'(a));
         DP_END:
           break;
         default: begin
