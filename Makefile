@@ -568,11 +568,11 @@ apb-crossing-bad:
 	! grep -q "BENCH PASS" $(APB_CROSSING_BAD_WORK)/run.log
 	@echo "apb-crossing-bad: the check failed on the unsynchronized core reset state, as it must"
 
-# Fault runs: three runs of the sign-off bench's top that sign-off's twelve
+# Fault runs: four runs of the sign-off bench's top that sign-off's twelve
 # have no room for, built here with BENCH_FAULTS defined and run apart from
 # sign-off. Each must pass.
 BENCH_FAULTS_WORK ?= $(CHECKS)/bench_faults
-BENCH_FAULTS_RUNS := input_fault latency_cut flush_session
+BENCH_FAULTS_RUNS := input_fault latency_cut flush_session engine_pairs
 
 .PHONY: bench-faults
 

@@ -913,7 +913,7 @@ module biebrza_src_tb;
   typedef enum int {
     RUN_NONE, RUN_WORKLOAD, RUN_PTP_STEP, RUN_SMPCNT_WRAP, RUN_STOP_RESTART, RUN_TIMING_SPREAD,
     RUN_BACKPRESSURE, RUN_APB_CONFIG, RUN_CORE_RESET, RUN_APB_RESET, RUN_BOTH_RESETS, RUN_RESET_SWEEP, RUN_EXPIRY_BACKLOG,
-    RUN_INPUT_FAULT, RUN_LATENCY_CUT, RUN_FLUSH_SESSION
+    RUN_INPUT_FAULT, RUN_LATENCY_CUT, RUN_FLUSH_SESSION, RUN_ENGINE_PAIRS
   } run_t;
 
   run_t run = RUN_NONE;
@@ -940,6 +940,7 @@ module biebrza_src_tb;
       "input_fault":    run = RUN_INPUT_FAULT;
       "latency_cut":    run = RUN_LATENCY_CUT;
       "flush_session":  run = RUN_FLUSH_SESSION;
+      "engine_pairs":   run = RUN_ENGINE_PAIRS;
 `endif
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
@@ -1036,6 +1037,12 @@ module biebrza_src_tb;
   initial begin
     wait (run == RUN_FLUSH_SESSION);
     test_flush_session();
+    finish_test();
+  end
+
+  initial begin
+    wait (run == RUN_ENGINE_PAIRS);
+    test_engine_pairs();
     finish_test();
   end
 `endif

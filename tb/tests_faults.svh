@@ -3,10 +3,12 @@
   // Sample sources
   // A source drives one input instant a period at 125 kS/s, with channel c
   // at c x source_spacing cycles from channel 0 and a constant value for
-  // each channel. Stream 0 leaves out channel 7 in source_skip_count samples
-  // from sample number source_skip_first.
+  // each channel. Channel 0 comes source_lag cycles after the start.
+  // Stream 0 leaves out channel 7 in source_skip_count samples from sample
+  // number source_skip_first.
   int source_epoch [3] = '{0, 0, 0};
   int source_spacing [3] = '{11, 11, 11};
+  int source_lag [3] = '{50, 87, 124};
   int source_number [3] = '{0, 0, 0};
   int source_skip_first = -1;
   int source_skip_count = 0;
@@ -17,7 +19,7 @@
 
   task automatic source_run(int stream, int epoch);
     real start;
-    start = real'(cycle) + 50.0 + 37.0 * stream;
+    start = real'(cycle) + real'(source_lag[stream]);
     while (source_epoch[stream] == epoch) begin
       longint unsigned first;
       int number;
@@ -661,4 +663,249 @@
     flush_first();
     wait_cycles(2000);
     flush_check();
+  endtask
+
+  // +test=engine_pairs
+  // Streams 0 and 1 at one rate with identical word timing, so that their
+  // instants are computable within a few cycles of each other and run back
+  // to back. ENGINE_CYCLES is read back to back over PAIR_INSTANTS instants,
+  // from one idle engine to the next.
+  localparam int PAIR_INSTANTS = 256;
+  localparam int PAIR_SETTLE = 40_000;
+  localparam int PAIR_JITTER = 4;
+  localparam int PAIR_FRAME_SPACING = 193;
+
+  real         pair_times [$];
+  logic [31:0] pair_counts [$];
+
+  task automatic pair_read();
+    logic [31:0] value;
+    reg_read(REG_ENGINE_CYCLES, value);
+    pair_times.push_back(apb_setup_ns / period_ns);
+    pair_counts.push_back(value);
+  endtask
+
+  task automatic test_engine_pairs();
+    logic [31:0] cycles_start;
+    logic [31:0] instants_start;
+    logic [31:0] cycles_end;
+    logic [31:0] instants_end;
+    longint unsigned window_start;
+    longint unsigned window_end;
+    longint unsigned finish;
+    longint unsigned spent;
+    longint unsigned count;
+    longint unsigned counted_total;
+    real lower_total;
+    real upper_total;
+    int spans;
+    int pairs;
+    int held;
+    int faults;
+    int checked;
+    int widest;
+    int frame_pairs;
+    int arrived [int];
+    bit found;
+    watchdog_cycles = 400_000;
+
+    fault_coefficients("engine_pairs");
+    stream_setup(0, 1, 12);
+    stream_setup(1, 1, 12);
+    reg_write(REG_CTRL, 32'h3);
+    source_lag[1] = source_lag[0];
+    source_start(0, 11);
+    source_start(1, 11);
+    $display("engine_pairs: cycle %0d: streams 0 and 1 enabled with identical word timing, NOASDU 1", cycle);
+    status_wait(32'h01B, 90_000, "engine_pairs");
+
+    // wait for good values on both streams
+    finish = cycle + PAIR_SETTLE;
+    forever begin
+      bit good;
+      wait_cycles(500);
+      good = 1'b1;
+      for (int s = 0; s < 2; s++) begin
+        asdu_collect(s, "engine_pairs");
+        if (asdus_of(s) == 0 || asdu_good(s, asdus[s][asdus_of(s) - 1]) != "")
+          good = 1'b0;
+      end
+      if (good)
+        break;
+      if (cycle >= finish) begin
+        fail($sformatf("engine_pairs: no good values on both streams within %0d cycles of STATUS 0x01B", PAIR_SETTLE));
+        return;
+      end
+    end
+    $display("engine_pairs: cycle %0d: good values on both streams", cycle);
+
+    // open the window on an idle engine
+    engine_idle_counters("engine_pairs", cycles_start, instants_start, found);
+    if (!found)
+      return;
+    window_start = cycle;
+    for (int s = 0; s < 2; s++)
+      asdu_collect(s, "engine_pairs");
+    pair_times.delete();
+    pair_counts.delete();
+    pair_times.push_back(apb_setup_ns / period_ns);
+    pair_counts.push_back(cycles_start);
+    $display("engine_pairs: cycle %0d: window opens with the engine idle (ENGINE_CYCLES %0d, ENGINE_INSTANTS %0d)",
+             cycle, cycles_start, instants_start);
+
+    // read back to back, then close the window on an idle engine
+    finish = cycle + longint'(real'(PAIR_INSTANTS / 2) * 781.25);
+    while (cycle < finish)
+      pair_read();
+    forever begin
+      logic [31:0] standing;
+      standing = pair_counts[pair_counts.size() - 1];
+      pair_read();
+      if (pair_counts[pair_counts.size() - 1] != standing)
+        continue;
+      engine_idle_counters("engine_pairs", cycles_end, instants_end, found);
+      if (!found)
+        return;
+      if (cycles_end == standing)
+        break;
+      fail("engine_pairs: the engine ran between the back-to-back reads and the closing read");
+      return;
+    end
+    pair_times.push_back(apb_setup_ns / period_ns);
+    pair_counts.push_back(cycles_end);
+    window_end = cycle;
+    spent = 64'(cycles_end - cycles_start);
+    count = 64'(instants_end - instants_start);
+    $display("engine_pairs: cycle %0d: window closes with the engine idle: %0d cycles for %0d instants, %0d reads",
+             cycle, spent, count, pair_counts.size());
+
+    if (count < 64'(PAIR_INSTANTS) - 4) begin
+      fail($sformatf("engine_pairs: %0d instants in the window, expected about %0d", count, PAIR_INSTANTS));
+      return;
+    end
+
+    // split the reads into busy spans and check each one against the time
+    // that passed. A span runs from the first read that moved to the last.
+    spans = 0;
+    pairs = 0;
+    held = 0;
+    faults = 0;
+    checked = 0;
+    widest = 0;
+    counted_total = 0;
+    lower_total = 0.0;
+    upper_total = 0.0;
+    for (int i = 1; i < pair_counts.size(); i++) begin
+      int first;
+      int last;
+      int counted;
+      int instants;
+      real lower;
+      real upper;
+      if (pair_counts[i] == pair_counts[i - 1])
+        continue;
+      first = i;
+      last = i;
+      while (last + 1 < pair_counts.size() && pair_counts[last + 1] != pair_counts[last])
+        last++;
+      i = last;
+      spans++;
+      counted = int'(pair_counts[last] - pair_counts[first - 1]);
+      counted_total += 64'(counted);
+      instants = int'((real'(counted) * real'(count)) / real'(spent));
+      held += instants;
+      if (instants >= 2)
+        pairs++;
+      if (counted > widest)
+        widest = counted;
+
+      // the span lies between the still reads on each side
+      lower = last > first ? pair_times[last - 1] - pair_times[first] : 0.0;
+      upper = pair_times[last] - pair_times[first - 1];
+      lower_total += lower;
+      upper_total += upper;
+      if (real'(counted) < lower - real'(PAIR_JITTER) || real'(counted) > upper + real'(PAIR_JITTER)) begin
+        fail($sformatf("engine_pairs: ENGINE_CYCLES advanced %0d in a busy span that lasted %0.1f to %0.1f cycles (reads at cycles %0.1f to %0.1f)",
+                       counted, lower, upper, pair_times[first - 1], pair_times[last]));
+        faults++;
+        continue;
+      end
+
+      // reads inside the span advance by the cycles that passed
+      for (int k = first + 1; k < last; k++) begin
+        real passed;
+        int advanced;
+        passed = pair_times[k] - pair_times[first];
+        advanced = int'(pair_counts[k] - pair_counts[first]);
+        checked++;
+        if (real'(advanced) < passed - real'(PAIR_JITTER) || real'(advanced) > passed + real'(PAIR_JITTER)) begin
+          fail($sformatf("engine_pairs: ENGINE_CYCLES advanced %0d in %0.1f cycles inside one busy span (reads at cycles %0.1f and %0.1f)",
+                         advanced, passed, pair_times[first], pair_times[k]));
+          faults++;
+          break;
+        end
+      end
+    end
+    $display("engine_pairs: %0d busy spans, %0d of them with two instants or more, %0d instants in all, longest %0d cycles, %0d reads inside spans compared",
+             spans, pairs, held, widest, checked);
+    if (counted_total != spent)
+      fail($sformatf("engine_pairs: the busy spans count %0d cycles, the window %0d", counted_total, spent));
+    if (held != int'(count))
+      fail($sformatf("engine_pairs: the busy spans hold %0d instants, ENGINE_INSTANTS advanced %0d", held, count));
+    if (pairs < int'(count) / 2 - 2)
+      fail($sformatf("engine_pairs: only %0d of %0d busy spans ran two instants back to back", pairs, spans));
+
+    // the register's quotient is the cycles the spans took, an instant
+    $display("engine_pairs: the spans took %0.1f to %0.1f cycles at the ports, %0.2f to %0.2f an instant",
+             lower_total, upper_total, lower_total / real'(count), upper_total / real'(count));
+    $display("engine_pairs: ENGINE_CYCLES / ENGINE_INSTANTS = %0d / %0d = %0.2f", spent, count,
+             real'(spent) / real'(count));
+    $display("FIGURE pair_instant_cycles %0d", (spent + count - 1) / count);
+    if (real'(spent) < lower_total - real'(PAIR_JITTER * spans) || real'(spent) > upper_total + real'(PAIR_JITTER * spans))
+      fail($sformatf("engine_pairs: ENGINE_CYCLES advanced %0d in the window, the spans took %0.1f to %0.1f cycles",
+                     spent, lower_total, upper_total));
+    if ((spent + count - 1) / count > 64'(PAIR_FRAME_SPACING))
+      fail($sformatf("engine_pairs: %0d cycles an instant back to back, at most %0d allowed", (spent + count - 1) / count,
+                     PAIR_FRAME_SPACING));
+
+    // frames of one instant of both streams come out back to back
+    wait_cycles(2_000);
+    for (int s = 0; s < 2; s++)
+      asdu_collect(s, "engine_pairs");
+    for (int i = 0; i < asdus_of(0); i++)
+      if (asdus[0][i].arrived > window_start && asdus[0][i].arrived < window_end)
+        arrived[asdus[0][i].smpcnt] = i;
+    frame_pairs = 0;
+    faults = 0;
+    widest = 0;
+    for (int i = 0; i < asdus_of(1); i++) begin
+      int spacing;
+      asdu_t first;
+      asdu_t second;
+      if (!arrived.exists(asdus[1][i].smpcnt))
+        continue;
+      first = asdus[0][arrived[asdus[1][i].smpcnt]];
+      second = asdus[1][i];
+      spacing = int'(second.arrived) - int'(first.arrived);
+      if (spacing < 0)
+        spacing = -spacing;
+      frame_pairs++;
+      if (spacing > widest)
+        widest = spacing;
+      if (spacing > PAIR_FRAME_SPACING && faults < 8) begin
+        fail($sformatf("engine_pairs: frames of smpCnt %0d came out in cycles %0d and %0d, %0d apart, at most %0d allowed",
+                       second.smpcnt, first.arrived, second.arrived, spacing, PAIR_FRAME_SPACING));
+        faults++;
+      end
+      if (asdu_good(0, first) != "" || asdu_good(1, second) != "") begin
+        fail($sformatf("engine_pairs: smpCnt %0d: stream 0 %s, stream 1 %s", second.smpcnt,
+                       asdu_good(0, first) == "" ? "good" : asdu_good(0, first),
+                       asdu_good(1, second) == "" ? "good" : asdu_good(1, second)));
+        faults++;
+      end
+    end
+    $display("engine_pairs: %0d pairs of frames, at most %0d cycles apart", frame_pairs, widest);
+    if (frame_pairs < PAIR_INSTANTS / 2 - 4)
+      fail($sformatf("engine_pairs: %0d pairs of frames in the window, expected about %0d", frame_pairs,
+                     PAIR_INSTANTS / 2));
   endtask
