@@ -88,7 +88,7 @@ more than one outcome allowed (an instant on the edge of a deadline, a
      - What it does
      - Rules and review cases checked
    * - ``workload``
-     - Three streams of power-system signals at +150, -300 and +600 ppm, NOASDU 4, 2 and 1, svIDs of 34, 17 and 5 octets and ``LATENCY`` 1280. From about cycle 40,000 to about 66,000 it reads ``ENGINE_CYCLES`` and ``ENGINE_INSTANTS`` and prints ``FIGURE instant_cycles``, the quotient rounded up. From cycle 46,000 it also reads ``ENGINE_CYCLES`` back to back for 3,000 cycles. Between two reads inside one busy span the counter must advance by the cycles that passed, within 4, and a pause of more than 32 cycles ends a span. At least one span must hold more than one instant.
+     - Three streams of power-system signals at +150, -300 and +600 ppm, NOASDU 4, 2 and 1, svIDs of 34, 17 and 5 octets and ``LATENCY`` 1280. From about cycle 40,000 to about 66,000 it measures the engine and prints ``FIGURE instant_cycles``, the change of ``ENGINE_CYCLES`` divided by the change of ``ENGINE_INSTANTS`` and rounded up. Both ends of the window are taken while the engine is idle, so that it holds whole instants. The bench reads ``ENGINE_CYCLES`` until it has not moved for 40 cycles, then reads ``ENGINE_INSTANTS``, and then ``ENGINE_CYCLES`` again, which must not have moved either, or the search starts over.
      - Specification, Throughput. Interface, Registers (``ENGINE_CYCLES``).
    * - ``ptp_step``
      - A step of PTP time 4 us back, which must not restart the grid, a step of about 1.7 ms back to before an instant whose smpCnt is a multiple of 12, and a step of about 2.9 ms forward, which also breaks every run. ``ptp_sync`` changes to 1, 0 and 2. NOASDU 4, 3 and 2.
@@ -128,7 +128,7 @@ Fault runs
 ----------
 
 Sign-off's bench holds at most twelve runs, all together within 40 s, so
-three more runs of the same testbench top are built and run apart from it
+four more runs of the same testbench top are built and run apart from it
 by ``make bench-faults``, which CI runs as well. Each must end with
 ``BENCH PASS`` and takes less than 10 s. The target builds the bench with
 ``BENCH_FAULTS`` defined, and sign-off's build leaves their code out because
@@ -156,6 +156,9 @@ constant value on each channel, so a good value must equal the input within
    * - ``flush_session``
      - One stream, NOASDU 2. The bench computes the newest sample n0 of each instant from the timestamps as the Data path chapter does, and picks an even instant, the first of a frame, whose n0 has not started yet. (A) Five times, ``CTRL`` is written 0 and then 1 by two back-to-back writes 0, 40, 80, 120 or 160 cycles after the last word of n0 is accepted, while the engine computes that instant. (B) Twelve times, PTP time steps forward by 300 to 400 us twice, 4 cycles apart, 4 to 124 cycles after the last word of n0, each step landing 1.5 to 7.5 us before an instant. Every frame's ASDUs must be consecutive instants from a multiple of NOASDU, the old session's or grid's frames must follow on, and the first frame after the change must start at the first even instant of the new session or grid. Each pair of steps must set ``TIME_STEP``.
      - Interface, Registers (enabling a stream), Frame format. Data path, Grid instants.
+   * - ``engine_pairs``
+     - Streams 0 and 1, NOASDU 1, with identical word timing at one rate, so that their instants become computable within a few cycles of each other and run back to back. Once both are settled and primed (``STATUS`` 0x01B in bits 5:0), the bench reads ``ENGINE_CYCLES`` back to back over 256 instants, in a window that opens and closes on an idle engine as in ``workload``. Every busy span must advance the counter by the cycles that passed between the reads inside it, within 4, and by no more than the time between the still reads on either side. The spans must hold as many instants as ``ENGINE_INSTANTS`` counts, nearly all of them two back to back. The run prints ``FIGURE pair_instant_cycles``, which must not exceed 193. The frames of one smpCnt of both streams must come out at most 193 cycles apart, with good values.
+     - Specification, Throughput. Interface, Registers (``ENGINE_CYCLES``, ``ENGINE_INSTANTS``).
 
 Builds with checkers
 --------------------
