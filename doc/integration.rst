@@ -211,7 +211,14 @@ Clocks and resets
 The clock figures that you can rely on are those of the timing model that
 comes with the views. The routed database of run record 029 gives these figures for ``clk``, with the
 flow's extraction for the latest and earliest register (``flow/check_clock.tcl``)
-and sign-off's for the port registers:
+and sign-off's for the port registers. That database was laid out from the RTL
+before the repairs of rows P1 to P3 of the design review chapter, and the
+current RTL has not been routed yet. The latest and earliest registers were
+timed on the final stage's one parasitics file at every corner. On the slow
+corner's RC max extraction of the ECO stage's result the same run gave
+3.684 ns and 0.530 ns of skew. ``make check-clock`` now extracts each corner
+with its own rules, and its figures replace these once it runs on a routed
+database:
 
 .. list-table:: ``clk`` after routing, run record 029
    :header-rows: 1

@@ -195,8 +195,10 @@ instant in the cycle that the engine can start it (derived from the RTL).
 The goal is at most 192 cycles an instant, measured by the testbench's
 workload run as the change of ``ENGINE_CYCLES`` divided by the change of
 ``ENGINE_INSTANTS`` and rounded up (figure ``bench_instant_cycles``). The block
-is built with ``LANES`` = 3, and the workload run of the sign-off bench at
-commit ``5a1e4f9`` printed ``FIGURE instant_cycles 192``. The run record First
+is built with ``LANES`` = 3. The workload run takes its window on an idle
+engine and reads 19,008 cycles for 99 instants, ``FIGURE instant_cycles 192``,
+and the fault run ``engine_pairs``, whose instants are ready in pairs, reads
+49,152 cycles for 256 instants (``make bench-faults``). The run record First
 synthesis and the lane count gives the decision.
 
 The input side is light by comparison. Three streams at 125 kS/s write

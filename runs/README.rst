@@ -330,6 +330,16 @@ the core area in brackets.
      - 0 router violations after routing; clock wiring check passed
      - -
      - The trunk held while the rest is routed
+   * - 032
+     - ``c9afb34``
+     - synthesis to global route of the repaired RTL; detailed route started, not ended in this record
+     - -0.071 placed, +0.298 at global route
+     - -0.112 placed, 0 at global route
+     - +0.150 at global route
+     - 0
+     - -
+     - 3.238 (7.01)
+     - The repaired RTL through global route
 
 The records are the files ``NNN_*.rst`` in this folder. ``placed.png`` is the
 picture of run 027's placement, written by ``make report-place`` (``flow/place_image.py``);

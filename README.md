@@ -8,18 +8,21 @@ The routed block of run 029 (`make signoff` in a clean clone of `86dff13`, place
 
 ## Status
 
+`HEAD`'s RTL is not laid out to the end, and `HEAD` is not signed off. Since the release, the RTL has changed for three faults found at the block's ports (review rows P1 to P3: an input fault or a `LATENCY` cut that left a stream failing, the core reset state entering the APB slave without a synchronizer, and frames that joined two sessions) and for the engine's throughput, so that back-to-back instants are taken in the cycle of the last tap and `ENGINE_CYCLES` counts as the Interface defines it. The constraints now time `scan_en` in the shift mode, and `make check-clock` extracts each corner with its own rules. Run 032 took this RTL from synthesis through global route in a clean clone of `c9afb34` (record 032): placed setup -0.071 ns, global route without overflow at +0.298 ns setup and +0.150 ns hold, and `scan_en` in the shift mode at +9.74 ns setup and +0.46 ns hold on global-route parasitics. Its detailed route was started and had not ended when this was written; the ECO stage, the final stage, the project's checks of the routed design and sign-off have not run on it. The release below, and every figure after routing in the targets table, are those of run 029, laid out from the RTL before these changes.
+
 Sign-off passes on run 029, the release run (`SIGNOFF PASS`, with the release bars too), and every project check passes but one: the clock trunk wiring, so the block is not signed off in full. Run 029 is `make signoff NUM_CORES=12 SIGNOFF_CORES=12` in a clean clone of commit `86dff13`, whose `build/` held run 028's results through detailed routing, built from the same inputs; the ECO stage, the final stage, the project's checks and sign-off ran in it, 3 h 44 min (record 029). `86dff13` adds a skew trim to the ECO stage (`flow/clock_trim.tcl`): on the routed parasitics, before the stage routes the block anew, it sizes down the clock buffers above the earliest sinks. Its sign-off run ended `SIGNOFF PASS biebrza_src: 28 passed` (the locked limits are not beside that clone; the release run compared them), and the project's checks pass apart from the trunk wiring: the clock's insertion delay is 3.534 ns and its skew 0.543 ns at the slow corner (limits 4.0 and 0.6 ns; run 028: 3.532 and 0.615 ns), the clock transition at most 0.428 ns, no data pin over 1.0 ns, setup +0.106 ns and hold +0.153 ns at their worst corners, with no hold delay cell. The one miss, listed in `signoff/pending`, is 2,888 clock trunk segments on met1 and met2. The RTL was frozen at commit `5a1e4f9`; one change has been made since, at `7c9835b`, with run 022's placed worst path as its reason (specification, RTL freeze). Figures come from the runs named; `runs/README.rst` has the table of runs and a record of each. `HEAD`'s flow differs from the release's: since `7c177d9` it routes the clock trunk alone on met3 and met4 and holds that wiring while the rest of the block is routed (records 030 and 031); run 031 took it through detailed routing, where the trunk wiring check passes, and its ECO stage, final stage and sign-off have not been run yet.
 
 | Target | Limit | Measured | Run that gives it |
 |---|---|---|---|
-| Core clock at ss_100C_1v60, placed, ideal clock, with scan flip-flops, clock gates, OCV, the long-life derate and 0.4 ns uncertainty | worst slack at least -0.667 ns (5 % of 13.333 ns) | +0.623 ns, TNS 0, at target density 0.30 (run 027); +0.864 ns at 0.50 (run 023); -1.167 ns in run 022 before the RTL change of `7c9835b` | runs 023 and 027, `make report-place` (the same in CI) |
-| Core clock at ss_100C_1v60 at global route, propagated clock, global-route parasitics | 13.333 ns (75 MHz) | no negative slack; repair with its 0.3 ns margin ended at +0.205 ns at density 0.30 (run 027, which run 028 routed), +0.016 ns at 0.50 (run 023), +0.060 ns in run 016 | runs 016, 023 and 027 |
+| Core clock at ss_100C_1v60, placed, ideal clock, with scan flip-flops, clock gates, OCV, the long-life derate and 0.4 ns uncertainty | worst slack at least -0.667 ns (5 % of 13.333 ns) | +0.623 ns, TNS 0, at target density 0.30 (run 027); +0.864 ns at 0.50 (run 023); -1.167 ns in run 022 before the RTL change of `7c9835b` | runs 023 and 027, `make report-place` (the same in CI); `HEAD`'s RTL: -0.071 ns, TNS -0.112 ns, 2 endpoints (run 032) |
+| Core clock at ss_100C_1v60 at global route, propagated clock, global-route parasitics | 13.333 ns (75 MHz) | no negative slack; repair with its 0.3 ns margin ended at +0.205 ns at density 0.30 (run 027, which run 028 routed), +0.016 ns at 0.50 (run 023), +0.060 ns in run 016; `HEAD`'s RTL: +0.298 ns, hold +0.150 ns (run 032) | runs 016, 023, 027 and 032 |
 | Setup after routing, sign-off's extraction | slack at least 0 at every corner and mode | +0.106 ns at ss_100C_1v60 func, +4.157 ns typical, +5.188 ns fast; shift mode +0.737 ns slow (run 029); +0.130 ns slow in run 028; -0.347 ns in run 016 | run 029, sign-off's `slack`; `runs/029_worst_paths.txt` |
 | Hold after routing | slack at least 0, uncertainty 0.05 ns | met at every corner of both modes: +0.476 ns slow, +0.274 ns typical, +0.153 ns fast, with no hold delay cell added (run 029); +0.152 ns fast in run 028; +0.110 ns fast in run 026 after 88 delay cells; -0.166 ns slow in run 025 | runs 025, 026, 028 and 029 |
 | Output ports (frame outputs, `irq`, APB read data) | port budgets of the specification | +1.729 ns at ss_100C_1v60 (worst `irq`) | run 012 |
-| Global routing overflow | none | 0 on every layer after 10 extra iterations, 25.77 % of resources, trunk rule kept on every net, at density 0.30 (run 027, routed in run 028); 0 and 22.31 % after 41 iterations at 0.50 (run 023); 0 and 21.66 % in run 016 | runs 016, 023 and 027 |
+| Global routing overflow | none | 0 on every layer after 10 extra iterations, 25.77 % of resources, trunk rule kept on every net, at density 0.30 (run 027, routed in run 028); 0 and 22.31 % after 41 iterations at 0.50 (run 023); 0 and 21.66 % in run 016; `HEAD`'s RTL: 0 and 25.93 % (run 032) | runs 016, 023, 027 and 032 |
 | Detailed routing | no violations | 0 router and 0 antenna violations: the route stage in 1 h 15 min at 12 threads, 5,439,379 um (run 028; 1 h 46 min in run 023), and the ECO stage's route of the whole block anew with its later routes in 98.3 minutes with its repairs (run 029; 101.5 in run 028); sign-off's routing check passed on runs 028 and 029 (5,439,070 um in run 029) | runs 023, 026, 028 and 029 |
-| Core clock skew | 0.6 ns at every corner | 0.543 ns slow, 0.261 ns typical, 0.183 ns fast on the final database (run 029, with the ECO stage's skew trim; 0.530 ns slow with the kit's extraction after the ECO stage); 0.615 ns slow in run 028 (missed by 15 ps); 1.268 ns slow in run 026 at density 0.50, where the global router had detoured two trunk nets (record 025); 2.081 ns slow in run 016 | runs 016, 026, 028 and 029, `flow/check_clock.tcl` |
+| `scan_en` in the shift mode | 50 ns, input budget 20 ns | setup +12.24 ns and hold +0.31 ns on placement parasitics, +9.74 ns and +0.46 ns on global-route parasitics with propagated clocks (run 032, scratch session with `constraints/shift.sdc`); not yet timed by sign-off on a routed database | run 032 |
+| Core clock skew | 0.6 ns at every corner | 0.543 ns slow, 0.261 ns typical, 0.183 ns fast on the final database (run 029, with the ECO stage's skew trim; 0.530 ns slow with the kit's extraction after the ECO stage); 0.615 ns slow in run 028 (missed by 15 ps); 1.268 ns slow in run 026 at density 0.50, where the global router had detoured two trunk nets (record 025); 2.081 ns slow in run 016 | runs 016, 026, 028 and 029, `flow/check_clock.tcl`. These were taken with the final stage's one SPEF for every corner; `make check-clock` now extracts each corner with its own rules and has not run on a routed database yet |
 | Core clock insertion delay | 4.0 ns at every corner, with 0.3 ns to spare before routing (review row C2) | after routing 3.534 ns slow, 1.913 ns typical, 1.326 ns fast on the final database (run 029); 3.532 ns slow in run 028; 4.312 ns slow in run 026 at density 0.50; 4.886 ns slow in run 016; before routing 3.954 ns at the clock tree stage (run 027), so the 0.3 ns to spare before routing is not reached | runs 016, 026, 027, 028 and 029 |
 | Clock transition | 0.5 ns at every pin of the tree (own check); sign-off's clock slew bars | own check met: at most 0.428 ns slow, 0.296 ns typical, 0.236 ns fast, at `clk_tap_8/A` (runs 028 and 029); 0.917 ns slow on the detoured trunk net in run 026; sign-off: 121.6 ps at register clock pins at tt_025C_1v80 against 150 ps (run 029) | runs 016, 026, 028 and 029 |
 | Port registers' clock spread | sign-off's 0.5 ns | 0.238 ns slow, 0.120 ns typical, 0.085 ns fast, worst `u_input/g_stream[0].delay_data[0][17]` at the slow corner, 0 of 401 port registers over (run 029); 0.311 ns slow in run 028; 0.878 ns slow in run 026 (missed) | runs 016, 026, 028 and 029 |
@@ -29,11 +32,11 @@ Sign-off passes on run 029, the release run (`SIGNOFF PASS`, with the release ba
 | Power | reported | 169.3 mW, `workload` run at tt_025C_1v80: 80.8 mW SRAMs (an estimate with 8 mW per SRAM), 60.8 mW clock (run 029, as in run 028); 164.2 mW in run 026; 141.6 mW in run 012 | runs 012, 026, 028 and 029 |
 | DRC | clean | the KLayout deck (236 rules) passes and the GDS holds the database's shapes, fill included; density was not checked (run 029) | runs 016, 026, 028 and 029 |
 | LVS | clean | the extracted GDS matches the database, fill included: 649,981 instances, 116,810 nets and 302 ports compared, no opens or shorts (run 029) | runs 016, 025, 026, 028 and 029 |
-| Throughput | at most 192 cycles per instant | 192 | run 029, `bench` |
-| Testbench, twelve runs | all pass, under 40 s | 16 of 16 items | run 029, and `make signoff-ci` in CI |
+| Throughput | at most 192 cycles per instant | 192: 19,008 cycles for 99 instants in the workload run's window, taken on an idle engine; 192 in `engine_pairs`, whose instants are ready in pairs (49,152 cycles for 256 instants, every pair's frames at most 192 cycles apart). The RTL of run 029 also read 192, with a counter that left out the cycles a computable instant waited between instants | `HEAD`, `bench` and `make bench-faults` |
+| Testbench, twelve runs | all pass, under 40 s | 16 of 16 items, 17.6 s of simulation (`HEAD`) | `HEAD`, and `make signoff-ci` in CI |
 | Gate-level simulation | every run from random starts and all ones | all 12 runs on the synthesized and on the final netlist, each from three random starts and all ones (runs 025, 026, 028 and 029); 17 of 24 in run 016, for the twice-driven `scan_out[2]` (fixed at `5b3714f`) | runs 016 and 029 |
-| Mutants | at least 85 %, control 70 % | 30 of 30 caught (3 proved equivalent), control 20 of 20 (run 029) | run 029, and `make signoff-ci` in CI |
-| Coverage | 90 % of lines and branches | 99.07 % of lines, 98.13 % of branches (run 029) | run 029, and `make signoff-ci` in CI |
+| Mutants | at least 85 %, control 70 % | 30 of 30 caught (3 proved equivalent), control 19 of 20 (`HEAD`); the survivor, `u_scale.pending_missing` stuck at 0, cannot be caught: an instant published without computation is taken only into an empty scaling stage and never waits as the pending descriptor, so the register holds 0 in every run (found by reading the RTL, not proved) | `HEAD`, and `make signoff-ci` in CI |
+| Coverage | 90 % of lines and branches | 99.01 % of lines, 98.10 % of branches (`HEAD`) | `HEAD`, and `make signoff-ci` in CI |
 | Cells | 36,000 planned; locked setting 72,000; sign-off bar 1.5 x 72,000 | 90,956 synthesized; sign-off counts 86,910 without buffers and ties (`size` passed); 114,964 cells and 61,219 taps after routing (run 029) | run 029 |
 | Utilization | 45 % at the floorplan | 45.06 % at the floorplan, 49.62 % routed (fill and decap not counted; run 029) | run 029, `flow/check_utilization.tcl` |
 | Outline goals | core at most 7,015,980 um2, die at most 7,163,800 um2, 4:1 | sign-off: core 7,012,020 and die 7,155,007 um2 (`goals` passed, run 029); `flow/check_floorplan.tcl`: 7,015,653 and 7,158,694 um2, aspect 3.997 (run 019) | run 029 `goals`; run 019 |
@@ -46,6 +49,8 @@ Closed: the specification, the review table, the reference model, the RTL with `
 
 Open:
 
+- `HEAD`'s RTL has no routed database: the detailed route, the ECO stage, the final stage, the project's checks and sign-off of run 032 are still to run, and the hand-off views and the Integration chapter's figures are those of the release database.
+- The APB reset's minimum is 200 `clk` cycles (Specification, reset lengths), set by a coefficient access that waits up to one instant. The bench's APB resets last 32 `clk` cycles, so they test less than that minimum, and no bench run cuts a waiting coefficient access with an APB reset.
 - The clock's spare before routing (review row C2). `HEAD` builds the whole core clock from a stage budget (specification, Clock tree): six cells to every register, with the taps spread along the channel, quarter buffers shared by load and pads at local buffers before leaves (record 020). Placed at target density 0.30 (record 027) and routed, the clock meets its insertion delay, transition and, since the ECO stage's skew trim (record 029), its skew: 3.534 ns and 0.543 ns at the slow corner in run 029. The 0.3 ns to spare before routing is not reached (3.954 ns at the clock tree stage of run 027). The trim sized three buffers on routed parasitics; the tree builder's balance on placement parasitics is what leaves a few leaf drivers early.
 - Clock trunk wiring. In run 029, the release run, 2,888 trunk segments, 11,273 um, lie on met1 and met2 at minimum width (2,877 in run 028, 3,221 in run 026). The detailed router takes a layer range for the whole block only and keeps the range of its first route for the rest of a session; with all nets routed together it takes met1 and met2 for trunk nets where the guides give the pin layers and off its guides (record 030). Tried: the trunk rule with the clock layer range at global route, the lower placement density (records 027, 028), and the trunk routed alone on met3 and met4 before the rest (run 030), whose route then rewired it: 3,935 segments off. `HEAD` (`7c177d9`) routes the trunk alone in a session of its own (`flow/trunk_route.tcl`) and holds its wiring as fixed shapes while every other net is routed and its antennas repaired (`flow/trunk_hold.tcl`, `flow/route_detail.tcl`); run 031 took it through detailed routing with 0 router and 0 antenna violations, and the wiring check passed (record 031). The ECO stage holds the trunk the same way, but `HEAD`'s ECO stage, final stage and sign-off have not been run yet, so the release and every figure of the targets table still come from run 029's flow (`86dff13`). The trunk stage can leave a spacing fault between two trunk nets that no later route mends: one in run 031, 0.33 um apart against the trunk rule's 0.6 um (met3's own minimum is 0.3 um), and `flow/clock_wiring.tcl` checks the trunk's layers and widths but not the spacing between trunk wires (record 031). Listed in `signoff/pending`; this is the one project check that misses on the release run.
 - Global routing. At 0.8 um above a grid line the south SRAM row's pins overflowed (record 020), since the router takes every vertical track of a routing cell that a macro enters as blocked; on a grid line they routed. `HEAD` puts the south row on the grid line and takes the via stacks off the straps within 10 um of SRAM edges in the channel (record 023). At target density 0.30 the global route ends without overflow after 10 extra iterations and keeps the trunk rule on every net (run 027).
@@ -84,7 +89,9 @@ The specification is in `doc/`, starting from its Specification chapter. The Int
 | `make handoff-check` | Checks the views: each model's arcs against the block's own timing at its corner, the LEF's pins against the RTL and the pin plan, its obstructions, and the pin count and size of LEF and models read into OpenROAD (`flow/handoff_check.tcl`); `make handoff-check-bad` runs it on a model without the grade, which must fail |
 | `make acc-range` | The bench with the accumulator range checker bound in (review row R4) |
 | `make acc-step` | The bench with the accumulator step checker bound in: every update is the step or the reload of the Data path chapter (review row R4) |
-| `make ci` | The checks that CI runs: the model, bench, coverage and mutants, the flow through placement, the placed checks and their bad-input cases, the accumulator range and step checks, and `signoff run --early`. Independent parts run side by side within 15 threads, and each part's log and time go to `build/ci/` |
+| `make bench-faults` | Four runs of the bench top that the sign-off bench has no room for: an input fault, a `LATENCY` cut, a flush in the middle of a session, and `engine_pairs`, which reads `ENGINE_CYCLES` back to back across instants ready in pairs |
+| `make apb-crossing` | The bench with a checker bound in that the core reset state reaches the APB slave only through its synchronizer; `make apb-crossing-bad` runs it on a copy without the synchronizer, which must fail |
+| `make ci` | The checks that CI runs: the model, bench, coverage and mutants, the flow through placement, the placed checks and their bad-input cases, the accumulator range and step checks, the core reset crossing check, `make bench-faults`, and `signoff run --early`. Independent parts run side by side within 15 threads, and each part's log and time go to `build/ci/` |
 | `make signoff` | Rebuilds every stage to GDS and runs `signoff` in full, then the project's own checks of the routed design: clock insertion, skew and slew (`flow/check_clock.tcl`), clock wiring by layer and width (`flow/clock_wiring.tcl`), utilization, the four-state reset simulation, the scan shift simulation of the final netlist, and the grade in every timing run (`flow/check_grade_runs.py`). From a clean checkout at 12 threads it reached the GDS in 3 h 45 min and ended after 5 h 19 min, 82 minutes of it `signoff run` (record 016); most of the sign-off run is the KLayout deck. In run 025, with the stages through the ECO already built, the final stage, the checks and the sign-off run took 1 h 34 min (record 025), and 1 h 53 min in run 026 beside other work (record 026). In run 028, from detailed routing on, it took 5 h 7 min at 12 threads (record 028), and in run 029, from the ECO stage on, 3 h 44 min (record 029). |
 | `bash .ci/run` | What CI calls: it installs the packages and runs the test command, `make ci` |
 
