@@ -2,7 +2,7 @@
 =========================================
 
 ``make place report-place NUM_CORES=8``, then ``make grt NUM_CORES=8`` and
-``make route NUM_CORES=6``, in a clean clone of commit ``c9afb34`` at
+``make route NUM_CORES=6`` (stopped in its trunk stage), in a clean clone of commit ``c9afb34`` at
 ``/work/r032`` with ``build/`` under ``/var/cache/biebrza_r032``, started from
 synthesis on an empty build folder. ``c9afb34`` holds the RTL repairs of the
 design review's section "Review of the block at its ports" (rows P1 to P3),
@@ -11,10 +11,10 @@ of ``scan_en``. Its RTL, constraints and flow files are those of the commits
 that follow it, which change only the testbench, the model's cases and the
 documents.
 
-This record has the stages through global routing. The trunk stage and the
-detailed route were started at 15:29 and had not ended when it was written;
-no ECO stage, final stage, project check of the routed design or sign-off has
-run on this RTL.
+This record has the stages through global routing and the trunk stage, which
+was stopped before it ended. No detailed route of the other nets, ECO stage,
+final stage, project check of the routed design or sign-off has run on this
+RTL.
 
 Synthesis and placement
 -----------------------
@@ -84,6 +84,20 @@ OpenROAD session on the flow's corners, with ``constraints/shift.sdc``:
 
 These are estimates before routing; sign-off's shift mode on the routed
 database has not been run.
+
+Trunk stage
+-----------
+
+``make route NUM_CORES=6`` started the trunk stage (``flow/trunk_route.tcl``,
+the 1,191 trunk-rule nets routed alone on met3 and met4) at 15:29. It was
+stopped at 16:39, after 42 optimization iterations, because it was not
+converging. Violations by iteration::
+
+    3753 714 552 82 35 23 23 4 4 4 4 4 4 4 8 5 5 4 4 4 4 4 6 5 5 4 4 4
+    81 61 25 12 12 8 8 8 8 8 8 8 12 8
+
+The cause was not read from the route's reports before the stop. Record 031
+notes that this stage can leave a spacing fault between two trunk nets.
 
 Not run
 -------

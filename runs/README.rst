@@ -332,7 +332,7 @@ the core area in brackets.
      - The trunk held while the rest is routed
    * - 032
      - ``c9afb34``
-     - synthesis to global route of the repaired RTL; detailed route started, not ended in this record
+     - synthesis to global route of the repaired RTL; trunk stage stopped after 42 iterations with 8 violations
      - -0.071 placed, +0.298 at global route
      - -0.112 placed, 0 at global route
      - +0.150 at global route

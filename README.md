@@ -8,7 +8,7 @@ The routed block of run 029 (`make signoff` in a clean clone of `86dff13`, place
 
 ## Status
 
-`HEAD`'s RTL is not laid out to the end, and `HEAD` is not signed off. Since the release, the RTL has changed for three faults found at the block's ports (review rows P1 to P3: an input fault or a `LATENCY` cut that left a stream failing, the core reset state entering the APB slave without a synchronizer, and frames that joined two sessions) and for the engine's throughput, so that back-to-back instants are taken in the cycle of the last tap and `ENGINE_CYCLES` counts as the Interface defines it. The constraints now time `scan_en` in the shift mode, and `make check-clock` extracts each corner with its own rules. Run 032 took this RTL from synthesis through global route in a clean clone of `c9afb34` (record 032): placed setup -0.071 ns, global route without overflow at +0.298 ns setup and +0.150 ns hold, and `scan_en` in the shift mode at +9.74 ns setup and +0.46 ns hold on global-route parasitics. Its detailed route was started and had not ended when this was written; the ECO stage, the final stage, the project's checks of the routed design and sign-off have not run on it. The release below, and every figure after routing in the targets table, are those of run 029, laid out from the RTL before these changes.
+`HEAD`'s RTL is not laid out to the end, and `HEAD` is not signed off. Since the release, the RTL has changed for three faults found at the block's ports (review rows P1 to P3: an input fault or a `LATENCY` cut that left a stream failing, the core reset state entering the APB slave without a synchronizer, and frames that joined two sessions) and for the engine's throughput, so that back-to-back instants are taken in the cycle of the last tap and `ENGINE_CYCLES` counts as the Interface defines it. The constraints now time `scan_en` in the shift mode, and `make check-clock` extracts each corner with its own rules. Run 032 took this RTL from synthesis through global route in a clean clone of `c9afb34` (record 032): placed setup -0.071 ns, global route without overflow at +0.298 ns setup and +0.150 ns hold, and `scan_en` in the shift mode at +9.74 ns setup and +0.46 ns hold on global-route parasitics. Its trunk stage, the clock trunk routed alone, was stopped after 42 iterations with 8 violations left, not converging; the detailed route of the other nets, the ECO stage, the final stage, the project's checks of the routed design and sign-off have not run on it. The release below, and every figure after routing in the targets table, are those of run 029, laid out from the RTL before these changes.
 
 Sign-off passes on run 029, the release run (`SIGNOFF PASS`, with the release bars too), and every project check passes but one: the clock trunk wiring, so the block is not signed off in full. Run 029 is `make signoff NUM_CORES=12 SIGNOFF_CORES=12` in a clean clone of commit `86dff13`, whose `build/` held run 028's results through detailed routing, built from the same inputs; the ECO stage, the final stage, the project's checks and sign-off ran in it, 3 h 44 min (record 029). `86dff13` adds a skew trim to the ECO stage (`flow/clock_trim.tcl`): on the routed parasitics, before the stage routes the block anew, it sizes down the clock buffers above the earliest sinks. Its sign-off run ended `SIGNOFF PASS biebrza_src: 28 passed` (the locked limits are not beside that clone; the release run compared them), and the project's checks pass apart from the trunk wiring: the clock's insertion delay is 3.534 ns and its skew 0.543 ns at the slow corner (limits 4.0 and 0.6 ns; run 028: 3.532 and 0.615 ns), the clock transition at most 0.428 ns, no data pin over 1.0 ns, setup +0.106 ns and hold +0.153 ns at their worst corners, with no hold delay cell. The one miss, listed in `signoff/pending`, is 2,888 clock trunk segments on met1 and met2. The RTL was frozen at commit `5a1e4f9`; one change has been made since, at `7c9835b`, with run 022's placed worst path as its reason (specification, RTL freeze). Figures come from the runs named; `runs/README.rst` has the table of runs and a record of each. `HEAD`'s flow differs from the release's: since `7c177d9` it routes the clock trunk alone on met3 and met4 and holds that wiring while the rest of the block is routed (records 030 and 031); run 031 took it through detailed routing, where the trunk wiring check passes, and its ECO stage, final stage and sign-off have not been run yet.
 
