@@ -88,10 +88,14 @@ set signal_range "[routing_layer $min_signal]-[routing_layer $max_signal]"
 set clock_range "[routing_layer $min_clock]-[routing_layer $max_clock]"
 set_routing_layers -signal met3-met4
 
-# Route, and repair antennas in the same session
+# Route, and repair antennas in the same session. Each route stops after
+# 10 iterations: on the trunk of run record 032 the router's count reached
+# its floor (4, then 8 violations) at the 7th iteration of each route and
+# did not fall in the 23 that followed, which took 30 to 40 minutes a route.
+# The violations left are written to ${stem}_drc.rpt and counted below.
 set stem [file rootname $::env(TRUNK_OUT)]
 set route [list detailed_route -output_drc $reports/${stem}_drc.rpt -via_access_layer met3 \
-    -droute_end_iter 30 -verbose 1]
+    -droute_end_iter 10 -verbose 1]
 {*}$route
 set rounds 0
 while {[set antennas [check_antennas -report_file $reports/${stem}_antennas.log]] > 0 && $rounds < 3} {
