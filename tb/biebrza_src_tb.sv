@@ -13,6 +13,7 @@ module biebrza_src_tb;
   real             apb_period_ns = 20.0;
   real             apb_phase_ns = 0.0;
   real             reset_min_ns = 0.0;
+  real             apb_reset_min_ns = 0.0;
   longint unsigned watchdog_cycles = 400_000;
   int              errors = 0;
   int              error_limit = 50;
@@ -175,6 +176,11 @@ module biebrza_src_tb;
     reset_min_ns = 32.0 * period_ns;
     if (8.0 * apb_period_ns > reset_min_ns)
       reset_min_ns = 8.0 * apb_period_ns;
+    // apb_presetn: 200 clk cycles with three lanes (136 with four, so 200
+    // serves both) and 8 apb_pclk cycles
+    apb_reset_min_ns = 200.0 * period_ns;
+    if (8.0 * apb_period_ns > apb_reset_min_ns)
+      apb_reset_min_ns = 8.0 * apb_period_ns;
     fork
       begin
         real edge_ns;
@@ -578,9 +584,12 @@ module biebrza_src_tb;
     reset_low(1'b0, 1'b1, cycles * apb_period_ns);
   endtask
 
-  // Minimum length of either reset: 32 clk and 8 apb_pclk cycles
+  // Minimum length of the resets (Specification, reset lengths): rst_n
+  // 32 clk and 8 apb_pclk cycles, apb_presetn 200 clk and 8 apb_pclk cycles.
+  // Both together are held for the longer of the two. The power-on reset of
+  // bench_start is the one exception (see there).
   task automatic reset_min(bit core, bit apb);
-    reset_low(core, apb, reset_min_ns);
+    reset_low(core, apb, apb ? apb_reset_min_ns : reset_min_ns);
   endtask
 
   // Ports held while their logic is in reset
@@ -891,10 +900,14 @@ module biebrza_src_tb;
   // a clock gate is closed. Monitors judge the block from that fall on. Both
   // resets rise after their minimum time, and an access in the first 8
   // apb_pclk cycles after rst_n rises may be refused, so tests start after them.
+  // This power-on reset holds both resets for the minimum of rst_n only, 32
+  // clk cycles, which is below the 200 clk cycles that the Specification
+  // gives apb_presetn: the cycle numbers of the committed cases count from
+  // its end. README lists this under Open.
   task automatic bench_start();
     #(4.0 * period_ns * 1ns + 3.1ns);
     monitors_on = 1'b1;
-    reset_min(1'b1, 1'b1);
+    reset_low(1'b1, 1'b1, reset_min_ns);
     wait_apb_cycles(10);
   endtask
 
