@@ -50,7 +50,7 @@ Closed: the specification, the review table, the reference model, the RTL with `
 Open:
 
 - `HEAD`'s RTL has no routed database: the detailed route, the ECO stage, the final stage, the project's checks and sign-off of run 032 are still to run, and the hand-off views and the Integration chapter's figures are those of the release database.
-- The APB reset's minimum is 200 `clk` cycles (Specification, reset lengths), set by a coefficient access that waits up to one instant. The bench's APB resets last 32 `clk` cycles, so they test less than that minimum, and no bench run cuts a waiting coefficient access with an APB reset.
+- The APB reset's minimum is 200 `clk` cycles (Specification, reset lengths), set by a coefficient access that waits up to one instant. The bench's APB resets now last that long, except the power-on reset at the start of every run, which holds both resets for 32 `clk` cycles because the committed cases' cycle numbers count from its end. No bench run cuts a waiting coefficient access with an APB reset.
 - The clock's spare before routing (review row C2). `HEAD` builds the whole core clock from a stage budget (specification, Clock tree): six cells to every register, with the taps spread along the channel, quarter buffers shared by load and pads at local buffers before leaves (record 020). Placed at target density 0.30 (record 027) and routed, the clock meets its insertion delay, transition and, since the ECO stage's skew trim (record 029), its skew: 3.534 ns and 0.543 ns at the slow corner in run 029. The 0.3 ns to spare before routing is not reached (3.954 ns at the clock tree stage of run 027). The trim sized three buffers on routed parasitics; the tree builder's balance on placement parasitics is what leaves a few leaf drivers early.
 - Clock trunk wiring. In run 029, the release run, 2,888 trunk segments, 11,273 um, lie on met1 and met2 at minimum width (2,877 in run 028, 3,221 in run 026). The detailed router takes a layer range for the whole block only and keeps the range of its first route for the rest of a session; with all nets routed together it takes met1 and met2 for trunk nets where the guides give the pin layers and off its guides (record 030). Tried: the trunk rule with the clock layer range at global route, the lower placement density (records 027, 028), and the trunk routed alone on met3 and met4 before the rest (run 030), whose route then rewired it: 3,935 segments off. `HEAD` (`7c177d9`) routes the trunk alone in a session of its own (`flow/trunk_route.tcl`) and holds its wiring as fixed shapes while every other net is routed and its antennas repaired (`flow/trunk_hold.tcl`, `flow/route_detail.tcl`); run 031 took it through detailed routing with 0 router and 0 antenna violations, and the wiring check passed (record 031). The ECO stage holds the trunk the same way, but `HEAD`'s ECO stage, final stage and sign-off have not been run yet, so the release and every figure of the targets table still come from run 029's flow (`86dff13`). The trunk stage can leave a spacing fault between two trunk nets that no later route mends: one in run 031, 0.33 um apart against the trunk rule's 0.6 um (met3's own minimum is 0.3 um), and `flow/clock_wiring.tcl` checks the trunk's layers and widths but not the spacing between trunk wires (record 031). Listed in `signoff/pending`; this is the one project check that misses on the release run.
 - Global routing. At 0.8 um above a grid line the south SRAM row's pins overflowed (record 020), since the router takes every vertical track of a routing cell that a macro enters as blocked; on a grid line they routed. `HEAD` puts the south row on the grid line and takes the via stacks off the straps within 10 um of SRAM edges in the channel (record 023). At target density 0.30 the global route ends without overflow after 10 extra iterations and keeps the trunk rule on every net (run 027).
