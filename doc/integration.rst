@@ -319,7 +319,10 @@ The block has nine scan chains: chains 0 to 7 in the ``clk`` domain and chain
 8 in the ``apb_pclk`` domain. Shift at up to 20 MHz with ``scan_en`` and
 ``scan_mode`` at 1. ``scan_en`` is also the test enable of every clock gate,
 and ``scan_mode`` makes the reset ports act directly on the registers, without
-their synchronizers. In functional use, tie ``scan_en`` and ``scan_mode`` low;
+their synchronizers. With the synchronizers bypassed, a reset that changes
+while a clock runs reaches the registers asynchronously, so the tester sets
+``rst_n`` and ``apb_presetn`` before a pattern and holds them through all of
+its shift and capture cycles. In functional use, tie ``scan_en`` and ``scan_mode`` low;
 the block's constraints rely on it and do not time their setup paths at the
 core clock. Chains 0 to 7 hold 1,900 or 1,901 flip-flops and chain 8 holds
 124 (the run record Scan chains stitched by location).

@@ -135,6 +135,17 @@ to = ["u_rst_apb.stage"]
 modes = ["func"]
 reason = "apb_presetn is asserted asynchronously and released through reset_sync in apb_pclk."
 
+# Shift mode: scan_mode selects the raw resets in both reset_sync cells, so
+# rst_n and apb_presetn reach every flip-flop's reset, and, as the reset
+# state, the logic that reads it and the first stage of u_sync_core_rst.
+# constraints/shift.sdc leaves scan_en free so that its transitions are
+# timed, and the search then takes the functional paths of capture as well.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "In the shift mode (scan_mode at 1) both reset synchronizers are bypassed, so the resets are test inputs that the tester sets before a pattern and holds for all of its shift and capture cycles (Integration, Scan). They never change while a clock runs in this mode, so no flip-flop samples them as they change."
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.apb_req_write", "u_apb.apb_req_wdata", "u_apb.apb_req_addr", "u_regs.core_ack_err", "u_regs.core_ack_rdata"]
