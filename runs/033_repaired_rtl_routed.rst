@@ -203,12 +203,68 @@ die (7,161,811 um2, within the locked 7,163,800 um2).
 Sign-off
 --------
 
-SIGNOFF_PLACEHOLDER
+``signoff run signoff/biebrza_src.toml -j 12 --record --out
+build/signoff_full`` at ``a372a7a``, 21:41 to 22:30 (2,928 s), beside the
+hand-off build and checks of 4 threads::
+
+    PASS  drc          3 of 3 items passed, 2911 s
+    OPEN  goals        2 of 3 items passed, 0 s
+            fail core_area_um2: 7.0187e+06 (at most 7.016e+06) [open: ...]
+    SIGNOFF OPEN biebrza_src (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed: lock, design, size, structure, bench (16 of 16),
+equiv, coverage (99.01 % of lines, 98.10 % of branches), placement,
+crossings (10 of 10, with the shift-mode entry), grid, mutants (30 of 30,
+control 19 of 20), gatesim (24 of 24), macros, antenna, parasitics,
+electrical, slack (45 of 45), corners, power, rtl, clocks, constrained, sdc,
+ir, lvs, routing and drc. So the KLayout deck found nothing in the GDS, and
+the trunk's 0.33 um corner spacing of the trunk stage is within met3's own
+rule. Figures from ``report.json`` (``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - Setup slack, func (ns)
+     - +0.175
+     - +4.212
+     - +5.339
+   * - Setup slack, shift (ns)
+     - +0.692
+     - +5.117
+     - +6.791
+   * - Hold slack, both modes (ns)
+     - +0.451
+     - +0.278
+     - +0.150
+   * - Mean clock arrival at ``clk`` registers (ns)
+     - 3.308
+     - 1.807
+     - 1.202
+
+Power 171.9 mW on the workload at tt_025C_1v80 (80.8 mW SRAMs at 8 mW each,
+an estimate; 63.3 mW clock); static IR drop 1.431 % (25.8 mV); port
+registers' clock spread 0.266 ns; register clock slew 125.2 ps at typical;
+0 DRC and 0 router violations; 5,472,710 um of wire; 90,849 synthesized
+cells, 86,863 without buffers and ties, 114,943 placed. ``make
+check-grade-runs`` on the run's files: ``check_grade_runs: PASSED: 6 timing
+runs``.
 
 Hand-off views
 --------------
 
-HANDOFF_PLACEHOLDER
+``make handoff``, ``make handoff-check`` and ``make handoff-check-bad`` on
+this run's ``6_final.odb`` (``/work/r032``, 21:47 to 22:04, 4 threads):
+views written in 10 min; 48 model arcs at three corners within 0.6 ps of the
+block's own timing (``clk`` to ``frm_valid`` late rise 4.9981 ns model,
+4.9986 ns block at ss_100C_1v60); 300 LEF pins equal to the RTL's ports, on
+their edges and in the MAC's order; 5,351.64 x 1,338.24 um in LEF and models;
+obstructions over 99.20 % of the outline on met1 to met4, none on met5. The
+slow model without the grade misses by 0.2754 ns on ``clk`` to ``frm_valid``,
+as ``make handoff-check-bad`` requires.
 
 Pictures
 --------

@@ -340,10 +340,18 @@ the core area in brackets.
      - -
      - 3.238 (7.01)
      - The repaired RTL through global route
+   * - 033
+     - ``0f04e7d``, sign-off at ``a372a7a``
+     - run 032's global route to GDS and sign-off (``SIGNOFF OPEN``: core area goal +0.04 %); clock check misses transition by 6 ps
+     - +0.175 after routing
+     - 0
+     - +0.150 after routing
+     - 0
+     - 0
+     - 3.486 (7.02)
+     - The repaired RTL routed and signed off
 
-The records are the files ``NNN_*.rst`` in this folder. ``placed.png`` is the
-picture of run 027's placement, written by ``make report-place`` (``flow/place_image.py``);
-``congestion.png`` the congestion map of run 027's global route (its table written by
-``flow/congestion_map.tcl`` in run 027's build folder, drawn by ``flow/congestion_image.py``), and
-``routed.png`` the routed layout of run 029, written by ``flow/route_image.py`` as ``make report-route`` does
-(``flow/congestion_map.tcl``, ``flow/congestion_image.py``, ``flow/route_image.py``).
+The records are the files ``NNN_*.rst`` in this folder. ``placed.png`` is the picture of run 032's placement, written by ``make report-place`` (``flow/place_image.py``);
+``congestion.png`` the congestion map of run 032's global route (``flow/congestion_map.tcl``, drawn by
+``flow/congestion_image.py``), and ``routed.png`` the routed layout of run 033, written by ``flow/route_image.py`` as
+``make report-route`` does.
