@@ -1,58 +1,60 @@
 # Biebrza-SRC
 
-Biebrza-SRC is the sample-rate converter and sampled-value publisher of an instrument-transformer merging-unit chip. It converts three streams of eight 24-bit channels, each arriving at about 125 kS/s, to a 96 kS/s grid locked to PTP time, and sends the results to the MAC as IEC 61850-9-2 frames. It is one flat block of 90,956 synthesized cells (36,000 were planned) and eight SRAMs on sky130_fd_sc_hd, designed for 75 MHz on a long-life grade of the library.
+Biebrza-SRC is the sample-rate converter and sampled-value publisher of an instrument-transformer merging-unit chip. It converts three streams of eight 24-bit channels, each arriving at about 125 kS/s, to a 96 kS/s grid locked to PTP time, and sends the results to the MAC as IEC 61850-9-2 frames. It is one flat block of 90,849 synthesized cells (36,000 were planned; run 033) and eight SRAMs on sky130_fd_sc_hd, designed for 75 MHz on a long-life grade of the library.
 
 ![Routed layout: eight SRAMs in two rows, met1 to met4 wiring in the channel and the gaps, met5 straps](runs/routed.png)
 
-The routed block of run 029 (`make signoff` in a clean clone of `86dff13`, placed at target density 0.30, record 029): 5,346.6 x 1,338.2 um, SRAMs in dark grey, met1 blue, met2 red, met3 green, met4 ochre, met5 straps grey. `runs/congestion.png` is the congestion map of its global route (run 027: 0 overflow, 538 tiles at 90 % or more) and `runs/placed.png` its placement (run 027, record 027); runs 028 and 029 routed that global route.
+The routed block of run 033 (`make signoff` on run 032's global route of the repaired RTL, record 033): 5,351.6 x 1,338.2 um, SRAMs in dark grey, met1 blue, met2 red, met3 green, met4 ochre, met5 straps grey. `runs/congestion.png` is the congestion map of its global route (run 032: 0 overflow, 780 tiles at 90 % or more) and `runs/placed.png` its placement (run 032, record 032).
 
 ## Status
 
-`HEAD`'s RTL is not laid out to the end, and `HEAD` is not signed off. Since the release, the RTL has changed for three faults found at the block's ports (review rows P1 to P3: an input fault or a `LATENCY` cut that left a stream failing, the core reset state entering the APB slave without a synchronizer, and frames that joined two sessions) and for the engine's throughput, so that back-to-back instants are taken in the cycle of the last tap and `ENGINE_CYCLES` counts as the Interface defines it. The constraints now time `scan_en` in the shift mode, and `make check-clock` extracts each corner with its own rules. Run 032 took this RTL from synthesis through global route in a clean clone of `c9afb34` (record 032): placed setup -0.071 ns, global route without overflow at +0.298 ns setup and +0.150 ns hold, and `scan_en` in the shift mode at +9.74 ns setup and +0.46 ns hold on global-route parasitics. Its trunk stage, the clock trunk routed alone, was stopped after 42 iterations with 8 violations left, not converging; the detailed route of the other nets, the ECO stage, the final stage, the project's checks of the routed design and sign-off have not run on it. The release below, and every figure after routing in the targets table, are those of run 029, laid out from the RTL before these changes.
+`HEAD`'s RTL is laid out and signed off as far as one open item: run 033 took it from run 032's global route to GDS (`make signoff NUM_CORES=12 SIGNOFF_CORES=12` in the clone of run 032 at `0f04e7d`, then `signoff run --record` at `a372a7a` on the same build, record 033). The RTL holds the repairs of review rows P1 to P3 (an input fault or a `LATENCY` cut that left a stream failing, the core reset state entering the APB slave without a synchronizer, frames that joined two sessions) and the engine's back-to-back take with `ENGINE_CYCLES` counting as the Interface defines it; the constraints time `scan_en` in the shift mode, and `make check-clock` extracts each corner with its own rules. Sign-off ended `SIGNOFF OPEN biebrza_src (not signed off): 28 passed; open: goals`: DRC, LVS, routing, antennas, timing in both modes at every corner, electrical, clocks, crossings, power and IR pass, and the one listed miss is the project's core area goal, 7,018,681 um2 against 7,015,980 um2 (+0.04 %), since the floorplan sizes the core at 45 % over the repaired RTL's slightly larger cells; the locked die goal is met. The project's checks pass but one: the clock transition at the slow corner on its own RC max extraction is 0.506 ns against 0.5 ns, on the five taps of `clk_trunk_quarter_13_out`. The clock trunk wiring check passes (none of 1,191 trunk nets off met3 and met4). Both misses are listed in `signoff/pending`, so the block is not signed off in full.
 
-Sign-off passes on run 029, the release run (`SIGNOFF PASS`, with the release bars too), and every project check passes but one: the clock trunk wiring, so the block is not signed off in full. Run 029 is `make signoff NUM_CORES=12 SIGNOFF_CORES=12` in a clean clone of commit `86dff13`, whose `build/` held run 028's results through detailed routing, built from the same inputs; the ECO stage, the final stage, the project's checks and sign-off ran in it, 3 h 44 min (record 029). `86dff13` adds a skew trim to the ECO stage (`flow/clock_trim.tcl`): on the routed parasitics, before the stage routes the block anew, it sizes down the clock buffers above the earliest sinks. Its sign-off run ended `SIGNOFF PASS biebrza_src: 28 passed` (the locked limits are not beside that clone; the release run compared them), and the project's checks pass apart from the trunk wiring: the clock's insertion delay is 3.534 ns and its skew 0.543 ns at the slow corner (limits 4.0 and 0.6 ns; run 028: 3.532 and 0.615 ns), the clock transition at most 0.428 ns, no data pin over 1.0 ns, setup +0.106 ns and hold +0.153 ns at their worst corners, with no hold delay cell. The one miss, listed in `signoff/pending`, is 2,888 clock trunk segments on met1 and met2. The RTL was frozen at commit `5a1e4f9`; one change has been made since, at `7c9835b`, with run 022's placed worst path as its reason (specification, RTL freeze). Figures come from the runs named; `runs/README.rst` has the table of runs and a record of each. `HEAD`'s flow differs from the release's: since `7c177d9` it routes the clock trunk alone on met3 and met4 and holds that wiring while the rest of the block is routed (records 030 and 031); run 031 took it through detailed routing, where the trunk wiring check passes, and its ECO stage, final stage and sign-off have not been run yet.
+Release 1.0 below is run 029, laid out from the RTL before these repairs; it passed `signoff run --release` but missed the trunk wiring. Run 033 has no release run, since `--release` allows no open item. The RTL was frozen at commit `5a1e4f9`; it changed at `7c9835b` with run 022's placed worst path as its reason (specification, RTL freeze), and since for the cases of the design review's section "Review of the block at its ports" and the engine's count. Figures come from the runs named; `runs/README.rst` has the table of runs and a record of each.
 
 | Target | Limit | Measured | Run that gives it |
 |---|---|---|---|
 | Core clock at ss_100C_1v60, placed, ideal clock, with scan flip-flops, clock gates, OCV, the long-life derate and 0.4 ns uncertainty | worst slack at least -0.667 ns (5 % of 13.333 ns) | +0.623 ns, TNS 0, at target density 0.30 (run 027); +0.864 ns at 0.50 (run 023); -1.167 ns in run 022 before the RTL change of `7c9835b` | runs 023 and 027, `make report-place` (the same in CI); `HEAD`'s RTL: -0.071 ns, TNS -0.112 ns, 2 endpoints (run 032) |
 | Core clock at ss_100C_1v60 at global route, propagated clock, global-route parasitics | 13.333 ns (75 MHz) | no negative slack; repair with its 0.3 ns margin ended at +0.205 ns at density 0.30 (run 027, which run 028 routed), +0.016 ns at 0.50 (run 023), +0.060 ns in run 016; `HEAD`'s RTL: +0.298 ns, hold +0.150 ns (run 032) | runs 016, 023, 027 and 032 |
-| Setup after routing, sign-off's extraction | slack at least 0 at every corner and mode | +0.106 ns at ss_100C_1v60 func, +4.157 ns typical, +5.188 ns fast; shift mode +0.737 ns slow (run 029); +0.130 ns slow in run 028; -0.347 ns in run 016 | run 029, sign-off's `slack`; `runs/029_worst_paths.txt` |
-| Hold after routing | slack at least 0, uncertainty 0.05 ns | met at every corner of both modes: +0.476 ns slow, +0.274 ns typical, +0.153 ns fast, with no hold delay cell added (run 029); +0.152 ns fast in run 028; +0.110 ns fast in run 026 after 88 delay cells; -0.166 ns slow in run 025 | runs 025, 026, 028 and 029 |
+| Setup after routing, sign-off's extraction | slack at least 0 at every corner and mode | +0.175 ns at ss_100C_1v60 func, +4.212 ns typical, +5.339 ns fast; shift mode +0.692 ns slow (run 033); +0.106 ns slow in run 029; -0.347 ns in run 016 | run 033, sign-off's `slack` |
+| Hold after routing | slack at least 0, uncertainty 0.05 ns | met at every corner of both modes: +0.451 ns slow, +0.278 ns typical, +0.150 ns fast, no hold delay cell added (run 033); +0.153 ns fast in run 029 | runs 029 and 033 |
 | Output ports (frame outputs, `irq`, APB read data) | port budgets of the specification | +1.729 ns at ss_100C_1v60 (worst `irq`) | run 012 |
 | Global routing overflow | none | 0 on every layer after 10 extra iterations, 25.77 % of resources, trunk rule kept on every net, at density 0.30 (run 027, routed in run 028); 0 and 22.31 % after 41 iterations at 0.50 (run 023); 0 and 21.66 % in run 016; `HEAD`'s RTL: 0 and 25.93 % (run 032) | runs 016, 023, 027 and 032 |
-| Detailed routing | no violations | 0 router and 0 antenna violations: the route stage in 1 h 15 min at 12 threads, 5,439,379 um (run 028; 1 h 46 min in run 023), and the ECO stage's route of the whole block anew with its later routes in 98.3 minutes with its repairs (run 029; 101.5 in run 028); sign-off's routing check passed on runs 028 and 029 (5,439,070 um in run 029) | runs 023, 026, 028 and 029 |
-| `scan_en` in the shift mode | 50 ns, input budget 20 ns | setup +12.24 ns and hold +0.31 ns on placement parasitics, +9.74 ns and +0.46 ns on global-route parasitics with propagated clocks (run 032, scratch session with `constraints/shift.sdc`); not yet timed by sign-off on a routed database | run 032 |
-| Core clock skew | 0.6 ns at every corner | 0.543 ns slow, 0.261 ns typical, 0.183 ns fast on the final database (run 029, with the ECO stage's skew trim; 0.530 ns slow with the kit's extraction after the ECO stage); 0.615 ns slow in run 028 (missed by 15 ps); 1.268 ns slow in run 026 at density 0.50, where the global router had detoured two trunk nets (record 025); 2.081 ns slow in run 016 | runs 016, 026, 028 and 029, `flow/check_clock.tcl`. These were taken with the final stage's one SPEF for every corner; `make check-clock` now extracts each corner with its own rules and has not run on a routed database yet |
-| Core clock insertion delay | 4.0 ns at every corner, with 0.3 ns to spare before routing (review row C2) | after routing 3.534 ns slow, 1.913 ns typical, 1.326 ns fast on the final database (run 029); 3.532 ns slow in run 028; 4.312 ns slow in run 026 at density 0.50; 4.886 ns slow in run 016; before routing 3.954 ns at the clock tree stage (run 027), so the 0.3 ns to spare before routing is not reached | runs 016, 026, 027, 028 and 029 |
-| Clock transition | 0.5 ns at every pin of the tree (own check); sign-off's clock slew bars | own check met: at most 0.428 ns slow, 0.296 ns typical, 0.236 ns fast, at `clk_tap_8/A` (runs 028 and 029); 0.917 ns slow on the detoured trunk net in run 026; sign-off: 121.6 ps at register clock pins at tt_025C_1v80 against 150 ps (run 029) | runs 016, 026, 028 and 029 |
-| Port registers' clock spread | sign-off's 0.5 ns | 0.238 ns slow, 0.120 ns typical, 0.085 ns fast, worst `u_input/g_stream[0].delay_data[0][17]` at the slow corner, 0 of 401 port registers over (run 029); 0.311 ns slow in run 028; 0.878 ns slow in run 026 (missed) | runs 016, 026, 028 and 029 |
-| Clock trunks on met3 and met4 at double width | every trunk segment, pin access aside (the via stack and a stub of three tracks) | 2,888 segments off (missed), 11,273 um on met1 and met2 on 675 nets, most on local clock nets that the check counts as trunk by their loads (run 029, the release run; `runs/029_clock_wiring.rpt`); 2,877 in run 028; 3,221 in run 026; 1,382 in run 016. With `HEAD`'s flow (trunk routed alone, then held while the rest is routed): none off after detailed routing, the check passed on `5_route.odb` (run 031, record 031); not yet through the ECO stage. The trunk routed alone without the hold: 3,935 off after routing (run 030) | runs 016, 026, 028, 029, 030 and 031, `flow/clock_wiring.tcl` |
-| Data transition and load | 1.0 ns; Liberty's capacitance limits | sign-off: no pin over 1.0 ns or a capacitance limit at any corner or mode, worst `u_steer/s4_raw[31]` 0.883 ns slow (runs 028 and 029); 6 pins over on the detoured trunk net in run 026, 367 in run 016 | runs 016, 026, 028 and 029 |
-| Static IR drop, 8 mW per SRAM | 3 % per rail | 1.412 % VDD (25.4 mV), 1.256 % VSS (22.6 mV), fed at both ends of each met5 strap, estimates with 8 mW per SRAM (runs 028 and 029); 1.40 % and 1.23 % in run 026 | runs 012, 026, 028 and 029 |
-| Power | reported | 169.3 mW, `workload` run at tt_025C_1v80: 80.8 mW SRAMs (an estimate with 8 mW per SRAM), 60.8 mW clock (run 029, as in run 028); 164.2 mW in run 026; 141.6 mW in run 012 | runs 012, 026, 028 and 029 |
-| DRC | clean | the KLayout deck (236 rules) passes and the GDS holds the database's shapes, fill included; density was not checked (run 029) | runs 016, 026, 028 and 029 |
-| LVS | clean | the extracted GDS matches the database, fill included: 649,981 instances, 116,810 nets and 302 ports compared, no opens or shorts (run 029) | runs 016, 025, 026, 028 and 029 |
+| Detailed routing | no violations | 0 router and 0 antenna violations after the ECO stage's three routes (run 033, `eco_gate: PASSED`), the route stage with the trunk held in 39 min at 12 threads; sign-off's routing check passed, 5,472,710 um (run 033). The trunk stage leaves trunk-rule spacing faults of 0.33 um corner to corner against the rule's 0.6 um, within met3's own 0.3 um; sign-off's DRC passed | runs 029 and 033 |
+| `scan_en` in the shift mode | 50 ns, input budget 20 ns | sign-off's shift mode times it (`constraints/shift.sdc` holds `scan_mode` alone): its worst setup +0.692 ns and hold +0.150 ns cover every path; the `scan_en` paths alone, in a scratch session on each corner's extraction, +10.02 ns setup (`ptp_east[54]`, slow) and +0.49 ns hold (fast) (run 033) | run 033 |
+| Core clock skew | 0.6 ns at every corner | 0.530 ns slow, 0.275 ns typical, 0.171 ns fast, each corner on its own extraction (`make check-clock`, run 033); 0.543 ns slow in run 029 on one SPEF for every corner (0.530 ns on its RC max extraction) | runs 029 and 033, `flow/check_clock.tcl` |
+| Core clock insertion delay | 4.0 ns at every corner, with 0.3 ns to spare before routing (review row C2) | after routing 3.848 ns slow, 2.050 ns typical, 1.351 ns fast, each corner on its own extraction (run 033); 3.534 ns slow in run 029 on one SPEF (3.684 ns on its RC max extraction); the 0.3 ns to spare before routing is not reached (3.954 ns at the clock tree stage of run 027) | runs 027, 029 and 033 |
+| Clock transition | 0.5 ns at every pin of the tree (own check); sign-off's clock slew bars | own check missed at the slow corner: 0.506 ns at `clk_tap_81/A`, five tap inputs of `clk_trunk_quarter_13_out` over 0.5 ns on the RC max extraction; 0.325 ns typical and 0.236 ns fast (run 033; listed in `signoff/pending`); sign-off: 125.2 ps at register clock pins at tt_025C_1v80 against 150 ps | run 033 |
+| Port registers' clock spread | sign-off's 0.5 ns | 0.266 ns (run 033); 0.238 ns slow in run 029 | runs 029 and 033 |
+| Clock trunks on met3 and met4 at double width | every trunk segment, pin access aside (the via stack and a stub of three tracks) | none off: 1,191 trunk nets, 87,620 um on met3 and 67,638 um on met4 at 0.6 um (run 033, `runs/033_clock_wiring.rpt`); 2,888 segments off in run 029, the release run | runs 029 and 033, `flow/clock_wiring.tcl` |
+| Data transition and load | 1.0 ns; Liberty's capacitance limits | sign-off's `electrical` passed at every corner and mode; the ECO stage left no pin over the transition limit at any corner (run 033) | runs 029 and 033 |
+| Static IR drop, 8 mW per SRAM | 3 % per rail | 1.431 % (25.8 mV) worst rail, fed at both ends of each met5 strap, an estimate with 8 mW per SRAM (run 033); 1.412 % in run 029 | runs 029 and 033 |
+| Power | reported | 171.9 mW, `workload` run at tt_025C_1v80: 80.8 mW SRAMs (an estimate with 8 mW per SRAM), 63.3 mW clock (run 033); 169.3 mW in run 029 | runs 029 and 033 |
+| DRC | clean | the KLayout deck passes, 0 violations (run 033) | runs 029 and 033 |
+| LVS | clean | sign-off's `lvs` passed, 10 of 10 items (run 033) | runs 029 and 033 |
 | Throughput | at most 192 cycles per instant | 192: 19,008 cycles for 99 instants in the workload run's window, taken on an idle engine; 192 in `engine_pairs`, whose instants are ready in pairs (49,152 cycles for 256 instants, every pair's frames at most 192 cycles apart). The RTL of run 029 also read 192, with a counter that left out the cycles a computable instant waited between instants | `HEAD`, `bench` and `make bench-faults` |
 | Testbench, twelve runs | all pass, under 40 s | 16 of 16 items, 17.6 s of simulation (`HEAD`) | `HEAD`, and `make signoff-ci` in CI |
-| Gate-level simulation | every run from random starts and all ones | all 12 runs on the synthesized and on the final netlist, each from three random starts and all ones (runs 025, 026, 028 and 029); 17 of 24 in run 016, for the twice-driven `scan_out[2]` (fixed at `5b3714f`) | runs 016 and 029 |
+| Gate-level simulation | every run from random starts and all ones | 24 of 24 items on the synthesized and the final netlist (run 033) | runs 029 and 033 |
 | Mutants | at least 85 %, control 70 % | 30 of 30 caught (3 proved equivalent), control 19 of 20 (`HEAD`); the survivor, `u_scale.pending_missing` stuck at 0, cannot be caught: an instant published without computation is taken only into an empty scaling stage and never waits as the pending descriptor, so the register holds 0 in every run (found by reading the RTL, not proved) | `HEAD`, and `make signoff-ci` in CI |
 | Coverage | 90 % of lines and branches | 99.01 % of lines, 98.10 % of branches (`HEAD`) | `HEAD`, and `make signoff-ci` in CI |
-| Cells | 36,000 planned; locked setting 72,000; sign-off bar 1.5 x 72,000 | 90,956 synthesized; sign-off counts 86,910 without buffers and ties (`size` passed); 114,964 cells and 61,219 taps after routing (run 029) | run 029 |
-| Utilization | 45 % at the floorplan | 45.06 % at the floorplan, 49.62 % routed (fill and decap not counted; run 029) | run 029, `flow/check_utilization.tcl` |
-| Outline goals | core at most 7,015,980 um2, die at most 7,163,800 um2, 4:1 | sign-off: core 7,012,020 and die 7,155,007 um2 (`goals` passed, run 029); `flow/check_floorplan.tcl`: 7,015,653 and 7,158,694 um2, aspect 3.997 (run 019) | run 029 `goals`; run 019 |
-| Scan | 9 chains, shift at 20 MHz | 8 chains of 1,900 or 1,901 (`clk`) and one of 124 (`apb_pclk`); the final netlist passes all 9 chains in the shift simulation (runs 025, 026, 028 and 029); run 016's did not compile (`scan_out[2]` driven twice) | run 029, `make scan-sim` on the final database |
-| Hand-off views | GDS, LEF, derated Liberty for each corner, netlist, SPEF, SDC, pin order; each model within 10 ps of the block's own timing on the checked arcs | all views built from run 029's database: 48 arcs at three corners within 1.4 ps; 300 LEF pins equal to the RTL's ports, on their edges; 5,346.58 x 1,338.24 um in LEF and models; met5 free of obstructions; a slow model without the grade misses by 0.27 ns (run 029; the same figures on run 028's) | runs 017, 026, 028 and 029, `make handoff`, `make handoff-check` |
+| Cells | 36,000 planned; locked setting 72,000; sign-off bar 1.5 x 72,000 | 90,849 synthesized; sign-off counts 86,863 without buffers and ties (`size` passed); 114,943 cells and 61,302 taps after routing (run 033) | run 033 |
+| Utilization | 45 % at the floorplan | 45.07 % at the floorplan, 49.67 % routed (fill and decap not counted; run 033) | run 033, `flow/check_utilization.tcl` |
+| Outline goals | core at most 7,015,980 um2, die at most 7,163,800 um2, 4:1 | die 7,161,779 um2 (met), aspect 3.999; core 7,018,681 um2, missed by 0.04 % and listed in `signoff/pending`: the core is sized at 45 % over the repaired RTL's cells (run 033) | run 033 `goals` |
+| Scan | 9 chains, shift at 20 MHz | 8 chains of 1,914 or 1,915 (`clk`) and one of 124 (`apb_pclk`); the final netlist passes all 9 chains in the shift simulation (run 033) | run 033, `make scan-sim` on the final database |
+| Hand-off views | GDS, LEF, derated Liberty for each corner, netlist, SPEF, SDC, pin order; each model within 10 ps of the block's own timing on the checked arcs | built from run 033's database: 48 arcs at three corners within 0.6 ps; 300 LEF pins equal to the RTL's ports, on their edges; 5,351.64 x 1,338.24 um; a slow model without the grade misses by 0.275 ns (run 033). The release views are run 029's | runs 029 and 033, `make handoff`, `make handoff-check` |
 
-The outline comes from 45 % utilization over the cells of the frozen RTL, with 2.28 mm2 of SRAMs (8 x 683.1 x 416.54 um), shaped so that the die is 4:1: core 5,329.1 x 1,316.5 um (7.02 mm2), die 5,349.3 x 1,338.2 um (7.16 mm2). The locked limits hold the die area as a goal, and `signoff/biebrza_src.toml` the core area (specification, Floorplan, RTL freeze).
+The outline comes from 45 % utilization over the cells of the frozen RTL, with 2.28 mm2 of SRAMs (8 x 683.1 x 416.54 um), shaped so that the die is 4:1: core 5,329.1 x 1,316.5 um (7.02 mm2), die 5,349.3 x 1,338.2 um (7.16 mm2). The repaired RTL of run 033 gives core 5,331.4 x 1,316.5 um (7.019 mm2) and die 5,351.6 x 1,338.2 um (7.162 mm2) by the same rule. The locked limits hold the die area as a goal, and `signoff/biebrza_src.toml` the core area (specification, Floorplan, RTL freeze).
 
-Closed: the specification, the review table, the reference model, the RTL with `LANES` = 3 (record 001) and its freeze with the outline above, the testbench with coverage and mutants in CI, the constraints for both modes, the long-life grade, scan chains and their shift simulation on the final netlist, the 4:1 outline, global and detailed routing without violations and without open nets, the ECO stage, fill and GDS, LVS and the DRC deck, equivalence and gate-level simulation of the final netlist, power and IR drop, setup and hold after routing, data transition and load (review row C4), the clock's insertion delay, skew and transition (run 029), sign-off's port spread (runs 028 and 029), the twice-driven `scan_out[2]` of run 016 (fixed at `5b3714f`), the hand-off views from the release database, and `make signoff` from a clean checkout to its end (runs 016, 028 and 029).
+Closed: the specification, the review table, the reference model, the RTL with `LANES` = 3 (record 001) and its freeze with the outline above, the testbench with coverage and mutants in CI, the constraints for both modes, the long-life grade, scan chains and their shift simulation on the final netlist, the 4:1 outline, global and detailed routing without violations and without open nets, the ECO stage, fill and GDS, LVS and the DRC deck, equivalence and gate-level simulation of the final netlist, power and IR drop, setup and hold after routing, data transition and load (review row C4), the clock's insertion delay and skew (runs 029 and 033) and its transition on one SPEF (run 029), the clock trunk wiring (run 033), sign-off's port spread (runs 028, 029 and 033), the twice-driven `scan_out[2]` of run 016 (fixed at `5b3714f`), the hand-off views from the release database and from run 033's, and `make signoff` from a clean checkout to its end (runs 016, 028 and 029).
 
 Open:
 
-- `HEAD`'s RTL has no routed database: the detailed route, the ECO stage, the final stage, the project's checks and sign-off of run 032 are still to run, and the hand-off views and the Integration chapter's figures are those of the release database.
+- Clock transition at the slow corner (run 033): 0.506 ns against 0.5 ns on the five tap inputs of `clk_trunk_quarter_13_out`, already driven by the largest clock buffer, measured on the RC max extraction that `make check-clock` now makes for the slow corner; the H-tree's quarter nets reach 0.17 to 0.51 ns there. The mend, splitting that quarter's taps between two buffers in `flow/htree.tcl`, changes the clock tree stage and every stage after it, and has not been made. Listed in `signoff/pending`.
+- Core area goal (run 033): 7,018,681 um2 against the project's 7,015,980 um2, +0.04 %, because the floorplan sizes the core at 45 % over the synthesized cells and the repaired RTL has 1,442 um2 more of them at scan area. The locked die goal is met. Listed in `signoff/pending`; sign-off therefore ends `SIGNOFF OPEN`.
+- The trunk stage (`flow/trunk_route.tcl`) ends with trunk-rule spacing faults that no later route mends: in run 033 three inner corners of one net's own overlapping pieces and one 0.33 um corner-to-corner gap between two trunk nets, against the rule's 0.6 um (met3's own minimum is 0.3 um, and sign-off's DRC passed). `flow/clock_wiring.tcl` checks the trunk's layers and widths, not its spacing (record 033).
 - The APB reset's minimum is 200 `clk` cycles (Specification, reset lengths), set by a coefficient access that waits up to one instant. The bench's APB resets now last that long, except the power-on reset at the start of every run, which holds both resets for 32 `clk` cycles because the committed cases' cycle numbers count from its end. No bench run cuts a waiting coefficient access with an APB reset.
 - The clock's spare before routing (review row C2). `HEAD` builds the whole core clock from a stage budget (specification, Clock tree): six cells to every register, with the taps spread along the channel, quarter buffers shared by load and pads at local buffers before leaves (record 020). Placed at target density 0.30 (record 027) and routed, the clock meets its insertion delay, transition and, since the ECO stage's skew trim (record 029), its skew: 3.534 ns and 0.543 ns at the slow corner in run 029. The 0.3 ns to spare before routing is not reached (3.954 ns at the clock tree stage of run 027). The trim sized three buffers on routed parasitics; the tree builder's balance on placement parasitics is what leaves a few leaf drivers early.
-- Clock trunk wiring. In run 029, the release run, 2,888 trunk segments, 11,273 um, lie on met1 and met2 at minimum width (2,877 in run 028, 3,221 in run 026). The detailed router takes a layer range for the whole block only and keeps the range of its first route for the rest of a session; with all nets routed together it takes met1 and met2 for trunk nets where the guides give the pin layers and off its guides (record 030). Tried: the trunk rule with the clock layer range at global route, the lower placement density (records 027, 028), and the trunk routed alone on met3 and met4 before the rest (run 030), whose route then rewired it: 3,935 segments off. `HEAD` (`7c177d9`) routes the trunk alone in a session of its own (`flow/trunk_route.tcl`) and holds its wiring as fixed shapes while every other net is routed and its antennas repaired (`flow/trunk_hold.tcl`, `flow/route_detail.tcl`); run 031 took it through detailed routing with 0 router and 0 antenna violations, and the wiring check passed (record 031). The ECO stage holds the trunk the same way, but `HEAD`'s ECO stage, final stage and sign-off have not been run yet, so the release and every figure of the targets table still come from run 029's flow (`86dff13`). The trunk stage can leave a spacing fault between two trunk nets that no later route mends: one in run 031, 0.33 um apart against the trunk rule's 0.6 um (met3's own minimum is 0.3 um), and `flow/clock_wiring.tcl` checks the trunk's layers and widths but not the spacing between trunk wires (record 031). Listed in `signoff/pending`; this is the one project check that misses on the release run.
+- Clock trunk wiring: closed in run 033, where the trunk is routed alone on met3 and met4 and held while the rest of the block is routed (records 030, 031 and 033); the check found none of 1,191 trunk nets off met3 and met4 at double width. Run 029, the release run, had 2,888 segments off; the release has not been taken again.
 - Global routing. At 0.8 um above a grid line the south SRAM row's pins overflowed (record 020), since the router takes every vertical track of a routing cell that a macro enters as blocked; on a grid line they routed. `HEAD` puts the south row on the grid line and takes the via stacks off the straps within 10 um of SRAM edges in the channel (record 023). At target density 0.30 the global route ends without overflow after 10 extra iterations and keeps the trunk rule on every net (run 027).
 - The ECO stage (records 024 to 026, 028 and 029) removes all signal wiring after its first repair and routes the block anew on its guides, as the route stage does, then extracts the result, repairs again (wire buffers on data nets still over the transition limit, then hold with 0.05 ns to spare) and routes the changes in the same session (`flow/eco_route.tcl`). Before its first repair it trims the clock skew on the routed parasitics (`flow/clock_trim.tcl`, record 029). In run 029 it took 98.3 minutes at 12 threads with 0 router and antenna violations, added 13 cells, sized 3 clock buffers down, and needed no wire buffer and no hold delay cell.
 - The cell count is 2.5 times the plan's estimate, because the flow maps adders for delay rather than as ripple chains (record 001).
