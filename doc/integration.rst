@@ -1,18 +1,20 @@
 Integration
 ===========
 
-``biebrza_src`` is delivered as one hard block of 5,346.6 x 1,338.2 um (run record 029) for
+``biebrza_src`` is delivered as one hard block of 5,351.6 x 1,338.2 um (run record 033) for
 the strip between the isolated-receiver row and the processor subsystem. It
 takes samples from the decimator at its west edge, PTP time from the MAC and
 frames to the MAC at its east edge, and APB, clocks, resets, interrupt and scan
 at mid-south. This chapter lists what you receive with the block and what the
 chip must provide.
 
-The views described here were built from run 029's routed database (run
-record 029), the release run of the block: the 4:1 outline, the stage-budget
-clock distribution, the placement at target density 0.30 and the ECO stage's
-skew trim. The README
-states its sign-off verdict and what is open.
+The views described here were built from run 033's routed database (run
+record 033): the RTL with the repairs of the design review's section "Review
+of the block at its ports", the 4:1 outline, the stage-budget clock
+distribution, the clock trunk routed alone on met3 and met4, and the ECO
+stage's skew trim. Release 1.0 (run record 029) was laid out from the RTL
+before those repairs. The README states the sign-off verdict of each and what
+is open.
 
 The SRAM macro has only a typical Liberty view, so the timing of every path
 into or out of an SRAM (read data after the falling edge, setup and hold at
@@ -29,7 +31,7 @@ database into ``build/handoff/``. ``HANDOFF_ODB`` names the database, by
 default the flow's ``6_final.odb``, and the GDS and netlist are taken from
 beside it. ``make handoff-check`` then checks the views against the block
 (see Checks of the views below). The present views were built from the final
-database of run 029, the release run.
+database of run 033.
 
 .. list-table::
    :header-rows: 1
@@ -134,11 +136,11 @@ small wrapper netlist. Both sessions load the outputs with the constraints' 10 f
 leave out clock uncertainty. For the arcs ``clk`` to ``frm_valid`` (late and
 early), the setup and hold of ``smp0_data[0]`` and ``apb_pwdata[0]``, and
 ``apb_pclk`` to ``apb_prdata[0]`` (late and early), rising and falling, model
-and block must agree within 10 ps. On run 029's database the 48 figures
-agree within 1.4 ps at every corner (1.4 ps on run 028's, 0.6 ps on run 026's, 2.6 ps on run 016's). The setup and hold figures of the model are the
+and block must agree within 10 ps. On run 033's database the 48 figures
+agree within 0.6 ps at every corner (1.4 ps on run 029's and run 028's, 0.6 ps on run 026's, 2.6 ps on run 016's). The setup and hold figures of the model are the
 block's own, and the output tables are scaled at zero load and checked at
 10 fF, so the check tests the scaling and the tables' slope. A slow model
-without the grade's 6 % misses by 0.27 ns on ``clk`` to ``frm_valid`` on run 029's database (0.34 ns
+without the grade's 6 % misses by 0.28 ns on ``clk`` to ``frm_valid`` on run 033's database (0.27 ns on run 029's, 0.34 ns
 on run 016's), which ``make handoff-check-bad`` shows.
 
 The check also reads the abstract and the three models into OpenROAD. It
@@ -189,8 +191,9 @@ at the west and east ends of each met5 strap. The chip's own drop along its
 straps comes on top of that. The hand estimate of the block's met5 drop is
 0.75 % at 100 mW (see the power grid section of the specification). Sign-off's
 static analysis of the release database, from the workload's activity with
-8 mW for each SRAM (an estimate), gives 1.412 % on ``VDD`` (25.4 mV) and
-1.256 % on ``VSS`` (22.6 mV) at 169.3 mW in all (run record 029).
+8 mW for each SRAM (an estimate), gives 1.431 % (25.8 mV) on the worse rail
+at 171.9 mW in all (run record 033; run 029: 1.412 % on ``VDD``, 1.256 % on
+``VSS``).
 
 Clocks and resets
 -----------------
@@ -209,47 +212,43 @@ Clocks and resets
      - None beyond the APB budgets
 
 The clock figures that you can rely on are those of the timing model that
-comes with the views. The routed database of run record 029 gives these figures for ``clk``, with the
-flow's extraction for the latest and earliest register (``flow/check_clock.tcl``)
-and sign-off's for the port registers. That database was laid out from the RTL
-before the repairs of rows P1 to P3 of the design review chapter, and the
-current RTL has not been routed yet. The latest and earliest registers were
-timed on the final stage's one parasitics file at every corner. On the slow
-corner's RC max extraction of the ECO stage's result the same run gave
-3.684 ns and 0.530 ns of skew. ``make check-clock`` now extracts each corner
-with its own rules, and its figures replace these once it runs on a routed
-database:
+comes with the views. The routed database of run record 033 gives these
+figures for ``clk``: the latest and earliest clock pins from
+``flow/check_clock.tcl`` (``make check-clock``), each corner timed on its own
+extraction (RC max at the slow corner, nominal at typical, min at fast), and
+the mean arrival over the registers from sign-off.
 
-.. list-table:: ``clk`` after routing, run record 029
+.. list-table:: ``clk`` after routing, run record 033
    :header-rows: 1
 
    * - Corner
      - Latest register (ns)
-     - Earliest register (ns)
-     - Mean over the port registers (ns)
-     - Spread of the port registers (ns)
+     - Earliest clock pin (ns)
+     - Skew (ns)
+     - Mean register arrival, sign-off (ns)
    * - ss_100C_1v60
-     - 3.534
-     - 2.992
-     - 3.170
-     - 0.238
+     - 3.848
+     - 3.318 (an SRAM's ``clk0``)
+     - 0.530
+     - 3.308
    * - tt_025C_1v80
-     - 1.913
-     - 1.652
-     - 1.732
-     - 0.120
+     - 2.050
+     - 1.775
+     - 0.275
+     - 1.807
    * - ff_n40C_1v95
-     - 1.326
-     - 1.143
-     - 1.156
-     - 0.085
+     - 1.351
+     - 1.180
+     - 0.171
+     - 1.202
 
-The insertion delay is within the block's 4.0 ns at every corner, the skew
-between the earliest and the latest register within its 0.6 ns (0.543 ns at
-the slow corner, 0.261 ns typical, 0.183 ns fast), and the port registers'
-spread within sign-off's 0.5 ns. Run 016's database, from which the first
-views came, had 4.886 ns of insertion delay and 2.081 ns of skew at the slow
-corner, run 026's 4.312 ns and 1.268 ns, and run 028's 3.532 ns and 0.615 ns.
+The insertion delay is within the block's 4.0 ns at every corner and the skew
+within its 0.6 ns. The port registers' spread is 0.266 ns, within sign-off's
+0.5 ns. The clock transition at the slow corner reaches 0.506 ns on the five
+tap inputs of one H-tree quarter net, 6 ps over the block's own 0.5 ns limit;
+it is listed as open in the README. Run 029's database gave 3.534 ns and
+0.543 ns at the slow corner on one parasitics file for every corner (3.684 ns
+and 0.530 ns on its RC max extraction), run 016's 4.886 ns and 2.081 ns.
 
 The port budgets of the block count from the mean clock arrival over its
 registers, which is also the reference of sign-off's spread check of the
@@ -261,8 +260,8 @@ assumption, and its input hold depends on it.
 The frame outputs are designed to meet their budget also when the chip does not
 absorb the insertion delay, which leaves 13.333 - 6.0 - 0.4 = 6.93 ns from the
 ``clk`` port's edge. The one figure measured from the port is the hand-off
-check's 4.96 ns from ``clk`` to ``frm_valid`` rising at ``ss_100C_1v60``, on
-the database of run record 029 with the 10 fF load and without clock
+check's 5.00 ns from ``clk`` to ``frm_valid`` rising at ``ss_100C_1v60``, on
+the database of run record 033 with the 10 fF load and without clock
 uncertainty. The other frame outputs were not measured from the port on the
 routed design, as row S6 of the design review chapter says. The input and
 output delays that the block is built for are listed in the timing budget
@@ -324,5 +323,5 @@ while a clock runs reaches the registers asynchronously, so the tester sets
 ``rst_n`` and ``apb_presetn`` before a pattern and holds them through all of
 its shift and capture cycles. In functional use, tie ``scan_en`` and ``scan_mode`` low;
 the block's constraints rely on it and do not time their setup paths at the
-core clock. Chains 0 to 7 hold 1,900 or 1,901 flip-flops and chain 8 holds
+core clock. Chains 0 to 7 hold 1,914 or 1,915 flip-flops (run record 033) and chain 8 holds
 124 (the run record Scan chains stitched by location).
