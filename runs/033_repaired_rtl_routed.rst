@@ -275,3 +275,18 @@ Pictures
 report-route`` runs them, at 3 threads beside the sign-off run: 102,055
 tiles outside the SRAMs, 57.7 % of their capacity used, 780 tiles at 90 % or
 more) and ``runs/placed.png`` run 032's placement.
+
+Reports committed
+-----------------
+
+``runs/033_worst_paths.txt`` (``flow/path_excerpts.py`` on the sign-off
+run's timing reports), ``runs/033_grade_runs.rst`` (``make
+check-grade-runs``: ``PASSED: 6 timing runs``) and
+``runs/033_clock_wiring.rpt``.
+
+Not run
+-------
+
+``signoff run --release``, since ``signoff/pending`` is not empty; a new
+clean clone of one commit from synthesis to sign-off (this run reused run
+032's stages through global route, built from the same flow inputs).
