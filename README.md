@@ -8,7 +8,7 @@ The routed block of run 033 (`make signoff` on run 032's global route of the rep
 
 ## Status
 
-`HEAD`'s RTL is laid out and signed off as far as one open item: run 033 took it from run 032's global route to GDS (`make signoff NUM_CORES=12 SIGNOFF_CORES=12` in the clone of run 032 at `0f04e7d`, then `signoff run --record` at `a372a7a` on the same build, record 033). The RTL holds the repairs of review rows P1 to P3 (an input fault or a `LATENCY` cut that left a stream failing, the core reset state entering the APB slave without a synchronizer, frames that joined two sessions) and the engine's back-to-back take with `ENGINE_CYCLES` counting as the Interface defines it; the constraints time `scan_en` in the shift mode, and `make check-clock` extracts each corner with its own rules. Sign-off ended `SIGNOFF OPEN biebrza_src (not signed off): 28 passed; open: goals`: DRC, LVS, routing, antennas, timing in both modes at every corner, electrical, clocks, crossings, power and IR pass, and the one listed miss is the project's core area goal, 7,018,681 um2 against 7,015,980 um2 (+0.04 %), since the floorplan sizes the core at 45 % over the repaired RTL's slightly larger cells; the locked die goal is met. The project's checks pass but one: the clock transition at the slow corner on its own RC max extraction is 0.506 ns against 0.5 ns, on the five taps of `clk_trunk_quarter_13_out`. The clock trunk wiring check passes (none of 1,191 trunk nets off met3 and met4). Both misses are listed in `signoff/pending`, so the block is not signed off in full.
+`HEAD`'s RTL is laid out; its sign-off ends `SIGNOFF OPEN` on one listed item, so it is not signed off. Run 033 took it from run 032's global route to GDS (`make signoff NUM_CORES=12 SIGNOFF_CORES=12` in the clone of run 032 at `0f04e7d`, then `signoff run --record` at `a372a7a` on the same build, record 033). The RTL holds the repairs of review rows P1 to P3 (an input fault or a `LATENCY` cut that left a stream failing, the core reset state entering the APB slave without a synchronizer, frames that joined two sessions) and the engine's back-to-back take with `ENGINE_CYCLES` counting as the Interface defines it; the constraints time `scan_en` in the shift mode, and `make check-clock` extracts each corner with its own rules. Sign-off ended `SIGNOFF OPEN biebrza_src (not signed off): 28 passed; open: goals`: DRC, LVS, routing, antennas, timing in both modes at every corner, electrical, clocks, crossings, power and IR pass, and the one listed miss is the project's core area goal, 7,018,681 um2 against 7,015,980 um2 (+0.04 %), since the floorplan sizes the core at 45 % over the repaired RTL's slightly larger cells; the locked die goal is met. The project's checks pass but one: the clock transition at the slow corner on its own RC max extraction is 0.506 ns against 0.5 ns, on the five taps of `clk_trunk_quarter_13_out`. The clock trunk wiring check passes (none of 1,191 trunk nets off met3 and met4). Both misses are listed in `signoff/pending`, so the block is not signed off in full.
 
 Release 1.0 below is run 029, laid out from the RTL before these repairs; it passed `signoff run --release` but missed the trunk wiring. Run 033 has no release run, since `--release` allows no open item. The RTL was frozen at commit `5a1e4f9`; it changed at `7c9835b` with run 022's placed worst path as its reason (specification, RTL freeze), and since for the cases of the design review's section "Review of the block at its ports" and the engine's count. Figures come from the runs named; `runs/README.rst` has the table of runs and a record of each.
 
