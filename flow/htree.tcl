@@ -351,11 +351,30 @@ set half_offset [htree_um 200.0]
 
 # Taps of one quarter shared among quarter buffers at quarter_x
 # Taking taps nearest the quarter point first, a quarter buffer gets at
-# most 8 taps and at most 0.29 pF by estimate: 7.5 fF and 40 um of branch a
-# tap, and 0.2 fF/um of run out to its farthest tap. The estimate follows
-# the quarter nets of clock attempt 7b at placement: eight taps spread along
-# 1,200 um of channel gave 0.59 ns of transition at the slow corner, one
-# tap at that distance 0.44 ns.
+# most 8 taps and at most ::quarter_limit_ff of estimated load: 7.5 fF for
+# each tap's input and ::quarter_ff_per_um of wire. The routed length of a
+# quarter net is estimated from the 29 quarter nets of run 033 (routed
+# length against the placed geometry, least squares): 1.26 um for each um
+# from the quarter point to the farthest tap, 43.8 um a tap, 1.04 um for
+# each um between the buffer's row and the taps' median height, less
+# 252 um; it was within 100 um (root mean square) and 202 um (worst) of
+# the routed length. The rows are given after the split, in the order of
+# the parts' median heights, so the estimate takes ::quarter_row_um for
+# that distance. A clkbuf_16 at ss_100C_1v60 gives
+# 0.04 ns + 1.44 ns/pF of output transition over 0.18 to 0.8 pF (Liberty),
+# and run 033's three slowest quarter nets, at 0.470 to 0.506 ns on the
+# slow corner's RC max extraction, carried 0.163 to 0.187 fF/um with the
+# tap inputs taken off. At 0.19 fF/um the limit of 278 fF estimates 0.44 ns
+# for the slowest net, and a net 202 um longer than estimated 0.50 ns.
+set ::quarter_ff_per_um 0.19
+set ::quarter_limit_ff 278.0
+set ::quarter_row_um 100.0
+proc quarter_length {count farthest_um} {
+    return [expr {max(0.0, 1.26 * $farthest_um + 43.8 * $count + 1.04 * $::quarter_row_um - 252.0)}]
+}
+proc quarter_load {count farthest_um} {
+    return [expr {7.5 * $count + $::quarter_ff_per_um * [quarter_length $count $farthest_um]}]
+}
 proc quarter_parts {taps quarter_x} {
     set entries {}
     foreach tap $taps {
@@ -366,8 +385,8 @@ proc quarter_parts {taps quarter_x} {
     foreach entry [lsort -integer -index 0 $entries] {
         lassign $entry distance tap
         set count [expr {[llength $part] + 1}]
-        set load [expr {(7.5 + $::wire_ff_per_um * 40.0) * $count + $::wire_ff_per_um * [ord::dbu_to_microns $distance]}]
-        if {[llength $part] && ($count > 8 || $load > 290.0)} {
+        set load [quarter_load $count [ord::dbu_to_microns $distance]]
+        if {[llength $part] && ($count > 8 || $load > $::quarter_limit_ff)} {
             lappend parts $part
             set part {}
         }
@@ -377,6 +396,12 @@ proc quarter_parts {taps quarter_x} {
         lappend parts $part
     }
     return $parts
+}
+
+# Median height of a part's taps
+proc part_median_y {part} {
+    set ys [lsort -integer [lmap tap $part {lindex [$tap getLocation] 1}]]
+    return [lindex $ys [expr {[llength $ys] / 2}]]
 }
 
 # Height of the index-th of count parallel trunk buffers
@@ -400,10 +425,19 @@ foreach side {0 1} {
     foreach quarter [list [expr {2 * $side}] [expr {2 * $side + 1}]] {
         lappend parts {*}[quarter_parts [lindex $taps_by_quarter $quarter] $quarter_point]
     }
+    # Rows in the order of the parts' median tap heights, so that each
+    # quarter net's run along the channel lies near its taps
+    set order [lsort -integer -indices [lmap part $parts {part_median_y $part}]]
     set index 0
     foreach part $parts {
-        set buffer [htree_buffer clk_trunk_quarter_[llength $quarters] $quarter_point [row_height $index [llength $parts]]]
+        set row [row_height [lsearch -exact $order $index] [llength $parts]]
+        set buffer [htree_buffer clk_trunk_quarter_[llength $quarters] $quarter_point $row]
         htree_drive $buffer $part
+        set farthest [tcl::mathfunc::max {*}[lmap tap $part {expr {abs([lindex [$tap getLocation] 0] - $quarter_point)}}]]
+        set row_um [ord::dbu_to_microns [expr {abs($row - [part_median_y $part])}]]
+        set load [quarter_load [llength $part] [ord::dbu_to_microns $farthest]]
+        utl::info FLW 610 [format "%s: %d taps, farthest %.0f um, row %.0f um from the taps' median, estimate %.0f fF, %.2f ns at ss_100C_1v60" \
+            [$buffer getName] [llength $part] [ord::dbu_to_microns $farthest] $row_um $load [expr {0.04 + 1.44 * $load / 1000.0}]]
         lappend quarters $buffer
         lappend side_quarters $buffer
         incr index
