@@ -8,7 +8,7 @@ The routed block of run 033 (`make signoff` on run 032's global route of the rep
 
 ## Status
 
-`HEAD`'s RTL is laid out; its sign-off ends `SIGNOFF OPEN` on one listed item, so it is not signed off. Run 033 took it from run 032's global route to GDS (`make signoff NUM_CORES=12 SIGNOFF_CORES=12` in the clone of run 032 at `0f04e7d`, then `signoff run --record` at `a372a7a` on the same build, record 033). The RTL holds the repairs of review rows P1 to P3 (an input fault or a `LATENCY` cut that left a stream failing, the core reset state entering the APB slave without a synchronizer, frames that joined two sessions) and the engine's back-to-back take with `ENGINE_CYCLES` counting as the Interface defines it; the constraints time `scan_en` in the shift mode, and `make check-clock` extracts each corner with its own rules. Sign-off ended `SIGNOFF OPEN biebrza_src (not signed off): 28 passed; open: goals`: DRC, LVS, routing, antennas, timing in both modes at every corner, electrical, clocks, crossings, power and IR pass, and the one listed miss is the project's core area goal, 7,018,681 um2 against 7,015,980 um2 (+0.04 %), since the floorplan sizes the core at 45 % over the repaired RTL's slightly larger cells; the locked die goal is met. The project's checks pass but one: the clock transition at the slow corner on its own RC max extraction is 0.506 ns against 0.5 ns, on the five taps of `clk_trunk_quarter_13_out`. The clock trunk wiring check passes (none of 1,191 trunk nets off met3 and met4). Both misses are listed in `signoff/pending`, so the block is not signed off in full.
+`HEAD`'s RTL is laid out; its sign-off ends `SIGNOFF OPEN` on one listed item, so it is not signed off. Run 033 took it from run 032's global route to GDS (`make signoff NUM_CORES=12 SIGNOFF_CORES=12` in the clone of run 032 at `0f04e7d`, then `signoff run --record` at `a372a7a` on the same build, record 033). The RTL holds the repairs of review rows P1 to P3 (an input fault or a `LATENCY` cut that left a stream failing, the core reset state entering the APB slave without a synchronizer, frames that joined two sessions) and the engine's back-to-back take with `ENGINE_CYCLES` counting as the Interface defines it; the constraints time `scan_en` in the shift mode, and `make check-clock` extracts each corner with its own rules. Sign-off ended `SIGNOFF OPEN biebrza_src (not signed off): 28 passed; open: goals`: DRC, LVS, routing, antennas, timing in both modes at every corner, electrical, clocks, crossings, power and IR pass, and the one listed miss is the project's core area goal, 7,018,681 um2 against 7,015,980 um2 (+0.04 %), since the floorplan sizes the core at 45 % over the repaired RTL's slightly larger cells; the locked die goal is met. The project's checks pass but one: the clock transition at the slow corner on its own RC max extraction is 0.506 ns against 0.5 ns, on the five taps of `clk_trunk_quarter_13_out`, the same pins as the known issues `biebrza_src:electrical:slew/func/ss_100C_1v60` and `biebrza_src:electrical:slew/shift/ss_100C_1v60` under Open. `HEAD`'s `flow/htree.tcl` differs from run 033's in the quarter split meant to mend it, and no routed run of it has ended. The clock trunk wiring check passes (none of 1,191 trunk nets off met3 and met4). Both misses are listed in `signoff/pending`, so the block is not signed off in full.
 
 Release 1.0 below is run 029, laid out from the RTL before these repairs; it passed `signoff run --release` but missed the trunk wiring. Run 033 has no release run, since `--release` allows no open item. The RTL was frozen at commit `5a1e4f9`; it changed at `7c9835b` with run 022's placed worst path as its reason (specification, RTL freeze), and since for the cases of the design review's section "Review of the block at its ports" and the engine's count. Figures come from the runs named; `runs/README.rst` has the table of runs and a record of each.
 
@@ -24,7 +24,7 @@ Release 1.0 below is run 029, laid out from the RTL before these repairs; it pas
 | `scan_en` in the shift mode | 50 ns, input budget 20 ns | sign-off's shift mode times it (`constraints/shift.sdc` holds `scan_mode` alone): its worst setup +0.692 ns and hold +0.150 ns cover every path; the `scan_en` paths alone, in a scratch session on each corner's extraction, +10.02 ns setup (`ptp_east[54]`, slow) and +0.49 ns hold (fast) (run 033) | run 033 |
 | Core clock skew | 0.6 ns at every corner | 0.530 ns slow, 0.275 ns typical, 0.171 ns fast, each corner on its own extraction (`make check-clock`, run 033); 0.543 ns slow in run 029 on one SPEF for every corner (0.530 ns on its RC max extraction) | runs 029 and 033, `flow/check_clock.tcl` |
 | Core clock insertion delay | 4.0 ns at every corner, with 0.3 ns to spare before routing (review row C2) | after routing 3.848 ns slow, 2.050 ns typical, 1.351 ns fast, each corner on its own extraction (run 033); 3.534 ns slow in run 029 on one SPEF (3.684 ns on its RC max extraction); the 0.3 ns to spare before routing is not reached (3.954 ns at the clock tree stage of run 027) | runs 027, 029 and 033 |
-| Clock transition | 0.5 ns at every pin of the tree (own check); sign-off's clock slew bars | own check missed at the slow corner: 0.506 ns at `clk_tap_81/A`, five tap inputs of `clk_trunk_quarter_13_out` over 0.5 ns on the RC max extraction; 0.325 ns typical and 0.236 ns fast (run 033; listed in `signoff/pending`); sign-off: 125.2 ps at register clock pins at tt_025C_1v80 against 150 ps | run 033 |
+| Clock transition | 0.5 ns at every pin of the tree (own check); sign-off's clock slew bars | own check missed at the slow corner: 0.506 ns at `clk_tap_81/A`, five tap inputs of `clk_trunk_quarter_13_out` over 0.5 ns on the RC max extraction; 0.325 ns typical and 0.236 ns fast (run 033; listed in `signoff/pending`); the same five pins break the SDC's 0.5 ns clock path limit in both modes at ss_100C_1v60 (known issues under Open); sign-off: 125.2 ps at register clock pins at tt_025C_1v80 against 150 ps | run 033 |
 | Port registers' clock spread | sign-off's 0.5 ns | 0.266 ns (run 033); 0.238 ns slow in run 029 | runs 029 and 033 |
 | Clock trunks on met3 and met4 at double width | every trunk segment, pin access aside (the via stack and a stub of three tracks) | none off: 1,191 trunk nets, 87,620 um on met3 and 67,638 um on met4 at 0.6 um (run 033, `runs/033_clock_wiring.rpt`); 2,888 segments off in run 029, the release run | runs 029 and 033, `flow/clock_wiring.tcl` |
 | Data transition and load | 1.0 ns; Liberty's capacitance limits | sign-off's `electrical` passed at every corner and mode; the ECO stage left no pin over the transition limit at any corner (run 033) | runs 029 and 033 |
@@ -47,9 +47,11 @@ The outline comes from 45 % utilization over the cells of the frozen RTL, with 2
 
 Closed: the specification, the review table, the reference model, the RTL with `LANES` = 3 (record 001) and its freeze with the outline above, the testbench with coverage and mutants in CI, the constraints for both modes, the long-life grade, scan chains and their shift simulation on the final netlist, the 4:1 outline, global and detailed routing without violations and without open nets, the ECO stage, fill and GDS, LVS and the DRC deck, equivalence and gate-level simulation of the final netlist, power and IR drop, setup and hold after routing, data transition and load (review row C4), the clock's insertion delay and skew (runs 029 and 033) and its transition on one SPEF (run 029), the clock trunk wiring (run 033), sign-off's port spread (runs 028, 029 and 033), the twice-driven `scan_out[2]` of run 016 (fixed at `5b3714f`), the hand-off views from the release database and from run 033's, and `make signoff` from a clean checkout to its end (runs 016, 028 and 029).
 
-Open:
+Open (the known issues):
 
-- Clock transition at the slow corner (run 033): 0.506 ns against 0.5 ns on the five tap inputs of `clk_trunk_quarter_13_out`, already driven by the largest clock buffer, measured on the RC max extraction that `make check-clock` now makes for the slow corner; the H-tree's quarter nets reach 0.17 to 0.51 ns there. The mend, splitting that quarter's taps between two buffers in `flow/htree.tcl`, changes the clock tree stage and every stage after it, and has not been made. Listed in `signoff/pending`.
+- Known issues `biebrza_src:electrical:slew/func/ss_100C_1v60` and `biebrza_src:electrical:slew/shift/ss_100C_1v60` (run 033): 5 pins over the SDC's 0.5 ns limit on clock paths in each mode, worst `clk_tap_81/A` 0.5063 ns and `clk_tap_82/A` 0.5058 ns, the five tap inputs of `clk_trunk_quarter_13_out` (a clkbuf_16, the largest clock buffer). These break the SDC's clock transition limit, although the installed `signoff` passed its `electrical` items on run 033; they are listed here and not in `signoff/pending`. The project's own `flow/check_clock.tcl` shows the same miss on the slow corner's RC max extraction (0.506 ns; the quarter nets ranged from 0.17 to 0.51 ns), and that miss is listed in `signoff/pending` as `check_clock`.
+  - Cause: the H-tree shared a quarter's taps among quarter buffers by an estimate of 40 um of branch a tap and 0.2 fF/um, and gave the buffers' rows in the order of the split; routed, `clk_trunk_quarter_13_out` had 1,691 um of wire, 559 um of it on met4, since its buffer stood 224 um from its taps' median height.
+  - Mend in `HEAD`'s `flow/htree.tcl`: the split estimates each quarter net's routed length from the placed geometry (fitted to run 033's 29 quarter nets), keeps its load under 278 fF (0.44 ns by the clkbuf_16 table at ss_100C_1v60), and gives the rows in the order of the parts' median tap heights. On the same placement it builds 34 quarter and 9 half buffers (29 and 8 before), all estimated at 0.27 to 0.44 ns (`FLW-0610` in the clock tree log). The clock tree and global route of that flow have run (global route without overflow, setup +0.254 ns and hold +0.150 ns after its repair, 33 hold buffers), but its detailed routing, ECO, final stage, clock check and sign-off have not, so the miss stands as measured in run 033.
 - Core area goal (run 033): 7,018,681 um2 against the project's 7,015,980 um2, +0.04 %, because the floorplan sizes the core at 45 % over the synthesized cells and the repaired RTL has 1,442 um2 more of them at scan area. The locked die goal is met. Listed in `signoff/pending`; sign-off therefore ends `SIGNOFF OPEN`.
 - The trunk stage (`flow/trunk_route.tcl`) ends with trunk-rule spacing faults that no later route mends: in run 033 three inner corners of one net's own overlapping pieces and one 0.33 um corner-to-corner gap between two trunk nets, against the rule's 0.6 um (met3's own minimum is 0.3 um, and sign-off's DRC passed). `flow/clock_wiring.tcl` checks the trunk's layers and widths, not its spacing (record 033).
 - The APB reset's minimum is 200 `clk` cycles (Specification, reset lengths), set by a coefficient access that waits up to one instant. The bench's APB resets now last that long, except the power-on reset at the start of every run, which holds both resets for 32 `clk` cycles because the committed cases' cycle numbers count from its end. No bench run cuts a waiting coefficient access with an APB reset.
