@@ -350,6 +350,16 @@ the core area in brackets.
      - 0
      - 3.486 (7.02)
      - The repaired RTL routed and signed off
+   * - 034
+     - ``bc88184``
+     - run 032's placement, the clock tree with the quarter split by routed length, global route; trunk stage not ended
+     - +0.254 at global route
+     - 0 at global route
+     - +0.150 at global route
+     - 0
+     - -
+     - 3.473 (7.02)
+     - The H-tree's quarter split by routed length, through global route
 
 The records are the files ``NNN_*.rst`` in this folder. ``placed.png`` is the picture of run 032's placement, written by ``make report-place`` (``flow/place_image.py``);
 ``congestion.png`` the congestion map of run 032's global route (``flow/congestion_map.tcl``, drawn by

@@ -51,7 +51,7 @@ Open (the known issues):
 
 - Known issues `biebrza_src:electrical:slew/func/ss_100C_1v60` and `biebrza_src:electrical:slew/shift/ss_100C_1v60` (run 033): 5 pins over the SDC's 0.5 ns limit on clock paths in each mode, worst `clk_tap_81/A` 0.5063 ns and `clk_tap_82/A` 0.5058 ns, the five tap inputs of `clk_trunk_quarter_13_out` (a clkbuf_16, the largest clock buffer). These break the SDC's clock transition limit, although the installed `signoff` passed its `electrical` items on run 033; they are listed here and not in `signoff/pending`. The project's own `flow/check_clock.tcl` shows the same miss on the slow corner's RC max extraction (0.506 ns; the quarter nets ranged from 0.17 to 0.51 ns), and that miss is listed in `signoff/pending` as `check_clock`.
   - Cause: the H-tree shared a quarter's taps among quarter buffers by an estimate of 40 um of branch a tap and 0.2 fF/um, and gave the buffers' rows in the order of the split; routed, `clk_trunk_quarter_13_out` had 1,691 um of wire, 559 um of it on met4, since its buffer stood 224 um from its taps' median height.
-  - Mend in `HEAD`'s `flow/htree.tcl`: the split estimates each quarter net's routed length from the placed geometry (fitted to run 033's 29 quarter nets), keeps its load under 278 fF (0.44 ns by the clkbuf_16 table at ss_100C_1v60), and gives the rows in the order of the parts' median tap heights. On the same placement it builds 34 quarter and 9 half buffers (29 and 8 before), all estimated at 0.27 to 0.44 ns (`FLW-0610` in the clock tree log). The clock tree and global route of that flow have run (global route without overflow, setup +0.254 ns and hold +0.150 ns after its repair, 33 hold buffers), but its detailed routing, ECO, final stage, clock check and sign-off have not, so the miss stands as measured in run 033.
+  - Mend in `HEAD`'s `flow/htree.tcl`: the split estimates each quarter net's routed length from the placed geometry (fitted to run 033's 29 quarter nets), keeps its load under 278 fF (0.44 ns by the clkbuf_16 table at ss_100C_1v60), and gives the rows in the order of the parts' median tap heights. On the same placement it builds 34 quarter and 9 half buffers (29 and 8 before), all estimated at 0.27 to 0.44 ns (`FLW-0610` in the clock tree log). The clock tree and global route of that flow have run (run 034, record 034: global route without overflow, setup +0.254 ns and hold +0.150 ns after its repair, 33 hold buffers), but its detailed routing, ECO, final stage, clock check and sign-off have not, so the miss stands as measured in run 033. Its trunk stage, routing 1,238 trunk nets, ran over two hours with 24 to 52 violations, against 34.6 minutes and 4 in run 033, and its latest sink at the clock tree stage is 4.096 ns on placement parasitics, over the 4.0 ns limit that applies after routing: both are risks of the mend that only a routed run can settle.
 - Core area goal (run 033): 7,018,681 um2 against the project's 7,015,980 um2, +0.04 %, because the floorplan sizes the core at 45 % over the synthesized cells and the repaired RTL has 1,442 um2 more of them at scan area. The locked die goal is met. Listed in `signoff/pending`; sign-off therefore ends `SIGNOFF OPEN`.
 - The trunk stage (`flow/trunk_route.tcl`) ends with trunk-rule spacing faults that no later route mends: in run 033 three inner corners of one net's own overlapping pieces and one 0.33 um corner-to-corner gap between two trunk nets, against the rule's 0.6 um (met3's own minimum is 0.3 um, and sign-off's DRC passed). `flow/clock_wiring.tcl` checks the trunk's layers and widths, not its spacing (record 033).
 - The APB reset's minimum is 200 `clk` cycles (Specification, reset lengths), set by a coefficient access that waits up to one instant. The bench's APB resets now last that long, except the power-on reset at the start of every run, which holds both resets for 32 `clk` cycles because the committed cases' cycle numbers count from its end. No bench run cuts a waiting coefficient access with an APB reset.
