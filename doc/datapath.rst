@@ -63,11 +63,15 @@ A step of PTP time restarts the grid. The grid is restarted when, in some
 cycle, the time of the next instant is more than one grid period ahead of
 ``ptp_time`` (a step back) or ``ptp_time`` has passed it by more than one grid
 period (a step forward). The next instant is then the first at or after the
-time at which the step was found. Every stream's waiting instants and partly
-assembled frame are discarded, every enabled stream reloads at its next
-instant, and ``IRQ_STATUS.TIME_STEP`` is set. An instant that the engine is
-computing or scaling is discarded too. No instant fired before a restart is
-sent after it, however many restarts follow while it is in the block.
+time at which the step was found. The grid does not look for a step in the
+three cycles after a firing: a step that reaches the port in the three cycles
+after the one in which ``ptp_time`` reached the fired instant is found as if it
+had come in the fourth, from ``ptp_time`` at the port in that cycle. Every
+stream's waiting instants and partly assembled frame are discarded, every
+enabled stream reloads at its next instant, and ``IRQ_STATUS.TIME_STEP`` is
+set. An instant that the engine is computing or scaling is discarded too. No
+instant fired before a restart is sent after it, however many restarts follow
+while it is in the block.
 
 A restart takes 23 cycles. An instant due in that time fires at its end, and a
 step in that time is acted on at its end, from the time then. After a core
