@@ -39,6 +39,64 @@ proc trunk_rule {net} {
     return [expr {$rule ne "NULL" && [$rule getName] eq "clock_trunk"}]
 }
 
+# Antenna diodes on trunk-rule nets. The global-route stage's antenna
+# repair (flow/route_post.tcl) sizes diodes on the global router's estimate
+# with a 30 % margin, in up to five rounds, and puts them beside the gate.
+# On a quarter net that ends at a tap's clkbuf_4 pad buffer 1,000 um from
+# its driver it left 44 diodes within 20 um (run record 035), whose pins the
+# trunk rule's double width and spacing cannot all reach: 22 of the first
+# route's 24 violations were there, and its later iterations took up to
+# 33 minutes each. The detailed wiring of a trunk net is known only here,
+# so the diodes of each trunk-rule net without wiring are removed and this
+# stage's own antenna rounds below repair what the wiring needs (one
+# diode_2 lifts the met3 side-area limit from 400 to 2,774).
+set diodes 0
+set diode_nets 0
+foreach net [$block getNets] {
+    if {![trunk_rule $net] || [$net getWire] ne "NULL"} {
+        continue
+    }
+    set on_net 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+            odb::dbInst_destroy $inst
+            incr on_net
+        }
+    }
+    if {$on_net > 0} {
+        incr diodes $on_net
+        incr diode_nets
+    }
+}
+# The antenna repair names a new diode ANTENNA_<n> after the count of
+# diodes in the block, so the diodes left are numbered again from the
+# lowest number, in their order; otherwise the next new name is taken and
+# the repair crashes.
+set numbered {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"
+            && [regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
+        lappend numbered [list $number $inst]
+    }
+}
+set numbered [lsort -integer -index 0 $numbered]
+set renamed 0
+if {[llength $numbered] > 0} {
+    set next [lindex $numbered 0 0]
+    foreach entry $numbered {
+        lassign $entry number inst
+        if {$number != $next} {
+            if {![$inst rename ANTENNA_$next]} {
+                utl::error FLW 759 "diode [$inst getName] cannot take the name ANTENNA_$next"
+            }
+            incr renamed
+        }
+        incr next
+    }
+}
+utl::info FLW 758 "$diodes antenna diodes of the global-route stage removed from $diode_nets trunk-rule nets without wiring; $renamed of the [llength $numbered] other diodes renumbered"
+
 # Trunk-rule nets and the nets set aside
 set trunks 0
 set unwired 0
