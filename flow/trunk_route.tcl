@@ -95,7 +95,7 @@ if {[llength $numbered] > 0} {
         incr next
     }
 }
-utl::info FLW 758 "$diodes antenna diodes of the global-route stage removed from $diode_nets trunk-rule nets without wiring; $renamed of the [llength $numbered] other diodes renumbered"
+utl::info FLW 758 "$diodes antenna diodes removed from $diode_nets trunk-rule nets without wiring; $renamed of the [llength $numbered] other diodes renumbered"
 
 # Trunk-rule nets and the nets set aside
 set trunks 0
