@@ -69,3 +69,6 @@ second route stood at 52 violations in its fourth iteration at 19:13,
 after two hours and nine minutes, against 34.6 minutes in run 033.
 The five added quarter nets run in parallel with the others along the
 channel's met3, which is the likeliest cause; it was not traced further.
+Record 035 traced it to the global-route stage's antenna diodes on the
+trunk-rule nets, 44 of them beside one pad's input; run 035 went on from
+this run's global route.

@@ -360,8 +360,18 @@ the core area in brackets.
      - -
      - 3.473 (7.02)
      - The H-tree's quarter split by routed length, through global route
+   * - 035
+     - ``69000d4``
+     - run 034's global route to GDS and sign-off (``SIGNOFF OPEN``: core area goal +0.04 %); the trunk's diodes sized on its own wiring; every project check passes, clock transition 0.496 ns at most
+     - +0.224 after routing
+     - 0
+     - +0.133 after routing
+     - 0
+     - 0
+     - 3.487 (7.02)
+     - The quarter split routed and signed off, with the trunk's diodes sized on its own wiring
 
 The records are the files ``NNN_*.rst`` in this folder. ``placed.png`` is the picture of run 032's placement, written by ``make report-place`` (``flow/place_image.py``);
 ``congestion.png`` the congestion map of run 032's global route (``flow/congestion_map.tcl``, drawn by
-``flow/congestion_image.py``), and ``routed.png`` the routed layout of run 033, written by ``flow/route_image.py`` as
+``flow/congestion_image.py``), and ``routed.png`` the routed layout of run 035, written by ``flow/route_image.py`` as
 ``make report-route`` does.

@@ -8,7 +8,7 @@ The routed block of run 033 (`make signoff` on run 032's global route of the rep
 
 ## Status
 
-`HEAD`'s RTL is laid out; its sign-off ends `SIGNOFF OPEN` on one listed item, so it is not signed off. Run 033 took it from run 032's global route to GDS (`make signoff NUM_CORES=12 SIGNOFF_CORES=12` in the clone of run 032 at `0f04e7d`, then `signoff run --record` at `a372a7a` on the same build, record 033). The RTL holds the repairs of review rows P1 to P3 (an input fault or a `LATENCY` cut that left a stream failing, the core reset state entering the APB slave without a synchronizer, frames that joined two sessions) and the engine's back-to-back take with `ENGINE_CYCLES` counting as the Interface defines it; the constraints time `scan_en` in the shift mode, and `make check-clock` extracts each corner with its own rules. Sign-off ended `SIGNOFF OPEN biebrza_src (not signed off): 28 passed; open: goals`: DRC, LVS, routing, antennas, timing in both modes at every corner, electrical, clocks, crossings, power and IR pass, and the one listed miss is the project's core area goal, 7,018,681 um2 against 7,015,980 um2 (+0.04 %), since the floorplan sizes the core at 45 % over the repaired RTL's slightly larger cells; the locked die goal is met. The project's checks pass but one: the clock transition at the slow corner on its own RC max extraction is 0.506 ns against 0.5 ns, on the five taps of `clk_trunk_quarter_13_out`, the same pins as the known issues `biebrza_src:electrical:slew/func/ss_100C_1v60` and `biebrza_src:electrical:slew/shift/ss_100C_1v60` under Open. `HEAD`'s `flow/htree.tcl` differs from run 033's in the quarter split meant to mend it, and no routed run of it has ended. The clock trunk wiring check passes (none of 1,191 trunk nets off met3 and met4). Both misses are listed in `signoff/pending`, so the block is not signed off in full.
+`HEAD`'s RTL is laid out; its sign-off ends `SIGNOFF OPEN` on one listed item, so it is not signed off. Run 035 took it from run 034's global route to GDS (`make final NUM_CORES=14` on run 034's build, with `HEAD`'s H-tree quarter split and the trunk stage's diode sizing, then the project's checks and `signoff run --record` side by side, record 035). The RTL holds the repairs of review rows P1 to P3 (an input fault or a `LATENCY` cut that left a stream failing, the core reset state entering the APB slave without a synchronizer, frames that joined two sessions) and the engine's back-to-back take with `ENGINE_CYCLES` counting as the Interface defines it; the constraints time `scan_en` in the shift mode, and `make check-clock` extracts each corner with its own rules. Sign-off ended `SIGNOFF OPEN biebrza_src (not signed off): 28 passed; open: goals`: DRC, LVS, routing, antennas, timing in both modes at every corner, electrical, clocks, crossings, power and IR pass, and the one listed miss is the project's core area goal, 7,018,681 um2 against 7,015,980 um2 (+0.04 %), since the floorplan sizes the core at 45 % over the repaired RTL's slightly larger cells; the locked die goal is met. The project's checks all pass: on each corner's own extraction no clock pin is over 0.5 ns (0.496 ns at most at the slow corner, against 0.506 ns on five tap inputs in run 033), insertion delay 3.921 ns and skew 0.556 ns at the slow corner, and none of 1,238 trunk nets is off met3 and met4. The core area goal is listed in `signoff/pending`, so the block is not signed off in full.
 
 Release 1.0 below is run 029, laid out from the RTL before these repairs; it passed `signoff run --release` but missed the trunk wiring. Run 033 has no release run, since `--release` allows no open item. The RTL was frozen at commit `5a1e4f9`; it changed at `7c9835b` with run 022's placed worst path as its reason (specification, RTL freeze), and since for the cases of the design review's section "Review of the block at its ports" and the engine's count. Figures come from the runs named; `runs/README.rst` has the table of runs and a record of each.
 
@@ -16,22 +16,22 @@ Release 1.0 below is run 029, laid out from the RTL before these repairs; it pas
 |---|---|---|---|
 | Core clock at ss_100C_1v60, placed, ideal clock, with scan flip-flops, clock gates, OCV, the long-life derate and 0.4 ns uncertainty | worst slack at least -0.667 ns (5 % of 13.333 ns) | +0.623 ns, TNS 0, at target density 0.30 (run 027); +0.864 ns at 0.50 (run 023); -1.167 ns in run 022 before the RTL change of `7c9835b` | runs 023 and 027, `make report-place` (the same in CI); `HEAD`'s RTL: -0.071 ns, TNS -0.112 ns, 2 endpoints (run 032) |
 | Core clock at ss_100C_1v60 at global route, propagated clock, global-route parasitics | 13.333 ns (75 MHz) | no negative slack; repair with its 0.3 ns margin ended at +0.205 ns at density 0.30 (run 027, which run 028 routed), +0.016 ns at 0.50 (run 023), +0.060 ns in run 016; `HEAD`'s RTL: +0.298 ns, hold +0.150 ns (run 032) | runs 016, 023, 027 and 032 |
-| Setup after routing, sign-off's extraction | slack at least 0 at every corner and mode | +0.175 ns at ss_100C_1v60 func, +4.212 ns typical, +5.339 ns fast; shift mode +0.692 ns slow (run 033); +0.106 ns slow in run 029; -0.347 ns in run 016 | run 033, sign-off's `slack` |
-| Hold after routing | slack at least 0, uncertainty 0.05 ns | met at every corner of both modes: +0.451 ns slow, +0.278 ns typical, +0.150 ns fast, no hold delay cell added (run 033); +0.153 ns fast in run 029 | runs 029 and 033 |
+| Setup after routing, sign-off's extraction | slack at least 0 at every corner and mode | +0.224 ns at ss_100C_1v60 func, +4.161 ns typical, +5.312 ns fast; shift mode +0.851 ns slow (run 035); +0.175 ns slow in run 033, +0.106 ns in run 029; -0.347 ns in run 016 | runs 033 and 035, sign-off's `slack` |
+| Hold after routing | slack at least 0, uncertainty 0.05 ns | met at every corner of both modes: +0.514 ns slow, +0.256 ns typical, +0.133 ns fast, no hold delay cell added (run 035); +0.150 ns fast in run 033, +0.153 ns in run 029 | runs 029, 033 and 035 |
 | Output ports (frame outputs, `irq`, APB read data) | port budgets of the specification | +1.729 ns at ss_100C_1v60 (worst `irq`) | run 012 |
 | Global routing overflow | none | 0 on every layer after 10 extra iterations, 25.77 % of resources, trunk rule kept on every net, at density 0.30 (run 027, routed in run 028); 0 and 22.31 % after 41 iterations at 0.50 (run 023); 0 and 21.66 % in run 016; `HEAD`'s RTL: 0 and 25.93 % (run 032) | runs 016, 023, 027 and 032 |
-| Detailed routing | no violations | 0 router and 0 antenna violations after the ECO stage's three routes (run 033, `eco_gate: PASSED`), the route stage with the trunk held in 39 min at 12 threads; sign-off's routing check passed, 5,472,710 um (run 033). The trunk stage leaves trunk-rule spacing faults of 0.33 um corner to corner against the rule's 0.6 um, within met3's own 0.3 um; sign-off's DRC passed | runs 029 and 033 |
+| Detailed routing | no violations | 0 router and 0 antenna violations after the ECO stage's five routes (run 035, `eco_gate: PASSED`); the trunk stage routed the 1,238 trunk nets with 0 violations in 10.2 min at 14 threads; sign-off's routing check passed, 5,482,430 um (run 035). In run 033 the trunk stage left trunk-rule spacing faults of 0.33 um corner to corner against the rule's 0.6 um, within met3's own 0.3 um; sign-off's DRC passed | runs 029, 033 and 035 |
 | `scan_en` in the shift mode | 50 ns, input budget 20 ns | sign-off's shift mode times it (`constraints/shift.sdc` holds `scan_mode` alone): its worst setup +0.692 ns and hold +0.150 ns cover every path; the `scan_en` paths alone, in a scratch session on each corner's extraction, +10.02 ns setup (`ptp_east[54]`, slow) and +0.49 ns hold (fast) (run 033) | run 033 |
-| Core clock skew | 0.6 ns at every corner | 0.530 ns slow, 0.275 ns typical, 0.171 ns fast, each corner on its own extraction (`make check-clock`, run 033); 0.543 ns slow in run 029 on one SPEF for every corner (0.530 ns on its RC max extraction) | runs 029 and 033, `flow/check_clock.tcl` |
-| Core clock insertion delay | 4.0 ns at every corner, with 0.3 ns to spare before routing (review row C2) | after routing 3.848 ns slow, 2.050 ns typical, 1.351 ns fast, each corner on its own extraction (run 033); 3.534 ns slow in run 029 on one SPEF (3.684 ns on its RC max extraction); the 0.3 ns to spare before routing is not reached (3.954 ns at the clock tree stage of run 027) | runs 027, 029 and 033 |
-| Clock transition | 0.5 ns at every pin of the tree (own check); sign-off's clock slew bars | own check missed at the slow corner: 0.506 ns at `clk_tap_81/A`, five tap inputs of `clk_trunk_quarter_13_out` over 0.5 ns on the RC max extraction; 0.325 ns typical and 0.236 ns fast (run 033; listed in `signoff/pending`); the same five pins break the SDC's 0.5 ns clock path limit in both modes at ss_100C_1v60 (known issues under Open); sign-off: 125.2 ps at register clock pins at tt_025C_1v80 against 150 ps | run 033 |
+| Core clock skew | 0.6 ns at every corner | 0.556 ns slow, 0.268 ns typical, 0.178 ns fast, each corner on its own extraction (`make check-clock`, run 035); 0.530 ns slow in run 033; 0.543 ns slow in run 029 on one SPEF for every corner | runs 029, 033 and 035, `flow/check_clock.tcl` |
+| Core clock insertion delay | 4.0 ns at every corner, with 0.3 ns to spare before routing (review row C2) | after routing 3.921 ns slow, 2.064 ns typical, 1.370 ns fast, each corner on its own extraction (run 035); 3.848 ns slow in run 033; 3.534 ns slow in run 029 on one SPEF (3.684 ns on its RC max extraction); the 0.3 ns to spare before routing is not reached (3.954 ns at the clock tree stage of run 027, 4.096 ns in run 034) | runs 027, 029, 033 and 035 |
+| Clock transition | 0.5 ns at every pin of the tree (own check); sign-off's clock slew bars | own check passed at every corner in both modes, each on its own extraction: 0.496 ns slow at `clkbuf_0_apb_pclk/A`, the `apb_pclk` root's input, 4 ps under the limit, with the core clock's taps at most 0.459 ns (`clk_tap_103/A`); 0.305 ns typical, 0.223 ns fast (run 035). Run 033 had five tap inputs of one quarter net over the limit, 0.506 ns at most; sign-off's `electrical` passed in both runs | runs 033 and 035 |
 | Port registers' clock spread | sign-off's 0.5 ns | 0.266 ns (run 033); 0.238 ns slow in run 029 | runs 029 and 033 |
-| Clock trunks on met3 and met4 at double width | every trunk segment, pin access aside (the via stack and a stub of three tracks) | none off: 1,191 trunk nets, 87,620 um on met3 and 67,638 um on met4 at 0.6 um (run 033, `runs/033_clock_wiring.rpt`); 2,888 segments off in run 029, the release run | runs 029 and 033, `flow/clock_wiring.tcl` |
+| Clock trunks on met3 and met4 at double width | every trunk segment, pin access aside (the via stack and a stub of three tracks) | none off: 1,238 trunk nets, 93,129 um on met3 and 68,686 um on met4 at 0.6 um (run 035, `runs/035_clock_wiring.rpt`); none off in run 033; 2,888 segments off in run 029, the release run | runs 029, 033 and 035, `flow/clock_wiring.tcl` |
 | Data transition and load | 1.0 ns; Liberty's capacitance limits | sign-off's `electrical` passed at every corner and mode; the ECO stage left no pin over the transition limit at any corner (run 033) | runs 029 and 033 |
-| Static IR drop, 8 mW per SRAM | 3 % per rail | 1.431 % (25.8 mV) worst rail, fed at both ends of each met5 strap, an estimate with 8 mW per SRAM (run 033); 1.412 % in run 029 | runs 029 and 033 |
-| Power | reported | 171.9 mW, `workload` run at tt_025C_1v80: 80.8 mW SRAMs (an estimate with 8 mW per SRAM), 63.3 mW clock (run 033); 169.3 mW in run 029 | runs 029 and 033 |
-| DRC | clean | the KLayout deck passes, 0 violations (run 033) | runs 029 and 033 |
-| LVS | clean | sign-off's `lvs` passed, 10 of 10 items (run 033) | runs 029 and 033 |
+| Static IR drop, 8 mW per SRAM | 3 % per rail | 1.433 % (25.8 mV) worst rail, fed at both ends of each met5 strap, an estimate with 8 mW per SRAM (run 035); 1.431 % in run 033 | runs 033 and 035 |
+| Power | reported | 172.2 mW, `workload` run at tt_025C_1v80 (run 035); 171.9 mW in run 033: 80.8 mW SRAMs (an estimate with 8 mW per SRAM), 63.3 mW clock | runs 033 and 035 |
+| DRC | clean | the KLayout deck passes, 0 violations (run 035) | runs 033 and 035 |
+| LVS | clean | sign-off's `lvs` passed, 10 of 10 items (run 035) | runs 033 and 035 |
 | Throughput | at most 192 cycles per instant | 192: 19,008 cycles for 99 instants in the workload run's window, taken on an idle engine; 192 in `engine_pairs`, whose instants are ready in pairs (49,152 cycles for 256 instants, every pair's frames at most 192 cycles apart). The RTL of run 029 also read 192, with a counter that left out the cycles a computable instant waited between instants | `HEAD`, `bench` and `make bench-faults` |
 | Testbench, twelve runs | all pass, under 40 s | 16 of 16 items, 17.6 s of simulation (`HEAD`) | `HEAD`, and `make signoff-ci` in CI |
 | Gate-level simulation | every run from random starts and all ones | 24 of 24 items on the synthesized and the final netlist (run 033) | runs 029 and 033 |
@@ -49,14 +49,11 @@ Closed: the specification, the review table, the reference model, the RTL with `
 
 Open (the known issues):
 
-- Known issues `biebrza_src:electrical:slew/func/ss_100C_1v60` and `biebrza_src:electrical:slew/shift/ss_100C_1v60` (run 033): 5 pins over the SDC's 0.5 ns limit on clock paths in each mode, worst `clk_tap_81/A` 0.5063 ns and `clk_tap_82/A` 0.5058 ns, the five tap inputs of `clk_trunk_quarter_13_out` (a clkbuf_16, the largest clock buffer). These break the SDC's clock transition limit, although the installed `signoff` passed its `electrical` items on run 033; they are listed here and not in `signoff/pending`. The project's own `flow/check_clock.tcl` shows the same miss on the slow corner's RC max extraction (0.506 ns; the quarter nets ranged from 0.17 to 0.51 ns), and that miss is listed in `signoff/pending` as `check_clock`.
-  - Cause: the H-tree shared a quarter's taps among quarter buffers by an estimate of 40 um of branch a tap and 0.2 fF/um, and gave the buffers' rows in the order of the split; routed, `clk_trunk_quarter_13_out` had 1,691 um of wire, 559 um of it on met4, since its buffer stood 224 um from its taps' median height.
-  - Mend in `HEAD`'s `flow/htree.tcl`: the split estimates each quarter net's routed length from the placed geometry (fitted to run 033's 29 quarter nets), keeps its load under 278 fF (0.44 ns by the clkbuf_16 table at ss_100C_1v60), and gives the rows in the order of the parts' median tap heights. On the same placement it builds 34 quarter and 9 half buffers (29 and 8 before), all estimated at 0.27 to 0.44 ns (`FLW-0610` in the clock tree log). The clock tree and global route of that flow have run (run 034, record 034: global route without overflow, setup +0.254 ns and hold +0.150 ns after its repair, 33 hold buffers), but its detailed routing, ECO, final stage, clock check and sign-off have not, so the miss stands as measured in run 033. Its trunk stage, routing 1,238 trunk nets, ran over two hours with 24 to 52 violations, against 34.6 minutes and 4 in run 033, and its latest sink at the clock tree stage is 4.096 ns on placement parasitics, over the 4.0 ns limit that applies after routing: both are risks of the mend that only a routed run can settle.
-- Core area goal (run 033): 7,018,681 um2 against the project's 7,015,980 um2, +0.04 %, because the floorplan sizes the core at 45 % over the synthesized cells and the repaired RTL has 1,442 um2 more of them at scan area. The locked die goal is met. Listed in `signoff/pending`; sign-off therefore ends `SIGNOFF OPEN`.
-- The trunk stage (`flow/trunk_route.tcl`) ends with trunk-rule spacing faults that no later route mends: in run 033 three inner corners of one net's own overlapping pieces and one 0.33 um corner-to-corner gap between two trunk nets, against the rule's 0.6 um (met3's own minimum is 0.3 um, and sign-off's DRC passed). `flow/clock_wiring.tcl` checks the trunk's layers and widths, not its spacing (record 033).
+- Core area goal (runs 033 and 035): 7,018,681 um2 against the project's 7,015,980 um2, +0.04 %, because the floorplan sizes the core at 45 % over the synthesized cells and the repaired RTL has 1,442 um2 more of them at scan area. The locked die goal is met. Listed in `signoff/pending`; sign-off therefore ends `SIGNOFF OPEN`.
+- Trunk-rule spacing: in run 033 the trunk stage left faults that no later route mended, three inner corners of one net's own overlapping pieces and one 0.33 um corner-to-corner gap between two trunk nets, against the rule's 0.6 um (met3's own minimum is 0.3 um, and sign-off's DRC passed). In run 035, with the trunk's diodes sized on its own wiring, the trunk stage and the ECO stage's trunk route ended with 0 router violations (record 035); one run does not show that no fault can recur. `flow/clock_wiring.tcl` checks the trunk's layers and widths, not its spacing.
 - The APB reset's minimum is 200 `clk` cycles (Specification, reset lengths), set by a coefficient access that waits up to one instant. The bench's APB resets now last that long, except the power-on reset at the start of every run, which holds both resets for 32 `clk` cycles because the committed cases' cycle numbers count from its end. No bench run cuts a waiting coefficient access with an APB reset.
 - The clock's spare before routing (review row C2). `HEAD` builds the whole core clock from a stage budget (specification, Clock tree): six cells to every register, with the taps spread along the channel, quarter buffers shared by load and pads at local buffers before leaves (record 020). Placed at target density 0.30 (record 027) and routed, the clock meets its insertion delay, transition and, since the ECO stage's skew trim (record 029), its skew: 3.534 ns and 0.543 ns at the slow corner in run 029. The 0.3 ns to spare before routing is not reached (3.954 ns at the clock tree stage of run 027). The trim sized three buffers on routed parasitics; the tree builder's balance on placement parasitics is what leaves a few leaf drivers early.
-- Clock trunk wiring: closed in run 033, where the trunk is routed alone on met3 and met4 and held while the rest of the block is routed (records 030, 031 and 033); the check found none of 1,191 trunk nets off met3 and met4 at double width. Run 029, the release run, had 2,888 segments off; the release has not been taken again.
+- Clock trunk wiring: closed in run 033, where the trunk is routed alone on met3 and met4 and held while the rest of the block is routed (records 030, 031 and 033); the check found none of 1,191 trunk nets off met3 and met4 at double width in run 033, and none of 1,238 in run 035. Run 029, the release run, had 2,888 segments off; the release has not been taken again.
 - Global routing. At 0.8 um above a grid line the south SRAM row's pins overflowed (record 020), since the router takes every vertical track of a routing cell that a macro enters as blocked; on a grid line they routed. `HEAD` puts the south row on the grid line and takes the via stacks off the straps within 10 um of SRAM edges in the channel (record 023). At target density 0.30 the global route ends without overflow after 10 extra iterations and keeps the trunk rule on every net (run 027).
 - The ECO stage (records 024 to 026, 028 and 029) removes all signal wiring after its first repair and routes the block anew on its guides, as the route stage does, then extracts the result, repairs again (wire buffers on data nets still over the transition limit, then hold with 0.05 ns to spare) and routes the changes in the same session (`flow/eco_route.tcl`). Before its first repair it trims the clock skew on the routed parasitics (`flow/clock_trim.tcl`, record 029). In run 029 it took 98.3 minutes at 12 threads with 0 router and antenna violations, added 13 cells, sized 3 clock buffers down, and needed no wire buffer and no hold delay cell.
 - The cell count is 2.5 times the plan's estimate, because the flow maps adders for delay rather than as ripple chains (record 001).
