@@ -1,5 +1,5 @@
-035 The quarter split routed and signed off, with the trunk's diodes sized on its wiring
-========================================================================================
+035 The quarter split routed and taken through sign-off, with the trunk's diodes sized on its wiring
+====================================================================================================
 
 ``make final NUM_CORES=14`` in ``/work/main`` (``build/`` under
 ``/var/cache/biebrza_main``), on run 034's build, whose stages through global

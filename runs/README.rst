@@ -369,7 +369,7 @@ the core area in brackets.
      - 0
      - 0
      - 3.487 (7.02)
-     - The quarter split routed and signed off, with the trunk's diodes sized on its own wiring
+     - The quarter split routed and taken through sign-off, with the trunk's diodes sized on its wiring
 
 The records are the files ``NNN_*.rst`` in this folder. ``placed.png`` is the picture of run 032's placement, written by ``make report-place`` (``flow/place_image.py``);
 ``congestion.png`` the congestion map of run 032's global route (``flow/congestion_map.tcl``, drawn by
