@@ -1,27 +1,29 @@
 Integration
 ===========
 
-``biebrza_src`` is delivered as one hard block of 5,351.6 x 1,338.2 um (run record 033) for
+``biebrza_src`` is delivered as one hard block of 5,351.6 x 1,338.2 um (run record 035) for
 the strip between the isolated-receiver row and the processor subsystem. It
 takes samples from the decimator at its west edge, PTP time from the MAC and
 frames to the MAC at its east edge, and APB, clocks, resets, interrupt and scan
 at mid-south. This chapter lists what you receive with the block and what the
 chip must provide.
 
-The views described here were built from run 033's routed database (run
-record 033): the RTL with the repairs of the design review's section "Review
+The views described here were built from run 035's routed database (run
+record 035): the RTL with the repairs of the design review's section "Review
 of the block at its ports", the 4:1 outline, the stage-budget clock
-distribution, the clock trunk routed alone on met3 and met4, and the ECO
-stage's skew trim. Release 1.0 (run record 029) was laid out from the RTL
+distribution with the H-tree's quarter split by routed length, the clock
+trunk routed alone on met3 and met4, and the ECO stage's skew trim. Release 1.0 (run record 029) was laid out from the RTL
 before those repairs. The README states the sign-off verdict of each and what
 is open.
 
 The SRAM macro has only a typical Liberty view, so the timing of every path
 into or out of an SRAM (read data after the falling edge, setup and hold at
 its pins), the SRAM derates in the timing models, and every power or IR drop
-figure that includes the SRAMs at 8 mW each are estimates. None of the worst
-setup or hold paths of the run that the views come from starts or ends at an
-SRAM.
+figure that includes the SRAMs at 8 mW each are estimates. In the run that
+the views come from, the worst hold path at the slow corner, in both modes,
+ends at an SRAM (``u_frame0/u_macro``, +0.514 ns), so that figure is an
+estimate; none of the other worst setup or hold paths starts or ends at an
+SRAM (run record 035).
 
 Hand-off views
 --------------
@@ -31,7 +33,7 @@ database into ``build/handoff/``. ``HANDOFF_ODB`` names the database, by
 default the flow's ``6_final.odb``, and the GDS and netlist are taken from
 beside it. ``make handoff-check`` then checks the views against the block
 (see Checks of the views below). The present views were built from the final
-database of run 033.
+database of run 035.
 
 .. list-table::
    :header-rows: 1
@@ -136,11 +138,11 @@ small wrapper netlist. Both sessions load the outputs with the constraints' 10 f
 leave out clock uncertainty. For the arcs ``clk`` to ``frm_valid`` (late and
 early), the setup and hold of ``smp0_data[0]`` and ``apb_pwdata[0]``, and
 ``apb_pclk`` to ``apb_prdata[0]`` (late and early), rising and falling, model
-and block must agree within 10 ps. On run 033's database the 48 figures
-agree within 0.6 ps at every corner (1.4 ps on run 029's and run 028's, 0.6 ps on run 026's, 2.6 ps on run 016's). The setup and hold figures of the model are the
+and block must agree within 10 ps. On run 035's database the 48 figures
+agree within 0.6 ps at every corner (0.6 ps on run 033's, 1.4 ps on run 029's and run 028's, 0.6 ps on run 026's, 2.6 ps on run 016's). The setup and hold figures of the model are the
 block's own, and the output tables are scaled at zero load and checked at
 10 fF, so the check tests the scaling and the tables' slope. A slow model
-without the grade's 6 % misses by 0.28 ns on ``clk`` to ``frm_valid`` on run 033's database (0.27 ns on run 029's, 0.34 ns
+without the grade's 6 % misses by 0.28 ns on ``clk`` to ``frm_valid`` on run 035's database (0.28 ns on run 033's, 0.27 ns on run 029's, 0.34 ns
 on run 016's), which ``make handoff-check-bad`` shows.
 
 The check also reads the abstract and the three models into OpenROAD. It
@@ -191,9 +193,9 @@ at the west and east ends of each met5 strap. The chip's own drop along its
 straps comes on top of that. The hand estimate of the block's met5 drop is
 0.75 % at 100 mW (see the power grid section of the specification). Sign-off's
 static analysis of the release database, from the workload's activity with
-8 mW for each SRAM (an estimate), gives 1.431 % (25.8 mV) on the worse rail
-at 171.9 mW in all (run record 033; run 029: 1.412 % on ``VDD``, 1.256 % on
-``VSS``).
+8 mW for each SRAM (an estimate), gives 1.433 % (25.8 mV) on the worse rail
+at 172.2 mW in all (run record 035; run 033: 1.431 %; run 029: 1.412 % on
+``VDD``, 1.256 % on ``VSS``).
 
 Clocks and resets
 -----------------
@@ -212,13 +214,13 @@ Clocks and resets
      - None beyond the APB budgets
 
 The clock figures that you can rely on are those of the timing model that
-comes with the views. The routed database of run record 033 gives these
+comes with the views. The routed database of run record 035 gives these
 figures for ``clk``: the latest and earliest clock pins from
 ``flow/check_clock.tcl`` (``make check-clock``), each corner timed on its own
 extraction (RC max at the slow corner, nominal at typical, min at fast), and
 the mean arrival over the registers from sign-off.
 
-.. list-table:: ``clk`` after routing, run record 033
+.. list-table:: ``clk`` after routing, run record 035
    :header-rows: 1
 
    * - Corner
@@ -227,26 +229,28 @@ the mean arrival over the registers from sign-off.
      - Skew (ns)
      - Mean register arrival, sign-off (ns)
    * - ss_100C_1v60
-     - 3.848
-     - 3.318 (an SRAM's ``clk0``)
-     - 0.530
-     - 3.308
+     - 3.921
+     - 3.365
+     - 0.556
+     - 3.363
    * - tt_025C_1v80
-     - 2.050
-     - 1.775
-     - 0.275
-     - 1.807
+     - 2.064
+     - 1.796
+     - 0.268
+     - 1.836
    * - ff_n40C_1v95
-     - 1.351
-     - 1.180
-     - 0.171
-     - 1.202
+     - 1.370
+     - 1.192
+     - 0.178
+     - 1.219
 
 The insertion delay is within the block's 4.0 ns at every corner and the skew
-within its 0.6 ns. The port registers' spread is 0.266 ns, within sign-off's
-0.5 ns. The clock transition at the slow corner reaches 0.506 ns on the five
-tap inputs of one H-tree quarter net, 6 ps over the block's own 0.5 ns limit;
-it is listed as open in the README. Run 029's database gave 3.534 ns and
+within its 0.6 ns. The port registers' spread is 0.259 ns, within sign-off's
+0.5 ns. The clock transition at the slow corner is at most 0.496 ns, at the
+input of the ``apb_pclk`` tree's root buffer, within the block's own 0.5 ns
+limit; the ``clk`` tree's taps reach 0.459 ns. Run 033's database gave
+3.848 ns and 0.530 ns at the slow corner, with 0.506 ns of transition on the
+five tap inputs of one H-tree quarter net. Run 029's database gave 3.534 ns and
 0.543 ns at the slow corner on one parasitics file for every corner (3.684 ns
 and 0.530 ns on its RC max extraction), run 016's 4.886 ns and 2.081 ns.
 
@@ -260,8 +264,8 @@ assumption, and its input hold depends on it.
 The frame outputs are designed to meet their budget also when the chip does not
 absorb the insertion delay, which leaves 13.333 - 6.0 - 0.4 = 6.93 ns from the
 ``clk`` port's edge. The one figure measured from the port is the hand-off
-check's 5.00 ns from ``clk`` to ``frm_valid`` rising at ``ss_100C_1v60``, on
-the database of run record 033 with the 10 fF load and without clock
+check's 5.01 ns from ``clk`` to ``frm_valid`` rising at ``ss_100C_1v60``, on
+the database of run record 035 with the 10 fF load and without clock
 uncertainty. The other frame outputs were not measured from the port on the
 routed design, as row S6 of the design review chapter says. The input and
 output delays that the block is built for are listed in the timing budget
@@ -323,5 +327,5 @@ while a clock runs reaches the registers asynchronously, so the tester sets
 ``rst_n`` and ``apb_presetn`` before a pattern and holds them through all of
 its shift and capture cycles. In functional use, tie ``scan_en`` and ``scan_mode`` low;
 the block's constraints rely on it and do not time their setup paths at the
-core clock. Chains 0 to 7 hold 1,914 or 1,915 flip-flops (run record 033) and chain 8 holds
+core clock. Chains 0 to 7 hold 1,914 or 1,915 flip-flops (run record 035) and chain 8 holds
 124 (the run record Scan chains stitched by location).

@@ -169,6 +169,31 @@ other check passed, ``electrical`` with 19 of 19 items, ``drc``, ``lvs``,
 
 Power 172.2 mW; static IR drop 1.433 % (25.8 mV); 5,482,430 um of wire.
 
+Hand-off views
+--------------
+
+``flow/handoff.tcl`` on this run's ``6_final.odb`` (run by hand with the
+environment that ``make handoff`` sets, since ``make handoff`` would first
+rebuild the GDS from a trunk stage whose stamp ``69000d4`` changed), then
+``make handoff-check`` and ``make handoff-check-bad``, 4 threads: views
+written in 12 min; 48 model arcs at three corners within 0.6 ps of the
+block's own timing (``clk`` to ``frm_valid`` late rise 5.0142 ns model,
+5.0148 ns block at ss_100C_1v60); 300 LEF pins equal to the RTL's ports;
+5,351.64 x 1,338.24 um in LEF and models; obstructions over 99.28 % of the
+outline on met1 to met4, none on met5. The slow model without the grade
+misses by 0.2763 ns on ``clk`` to ``frm_valid``, as ``make
+handoff-check-bad`` requires. The Integration chapter's figures are this
+run's.
+
+Reports committed
+-----------------
+
+``runs/035_worst_paths.txt`` (``flow/path_excerpts.py`` on the sign-off
+run's timing reports; the worst hold path at ss_100C_1v60 in both modes ends
+at ``u_frame0/u_macro``, an SRAM, whose timing view is typical only),
+``runs/035_grade_runs.rst`` (``make check-grade-runs``: ``PASSED: 6 timing
+runs``) and ``runs/035_clock_wiring.rpt``.
+
 Pictures
 --------
 
@@ -180,8 +205,6 @@ run 032's placement, which this run's placement repeats.
 Not run
 -------
 
-The hand-off views were not rebuilt from this run, so ``build/handoff`` and
-the Integration chapter's views and figures are still run 033's. No worst
-path excerpts were written for this run. ``signoff run --release``, since
+``signoff run --release``, since
 ``signoff/pending`` is not empty. A clean clone of one commit from synthesis
 to sign-off: this run reused run 034's stages through global route.

@@ -25,7 +25,7 @@ Release 1.0 below is run 029, laid out from the RTL before these repairs; it pas
 | Core clock skew | 0.6 ns at every corner | 0.556 ns slow, 0.268 ns typical, 0.178 ns fast, each corner on its own extraction (`make check-clock`, run 035); 0.530 ns slow in run 033; 0.543 ns slow in run 029 on one SPEF for every corner | runs 029, 033 and 035, `flow/check_clock.tcl` |
 | Core clock insertion delay | 4.0 ns at every corner, with 0.3 ns to spare before routing (review row C2) | after routing 3.921 ns slow, 2.064 ns typical, 1.370 ns fast, each corner on its own extraction (run 035); 3.848 ns slow in run 033; 3.534 ns slow in run 029 on one SPEF (3.684 ns on its RC max extraction); the 0.3 ns to spare before routing is not reached (3.954 ns at the clock tree stage of run 027, 4.096 ns in run 034) | runs 027, 029, 033 and 035 |
 | Clock transition | 0.5 ns at every pin of the tree (own check); sign-off's clock slew bars | own check passed at every corner in both modes, each on its own extraction: 0.496 ns slow at `clkbuf_0_apb_pclk/A`, the `apb_pclk` root's input, 4 ps under the limit, with the core clock's taps at most 0.459 ns (`clk_tap_103/A`); 0.305 ns typical, 0.223 ns fast (run 035). Run 033 had five tap inputs of one quarter net over the limit, 0.506 ns at most; sign-off's `electrical` passed in both runs | runs 033 and 035 |
-| Port registers' clock spread | sign-off's 0.5 ns | 0.266 ns (run 033); 0.238 ns slow in run 029 | runs 029 and 033 |
+| Port registers' clock spread | sign-off's 0.5 ns | 0.259 ns (run 035); 0.266 ns in run 033, 0.238 ns slow in run 029 | runs 029, 033 and 035 |
 | Clock trunks on met3 and met4 at double width | every trunk segment, pin access aside (the via stack and a stub of three tracks) | none off: 1,238 trunk nets, 93,129 um on met3 and 68,686 um on met4 at 0.6 um (run 035, `runs/035_clock_wiring.rpt`); none off in run 033; 2,888 segments off in run 029, the release run | runs 029, 033 and 035, `flow/clock_wiring.tcl` |
 | Data transition and load | 1.0 ns; Liberty's capacitance limits | sign-off's `electrical` passed at every corner and mode; the ECO stage left no pin over the transition limit at any corner (run 033) | runs 029 and 033 |
 | Static IR drop, 8 mW per SRAM | 3 % per rail | 1.433 % (25.8 mV) worst rail, fed at both ends of each met5 strap, an estimate with 8 mW per SRAM (run 035); 1.431 % in run 033 | runs 033 and 035 |
@@ -41,7 +41,7 @@ Release 1.0 below is run 029, laid out from the RTL before these repairs; it pas
 | Utilization | 45 % at the floorplan | 45.07 % at the floorplan, 49.67 % routed (fill and decap not counted; run 033) | run 033, `flow/check_utilization.tcl` |
 | Outline goals | core at most 7,015,980 um2, die at most 7,163,800 um2, 4:1 | die 7,161,779 um2 (met), aspect 3.999; core 7,018,681 um2, missed by 0.04 % and listed in `signoff/pending`: the core is sized at 45 % over the repaired RTL's cells (run 033) | run 033 `goals` |
 | Scan | 9 chains, shift at 20 MHz | 8 chains of 1,914 or 1,915 (`clk`) and one of 124 (`apb_pclk`); the final netlist passes all 9 chains in the shift simulation (run 033) | run 033, `make scan-sim` on the final database |
-| Hand-off views | GDS, LEF, derated Liberty for each corner, netlist, SPEF, SDC, pin order; each model within 10 ps of the block's own timing on the checked arcs | built from run 033's database: 48 arcs at three corners within 0.6 ps; 300 LEF pins equal to the RTL's ports, on their edges; 5,351.64 x 1,338.24 um; a slow model without the grade misses by 0.275 ns (run 033). The release views are run 029's | runs 029 and 033, `make handoff`, `make handoff-check` |
+| Hand-off views | GDS, LEF, derated Liberty for each corner, netlist, SPEF, SDC, pin order; each model within 10 ps of the block's own timing on the checked arcs | built from run 035's database: 48 arcs at three corners within 0.6 ps; 300 LEF pins equal to the RTL's ports, on their edges; 5,351.64 x 1,338.24 um; a slow model without the grade misses by 0.276 ns (run 035; 0.6 ps and 0.275 ns on run 033's). The release views are run 029's | runs 029, 033 and 035, `make handoff`, `make handoff-check` |
 
 The outline comes from 45 % utilization over the cells of the frozen RTL, with 2.28 mm2 of SRAMs (8 x 683.1 x 416.54 um), shaped so that the die is 4:1: core 5,329.1 x 1,316.5 um (7.02 mm2), die 5,349.3 x 1,338.2 um (7.16 mm2). The repaired RTL of run 033 gives core 5,331.4 x 1,316.5 um (7.019 mm2) and die 5,351.6 x 1,338.2 um (7.162 mm2) by the same rule. The locked limits hold the die area as a goal, and `signoff/biebrza_src.toml` the core area (specification, Floorplan, RTL freeze).
 
